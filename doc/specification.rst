@@ -1,0 +1,674 @@
+.. ===========================================================================
+.. specification.rst  Tsunami-LCT block specification
+.. ===========================================================================
+
+==============================
+Tsunami-LCT block specification
+==============================
+
+1 Design
+========
+
+Tsunami-LCT is the leakage canceller and donor timing engine of a
+network-controlled repeater for one 20 MHz TDD NR carrier. It takes the
+donor receive samples and a copy of the samples that the repeater
+transmits, removes the repeater's own leakage from the receive path and
+forwards the residue. From the residue and the copy it measures the donor
+SSB timing, the repeater's loop delay and the TDD switch points for the
+repeater controller.
+
+The block is one hardened level, ``tsunami_lct``, laid out flat in
+sky130_fd_sc_hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros. It is
+signed off at 82 MHz at ss, 1.60 V, 100 C with 5% OCV, and for hold also at
+ff, in the func, shift and capture modes.
+
+Sample rates are written as follows throughout: an *input sample* is one
+30.72 Msps sample at the pins, a *history sample* is one 3.84 Msps sample
+after decimation. Sample counts in the core domain are in history samples.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+Four clocks enter the block, as Table 1 lists. clk_smp is asynchronous to
+clk_core, and clk_cfg is asynchronous to both. No clock is divided inside
+the block.
+
+.. table:: Table 1. Clocks
+
+   ========  =====  =========  =========  =============  ==========================================
+   Clock     Pin    Frequency  Period     Root           Registers
+   ========  =====  =========  =========  =============  ==========================================
+   clk_core  west   82 MHz     12.195 ns  u_occ_core     history, engine, estimator, FIFO read side
+   clk_smp   south  61.44 MHz  16.276 ns  u_occ_smp      front end, canceller, rotator, decimator,
+                                                         FIFO write side
+   clk_cfg   west   10 MHz     100 ns     u_cfg_clk_mux  register ring
+   scan_clk  west   20 MHz     50 ns      both OCCs and  every scan flop, in shift only
+                                          u_cfg_clk_mux
+   ========  =====  =========  =========  =============  ==========================================
+
+2.2 Modes
+---------
+
+test_mode and scan_en set the mode, as Table 2 shows. test_mode is static.
+scan_en falls and rises in every test pattern.
+
+.. table:: Table 2. Modes
+
+   =======  =========  =======  ===========================================================
+   Mode     test_mode  scan_en  Clocks at the registers
+   =======  =========  =======  ===========================================================
+   func     0          0        clk_core, clk_smp, clk_cfg
+   shift    1          1        scan_clk at every scan flop, through both OCCs and the
+                                clk_cfg mux
+   capture  1          0        the domain that test_dom_sel selects (Table 3)
+   =======  =========  =======  ===========================================================
+
+test_dom_sel[1:0] selects the capture domain of a pattern, as Table 3 gives.
+
+.. table:: Table 3. Capture domain
+
+   ============  ==============================================================
+   test_dom_sel  Capture pulses
+   ============  ==============================================================
+   00            none from either OCC; the ring captures on tester pulses of clk_cfg
+   01            one launch and one capture pulse of clk_core from u_occ_core
+   10            one launch and one capture pulse of clk_smp from u_occ_smp
+   11            none
+   ============  ==============================================================
+
+2.3 On-chip clock controllers
+-----------------------------
+
+Each OCC is a clock gate followed by a clock mux. The gate is a latch-based
+gate without test enable (sky130_fd_sc_hd__dlclkp), so it stays closed
+through shift. The mux passes scan_clk while test_mode and scan_en are both
+high, and the gated functional clock otherwise.
+
+In func mode the gate enable is held at 1. In capture mode the enable comes
+from a pulse counter on the functional clock. scan_en holds the counter and
+its synchronizer in reset. After scan_en falls, a two-flop synchronizer
+passes the fall to the counter, which then opens the gate for exactly two
+clock cycles, only in the OCC that test_dom_sel selects. The gated clock
+thus carries exactly two full-width pulses per capture. The first pulse
+starts between the 3rd and the 4th rising edge of the functional clock after
+scan_en falls.
+
+The tester holds scan_clk low for at least one functional clock period
+before and after each scan_en edge, and keeps scan_en low for at least 8
+functional clock periods in capture. The mux then switches only while both
+of its inputs are low.
+
+The clk_cfg mux (u_cfg_clk_mux) passes scan_clk while test_mode and scan_en
+are both high, and clk_cfg otherwise, so scan_clk is a shift clock only.
+
+The pulse counters and their synchronizers are the only flops outside the
+scan chains.
+
+2.4 Resets
+----------
+
+The resets rst_core_n, rst_smp_n and rst_cfg_n are active low, asserted
+asynchronously and released through a two-flop reset synchronizer of their
+own domain. A domain takes its first active edge on the 3rd rising edge of
+its clock after the reset pin rises. In test mode (test_mode = 1) the
+synchronizers are bypassed, and the resets come straight from the pins.
+Table 4 gives the effect and the minimum length of each reset.
+
+.. table:: Table 4. Resets
+
+   =========  ===========  ===========================================================
+   Reset      Min. length  Effect
+   =========  ===========  ===========================================================
+   rst_smp_n  200 ns       Clears the clk_smp domain. smp_valid is ignored and
+                           res_valid is low. Clears the FIFO. Restarts the core
+                           datapath (Section 7.7). The clk_smp configuration runs on
+                           its defaults until the reload of Section 8.4 completes.
+   rst_core_n  200 ns      Clears the clk_core domain. The status outputs hold their
+                           reset values, and the downlink state seen by the canceller
+                           is 0. Clears the FIFO. The clk_core configuration runs on
+                           its defaults until the reload completes.
+   rst_cfg_n  600 ns       Clears the ring, the staging register and the status copy.
+                           clk_core and clk_smp keep their configuration while it is
+                           low. After it rises the ring sends its default
+                           configuration to both domains.
+   =========  ===========  ===========================================================
+
+The minimum lengths cover the slowest synchronizer that each reset must
+cross: 200 ns is more than four clk_smp and four clk_core periods plus the
+release delay, and 600 ns is six clk_cfg periods.
+
+The ring takes its first cfg_shift, cfg_update or cfg_capture on the 3rd
+rising clk_cfg edge after rst_cfg_n rises. A command at the 1st or 2nd edge
+is ignored.
+
+A domain runs on its default configuration for at most 1.2 us after its
+reset is released, provided clk_cfg runs and rst_cfg_n is high.
+
+3 Ports
+=======
+
+Every port name starts with the prefix of its interface, as Table 5 shows
+with the budgets of func mode.
+
+.. table:: Table 5. Interfaces
+
+   ===================  =====  =====================================  ========  ============================
+   Prefix               Edge   Interface                              Clock     Budget
+   ===================  =====  =====================================  ========  ============================
+   rx_, cp_, smp_valid  south  samples from the transceiver interface clk_smp   valid 7.3 ns after clk_smp
+                                                                                at the pin, held 1.0 ns
+   res_                 north  residue to the forwarding datapath     clk_smp   output delay 6.5 ns
+   sts_                 north  status to the repeater controller      clk_core  output delay 5.5 ns
+   cfg_                 west   register ring                          clk_cfg   input and output delay 50 ns
+   clk_, rst_           west   clocks and resets (clk_smp south)      none      asynchronous resets
+   scan_, test_         west   scan and test control                  scan_clk  Section 10
+   ===================  =====  =====================================  ========  ============================
+
+The sample budget counts from the clk_smp edge at the pin, because the
+transceiver interface forwards clk_smp with the data. The residue, status
+and ring budgets count from the mean clock arrival at the registers.
+
+Table 6 lists every port.
+
+.. table:: Table 6. Ports
+
+   ==================  ===  =====  ========  ==============================================
+   Port                Dir  Width  Clock     Function
+   ==================  ===  =====  ========  ==============================================
+   clk_core            in   1                core clock, 82 MHz
+   clk_smp             in   1                sample clock, 61.44 MHz
+   clk_cfg             in   1                ring clock, 10 MHz
+   scan_clk            in   1                scan shift clock, 20 MHz
+   rst_core_n          in   1                clk_core domain reset
+   rst_smp_n           in   1                clk_smp domain reset
+   rst_cfg_n           in   1                clk_cfg domain reset
+   test_mode           in   1                test mode, static
+   test_dom_sel        in   2                capture domain (Table 3)
+   scan_en             in   1                scan enable
+   scan_in             in   8                scan chain inputs
+   scan_out            out  8                scan chain outputs
+   rx_i, rx_q          in   12   clk_smp     donor receive sample, two's complement
+   cp_i, cp_q          in   12   clk_smp     copy of the transmitted sample
+   smp_valid           in   1    clk_smp     sample present, every second cycle
+   res_valid           out  1    clk_smp     residue present
+   res_i, res_q        out  12   clk_smp     residue, two's complement
+   sts_ssb_lock        out  1    clk_core    SSB locked
+   sts_ssb_event       out  1    clk_core    pulse at each confirmed SSB
+   sts_ssb_pos         out  20   clk_core    position of the last confirmed SSB
+   sts_loop_valid      out  1    clk_core    sts_loop_delay is valid
+   sts_loop_delay      out  7    clk_core    loop delay in history samples
+   sts_tdd_dl          out  1    clk_core    downlink
+   sts_tdd_switch      out  1    clk_core    pulse at each change of sts_tdd_dl
+   sts_slot_start      out  1    clk_core    pulse at each 0.5 ms slot start
+   sts_corr_valid      out  1    clk_core    pulse with each correlation output
+   sts_corr_xcorr      out  1    clk_core    0 for a PSS output, 1 for a cross-correlation
+   sts_corr_mag        out  14   clk_core    magnitude of the correlation output
+   cfg_sdi             in   1    clk_cfg     ring serial input
+   cfg_shift           in   1    clk_cfg     shift the ring one bit
+   cfg_update          in   1    clk_cfg     copy the ring into the configuration
+   cfg_capture         in   1    clk_cfg     load the status snapshot into the ring
+   cfg_sdo             out  1    clk_cfg     ring serial output
+   ==================  ===  =====  ========  ==============================================
+
+Every output is driven from a register, except scan_out in shift mode,
+which is the last flop of its chain. The scan ports stand in the RTL, with
+scan_out tied low until the chains are stitched.
+
+4 Sample domain
+===============
+
+4.1 Sample input and phase
+--------------------------
+
+rx_i, rx_q, cp_i, cp_q and smp_valid are registered at the pins in every
+clk_smp cycle. The transceiver interface delivers smp_valid in every second
+cycle. The block takes its sample phase from the first registered
+smp_valid after rst_smp_n is released, and from then on treats every second
+cycle as a sample cycle. In a sample cycle a registered smp_valid of 1
+gives a sample. A sample cycle without smp_valid gives a sample of zero on
+rx and cp, whose residue is computed but carries res_valid = 0. A
+smp_valid outside the sample cycles is ignored.
+
+Input samples are numbered n = 0, 1, 2 ... from the first sample after
+rst_smp_n is released. rx[n] and cp[n] are the complex samples rx_i + j
+rx_q and cp_i + j cp_q.
+
+4.2 Copy delay line
+-------------------
+
+The copy is delayed through u_delay_ram, with one write and one read on
+port 0 in alternate cycles of each sample. Sample cp[n] is written at
+address n mod 256 as {cp_q, cp_i} in bits 23:0, and the bits 31:24 are
+written as zero. The delayed copy that enters the tap line is
+
+  c[n] = cp[n - D - 3]   if n - D - 3 >= 0, else 0
+
+where D is the ring field cp_delay (0 to 255). The fixed part of 3 samples
+covers the write, the read and the capture of the SRAM output. A change of
+cp_delay applies from the next sample that enters the tap line. The
+coefficients are kept, so the canceller reconverges to the new alignment.
+
+4.3 Canceller
+-------------
+
+The canceller is a complex FIR of CANCEL_TAPS = K taps over the delayed
+copy, one input sample apart, with sign-error LMS adaptation. K is even
+and lies between 6 and 12.
+
+Each coefficient w[k] is a pair of 24-bit two's complement registers (I and
+Q), cleared by rst_smp_n. The multipliers use the upper 16 bits, wm[k] =
+w[k] >>> 8, which stand for wm / 2^14. For sample m,
+
+  P[k] = c[m-k] * wm_m[k]   (complex product, exact)
+  y[m] = (sum over k of P[k]) >>> 14   (per component, arithmetic shift)
+  e[m] = sat12(rx[m] - y[m])   (per component, clamped to -2048 .. 2047)
+
+The residue e[m] leaves on res_i and res_q. wm_m is the coefficient set
+after the updates from e[0] to e[m-3], so the update from e[n] first shows
+in e[n+3], three samples or six clk_smp cycles later. This loop delay is
+fixed, and no register may be added to the loop. The update from e[n] is
+
+  s_i = +1 if e_i[n] >= 0, else -1;  s_q likewise
+  d_i = s_i * c_i[n-k] + s_q * c_q[n-k]
+  d_q = s_q * c_i[n-k] - s_i * c_q[n-k]
+  w_i[k] = sat24(w_i[k] + ((d_i * 2^10) >>> mu)),  w_q[k] likewise
+
+where mu is the ring field lms_mu (0 to 15) and sat24 clamps to the 24-bit
+range. The update from e[n] takes place only when adapt_en is 1 and either
+adapt_force is 1 or the downlink state from clk_core is 1 in the cycle of
+the update. Otherwise w is unchanged by it.
+
+Table 7 gives the loop schedule in clk_smp cycles, counted from the cycle t
+in which e[n] is registered.
+
+.. table:: Table 7. Canceller loop schedule
+
+   =====  ===========================================================
+   Cycle  Step
+   =====  ===========================================================
+   t      e[n] registered
+   t+1    coefficients updated from the signs of e[n]
+   t+2    multiplier stage 1 for the first half of the taps
+   t+3    multiplier stage 2 for the first half, stage 1 for the second
+   t+4    partial tap sum, multiplier stage 2 for the second half
+   t+5    final tap sum and rx[n+3] - y[n+3]
+   t+6    e[n+3] registered
+   =====  ===========================================================
+
+The residue registers drive res_i, res_q and res_valid directly. rx[n]
+passes only through its input register, the subtraction and the residue
+register. The latency from the clk_smp edge that registers rx[n] at the
+pins to the edge that puts e[n] on res_i and res_q is RX_TO_RES = 2 cycles,
+constant. res_valid is high for one cycle with each new residue, and res_i
+and res_q hold their value for two cycles.
+
+4.4 Rotator
+-----------
+
+The residue e[n] and the undelayed copy cp[n] of the same sample are rotated
+by the same phase before decimation, to move the donor SSB to the band
+centre. The phase is an 11-bit counter in units of 1/2048 cycle,
+
+  phi[n] = (n * freq_k) mod 2048
+
+where freq_k is the 11-bit ring field (two's complement, -1024 to 1023,
+for k times 15 kHz). The rotation uses the upper 7 bits of the phase,
+theta = 2 pi (phi >> 4) / 128, and a table of C = round(511 cos theta) and
+S = round(511 sin theta):
+
+  r_i = (x_i * C + x_q * S) >>> 9
+  r_q = (x_q * C - x_i * S) >>> 9
+
+which is x times exp(-j theta), 13 bits per component. One rotator serves
+the residue and the copy in alternate cycles.
+
+4.5 Decimator and quantizer
+---------------------------
+
+Each of the four rotated streams (residue I and Q, copy I and Q) is filtered
+by a third-order CIC decimator by 8 with 22-bit wrap-around arithmetic:
+
+  a1[n] = a1[n-1] + r[n];  a2[n] = a2[n-1] + a1[n];  a3[n] = a3[n-1] + a2[n]
+  u[m] = a3[8m+7]
+  v[m] = u[m] - 3 u[m-1] + 3 u[m-2] - u[m-3]   (as three combs, with zero start)
+
+The DC gain is 512. The 4-bit quantizer gives
+
+  q[m] = clamp(v[m] >>> quant_shift, -8, 7)
+
+with v read as a 22-bit two's complement number and quant_shift a 5-bit ring
+field. History sample m pairs the residue and the copy of input samples
+8m to 8m+7.
+
+4.6 Sample FIFO
+---------------
+
+Each history sample enters sample_fifo as one 16-bit word {cp_q, cp_i,
+res_q, res_i}, 4 bits each, one word every 16 clk_smp cycles. The FIFO has 8
+entries with Gray pointers. The write pointer reaches clk_core through
+three flops and the read pointer reaches clk_smp through three flops. The
+read side takes words as soon as they are visible. The FIFO never fills in
+operation: words arrive at 3.84 M/s and leave at up to 82 M/s. A word that
+arrives while the FIFO is full is dropped, and cannot happen in
+operation.
+
+5 Histories
+===========
+
+Each history holds the last 4,096 history samples of 8 bits in four banks of
+256 words of 32 bits. History samples are numbered s = 0, 1, 2 ... from the
+first word that the FIFO delivers after the core datapath restarts
+(Section 7.7). Sample s lies in word w = s >> 2, at bits 8(s mod 4) + 7 down
+to 8(s mod 4), as {q, i} with i in the lower four bits. Word w lies in bank
+w mod 4 at row (w >> 2) mod 256, so any four consecutive words lie in four
+different banks.
+
+The residue history uses u_hist.u_res_bank0 to 3 and the copy history
+u_hist.u_cp_bank0 to 3. Both histories share one write address. A word is
+written once its fourth sample has arrived.
+
+A fill counter counts the words written since the core datapath restarted,
+saturating at 1,024. The oldest written word is word 0 while the count is
+below 1,024, and word W - 1,024 once it saturates, where W is the number of
+words written.
+
+Only port 0 of each SRAM is used. Address, data and enables are registered
+beside each bank. dout0 follows the falling clock edge and is captured at
+the next rising edge by registers at the dout0 pins, and one more register
+stage carries the word to the engine.
+
+6 Correlation engine
+====================
+
+6.1 Slots
+---------
+
+The engine works in slots of 16 clk_core cycles, counted by a free slot
+counter from the restart of the core datapath. Each slot gives at most one
+PSS output, from cycles 0 to 7, and at most one cross-correlation output,
+from cycles 8 to 15. A 128-sample window is processed as 8 segments of 16
+samples, one a cycle, in a 16-lane datapath.
+
+A window that starts at sample p reads words p >> 2 - 3 up to p >> 2 + 32
+in 9 reads of 4 consecutive words. Each segment is formed from one read and
+the last word of the previous read. The PSS reads the residue banks in
+cycles 15 to 7 and the cross-correlation reads the copy banks in cycles 7
+to 15. Each history thus has 7 free cycles a slot (residue 8 to 14, copy 0
+to 6). Writes and reference reads use only free cycles, so a read and a
+write never meet on a bank. A pending write takes the first free cycle and
+a reference read the next ones.
+
+A window at p is *ready* when the words up to (p >> 2) + 32 have all been
+written. A slot processes a window only if it is ready at the start of the
+slot, and otherwise stays idle in that half. The values of the outputs
+never depend on this timing.
+
+6.2 Correlation
+---------------
+
+A reference holds 128 pairs of signs (a_k, b_k), each +1 or -1, for k = 0
+to 127. With x the 4-bit samples of a history, the correlation at p is
+
+  C_i = sum over k of ( x_i[p+k] a_k + x_q[p+k] b_k )
+  C_q = sum over k of ( x_q[p+k] a_k - x_i[p+k] b_k )
+  mag = |C_i| + |C_q|
+
+which is the sum of x times the conjugate of a_k + j b_k. mag lies between 0
+and 4,096 and leaves on sts_corr_mag.
+
+6.3 PSS search
+--------------
+
+The PSS reference of N_ID(2) = pss_nid2 is the sign-quantized time-domain
+PSS. The sequence d_PSS of 3GPP TS 38.211 (NR; Physical channels and
+modulation), Section 7.4.2.2.1, is placed on 127 subcarriers centred on the
+band, d(n) on bin n - 63 of a 128-point inverse DFT, n = 0 to 126, and the
+time-domain samples t = 0 to 127 are
+
+  z(t) = sum over n of d(n) exp(j 2 pi (n - 63) t / 128)
+
+with a_k = +1 if Re z(k) >= 0 else -1, and b_k = +1 if Im z(k) >= 0 else -1.
+The three references lie in a ROM, rtl/pss_rom.sv, generated by
+model/gen_pss_rom.py. A pss_nid2 of 3 selects the reference of 0.
+
+When search_en rises, or while it is 1 after the core datapath restarts, the
+search starts at p0 = 4 (w_old + 2), two words after the oldest written
+word, and takes p0, p0 + 1, p0 + 2 ... in order, one position a slot while
+windows are ready. Each PSS output gives sts_corr_valid with
+sts_corr_xcorr = 0. When search_en falls the search and any
+cross-correlation stop at once, and the estimator returns to its search
+state with its status cleared (Section 7.6).
+
+The writer adds 0.75 samples a slot and the search takes one, so a backlog
+is worked through at 16 cycles an output and the search then follows the
+writer. Starting two words after the oldest word, it never reads a window
+that the writer has overwritten.
+
+6.4 Cross-correlation
+---------------------
+
+At each confirmed SSB at history sample h (Section 7.3), the signs of the
+residue samples h to h + 127 are read in the free cycles into a 256-bit
+reference register, a_k = sgn(x_i[h+k]) and b_k = sgn(x_q[h+k]) with
+sgn(x) = +1 for x >= 0. The sweep then correlates the copy history at
+p = h + L against that reference for the lags L = 0 to 127, one lag a
+slot, from the first slot at which at least h + 166 samples have been
+written, each lag also waiting until its window is ready. Each lag gives
+sts_corr_valid with sts_corr_xcorr = 1. A confirmed SSB that arrives while
+a sweep runs starts no new sweep.
+
+At the end of a sweep the lag with the largest magnitude, the first on a
+tie, goes to sts_loop_delay, and sts_loop_valid rises.
+
+7 Timing estimator
+==================
+
+7.1 Positions
+-------------
+
+Each PSS output at p has the position pos(p) = p mod P, where P is the ring
+field ssb_period in history samples. P may be set from 1,024 to 614,400
+(0.27 to 160 ms). Positions count from history sample 0.
+
+7.2 Search state
+----------------
+
+In the search state the estimator takes the largest magnitude of the
+outputs in each span of positions from 0 to P - 1. At the end of a span, if
+that magnitude is at least pss_threshold, its position (the first on a tie)
+becomes the candidate, and the estimator enters the candidate state with
+one hit and no miss. The first span after the search starts begins at the
+first position 0 that the search reaches.
+
+7.3 Candidate and locked states
+-------------------------------
+
+In the candidate and locked states the estimator looks only at the window
+of positions r - 2 to r + 2 (modulo P) around its reference position r.
+When the search passes position r + 2, the window is decided:
+
+* A hit is a window whose largest magnitude is at least pss_threshold. Its
+  position h (the first on a tie) becomes r, and the miss count is cleared.
+* A miss increments the miss count.
+
+In the candidate state a hit increments the hit count. When the hit count
+reaches lock_count (1 to 7, 0 read as 1) the estimator locks on that hit:
+sts_ssb_lock rises. When the miss count reaches miss_limit (1 to 7, 0 read
+as 1) the candidate is dropped and the estimator returns to the search
+state.
+
+In the locked state every hit is a confirmed SSB, as is the hit that
+locked. A confirmed SSB gives a one-cycle sts_ssb_event, updates
+sts_ssb_pos to pos(h), and starts a cross-correlation (Section 6.4). When
+the miss count reaches miss_limit the lock is lost: sts_ssb_lock,
+sts_loop_valid and the TDD outputs fall, and the estimator returns to the
+search state.
+
+7.4 Frame timer
+---------------
+
+Slot and TDD timing run on a frame timer T modulo 76,800 history samples
+(20 ms), which advances with each history sample written. At lock on h,
+while the writer has written S samples, T is loaded with
+(frame_offset + S - h) mod 76,800, so that the SSB lies at frame time
+frame_offset. At each later confirmed SSB whose position differs from the
+reference by delta (-2 to 2), T is moved by -delta. While locked, a new
+value of frame_offset moves T by the difference of new and old value,
+modulo 76,800.
+
+7.5 TDD outputs
+---------------
+
+After each new lock the TDD outputs stay inactive until the next
+configuration update reaches clk_core, because the controller writes the
+frame offset of the locked SSB after each lock. From then on, while locked,
+
+* sts_tdd_dl = 1 while (T mod tdd_period) < tdd_dl_len,
+* sts_tdd_switch pulses for one cycle at each change of sts_tdd_dl,
+* sts_slot_start pulses for one cycle when T reaches a multiple of 1,920
+  (0.5 ms, one slot at 30 kHz subcarrier spacing).
+
+tdd_period must divide 76,800. The outputs follow T within 40 clk_core
+cycles. The downlink state passes to clk_smp through a two-flop
+synchronizer.
+
+7.6 Status and reset values
+---------------------------
+
+Every status output is registered, and is 0 after a reset of clk_core,
+after a restart of the core datapath and while search_en is 0.
+
+7.7 Restart of the core datapath
+--------------------------------
+
+rst_smp_n reaches clk_core through a two-flop synchronizer of both edges.
+While it is asserted there, the FIFO read side is held clear and takes no
+word, and the history, the fill counter, the slot counter, the engine and
+the estimator are held in their reset state, with the status outputs at 0.
+The core datapath thus restarts with the first word after the sample
+domain leaves reset, and positions and frame time are never taken from a
+broken sample count. The clk_core configuration is kept.
+
+8 Register ring
+===============
+
+8.1 Ring
+--------
+
+The ring is a shift register of RING_BITS = 128 bits between cfg_sdi and
+cfg_sdo. In a clk_cfg cycle with cfg_shift = 1 it moves one bit:
+ring <= {cfg_sdi, ring[127:1]}, and cfg_sdo is ring[0]. The first bit
+shifted in thus lies in ring bit 0 after 128 shifts. cfg_update copies the
+ring into the staging register. cfg_capture loads the status snapshot into
+the ring. When more than one is asserted in a cycle, cfg_capture wins over
+cfg_shift, and cfg_update acts on the ring as it was before that cycle.
+
+8.2 Configuration map
+---------------------
+
+Table 8 gives the fields, their bits in the ring and their defaults.
+Unlisted bits are stored and read back but have no effect.
+
+.. table:: Table 8. Configuration fields
+
+   =============  ========  =======  ========  ==============================================
+   Field          Bits      Domain   Default   Function
+   =============  ========  =======  ========  ==============================================
+   adapt_en       0         smp      0         canceller adaptation enable
+   adapt_force    1         smp      0         adapt regardless of the downlink state
+   lms_mu         5:2       smp      8         LMS step, 2^-mu (Section 4.3)
+   cp_delay       13:6      smp      0         copy delay D in input samples
+   freq_k         24:14     smp      0         rotation in 15 kHz steps, two's complement
+   quant_shift    29:25     smp      14        quantizer shift
+   search_en      32        core     0         PSS search enable
+   pss_nid2       34:33     core     0         N_ID(2) of the PSS reference
+   ssb_period     54:35     core     76800     SSB period P in history samples
+   pss_threshold  67:55     core     1024      detection threshold on mag
+   lock_count     70:68     core     3         hits to lock
+   miss_limit     73:71     core     3         misses to lose the candidate or the lock
+   frame_offset   90:74     core     0         frame time of the locked SSB
+   tdd_period     107:91    core     7680      TDD period in history samples
+   tdd_dl_len     124:108   core     0         downlink samples at the start of each period
+   =============  ========  =======  ========  ==============================================
+
+8.3 Status map
+--------------
+
+cfg_capture loads the latest status snapshot of Table 9 into the ring.
+
+.. table:: Table 9. Status fields
+
+   ==============  ========  =======  =================================================
+   Field           Bits      Domain   Function
+   ==============  ========  =======  =================================================
+   ssb_lock        0         core     as sts_ssb_lock
+   ssb_pos         20:1      core     as sts_ssb_pos
+   loop_valid      21        core     as sts_loop_valid
+   loop_delay      28:22     core     as sts_loop_delay
+   loop_mag        41:29     core     magnitude at the loop delay
+   est_state       43:42     core     0 search, 1 candidate, 2 locked
+   hist_full       44        core     fill counter saturated
+   res_sat_count   60:45     smp      residues with a clamped component, saturating
+   ==============  ========  =======  =================================================
+
+Bits 127:61 read as 0. A snapshot is at most 5 us old when it is captured.
+
+8.4 Handshakes
+--------------
+
+cfg_update writes the staging register. When the staging register holds a
+new value and no handshake is open, it is copied into the shadow, and a
+four-phase request goes to each domain that is not in reset. Each domain
+acts only on the rising request: it copies the shadow, raises its
+acknowledge, and lowers it after the request falls. The shadow holds still
+while any handshake is open. A handshake with a domain that enters reset
+is dropped at once. The last value written by cfg_update thus always
+reaches both domains, and an update that arrives while a handshake is open
+is applied after it.
+
+A domain that leaves reset raises a reload request, and the ring answers it
+with the same handshake and the current shadow. After any single reset
+every domain thus again holds the ring's current configuration. When
+rst_cfg_n is asserted, the requests fall at once, and the shadow and the
+staging register are cleared to the defaults two clk_cfg cycles later, so
+that no domain copies a shadow that is changing. After rst_cfg_n rises the
+defaults are sent to both domains as an update.
+
+Status crosses back by the same four-phase handshake from each domain, which
+sends a new snapshot as soon as the previous one is acknowledged.
+
+9 Memories
+==========
+
+All nine SRAMs are sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 by 397.5 um,
+behind the wrapper sram_256x32. Their Liberty has only a typical corner, so
+sign-off derates them by 10% and every figure that rests on that view is an
+estimate. Port 1 is tied off, with csb1 high and clk1 low. Table 10 places
+them.
+
+.. table:: Table 10. Memories
+
+   ====================  ========  ===========================================  ==========  ===========
+   Instance              Clock     Use                                          Place       Orientation
+   ====================  ========  ===========================================  ==========  ===========
+   u_front.u_delay_ram   clk_smp   copy delay line, 24 of 32 bits               north, east R0
+   u_hist.u_res_bank0-3  clk_core  residue history                              north row   R0
+   u_hist.u_cp_bank0-3   clk_core  copy history                                 south row   MX
+   ====================  ========  ===========================================  ==========  ===========
+
+10 Test
+=======
+
+Every flop but the OCC counters and their synchronizers is a mux-scan flop.
+Eight chains run from scan_in[7:0] to scan_out[7:0]. Each chain holds flops
+of one clock domain only, so no lockup latch is needed, and the chains of a
+domain are balanced within 10%. No chain ends on the first stage of a
+synchronizer. scan_en drives a buffer tree, and is the test enable of every
+functional clock gate but never of the OCC gates.
+
+In shift mode scan_in is valid 10 ns after the falling edge of scan_clk at
+the pin and held to 10 ns after the next falling edge, and scan_out is
+sampled by the tester 5 ns before the rising edge of scan_clk.
