@@ -1,0 +1,30 @@
+// =============================================================
+// sram_256x32.sv  Port 0 wrapper of the 256x32 SRAM
+// =============================================================
+
+module sram_256x32 (
+    input  logic        clk,
+    input  logic        csb,
+    input  logic        web,
+    input  logic [3:0]  wmask,
+    input  logic [7:0]  addr,
+    input  logic [31:0] din,
+    output logic [31:0] dout
+);
+
+    // port 1 tied off
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (csb),
+        .web0   (web),
+        .wmask0 (wmask),
+        .addr0  (addr),
+        .din0   (din),
+        .dout0  (dout),
+        .clk1   (1'b0),
+        .csb1   (1'b1),
+        .addr1  (8'h00),
+        .dout1  ()
+    );
+
+endmodule
