@@ -51,8 +51,8 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # -------------------------------------------------------------
-# Interfaces, crossings and test ports
+# Functional ports, crossings and idle scan ports
 # -------------------------------------------------------------
 
-source [file join $constraints interfaces.sdc]
+source [file join $constraints held_ports.sdc]
 source [file join $constraints crossings.sdc]

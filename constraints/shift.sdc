@@ -51,11 +51,4 @@ set_output_delay -clock scan_clk -min 5.0 [get_ports scan_out*]
 # Functional ports
 # -------------------------------------------------------------
 
-# The tester holds the functional inputs still and ignores the functional
-# outputs while it shifts, so they are bounded and their hold checks cut.
-set held_inputs [get_ports {rx_* cp_* smp_valid cfg_sdi cfg_shift cfg_update cfg_capture}]
-set_max_delay 10.0 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs
-set ignored_outputs [get_ports {res_* sts_* cfg_sdo}]
-set_max_delay 10.0 -ignore_clock_latency -to $ignored_outputs
-set_false_path -hold -to $ignored_outputs
+source [file join $constraints held_ports.sdc]
