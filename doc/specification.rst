@@ -480,15 +480,20 @@ In the search state the estimator takes the largest magnitude of the
 outputs in each span of positions from 0 to P - 1. At the end of a span, if
 that magnitude is at least pss_threshold, its position (the first on a tie)
 becomes the candidate, and the estimator enters the candidate state with
-one hit and no miss. The first span after the search starts begins at the
-first position 0 that the search reaches.
+one hit and no miss. The first span after the search starts, and after
+each return to the search state, begins at the first position 0 that the
+search reaches.
 
 7.3 Candidate and locked states
 -------------------------------
 
 In the candidate and locked states the estimator looks only at the window
 of positions r - 2 to r + 2 (modulo P) around its reference position r.
-When the search passes position r + 2, the window is decided:
+Each window is judged once and covers the history samples h + P - 2 to
+h + P + 2, where h is the last hit, or the centre of the previous window
+after a miss, so a window never holds an output that the span or an
+earlier window has judged. When the search passes position r + 2, the
+window is decided:
 
 * A hit is a window whose largest magnitude is at least pss_threshold. Its
   position h (the first on a tie) becomes r, and the miss count is cleared.
@@ -496,7 +501,8 @@ When the search passes position r + 2, the window is decided:
 
 In the candidate state a hit increments the hit count. When the hit count
 reaches lock_count (1 to 7, 0 read as 1) the estimator locks on that hit:
-sts_ssb_lock rises. When the miss count reaches miss_limit (1 to 7, 0 read
+sts_ssb_lock rises. A lock_count of 1 locks at the end of the span, on the
+candidate itself. When the miss count reaches miss_limit (1 to 7, 0 read
 as 1) the candidate is dropped and the estimator returns to the search
 state.
 
