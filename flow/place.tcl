@@ -1,0 +1,147 @@
+# =============================================================
+# place.tcl  Placement, capture registers and scan stitch
+# =============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+read_db [file join $pdn_dir $design.odb]
+read_sdc $func_sdc
+source [file join $platform_dir setRC.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+file mkdir $place_dir
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+
+# The placer closes each region to cells outside it, and the regions cover
+# the core, so timing-driven placement must not add buffers here. Repair
+# follows once the regions are dropped.
+set register_region [dict create]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        dict set register_region [$inst getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+set outside 0
+dict for {name span} $register_region {
+  set inst [$block findInst $name]
+  lassign $span x0 x1
+  lassign [$inst getLocation] x y
+  if {$x < $x0 || $x + [[$inst getMaster] getWidth] > $x1} {
+    incr outside
+  }
+}
+puts "Regions: $outside of [dict size $register_region] registers outside their region"
+
+# ------------------------------------------------------------
+# History capture registers
+# ------------------------------------------------------------
+
+# dout0 may drive about 100 um of route, so the register that captures
+# each bit is put at its pin, in three staggered rows along the bank edge.
+set captured 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp $capture_units [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set north [expr {[$inst getOrient] == "R0"}]
+  set bit 0
+  foreach term [$inst getITerms] {
+    if {![string match dout0* [[$term getMTerm] getName]] || [$term getNet] == "NULL"} {
+      continue
+    }
+    set pin_box [$term getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set row [expr {$bit % 3 + 1}]
+    set step [expr {round(($row * $row_height + $macro_halo) * $dbu)}]
+    foreach load [[$term getNet] getITerms] {
+      set flop [$load getInst]
+      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set height [[$flop getMaster] getHeight]
+      set width  [[$flop getMaster] getWidth]
+      if {$north} {
+        set y [expr {[$box yMin] - $step}]
+      } else {
+        set y [expr {[$box yMax] + $step - $height}]
+      }
+      $flop setLocation [expr {$pin_x - $width / 2}] $y
+      incr captured
+    }
+    incr bit
+  }
+}
+puts "Capture registers: $captured placed at the dout0 pins"
+
+# ------------------------------------------------------------
+# Scan stitch
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------
+
+# scan_en is held low in func mode, so repair would leave its thousands of
+# scan enables on one wire. It is freed while repair builds its tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+set_max_fanout $max_fanout [current_design]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------
+
+write_db  [file join $place_dir $design.odb]
+write_def [file join $place_dir $design.def]
+write_verilog -remove_cells [list $tap_master $endcap_master] [file join $place_dir $design.v]
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+report_design_area
+estimate_parasitics -placement
+foreach clock {clk_core clk_smp clk_cfg} {
+  set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "Placed slack: $clock no constrained path"
+  } else {
+    puts [format "Placed slack: %-8s WNS %.3f ns" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -allow_congestion -congestion_report_file [file join $place_dir congestion.rpt]

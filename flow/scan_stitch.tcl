@@ -1,0 +1,234 @@
+# =============================================================
+# scan_stitch.tcl  Scan chains stitched by location
+# =============================================================
+
+# Sourced by place.tcl after the first global placement.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set clock_of_root {
+  u_occ_core    clk_core
+  clk_core      clk_core
+  u_occ_smp     clk_smp
+  clk_smp       clk_smp
+  u_cfg_clk_mux clk_cfg
+  clk_cfg       clk_cfg
+}
+set clock_order {clk_cfg clk_core clk_smp}
+
+# ------------------------------------------------------------
+# Scan flops by clock
+# ------------------------------------------------------------
+
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] == "NULL" || [$master findMTerm SCE] == "NULL"} {
+    continue
+  }
+  set root ""
+  foreach term [$inst getITerms] {
+    if {[$term isClocked]} {
+      set root [clock_root $term]
+      break
+    }
+  }
+  if {![dict exists $clock_of_root $root]} {
+    error "scan flop [$inst getName] has no known clock root ($root)"
+  }
+  dict lappend flops_of [dict get $clock_of_root $root] $inst
+}
+
+# Chains per clock: each clock gets one, and each further chain goes to the
+# clock whose chains are longest.
+set chains_of [dict create]
+foreach clock $clock_order {
+  if {[dict exists $flops_of $clock]} {
+    dict set chains_of $clock 1
+  }
+}
+for {set spare [expr {$scan_chains - [dict size $chains_of]}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  set longest_length -1
+  dict for {clock count} $chains_of {
+    set length [expr {double([llength [dict get $flops_of $clock]]) / $count}]
+    if {$length > $longest_length} {
+      set longest $clock
+      set longest_length $length
+    }
+  }
+  dict incr chains_of $longest
+}
+
+# ------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------
+
+# Flops are taken in north-south strips from west to east, up one strip
+# and down the next, and each clock's sequence is cut into equal chains.
+proc strip_order {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int($x / ($::scan_strip_width * $::dbu))}]
+    set along [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# A chain must not end on the first stage of a synchronizer, whose data
+# comes from another clock, a port or a constant.
+proc synchronizer_input {inst clock} {
+  set term [$inst findITerm D]
+  if {$term == "NULL"} {
+    return 0
+  }
+  set net [$term getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      return 1
+    }
+    set master [$driver getMaster]
+    if {[string match *conb* [$master getName]]} {
+      return 1
+    }
+    if {[$master isSequential]} {
+      foreach driver_term [$driver getITerms] {
+        if {[$driver_term isClocked]} {
+          set root [clock_root $driver_term]
+          return [expr {![dict exists $::clock_of_root $root]
+                        || [dict get $::clock_of_root $root] != $clock}]
+        }
+      }
+      return 1
+    }
+    set inputs {}
+    foreach driver_term [$driver getITerms] {
+      if {[$driver_term isInputSignal]} {
+        lappend inputs $driver_term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+set chains {}
+foreach clock $clock_order {
+  if {![dict exists $chains_of $clock]} {
+    continue
+  }
+  set ordered [strip_order [dict get $flops_of $clock]]
+  set count [dict get $chains_of $clock]
+  set total [llength $ordered]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last  [expr {($i + 1) * $total / $count - 1}]
+    set chain [lrange $ordered $first $last]
+    for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+      if {![synchronizer_input [lindex $chain $k] $clock]} {
+        break
+      }
+    }
+    if {$k < 0} {
+      error "every flop of a $clock chain takes a synchronizer input"
+    }
+    set tail [lindex $chain $k]
+    set chain [concat [lreplace $chain $k $k] [list $tail]]
+    lappend chains [list $clock $chain]
+  }
+}
+
+# ------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set term [$inst findITerm $pin]
+  if {[$term getNet] != "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+}
+
+set enable_net [port_net $scan_enable_port]
+set chain_file [open [file join $place_dir scan_chains.txt] w]
+puts $chain_file "# Scan chains in shift order, scan_in end first, written by flow/scan_stitch.tcl"
+set index 0
+foreach entry $chains {
+  lassign $entry clock chain
+  set in_port  "$scan_in_port\[$index\]"
+  set out_port "$scan_out_port\[$index\]"
+  set net [port_net $in_port]
+  puts $chain_file "chain $index $clock [llength $chain] $in_port $out_port"
+  foreach inst $chain {
+    connect_pin $inst SCE $enable_net
+    connect_pin $inst SCD $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net == "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${index}_[$inst getId]"]
+      $q connect $net
+    }
+    puts $chain_file "  [$inst getName]"
+  }
+
+  # The scan output leaves its tie-off for the chain's last flop.
+  set out_bterm [$block findBTerm $out_port]
+  set tie_net [$out_bterm getNet]
+  $out_bterm disconnect
+  $out_bterm connect $net
+  if {$tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set sinks 0
+    foreach term [$tie_net getITerms] {
+      if {[$term isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      set tie [net_driver $tie_net]
+      odb::dbNet_destroy $tie_net
+      if {$tie != "NULL"} {
+        set used 0
+        foreach term [$tie getITerms] {
+          set type [[$term getMTerm] getSigType]
+          if {[$term getNet] != "NULL" && $type != "POWER" && $type != "GROUND"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+  }
+  puts [format "Scan chain %d: %-8s %5d flops" $index $clock [llength $chain]]
+  incr index
+}
+close $chain_file

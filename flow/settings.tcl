@@ -1,0 +1,110 @@
+# =============================================================
+# settings.tcl  Layout settings by stage
+# =============================================================
+
+set design          tsunami_lct
+set project_root    [file normalize [file join [file dirname [info script]] ..]]
+set build_root      [file join $project_root build]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Kit
+set platform_dir    [file join $::env(FLOW_HOME) platforms sky130hd]
+set cell_lib_dir    [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
+set sram_dir        [file join $::env(PDK_ROOT) sky130A libs.ref sky130_sram_macros]
+set sram_master     sky130_sram_1kbyte_1rw1r_32x256_8
+set tech_lef        [file join $platform_dir lef sky130_fd_sc_hd.tlef]
+set cell_lef        [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
+set sram_lef        [file join $sram_dir lef $sram_master.lef]
+set slow_lib        [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib]
+set sram_lib        [file join $sram_dir lib ${sram_master}_TT_1p8V_25C.lib]
+set site_name       unithd
+set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master   sky130_fd_sc_hd__decap_3
+set power_net       vccd1
+set ground_net      vssd1
+set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+                     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+set threads         [env_or LAYOUT_THREADS 4]
+
+# Stage checkpoints
+set synth_netlist   [env_or LAYOUT_NETLIST [file join $build_root synth $design.v]]
+set func_sdc        [env_or LAYOUT_SDC [file join $project_root constraints func.sdc]]
+set floorplan_dir   [file join $build_root floorplan]
+set scan_dir        [file join $build_root scan]
+set pdn_dir         [file join $build_root pdn]
+set place_dir       [file join $build_root place]
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+# Outline
+set core_utilization    0.45
+set die_aspect_min      4.0
+set row_height          2.72
+set site_width          0.46
+set core_margin_rows    {4 3}
+set core_margin_sites   {22 22}
+
+# Macros
+# The history rows start at x 200 and stand 60 um apart, so the four
+# banks fill the core-domain region to x 2,300.
+set bank_x0             200.0
+set bank_gap            60.0
+set macro_halo          2.0
+set gcell_pitch         6.9
+set macro_top_offset    {0.8 1.5}
+
+# Regions, x from the west core edge
+set region_west         {0 200}
+set region_core         {200 2300}
+set region_fifo         {2300 2450}
+set region_sample       2450
+set west_units          {u_occ_core u_cfg_clk_mux u_ring u_rst_core u_rst_cfg}
+set fifo_units          {u_fifo}
+
+# Pins
+set pin_layer_horizontal  met3
+set pin_layer_vertical    met2
+set sts_span              {10 190}
+set pin_min_distance      2
+
+# Routing
+set signal_layers       met1-met4
+set clock_layers        met3-met4
+
+# ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+
+set rail_width          0.48
+set strap_width         1.6
+set met4_pitch          27.14
+set met5_pitch          27.2
+set strap_clearance     5.0
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+set scan_chains         8
+set scan_balance        0.10
+set scan_excluded_units {u_occ_core u_occ_smp}
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_strip_width    40.0
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+set place_density       0.60
+set capture_units       {u_hist.*u_(res|cp)_bank}
+set max_fanout          24
