@@ -110,6 +110,7 @@ def case_workload():
         "about": "sustained traffic, search through a full-history backlog, lock and sweeps",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 52, cp_delay=40), 10)],
+        "expect": {"locks": [700], "lag": 52},
         "actions": [(AT_SAMPLE, 0, 8 * 4400, dict(start, search_en=1))],
     }
 
@@ -117,13 +118,14 @@ def case_workload():
 def case_raster():
     period = 1024
     start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=20, freq_k=-13,
-                   quant_shift=14, search_en=1, pss_nid2=2, ssb_period=period,
+                   quant_shift=15, search_en=1, pss_nid2=2, ssb_period=period,
                    pss_threshold=400, lock_count=3, miss_limit=3)
-    donor = ssb_period(period, [(300, 2, 200, -13)], seed=21)
+    donor = ssb_period(period, [(300, 2, 400, -13)], seed=21, background=60)
     return {
         "about": "SSB 6.5 subcarriers below the carrier, lock, position and loop delay",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 37, cp_delay=20), 6)],
+        "expect": {"locks": [300], "lag": 37, "unrotated_below": True},
         "actions": [],
     }
 
@@ -140,6 +142,7 @@ def case_tdd():
         "about": "5 ms SSB period with a 2 ms and then a 2.5 ms TDD pattern",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 20, cp_delay=0, leak=False), 5)],
+        "expect": {"locks": [5000], "lag": 20},
         "actions": [(AFTER_LOCK, 1, 8 * 200, pattern_2ms),
                     (AFTER_LOCK, 1, 8 * (2 * period + 200), pattern_2_5ms)],
     }
@@ -148,13 +151,14 @@ def case_tdd():
 def case_lag_high():
     period = 1024
     start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=255, freq_k=0,
-                   quant_shift=14, search_en=1, pss_nid2=3, ssb_period=period,
+                   quant_shift=13, search_en=1, pss_nid2=3, ssb_period=period,
                    pss_threshold=400, lock_count=2, miss_limit=2)
-    donor = ssb_period(period, [(200, 0, 200, 0)], seed=41)
+    donor = ssb_period(period, [(200, 0, 100, 0)], seed=41, background=15)
     return {
         "about": "loop delay of 127 history samples, cp_delay 255, N_ID(2) 3 read as 0",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 127, cp_delay=255), 5)],
+        "expect": {"locks": [200], "lag": 127},
         "actions": [],
     }
 
@@ -164,11 +168,15 @@ def case_lag_zero():
     start = config(adapt_en=1, adapt_force=1, lms_mu=10, cp_delay=0, freq_k=2,
                    quant_shift=14, search_en=1, pss_nid2=1, ssb_period=period,
                    pss_threshold=400, lock_count=2, miss_limit=2)
-    donor = ssb_period(period, [(600, 1, 200, 2)], seed=51)
+    donor = ssb_period(period, [(600, 1, 260, 2)], seed=51)
+    decoy = ssb_period(period, [(600, 1, 260, 2), (850, 1, 360, 2)], seed=51)
     return {
-        "about": "loop delay of 0, cp_delay 0",
+        "about": "loop delay of 0, cp_delay 0, a candidate seen once and dropped",
         "config": start,
-        "segments": [(repeater(*donor, loop_delay=0, cp_delay=0), 5)],
+        "segments": [(repeater(*donor, loop_delay=0, cp_delay=0), 1),
+                     (repeater(*decoy, loop_delay=0, cp_delay=0), 1),
+                     (repeater(*donor, loop_delay=0, cp_delay=0), 6)],
+        "expect": {"locks": [600], "lag": 0, "drops": 1},
         "actions": [],
     }
 
@@ -183,6 +191,7 @@ def case_search():
         "about": "search from reset, search_en low, then search on a full history",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 64, cp_delay=10), 9)],
+        "expect": {"locks": [450, 450], "lag": 64},
         "actions": [(AT_SAMPLE, 0, 8 * 4400, dict(start, search_en=0)),
                     (AT_SAMPLE, 0, 8 * 5900, start)],
     }
@@ -195,11 +204,15 @@ def case_swap():
                    pss_threshold=350, lock_count=3, miss_limit=2)
     even = ssb_period(period, [(400, 0, 210, 0), (400 + 822, 0, 170, 0)], seed=71)
     odd = ssb_period(period, [(400, 0, 170, 0), (400 + 822, 0, 210, 0)], seed=72)
+    faded = ssb_period(period, [(400, 0, 210, 0)], seed=71)
     donor = tuple(np.concatenate([e, o]) for e, o in zip(even, odd))
+    fading = tuple(np.concatenate([e, o]) for e, o in zip(faded, odd))
     return {
-        "about": "two SSBs 822 samples apart whose strengths swap every burst",
+        "about": "two SSBs 822 samples apart whose strengths swap, single misses while locked",
         "config": start,
-        "segments": [(repeater(*donor, loop_delay=8 * 45, cp_delay=30), 4)],
+        "segments": [(repeater(*donor, loop_delay=8 * 45, cp_delay=30), 2),
+                     (repeater(*fading, loop_delay=8 * 45, cp_delay=30), 2)],
+        "expect": {"locks": [1222], "lag": 45, "misses": 2, "unlocks": 0},
         "actions": [],
     }
 
@@ -210,6 +223,7 @@ def case_saturation():
         "about": "cp_delay 255, sample gaps and residue saturation",
         "config": start,
         "segments": [(saturation_segment(255, seed=81), 2)],
+        "expect": {"locks": [], "saturated": True},
         "actions": [],
     }
 
@@ -221,6 +235,7 @@ def case_no_force():
         "about": "adaptation enabled without force and without downlink",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 3, cp_delay=5), 1)],
+        "expect": {"locks": []},
         "actions": [],
     }
 
@@ -238,6 +253,7 @@ def case_relock():
         "config": start,
         "segments": [(repeater(*first, loop_delay=8 * 24, cp_delay=16), 6),
                      (repeater(*second, loop_delay=8 * 24, cp_delay=16), 12)],
+        "expect": {"locks": [300, 700], "lag": 24},
         "actions": [(AFTER_LOCK, 1, 8 * 256, start),
                     (AFTER_LOCK, 2, 8 * 256, start),
                     (AFTER_LOCK, 2, 8 * 4096, dict(start, frame_offset=1500))],
@@ -547,6 +563,30 @@ def summary(name, spec, run):
     return "\n".join(lines)
 
 
+def check_expectations(name, spec, run):
+    """Stop when a case no longer shows what it was built for."""
+    expect = spec["expect"]
+    period = spec["config"]["ssb_period"]
+    locks = [e.h % period for e in run["events"] if e.kind == "lock"]
+    if locks != expect["locks"]:
+        raise ValueError(f"{name}: locks at {locks}, built for {expect['locks']}")
+    if "lag" in expect and any(item["lag"] != expect["lag"] for item in run["sweeps"]):
+        raise ValueError(f"{name}: loop delays {[item['lag'] for item in run['sweeps']]}")
+    for kind, event_kind in (("drops", "drop"), ("misses", "miss"), ("unlocks", "unlock")):
+        count = sum(1 for e in run["events"] if e.kind == event_kind)
+        if kind in expect and count != expect[kind]:
+            raise ValueError(f"{name}: {count} {kind}, built for {expect[kind]}")
+    if expect.get("saturated") and run["result"].sat_count == 0:
+        raise ValueError(f"{name}: no residue saturates")
+    if expect.get("unrotated_below"):
+        stream = run["stream"]
+        plain = model.run_samples(stream["rx_i"], stream["rx_q"], stream["cp_i"], stream["cp_q"],
+                                  stream["valid"], dict(spec["config"], freq_k=0), TAPS)
+        peak = int(model.pss_magnitudes(plain.history, spec["config"]["pss_nid2"]).max())
+        if peak >= spec["config"]["pss_threshold"]:
+            raise ValueError(f"{name}: the SSB is found without rotation ({peak})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("cases", nargs="*", default=list(CASES))
@@ -558,6 +598,7 @@ def main():
         valid = run["stream"]["valid"]
         run["crc"] = model.crc_checkpoints(run["result"].residue_i[valid],
                                            run["result"].residue_q[valid], CRC_INTERVAL)
+        check_expectations(name, spec, run)
         write_case(pathlib.Path(args.output) / name, name, spec, run)
         print(summary(name, spec, run))
 
