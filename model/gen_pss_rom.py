@@ -4,9 +4,14 @@
 # =============================================================
 
 import argparse
+import os
 import pathlib
 
-import numpy as np
+# Shared machine, two threads at most
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+
+import numpy as np  # noqa: E402
 
 SEQUENCE_LENGTH = 127
 DFT_SIZE = 128

@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import os
 import pathlib
 import re
 import subprocess
@@ -12,7 +13,11 @@ import sys
 import tempfile
 import zlib
 
-import numpy as np
+# Shared machine, two threads at most
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+
+import numpy as np  # noqa: E402
 
 import gen_pss_rom
 import tsunami_lct as model
@@ -236,6 +241,9 @@ def test_cases():
         same = bool(names) and all(filecmp.cmp(committed / name, pathlib.Path(directory) / "no_force" / name,
                                                shallow=False) for name in names)
         check("committed case matches its generator", same)
+
+    good = model.check_case(str(ROOT / "tests" / "cases" / "lag_high"))
+    check("case files read back through the model", all(good.values()), f"{good}")
 
 
 def main():

@@ -4,10 +4,15 @@
 # =============================================================
 
 import math
+import os
 import zlib
 from dataclasses import dataclass, field
 
-import numpy as np
+# Shared machine, two threads at most
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+
+import numpy as np  # noqa: E402
 
 import gen_pss_rom
 
@@ -419,3 +424,83 @@ def tdd_events(first, last, lock_h, frame_offset, tdd_period, tdd_dl_len, correc
         if t[index] % SLOT_SAMPLES == 0:
             events.append(("slot", int(written[index]), int(t[index])))
     return events, downlink
+
+
+# -------------------------------------------------------------
+# Case files
+# -------------------------------------------------------------
+
+def read_hex(path):
+    values = []
+    for line in open(path):
+        text = line.split("//")[0].split()
+        values += [int(word, 16) for word in text]
+    return values
+
+
+def signed12(value):
+    return value - 4096 if value & 2048 else value
+
+
+def read_case(directory):
+    """Played stream, tail included, and the reset configuration of a case."""
+    header = read_hex(f"{directory}/header.hex")
+    words = read_hex(f"{directory}/stim.hex")
+    config = unpack_config(header[2])
+    parts = []
+    start = 0
+    for index in range(header[3]):
+        lines = header[4 + index]
+        parts += [words[start:start + lines]] * header[8 + index]
+        start += lines
+    stream = np.array([w for part in parts for w in part] + [0] * header[12], dtype=np.int64)
+    fields = {}
+    for name, low in (("rx_i", 0), ("rx_q", 12), ("cp_i", 24), ("cp_q", 36)):
+        raw = (stream >> low) & 0xfff
+        fields[name] = np.where(raw & 2048, raw - 4096, raw)
+    fields["valid"] = ((stream >> 48) & 1).astype(bool)
+    return header, config, fields
+
+
+def check_case(directory, residues=None, history=None):
+    """Rerun the sample domain and the PSS search of a case against its files."""
+    header, config, fields = read_case(directory)
+    result = run_samples(fields["rx_i"], fields["rx_q"], fields["cp_i"], fields["cp_q"],
+                         fields["valid"], config, header[1])
+    valid = fields["valid"]
+    e_i = result.residue_i[valid]
+    e_q = result.residue_q[valid]
+    expected = read_hex(f"{directory}/residue.hex")
+    full = header[15]
+    first = [((int(q) & 0xfff) << 12) | (int(i) & 0xfff) for i, q in zip(e_i[:full], e_q[:full])]
+    points = crc_checkpoints(e_i, e_q, header[16])
+    mags = pss_magnitudes(result.history, config["pss_nid2"])
+    good = {
+        "residues": first == expected[:full] and points == expected[full:],
+        "res_sat_count": result.sat_count == header[18],
+        "pss": list(mags) == read_hex(f"{directory}/pss.hex"),
+    }
+    if residues:
+        with open(residues, "w") as out:
+            out.writelines(f"{((int(q) & 0xfff) << 12) | (int(i) & 0xfff):06x}\n" for i, q in zip(e_i, e_q))
+    if history:
+        with open(history, "w") as out:
+            out.writelines(f"{int(word):04x}\n" for word in history_words(result.history))
+    return good
+
+
+def main():
+    import argparse
+    parser = argparse.ArgumentParser(description="Rerun a testbench case through the model")
+    parser.add_argument("case", help="case directory, e.g. tests/cases/raster")
+    parser.add_argument("--residues", help="write every residue with res_valid here")
+    parser.add_argument("--history", help="write every FIFO word here")
+    args = parser.parse_args()
+    good = check_case(args.case, args.residues, args.history)
+    for name, passed in good.items():
+        print(("PASS " if passed else "FAIL ") + name)
+    return 0 if all(good.values()) else 1
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())

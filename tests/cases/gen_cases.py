@@ -42,6 +42,7 @@ EVENT_CODES = {"search": 1, "stop": 2, "candidate": 3, "hit": 4, "miss": 5,
 UPDATE_LATENCY = 4
 START_SPREAD = 16
 MARGIN = 64
+ALIGN = 16
 
 
 # -------------------------------------------------------------
@@ -316,6 +317,10 @@ def run_epoch(mags, core, start_written, stop_written):
         for event in events:
             if abs(event.written - stop_written) < MARGIN:
                 raise ValueError(f"{event.kind} at {event.written} too close to the stop")
+    candidates = sorted(set(firsts))
+    openings = [tuple(mags[p:p + ALIGN]) for p in candidates]
+    if len(set(openings)) != len(openings):
+        raise ValueError(f"the first PSS outputs near {first} do not tell the start")
     start = model.Event("search", first, min(firsts), max(firsts), start_written)
     return first, last, [start] + events
 
