@@ -247,9 +247,12 @@ written as zero. The delayed copy that enters the tap line is
   c[n] = cp[n - D - 3]   if n - D - 3 >= 0, else 0
 
 where D is the ring field cp_delay (0 to 255). The fixed part of 3 samples
-covers the write, the read and the capture of the SRAM output. A change of
-cp_delay applies from the next sample that enters the tap line. The
-coefficients are kept, so the canceller reconverges to the new alignment.
+covers the write, the read and the capture of the SRAM output. cp[n] is
+written in its sample cycle, and the word for c[n + 3] is read at address
+(n - D) mod 256 in the cycle after it. c[n] thus takes D as it stands in
+the cycle after the sample cycle of n - 3, so a change of cp_delay applies
+from the next sample that enters the tap line. The coefficients are kept,
+so the canceller reconverges to the new alignment.
 
 4.3 Canceller
 -------------
@@ -278,32 +281,39 @@ fixed, and no register may be added to the loop. The update from e[n] is
 
 where mu is the ring field lms_mu (0 to 15) and sat24 clamps to the 24-bit
 range. The update from e[n] takes place only when adapt_en is 1 and either
-adapt_force is 1 or the downlink state from clk_core is 1 in the cycle of
-the update. Otherwise w is unchanged by it.
+adapt_force is 1 or the downlink state from clk_core is 1 in the first
+cycle in which e[n] is on res_i and res_q. Otherwise w is unchanged by it.
 
-Table 7 gives the loop schedule in clk_smp cycles, counted from the cycle t
-in which e[n] is registered.
+Table 7 gives the loop schedule. Each row names what is registered at a
+clk_smp edge, counted from the edge t that registers e[n].
 
 .. table:: Table 7. Canceller loop schedule
 
-   =====  ===========================================================
-   Cycle  Step
-   =====  ===========================================================
-   t      e[n] registered
+   =====  ======================================================================
+   Edge   Registered
+   =====  ======================================================================
+   t      e[n]
    t+1    coefficients updated from the signs of e[n]
-   t+2    multiplier stage 1 for the first half of the taps
-   t+3    multiplier stage 2 for the first half, stage 1 for the second
-   t+4    partial tap sum, multiplier stage 2 for the second half
+   t+2    multiplier stage 1 of the older taps (K/2 to K-1)
+   t+3    multiplier stage 2 of the older taps and stage 1 of the newer taps
+          (0 to K/2-1)
+   t+4    partial tap sum of the older taps, stage 2 of the newer taps and
+          rx[n+3] at the pins
    t+5    final tap sum and rx[n+3] - y[n+3]
-   t+6    e[n+3] registered
-   =====  ===========================================================
+   t+6    e[n+3], clamped
+   =====  ======================================================================
+
+Each of the K/2 multipliers serves one older and one newer tap. The older
+taps go first, because c[n+3] reaches the tap line only at t+2.
 
 The residue registers drive res_i, res_q and res_valid directly. rx[n]
 passes only through its input register, the subtraction and the residue
 register. The latency from the clk_smp edge that registers rx[n] at the
 pins to the edge that puts e[n] on res_i and res_q is RX_TO_RES = 2 cycles,
 constant. res_valid is high for one cycle with each new residue, and res_i
-and res_q hold their value for two cycles.
+and res_q hold their value for two cycles. res_sat_count counts the
+residues with res_valid = 1 that have a clamped component, and stops at
+65,535.
 
 4.4 Rotator
 -----------
