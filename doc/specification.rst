@@ -510,9 +510,12 @@ window is decided:
 * A miss increments the miss count.
 
 In the candidate state a hit increments the hit count. When the hit count
-reaches lock_count (1 to 7, 0 read as 1) the estimator locks on that hit:
-sts_ssb_lock rises. A lock_count of 1 locks at the end of the span, on the
-candidate itself. When the miss count reaches miss_limit (1 to 7, 0 read
+reaches lock_count (2 to 7) the estimator locks on that hit: sts_ssb_lock
+rises. A lock_count of 0 or 1 is read as 2, so that a lock always rests on
+a window hit, whose residue samples are still in the history when the
+reference of Section 6.4 is read. A candidate taken at the end of a span
+can lie up to one SSB period back, far beyond the 4,096 samples that the
+history holds. When the miss count reaches miss_limit (1 to 7, 0 read
 as 1) the candidate is dropped and the estimator returns to the search
 state.
 
