@@ -98,7 +98,13 @@ if {[llength $kit_cells]} {
 synthesize -stages $out/stages -removed $out/removed.tsv
 
 # Netlist and reports
-write_netlist $out/$run(top).v
+# A count run writes its netlist flat, with the unit path in front of every
+# cell name, for the cell counts per unit.
+if {$run(hierarchy)} {
+    write_netlist -flat -paths $out/$run(top).v
+} else {
+    write_netlist $out/$run(top).v
+}
 write_register_record $out/registers.tsv
 report_results               > $out/results.rpt
 report_cell_usage            > $out/cell_usage.rpt
