@@ -168,8 +168,8 @@ foreach row_y [list $south_y $north_y] {
 # Registers are sorted by the root that clocks them, traced back through
 # buffers, gates and muxes, and logic takes the region of the registers it
 # feeds. The placer closes every region that holds cells to all others, so
-# the regions cover the core and hold every cell. Global placement drops
-# them once the domains have settled.
+# the regions hold every cell. Placement drops them once the domains have
+# settled.
 set domain_of_root {
   u_occ_core    core
   clk_core      core
@@ -179,9 +179,17 @@ set domain_of_root {
   clk_cfg       west
 }
 
+# Each region stops short of its inner edges, so that the legalizer's
+# small moves keep its registers inside the planned bounds.
 foreach {domain span} [list west $region_west core $region_core \
                             fifo $region_fifo sample [list $region_sample $core_width]] {
   lassign $span x0 x1
+  if {$x0 > 0} {
+    set x0 [expr {$x0 + $region_margin}]
+  }
+  if {$x1 < $core_width} {
+    set x1 [expr {$x1 - $region_margin}]
+  }
   set region [odb::dbRegion_create $block $domain]
   $region setRegionType SUGGESTED
   odb::dbBox_create $region [um [expr {$core_x0 + $x0}]] [um $core_y0] \

@@ -66,6 +66,7 @@ set region_west         {0 200}
 set region_core         {200 2300}
 set region_fifo         {2300 2450}
 set region_sample       2450
+set region_margin       10.0
 set west_units          {u_occ_core u_cfg_clk_mux u_ring u_rst_core u_rst_cfg}
 set fifo_units          {u_fifo}
 
