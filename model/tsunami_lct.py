@@ -16,7 +16,6 @@ import numpy as np  # noqa: E402
 
 import gen_pss_rom
 
-RING_BITS = 128
 FRAME_SAMPLES = 76800
 SLOT_SAMPLES = 1920
 HISTORY_WORDS = 1024
@@ -91,11 +90,6 @@ def wrap(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def saturate(value, bits):
-    high = (1 << (bits - 1)) - 1
-    return max(-high - 1, min(high, value))
-
-
 def round_half_away(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
 
@@ -125,7 +119,10 @@ class SampleResult:
 
 
 def cancel(rx_i, rx_q, cp_i, cp_q, config, taps=8, downlink=None):
-    """Residue e[n] for every sample n, and its clamp flags."""
+    """Residue e[n] for every sample n, and its clamp flags.
+
+    downlink holds the downlink state seen at each update, None for 0 throughout.
+    """
     count = len(rx_i)
     delay = config["cp_delay"] + 3
     mu = config["lms_mu"]
@@ -187,10 +184,6 @@ def cancel(rx_i, rx_q, cp_i, cp_q, config, taps=8, downlink=None):
         e_q[m] = value_q
 
     return np.array(e_i, dtype=np.int64), np.array(e_q, dtype=np.int64), np.array(clamped)
-
-
-def delayed_copy_index(count, cp_delay):
-    return np.arange(count) - cp_delay - 3
 
 
 def rotate(x_i, x_q, freq_k):
