@@ -380,10 +380,10 @@ The residue history uses u_hist.u_res_bank0 to 3 and the copy history
 u_hist.u_cp_bank0 to 3. Both histories share one write address. A word is
 written once its fourth sample has arrived.
 
-A fill counter counts the words written since the core datapath restarted,
-saturating at 1,024. The oldest written word is word 0 while the count is
-below 1,024, and word W - 1,024 once it saturates, where W is the number of
-words written.
+A word counts as written once both histories hold it. A fill counter counts
+the words written since the core datapath restarted, saturating at 1,024.
+The oldest written word is word 0 while the count is below 1,024, and word
+W - 1,024 once it saturates, where W is the number of words written.
 
 Only port 0 of each SRAM is used. Address, data and enables are registered
 beside each bank. dout0 follows the falling clock edge and is captured at
@@ -412,9 +412,9 @@ write never meet on a bank. A pending write takes the first free cycle and
 a reference read the next ones.
 
 A window at p is *ready* when the words up to (p >> 2) + 32 have all been
-written. A slot processes a window only if it is ready at the start of the
-slot, and otherwise stays idle in that half. The values of the outputs
-never depend on this timing.
+written. A half of a slot processes a window only if it was ready two
+cycles before the first read of that half, and otherwise stays idle. The
+values of the outputs never depend on this timing.
 
 6.2 Correlation
 ---------------
@@ -468,7 +468,8 @@ p = h + L against that reference for the lags L = 0 to 127, one lag a
 slot, from the first slot at which at least h + 166 samples have been
 written, each lag also waiting until its window is ready. Each lag gives
 sts_corr_valid with sts_corr_xcorr = 1. A confirmed SSB that arrives while
-a sweep runs starts no new sweep.
+a sweep runs starts no new sweep. A sweep stops at once when the lock is
+lost, and then gives no loop delay.
 
 At the end of a sweep the lag with the largest magnitude, the first on a
 tie, goes to sts_loop_delay, and sts_loop_valid rises.
@@ -481,7 +482,9 @@ tie, goes to sts_loop_delay, and sts_loop_valid rises.
 
 Each PSS output at p has the position pos(p) = p mod P, where P is the ring
 field ssb_period in history samples. P may be set from 1,024 to 614,400
-(0.27 to 160 ms). Positions count from history sample 0.
+(0.27 to 160 ms). Positions count from history sample 0, with the sample
+count kept in 48 bits (2.3 years). The estimator takes P when the search
+starts, so a new ssb_period applies from the next start of the search.
 
 7.2 Search state
 ----------------
@@ -530,8 +533,8 @@ search state.
 ---------------
 
 Slot and TDD timing run on a frame timer T modulo 76,800 history samples
-(20 ms), which advances with each history sample written. At lock on h,
-while the writer has written S samples, T is loaded with
+(20 ms), which advances by one with each history sample that the FIFO
+delivers. At lock on h, when S samples have been delivered, T is loaded with
 (frame_offset + S - h) mod 76,800, so that the SSB lies at frame time
 frame_offset. At each later confirmed SSB whose position differs from the
 reference by delta (-2 to 2), T is moved by -delta. While locked, a new
@@ -543,15 +546,19 @@ modulo 76,800.
 
 After each new lock the TDD outputs stay inactive until the next
 configuration update reaches clk_core, because the controller writes the
-frame offset of the locked SSB after each lock. From then on, while locked,
+frame offset of the locked SSB after each lock. They become active within
+50 clk_core cycles of that update, once its frame offset has moved T. From
+then on, while locked,
 
 * sts_tdd_dl = 1 while (T mod tdd_period) < tdd_dl_len,
 * sts_tdd_switch pulses for one cycle at each change of sts_tdd_dl,
-* sts_slot_start pulses for one cycle when T reaches a multiple of 1,920
-  (0.5 ms, one slot at 30 kHz subcarrier spacing).
+  including its first rise after the outputs become active,
+* sts_slot_start pulses for one cycle each time T takes a new value that is
+  a multiple of 1,920 (0.5 ms, one slot at 30 kHz subcarrier spacing).
 
 tdd_period must divide 76,800. The outputs follow T within 40 clk_core
-cycles. The downlink state passes to clk_smp through a two-flop
+cycles. When the outputs become inactive they fall without a switch
+pulse. The downlink state passes to clk_smp through a two-flop
 synchronizer.
 
 7.6 Status and reset values
