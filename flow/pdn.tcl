@@ -112,8 +112,11 @@ foreach net_name [list $power_net $ground_net] {
 }
 
 file mkdir $pdn_dir
-set sources_file [open [file join $pdn_dir power_sources.toml] w]
-puts $sources_file "# Feed points of the grid, written by flow/pdn.tcl"
+set sources_file [open $power_sources_file w]
+puts $sources_file "# [string repeat = 61]"
+puts $sources_file "# [file tail $power_sources_file]  Grid feed points, written by flow/pdn.tcl"
+puts $sources_file "# [string repeat = 61]"
+puts $sources_file ""
 puts $sources_file "\[power\]"
 dict for {net_name points} $feeds {
   set entries {}

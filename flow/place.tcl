@@ -144,4 +144,5 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -allow_congestion -congestion_report_file [file join $place_dir congestion.rpt]
+# Congestion estimate only. The routes are not kept in the checkpoint.
+global_route -allow_congestion -verbose -congestion_report_file [file join $place_dir congestion.rpt]

@@ -28,8 +28,7 @@ set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master   sky130_fd_sc_hd__decap_3
 set power_net       vccd1
 set ground_net      vssd1
-set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
-                     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set threads         [env_or LAYOUT_THREADS 4]
 
 # Stage checkpoints
@@ -89,6 +88,7 @@ set strap_width         1.6
 set met4_pitch          27.14
 set met5_pitch          27.2
 set strap_clearance     5.0
+set power_sources_file  [file join $project_root signoff $design.power.toml]
 
 # ------------------------------------------------------------
 # Scan
