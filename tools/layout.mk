@@ -26,7 +26,7 @@ $(PDN_ODB): $(SCAN_ODB)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(LAYOUT_ENV) $(call layout_run,flow/pdn.tcl,$(PDN_DIR)/pdn.log) > /dev/null
-	test -s $@ && test -s $(PDN_DIR)/power_sources.toml
+	test -s $@ && test -s signoff/$(TOP).power.toml
 
 # The picture is drawn by OpenROAD itself, which reads the placed DEF.
 picture: $(PLACED_DEF)
