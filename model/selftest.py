@@ -188,18 +188,18 @@ def test_estimator():
                 ("miss", 5221, -1), ("unlock", 5221, -1)]
     check("estimator hand case", found == expected and state == model.SEARCH, f"{found}")
 
-    config["lock_count"] = 1
-    events, _ = model.estimate(mags, config, 8, 2100)
-    found = [(e.kind, e.position, e.h) for e in events]
-    check("lock_count 1 locks on the candidate",
-          found == [("candidate", 2047, 1124), ("lock", 2047, 1124), ("confirm", 2047, 1124)], f"{found}")
+    for lock_count in (0, 1):
+        config["lock_count"] = lock_count
+        events, _ = model.estimate(mags, config, 8, 2200)
+        found = [(e.kind, e.position, e.h) for e in events]
+        check(f"lock_count {lock_count} reads as 2", found == expected[:4], f"{found}")
 
-    config["lock_count"] = 0
     config["miss_limit"] = 0
-    mags[2048 + 100] = 0
-    events, _ = model.estimate(mags, config, 8, 3000)
+    mags[3072 + 101] = 0
+    mags[3072 + 99] = 0
+    events, _ = model.estimate(mags, config, 8, 4000)
     found = [(e.kind, e.position) for e in events]
-    check("miss_limit 0 reads as 1", ("unlock", 2150) in found, f"{found}")
+    check("miss_limit 0 reads as 1", found[-2:] == [("miss", 3174), ("unlock", 3174)], f"{found}")
 
     check("search start", model.search_start(0) == 8 and model.search_start(1500) == 4 * (1500 - 1024 + 2))
 

@@ -310,7 +310,8 @@ def estimate(mags, config, first, last):
     """Walk the PSS outputs p = first .. last - 1 through the estimator."""
     period = config["ssb_period"]
     threshold = config["pss_threshold"]
-    lock_count = max(1, config["lock_count"])
+    # A lock always rests on a window hit, so 0 and 1 read as 2
+    lock_count = max(2, config["lock_count"])
     miss_limit = max(1, config["miss_limit"])
 
     events = []
@@ -344,10 +345,6 @@ def estimate(mags, config, first, last):
                     misses = 0
                     expected = best_h + period
                     events.append(Event("candidate", p, best_h, best))
-                    if hits >= lock_count:
-                        state = LOCKED
-                        events.append(Event("lock", p, best_h, best))
-                        locked_hit(p, best_h)
             continue
 
         if p < expected - 2:

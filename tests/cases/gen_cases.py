@@ -136,16 +136,18 @@ def case_tdd():
     start = config(adapt_en=0, freq_k=4, quant_shift=14, search_en=1, pss_nid2=0,
                    ssb_period=period, pss_threshold=400, lock_count=1, miss_limit=3,
                    frame_offset=0, tdd_period=7680, tdd_dl_len=0)
-    donor = ssb_period(period, [(1000, 0, 200, 4)], seed=31)
+    donor = ssb_period(period, [(200, 0, 200, 4)], seed=31)
+    stream = repeater(*donor, loop_delay=8 * 20, cp_delay=0, leak=False)
+    opening = {key: value[:8 * 2048] for key, value in stream.items()}
     pattern_2ms = dict(start, frame_offset=52000, tdd_period=7680, tdd_dl_len=4800)
     pattern_2_5ms = dict(pattern_2ms, tdd_period=9600, tdd_dl_len=6400)
     return {
-        "about": "5 ms SSB period with a 2 ms and then a 2.5 ms TDD pattern",
+        "about": "5 ms SSB period, 2 ms then 2.5 ms TDD pattern, lock_count 1",
         "config": start,
-        "segments": [(repeater(*donor, loop_delay=8 * 20, cp_delay=0, leak=False), 4)],
-        "expect": {"locks": [1000], "lag": 20},
+        "segments": [(stream, 4), (opening, 1)],
+        "expect": {"locks": [200], "lag": 20},
         "actions": [(AFTER_LOCK, 1, 8 * 200, pattern_2ms),
-                    (AFTER_LOCK, 1, 8 * (period + 7680 + 200), pattern_2_5ms)],
+                    (AFTER_LOCK, 1, 8 * (period + 7680), pattern_2_5ms)],
     }
 
 
@@ -153,10 +155,10 @@ def case_lag_high():
     period = 1024
     start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=255, freq_k=0,
                    quant_shift=13, search_en=1, pss_nid2=3, ssb_period=period,
-                   pss_threshold=400, lock_count=2, miss_limit=2)
+                   pss_threshold=400, lock_count=0, miss_limit=2)
     donor = ssb_period(period, [(200, 0, 100, 0)], seed=41, background=15)
     return {
-        "about": "loop delay of 127 history samples, cp_delay 255, N_ID(2) 3 read as 0",
+        "about": "loop delay of 127 history samples, cp_delay 255, pss_nid2 3, lock_count 0",
         "config": start,
         "segments": [(repeater(*donor, loop_delay=8 * 127, cp_delay=255), 5)],
         "expect": {"locks": [200], "lag": 127},
@@ -385,9 +387,11 @@ def run_case(name, spec):
         if start <= busy_until:
             continue
         busy_until = end
-        for stop in [epoch[3] for epoch in epochs if epoch[3] is not None]:
+        ends = [epoch[3] for epoch in epochs if epoch[3] is not None]
+        ends += [e.written for e in all_events if e.kind == "unlock"]
+        for stop in ends:
             if start - MARGIN < stop < end + MARGIN:
-                raise ValueError(f"{name}: search stops during the sweep at {event.h}")
+                raise ValueError(f"{name}: the sweep at {event.h} may be cut")
         sweeps.append({"h": event.h, "lag": lag, "mag": mag, "mags": sweep_mags,
                        "written": int(end) + 1})
 
