@@ -100,7 +100,7 @@ module canceller #(
     logic adapt_now;
     logic coef_clk;
 
-    // One update a sample, in the first cycle that e[n] is registered
+    // One update a sample, in the first cycle of e[n] on the residue registers
     assign adapt_now = residue_new & adapt_en & (adapt_force | dl_sync);
 
     clock_gate u_coef_gate (
@@ -158,8 +158,8 @@ module canceller #(
 
     // Multiplier j takes tap j + HALF in the second cycle of a sample
     // and tap j in the first cycle of the next. The older half goes
-    // first, so that the newest copy has a full cycle from the tap line
-    // head to the multiplier.
+    // first, because the newest copy enters the tap line only at the end
+    // of the older half's stage 1.
     logic signed [TAP_W-1:0] tap_product_i [HALF];
     logic signed [TAP_W-1:0] tap_product_q [HALF];
 
@@ -223,7 +223,7 @@ module canceller #(
     // The partial sum of the older half is taken in the second cycle.
     // In the first cycle of the next sample the newer half is added and
     // the sum is taken from rx as rx - (sum >>> 14) =
-    // (rx * 2^14 + 2^14 - 1 - sum) >>> 14, in one carry-save tree.
+    // (rx * 2^14 + 2^14 - 1 - sum) >>> 14, as one sum.
     logic signed [SUM_W-1:0]     partial_i;
     logic signed [SUM_W-1:0]     partial_q;
     logic signed [SUM_W-1:0]     partial_next_i;
