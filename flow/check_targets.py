@@ -579,10 +579,9 @@ def check_capture(check, design, masters, netlist):
             if comp["orient"] == "FS":
                 py = sram["height"] - py
             px, py = comp["x"] + px, comp["y"] + py
-            loads = [c for c, p in design["nets"][netlist.net_of[(name, pin)]]
-                     if c != name and c != "PIN" and FLOP.match(design["components"][c]["master"])]
+            loads = [c for c, p in design["nets"][netlist.net_of[(name, pin)]] if c not in (name, "PIN")]
             if not loads:
-                check.fault(f"{name}/{pin} drives no capture register")
+                check.fault(f"{name}/{pin} drives nothing")
                 continue
             for load in loads:
                 box = cell_box(design["components"][load], masters)
@@ -592,8 +591,8 @@ def check_capture(check, design, masters, netlist):
                 if distance > CAPTURE_REACH_UM:
                     far.append(load)
     if far:
-        check.fault(f"{len(far)} capture registers over {CAPTURE_REACH_UM:.0f} um from their dout0 pin, first {far[0]}")
-    check.note(f"{count} capture registers, farthest {worst:.1f} um from its dout0 pin")
+        check.fault(f"{len(far)} dout0 loads over {CAPTURE_REACH_UM:.0f} um from their pin, first {far[0]}")
+    check.note(f"{count} dout0 loads, farthest {worst:.1f} um from its pin")
 
 
 # ------------------------------------------------------------

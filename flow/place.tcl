@@ -59,9 +59,32 @@ puts "Regions: $outside of [dict size $register_region] registers outside their 
 # History capture registers
 # ------------------------------------------------------------
 
-# dout0 may drive about 100 um of route, so the register that captures
-# each bit is put at its pin, in three staggered rows along the bank edge.
+# dout0 may drive about 100 um of route, so the cells on each dout0 net
+# (the capture register, or the enable mux ahead of it) are put at the pin
+# in staggered rows along the bank edge, with the register behind its mux.
+proc put_at_pin {inst pin_x bank_box north row} {
+  set master [$inst getMaster]
+  set step [expr {round(($row * $::row_height + $::macro_halo) * $::dbu)}]
+  if {$north} {
+    set y [expr {[$bank_box yMin] - $step}]
+  } else {
+    set y [expr {[$bank_box yMax] + $step - [$master getHeight]}]
+  }
+  $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [$term getInst]
+    }
+  }
+  return $loads
+}
+
 set captured 0
+set capture_cells 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp $capture_units [$inst getName]]} {
     continue
@@ -75,27 +98,30 @@ foreach inst [$block getInsts] {
     }
     set pin_box [$term getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set row [expr {$bit % 3 + 1}]
-    set step [expr {round(($row * $row_height + $macro_halo) * $dbu)}]
-    foreach load [[$term getNet] getITerms] {
-      set flop [$load getInst]
-      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
+    foreach load [input_loads [$term getNet]] {
+      if {[[$load getMaster] isSequential]} {
+        put_at_pin $load $pin_x $box $north [expr {$bit % 3 + 1}]
+        incr captured
         continue
       }
-      set height [[$flop getMaster] getHeight]
-      set width  [[$flop getMaster] getWidth]
-      if {$north} {
-        set y [expr {[$box yMin] - $step}]
-      } else {
-        set y [expr {[$box yMax] + $step - $height}]
+      put_at_pin $load $pin_x $box $north [expr {$bit % 2 + 1}]
+      incr capture_cells
+      foreach output [$load getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+          continue
+        }
+        foreach register [input_loads [$output getNet]] {
+          if {[[$register getMaster] isSequential] && [regexp {u_hist} [$register getName]]} {
+            put_at_pin $register $pin_x $box $north [expr {$bit % 3 + 3}]
+            incr captured
+          }
+        }
       }
-      $flop setLocation [expr {$pin_x - $width / 2}] $y
-      incr captured
     }
     incr bit
   }
 }
-puts "Capture registers: $captured placed at the dout0 pins"
+puts "Capture registers: $captured registers and $capture_cells cells ahead of them placed at the dout0 pins"
 
 # ------------------------------------------------------------
 # Scan stitch
