@@ -25,16 +25,10 @@ module bank_request (
     end
   end
 
+  // the macro ignores both while csb is high
   always_ff @(posedge clk) begin
-    if (read | write) begin
-      addr <= row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write) begin
-      din <= write_data;
-    end
+    addr <= row;
+    din <= write_data;
   end
 
 endmodule

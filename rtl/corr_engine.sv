@@ -312,10 +312,8 @@ module corr_engine (
 
   // engine stage
   always_ff @(posedge clk) begin
-    for (int word = 0; word < 4; word++) begin
-      res_stage[32*word +: 32] <= res_bank_data[32*((word + int'(res_rotation[2])) % 4) +: 32];
-      cp_stage[32*word +: 32] <= cp_bank_data[32*((word + int'(cp_rotation[2])) % 4) +: 32];
-    end
+    res_stage <= rotate_words(res_bank_data, res_rotation[2]);
+    cp_stage <= rotate_words(cp_bank_data, cp_rotation[2]);
     res_last <= res_stage[127:96];
     cp_last <= cp_stage[127:96];
   end
@@ -584,8 +582,18 @@ module corr_engine (
   end
 
   // ===========================================================
-  // Lane terms
+  // Functions
   // ===========================================================
+
+  // word i of a read lies in bank (i + first word) mod 4
+  function automatic logic [127:0] rotate_words(input logic [127:0] banks, input logic [1:0] first);
+    case (first)
+      2'd0: rotate_words = banks;
+      2'd1: rotate_words = {banks[31:0], banks[127:32]};
+      2'd2: rotate_words = {banks[63:0], banks[127:64]};
+      default: rotate_words = {banks[95:0], banks[127:96]};
+    endcase
+  endfunction
 
   // x times the conjugate of a + jb, a = -1 where neg_i is set, b = -1 where neg_q is set
   function automatic logic signed [5:0] lane_i(input logic [7:0] sample, input logic neg_i, input logic neg_q);
