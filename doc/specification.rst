@@ -93,8 +93,9 @@ its synchronizer in reset. After scan_en falls, a two-flop synchronizer
 passes the fall to the counter, which then opens the gate for exactly two
 clock cycles, only in the OCC that test_dom_sel selects. The gated clock
 thus carries exactly two full-width pulses per capture. The first pulse
-starts between the 3rd and the 4th rising edge of the functional clock after
-scan_en falls.
+starts at the 3rd rising edge of the functional clock after scan_en falls,
+or at the 4th when the fall comes too close before the 1st edge to be taken
+there. The second pulse follows one period later.
 
 The tester holds scan_clk low for at least one functional clock period
 before and after each scan_en edge, and keeps scan_en low for at least 8
@@ -137,8 +138,10 @@ Table 4 gives the effect and the minimum length of each reset.
    =========  ===========  ===========================================================
 
 The minimum lengths cover the slowest synchronizer that each reset must
-cross: 200 ns is more than four clk_smp and four clk_core periods plus the
-release delay, and 600 ns is six clk_cfg periods.
+cross. 200 ns is more than four clk_smp and four clk_core periods plus the
+release delay, and two clk_cfg periods, in which the ring takes a domain
+reset through its own synchronizer (Section 8.4). 600 ns is six clk_cfg
+periods.
 
 The ring takes its first cfg_shift, cfg_update or cfg_capture on the 3rd
 rising clk_cfg edge after rst_cfg_n rises. A command at the 1st or 2nd edge
@@ -320,20 +323,27 @@ residues with res_valid = 1 that have a clamped component, and stops at
 
 The residue e[n] and the undelayed copy cp[n] of the same sample are rotated
 by the same phase before decimation, to move the donor SSB to the band
-centre. The phase is an 11-bit counter in units of 1/2048 cycle,
+centre. The phase is an 11-bit counter in units of 1/2048 cycle, cleared by
+rst_smp_n,
 
-  phi[n] = (n * freq_k) mod 2048
+  phi[0] = 0,  phi[n+1] = (phi[n] + freq_k) mod 2048
 
 where freq_k is the 11-bit ring field (two's complement, -1024 to 1023,
-for k times 15 kHz). The rotation uses the upper 7 bits of the phase,
-theta = 2 pi (phi >> 4) / 128, and a table of C = round(511 cos theta) and
-S = round(511 sin theta):
+for k times 15 kHz) as it stands at sample n. While freq_k is constant,
+phi[n] = (n * freq_k) mod 2048. A new freq_k changes the step from the next
+sample on, and the phase stays continuous. The rotation uses the upper 7
+bits of the phase, theta = 2 pi (phi >> 4) / 128, and a table of
+C = round(511 cos theta) and S = round(511 sin theta), rounded half away
+from zero:
 
   r_i = (x_i * C + x_q * S) >>> 9
   r_q = (x_q * C - x_i * S) >>> 9
 
 which is x times exp(-j theta), 13 bits per component. One rotator serves
-the residue and the copy in alternate cycles.
+the residue and the copy in alternate cycles. Operands, products and
+results are registered, so the rotated residue of a sample leaves three
+clk_smp cycles after the canceller's strobe of that sample, and the copy one
+cycle later.
 
 4.5 Decimator and quantizer
 ---------------------------
@@ -350,20 +360,32 @@ The DC gain is 512. The 4-bit quantizer gives
   q[m] = clamp(v[m] >>> quant_shift, -8, 7)
 
 with v read as a 22-bit two's complement number and quant_shift a 5-bit ring
-field. History sample m pairs the residue and the copy of input samples
-8m to 8m+7.
+field. quant_shift is taken once for each history sample, so that the
+residue and the copy of one word never use different shifts. History sample
+m pairs the residue and the copy of input samples 8m to 8m+7, and its word
+enters the FIFO seven clk_smp cycles after the canceller's strobe of input
+sample 8m+7.
 
 4.6 Sample FIFO
 ---------------
 
 Each history sample enters sample_fifo as one 16-bit word {cp_q, cp_i,
 res_q, res_i}, 4 bits each, one word every 16 clk_smp cycles. The FIFO has 8
-entries with Gray pointers. The write pointer reaches clk_core through
-three flops and the read pointer reaches clk_smp through three flops. The
-read side takes words as soon as they are visible. The FIFO never fills in
-operation: words arrive at 3.84 M/s and leave at up to 82 M/s. A word that
-arrives while the FIFO is full is dropped, and cannot happen in
-operation.
+entries with Gray pointers, and its storage has no reset. The write pointer
+reaches clk_core through three flops and the read pointer reaches clk_smp
+through three flops. The read side takes words as soon as they are visible.
+A word leaves through a read register, which is loaded once the
+synchronized write pointer shows the word, so the word is on the read port
+from the 4th clk_core edge after the clk_smp edge that wrote it, or the 5th
+when the first synchronizer stage resolves late. The FIFO never fills in
+operation: words arrive at 3.84 M/s and leave at up to 82 M/s. It holds 8
+words and one more in the read register, and a word that arrives while it
+is full is dropped, which cannot happen in operation.
+
+Each side takes the other side's reset pin through a two-flop synchronizer
+of both edges, and clears its pointers synchronously while that reset is
+asserted. A reset of either domain thus empties the FIFO, and no word is
+written until both sides are out of reset.
 
 5 Histories
 ===========
@@ -646,22 +668,31 @@ Bits 127:61 read as 0. A snapshot is at most 5 us old when it is captured.
 --------------
 
 cfg_update writes the staging register. When the staging register holds a
-new value and no handshake is open, it is copied into the shadow, and a
-four-phase request goes to each domain that is not in reset. Each domain
-acts only on the rising request: it copies the shadow, raises its
-acknowledge, and lowers it after the request falls. The shadow holds still
-while any handshake is open. A handshake with a domain that enters reset
-is dropped at once. The last value written by cfg_update thus always
-reaches both domains, and an update that arrives while a handshake is open
-is applied after it.
+new value and no handshake is open or waiting, it is copied into the
+shadow, and in the next clk_cfg cycle a four-phase request goes to each
+domain that is not in reset. Each domain acts only on the rising request:
+it copies the shadow, raises its acknowledge, and lowers it after the
+request falls. The shadow holds still while any handshake is open. The last
+value written by cfg_update thus always reaches both domains, and an update
+that arrives while a handshake is open is applied after it. A new
+configuration is in use in a domain within 2 clk_cfg cycles and 3 domain
+cycles after the cfg_update edge, and the handshake closes about 7 clk_cfg
+cycles after that edge.
 
-A domain that leaves reset raises a reload request, and the ring answers it
-with the same handshake and the current shadow. After any single reset
-every domain thus again holds the ring's current configuration. When
-rst_cfg_n is asserted, the requests fall at once, and the shadow and the
-staging register are cleared to the defaults two clk_cfg cycles later, so
-that no domain copies a shadow that is changing. After rst_cfg_n rises the
-defaults are sent to both domains as an update.
+The ring takes the reset of each domain through a two-flop synchronizer. A
+domain that is in reset there holds no handshake open, and its request is
+dropped. Its leaving reset is its reload request, which the ring answers
+with the same handshake and the current shadow, within 0.5 us of the
+release. After any single reset every domain thus again holds the ring's
+current configuration.
+
+When rst_cfg_n is asserted, the requests fall at once, and the staging
+register is cleared to the defaults with the ring. The shadow is cleared to
+the defaults only after the ring has seen the reset through a two-flop
+synchronizer of its own, two clk_cfg cycles later, so that no domain copies
+a shadow that is changing. After rst_cfg_n rises, the shadow, which then
+holds the defaults, is sent to both domains as a reload, within 0.6 us of
+the release.
 
 Status crosses back by the same four-phase handshake from each domain, which
 sends a new snapshot as soon as the previous one is acknowledged.
