@@ -17,7 +17,7 @@ module occ (
     sync_cell u_sync (
         .clk   (clk_func),
         .rst_n (!scan_en),
-        .d     (1'b1),
+        .d     (!scan_en),
         .q     (capture_start)
     );
 
