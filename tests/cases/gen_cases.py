@@ -36,7 +36,7 @@ AFTER_LOCK = 2
 
 # Event codes
 EVENT_CODES = {"search": 1, "stop": 2, "candidate": 3, "hit": 4, "miss": 5,
-               "drop": 6, "lock": 7, "confirm": 8, "unlock": 9}
+               "drop": 6, "lock": 7, "confirm": 8, "unlock": 9, "end": 10}
 
 # Config update reaches clk_core within about 1 us
 UPDATE_LATENCY = 4
@@ -359,9 +359,17 @@ def run_case(name, spec):
         stop = stops[index] if index < len(stops) else None
         first, last, events = run_epoch(mags, smp, begin, stop)
         epochs.append((begin, first, last, stop))
-        all_events += events
         if stop is not None:
-            all_events.append(model.Event("stop", last, written=stop))
+            all_events += events
+            all_events.append(model.Event("stop", last - 1, written=stop))
+            continue
+
+        # The last search runs until the tail ends, so only what shows before is expected
+        horizon = len(history["res_i"]) - MARGIN
+        times = model.output_times(first, len(mags) - first, begin)
+        final = first + int(np.searchsorted(times, horizon)) - 1
+        all_events += [e for e in events if e.written <= horizon]
+        all_events.append(model.Event("end", final, written=horizon))
     locks = [e for e in all_events if e.kind == "lock"]
     schedule = []
     for action in spec["actions"]:
@@ -386,6 +394,8 @@ def run_case(name, spec):
         end = max(start + 0.75 * model.LAGS, 4 * (((event.h + 127) >> 2) + 33))
         if start <= busy_until:
             continue
+        if end > total_written - MARGIN:
+            break
         busy_until = end
         ends = [epoch[3] for epoch in epochs if epoch[3] is not None]
         ends += [e.written for e in all_events if e.kind == "unlock"]
