@@ -151,6 +151,25 @@ def case_tdd():
     }
 
 
+def case_tdd_short():
+    period = 1024
+    start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=12, freq_k=-2,
+                   quant_shift=14, search_en=1, pss_nid2=1, ssb_period=period,
+                   pss_threshold=400, lock_count=2, miss_limit=2, frame_offset=0,
+                   tdd_period=7680, tdd_dl_len=0)
+    donor = ssb_period(period, [(250, 1, 200, -2)], seed=35)
+    pattern_2ms = dict(start, frame_offset=72800, tdd_period=7680, tdd_dl_len=3000)
+    pattern_2_5ms = dict(pattern_2ms, tdd_period=9600, tdd_dl_len=5200)
+    return {
+        "about": "2 ms and 2.5 ms TDD patterns over a 1,024-sample SSB period",
+        "config": start,
+        "segments": [(repeater(*donor, loop_delay=8 * 30, cp_delay=12), 20)],
+        "expect": {"locks": [250], "lag": 30},
+        "actions": [(AFTER_LOCK, 1, 8 * 200, pattern_2ms),
+                    (AFTER_LOCK, 1, 8 * (200 + 7680 + 400), pattern_2_5ms)],
+    }
+
+
 def case_lag_high():
     period = 1024
     start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=255, freq_k=0,
@@ -267,6 +286,7 @@ CASES = {
     "workload": case_workload,
     "raster": case_raster,
     "tdd": case_tdd,
+    "tdd_short": case_tdd_short,
     "lag_high": case_lag_high,
     "lag_zero": case_lag_zero,
     "search": case_search,
