@@ -41,9 +41,12 @@ if {[llength $macros] == 0} {
 # Outline
 # ------------------------------------------------------------
 
-# Rows are counted so that every SRAM top edge lies just above a line of the
-# router's 6.9 um cell grid. Edges 2.5 um or more above a line left too few
-# tracks across the macro edge and overflowed.
+# Every SRAM top edge must lie just above a line of the router's 6.9 um
+# cell grid, which counts from the die origin, as the rows do. Edges 2.5 um
+# or more above a line left too few tracks across the macro edge and
+# overflowed. The lower core margin is chosen for the south row, and the
+# row count is lowered until the north row fits too, which can leave the
+# die longer than 4:1.
 proc above_gcell {y} {
   set offset [expr {fmod($y, $::gcell_pitch)}]
   lassign $::macro_top_offset low high
@@ -54,36 +57,37 @@ set sram        [[lindex $macros 0] getMaster]
 set sram_width  [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set sram_rows   [expr {int(ceil($sram_height / $row_height - 1e-9))}]
-lassign $core_margin_rows  margin_bottom margin_top
-lassign $core_margin_sites margin_west margin_east
-
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_y0     [expr {$margin_bottom * $row_height}]
-while {![above_gcell [expr {$core_y0 + $sram_height}]]} {
-  incr margin_bottom
-  set core_y0 [expr {$margin_bottom * $row_height}]
-}
 
-set margin_x    [expr {($margin_west + $margin_east) * $site_width}]
-set margin_y    [expr {($margin_bottom + $margin_top) * $row_height}]
+set margin_sites [expr {int(ceil($strip_width / $site_width - 1e-9))}]
+set margin_x     [expr {2 * $margin_sites * $site_width}]
+set top_gap      [expr {$sram_rows * $row_height - $sram_height}]
+set margin_top   [expr {ceil(($strip_width - $top_gap) / $row_step - 1e-9) * $row_step}]
+set bottom_rows  [expr {int(ceil($strip_width / $row_height - 1e-9))}]
+while {![above_gcell [expr {$bottom_rows * $row_height + $sram_height}]]} {
+  incr bottom_rows
+}
+set core_y0 [expr {$bottom_rows * $row_height}]
+
+set margin_y    [expr {$core_y0 + $margin_top}]
 set height_goal [expr {(-$die_aspect_min * $margin_y + $margin_x
                         + sqrt(pow($die_aspect_min * $margin_y - $margin_x, 2)
                                + 4.0 * $die_aspect_min * $core_target))
                        / (2.0 * $die_aspect_min)}]
 set core_rows [expr {int(floor($height_goal / $row_height))}]
 while {1} {
-  set north_row [expr {$core_rows - $sram_rows}]
-  set north_top [expr {$core_y0 + $north_row * $row_height + $sram_height}]
+  set north_row  [expr {$core_rows - $sram_rows}]
+  set north_top  [expr {$core_y0 + $north_row * $row_height + $sram_height}]
   set core_sites [expr {int(ceil($core_target / ($core_rows * $row_height) / $site_width))}]
-  set die_width  [expr {($core_sites + $margin_west + $margin_east) * $site_width}]
-  set die_height [expr {($core_rows + $margin_bottom + $margin_top) * $row_height}]
+  set die_width  [expr {($core_sites + 2 * $margin_sites) * $site_width}]
+  set die_height [expr {$core_y0 + $core_rows * $row_height + $margin_top}]
   if {[above_gcell $north_top] && $die_width / $die_height >= $die_aspect_min} {
     break
   }
   incr core_rows -1
 }
 
-set core_x0 [expr {$margin_west * $site_width}]
+set core_x0 [expr {$margin_sites * $site_width}]
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
 

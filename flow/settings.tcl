@@ -47,9 +47,9 @@ set place_dir       [file join $build_root place]
 set core_utilization    0.45
 set die_aspect_min      4.0
 set row_height          2.72
+set row_step            0.34
 set site_width          0.46
-set core_margin_rows    {4 3}
-set core_margin_sites   {22 22}
+set strip_width         10.0
 
 # Macros
 # The history rows start at x 200 and stand 60 um apart, so the four
