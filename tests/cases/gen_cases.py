@@ -385,7 +385,7 @@ def run_case(name, spec):
             continue
 
         # The last search runs until the tail ends, so only what shows before is expected
-        horizon = len(history["res_i"]) - MARGIN
+        horizon = total_written - MARGIN
         times = model.output_times(first, len(mags) - first, begin)
         final = first + int(np.searchsorted(times, horizon)) - 1
         all_events += [e for e in events if e.written <= horizon]
