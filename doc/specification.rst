@@ -362,9 +362,10 @@ The DC gain is 512. The 4-bit quantizer gives
 with v read as a 22-bit two's complement number and quant_shift a 5-bit ring
 field. quant_shift is taken once for each history sample, so that the
 residue and the copy of one word never use different shifts. History sample
-m pairs the residue and the copy of input samples 8m to 8m+7, and its word
-enters the FIFO seven clk_smp cycles after the canceller's strobe of input
-sample 8m+7.
+m pairs the residue and the copy of input samples 8m to 8m+7. The
+integrators are pipelined and deliver a3[8m+7] with sample 8m+9, so the word
+of history sample m enters the FIFO 13 clk_smp cycles after the canceller's
+strobe of input sample 8m+7.
 
 4.6 Sample FIFO
 ---------------

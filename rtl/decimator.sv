@@ -15,10 +15,12 @@ module decimator (
 );
 
     // Residue and copy share the adders: each state pair swaps on every
-    // rotated sample, so the front register always holds the stream that
-    // arrives next. This relies on the rotator's strict residue, copy order.
+    // step, so the front register always holds the stream that comes
+    // next. This relies on the rotator's strict residue, copy order.
 
-    // integrators
+    // integrators, one adder each
+    // Each stage adds the previous value of the stage before it, so the
+    // third holds a3 two samples late.
     logic [21:0] input_i;
     logic [21:0] input_q;
     logic [21:0] front1_i;
@@ -33,22 +35,14 @@ module decimator (
     logic [21:0] back1_q;
     logic [21:0] back2_q;
     logic [21:0] back3_q;
-    logic [21:0] integral1_i;
-    logic [21:0] integral2_i;
     logic [21:0] integral3_i;
-    logic [21:0] integral1_q;
-    logic [21:0] integral2_q;
     logic [21:0] integral3_q;
 
     assign input_i = {{9{rotated_i[12]}}, rotated_i};
     assign input_q = {{9{rotated_q[12]}}, rotated_q};
 
-    assign integral1_i = front1_i + input_i;
-    assign integral2_i = front2_i + front1_i + input_i;
-    assign integral3_i = front3_i + front2_i + front1_i + input_i;
-    assign integral1_q = front1_q + input_q;
-    assign integral2_q = front2_q + front1_q + input_q;
-    assign integral3_q = front3_q + front2_q + front1_q + input_q;
+    assign integral3_i = front3_i + front2_i;
+    assign integral3_q = front3_q + front2_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -68,34 +62,40 @@ module decimator (
             front1_i <= back1_i;
             front2_i <= back2_i;
             front3_i <= back3_i;
-            back1_i  <= integral1_i;
-            back2_i  <= integral2_i;
+            back1_i  <= front1_i + input_i;
+            back2_i  <= front2_i + front1_i;
             back3_i  <= integral3_i;
             front1_q <= back1_q;
             front2_q <= back2_q;
             front3_q <= back3_q;
-            back1_q  <= integral1_q;
-            back2_q  <= integral2_q;
+            back1_q  <= front1_q + input_q;
+            back2_q  <= front2_q + front1_q;
             back3_q  <= integral3_q;
         end
     end
 
     // decimation phase
+    // a3[8m+7] comes out of the third stage at sample 8m+9.
     logic [2:0] sample_count;
+    logic       filled;
     logic       copy_due;
     logic       take_residue;
     logic       take_copy;
 
-    assign take_residue = rotated_valid && !rotated_copy && (sample_count == 3'd7);
+    assign take_residue = rotated_valid && !rotated_copy && filled && (sample_count == 3'd1);
     assign take_copy    = rotated_valid && rotated_copy && copy_due;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_count <= 3'd0;
+            filled       <= 1'b0;
             copy_due     <= 1'b0;
         end else begin
             if (rotated_valid && !rotated_copy) begin
                 sample_count <= sample_count + 3'd1;
+                if (sample_count == 3'd7) begin
+                    filled <= 1'b1;
+                end
             end
             if (take_residue) begin
                 copy_due <= 1'b1;
@@ -108,89 +108,120 @@ module decimator (
     // decimated integrator output
     logic [21:0] decimated_i;
     logic [21:0] decimated_q;
-    logic        comb_valid;
-    logic        comb_copy;
+    logic        comb1_valid;
+    logic        comb1_copy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decimated_i <= '0;
             decimated_q <= '0;
-            comb_valid  <= 1'b0;
-            comb_copy   <= 1'b0;
+            comb1_valid <= 1'b0;
+            comb1_copy  <= 1'b0;
         end else begin
             if (take_residue || take_copy) begin
                 decimated_i <= integral3_i;
                 decimated_q <= integral3_q;
             end
-            comb_valid <= take_residue || take_copy;
-            comb_copy  <= take_copy;
+            comb1_valid <= take_residue || take_copy;
+            comb1_copy  <= take_copy;
         end
     end
 
-    // combs, swapped like the integrators
-    logic [21:0] comb_front0_i;
-    logic [21:0] comb_front1_i;
-    logic [21:0] comb_front2_i;
-    logic [21:0] comb_back0_i;
-    logic [21:0] comb_back1_i;
-    logic [21:0] comb_back2_i;
-    logic [21:0] comb_front0_q;
-    logic [21:0] comb_front1_q;
-    logic [21:0] comb_front2_q;
-    logic [21:0] comb_back0_q;
-    logic [21:0] comb_back1_q;
-    logic [21:0] comb_back2_q;
-    logic [21:0] difference1_i;
-    logic [21:0] difference2_i;
-    logic [21:0] difference3_i;
-    logic [21:0] difference1_q;
-    logic [21:0] difference2_q;
-    logic [21:0] difference3_q;
-
-    assign difference1_i = decimated_i - comb_front0_i;
-    assign difference2_i = decimated_i - comb_front0_i - comb_front1_i;
-    assign difference3_i = decimated_i - comb_front0_i - comb_front1_i - comb_front2_i;
-    assign difference1_q = decimated_q - comb_front0_q;
-    assign difference2_q = decimated_q - comb_front0_q - comb_front1_q;
-    assign difference3_q = decimated_q - comb_front0_q - comb_front1_q - comb_front2_q;
-
-    logic [21:0] filtered_i;
-    logic [21:0] filtered_q;
-    logic        quant_valid;
-    logic        quant_copy;
-    logic [4:0]  shift_hold;
+    // combs, one a cycle, swapped like the integrators
+    logic [21:0] delay1_front_i;
+    logic [21:0] delay1_back_i;
+    logic [21:0] delay1_front_q;
+    logic [21:0] delay1_back_q;
+    logic [21:0] comb1_i;
+    logic [21:0] comb1_q;
+    logic        comb2_valid;
+    logic        comb2_copy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            comb_front0_i <= '0;
-            comb_front1_i <= '0;
-            comb_front2_i <= '0;
-            comb_back0_i  <= '0;
-            comb_back1_i  <= '0;
-            comb_back2_i  <= '0;
-            comb_front0_q <= '0;
-            comb_front1_q <= '0;
-            comb_front2_q <= '0;
-            comb_back0_q  <= '0;
-            comb_back1_q  <= '0;
-            comb_back2_q  <= '0;
-            filtered_i    <= '0;
-            filtered_q    <= '0;
-        end else if (comb_valid) begin
-            comb_front0_i <= comb_back0_i;
-            comb_front1_i <= comb_back1_i;
-            comb_front2_i <= comb_back2_i;
-            comb_back0_i  <= decimated_i;
-            comb_back1_i  <= difference1_i;
-            comb_back2_i  <= difference2_i;
-            comb_front0_q <= comb_back0_q;
-            comb_front1_q <= comb_back1_q;
-            comb_front2_q <= comb_back2_q;
-            comb_back0_q  <= decimated_q;
-            comb_back1_q  <= difference1_q;
-            comb_back2_q  <= difference2_q;
-            filtered_i    <= difference3_i;
-            filtered_q    <= difference3_q;
+            delay1_front_i <= '0;
+            delay1_back_i  <= '0;
+            delay1_front_q <= '0;
+            delay1_back_q  <= '0;
+            comb1_i        <= '0;
+            comb1_q        <= '0;
+        end else if (comb1_valid) begin
+            delay1_front_i <= delay1_back_i;
+            delay1_back_i  <= decimated_i;
+            delay1_front_q <= delay1_back_q;
+            delay1_back_q  <= decimated_q;
+            comb1_i        <= decimated_i - delay1_front_i;
+            comb1_q        <= decimated_q - delay1_front_q;
+        end
+    end
+
+    logic [21:0] delay2_front_i;
+    logic [21:0] delay2_back_i;
+    logic [21:0] delay2_front_q;
+    logic [21:0] delay2_back_q;
+    logic [21:0] comb2_i;
+    logic [21:0] comb2_q;
+    logic        comb3_valid;
+    logic        comb3_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay2_front_i <= '0;
+            delay2_back_i  <= '0;
+            delay2_front_q <= '0;
+            delay2_back_q  <= '0;
+            comb2_i        <= '0;
+            comb2_q        <= '0;
+        end else if (comb2_valid) begin
+            delay2_front_i <= delay2_back_i;
+            delay2_back_i  <= comb1_i;
+            delay2_front_q <= delay2_back_q;
+            delay2_back_q  <= comb1_q;
+            comb2_i        <= comb1_i - delay2_front_i;
+            comb2_q        <= comb1_q - delay2_front_q;
+        end
+    end
+
+    logic [21:0] delay3_front_i;
+    logic [21:0] delay3_back_i;
+    logic [21:0] delay3_front_q;
+    logic [21:0] delay3_back_q;
+    logic [21:0] filtered_i;
+    logic [21:0] filtered_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay3_front_i <= '0;
+            delay3_back_i  <= '0;
+            delay3_front_q <= '0;
+            delay3_back_q  <= '0;
+            filtered_i     <= '0;
+            filtered_q     <= '0;
+        end else if (comb3_valid) begin
+            delay3_front_i <= delay3_back_i;
+            delay3_back_i  <= comb2_i;
+            delay3_front_q <= delay3_back_q;
+            delay3_back_q  <= comb2_q;
+            filtered_i     <= comb2_i - delay3_front_i;
+            filtered_q     <= comb2_q - delay3_front_q;
+        end
+    end
+
+    logic       quant_valid;
+    logic       quant_copy;
+    logic [4:0] shift_hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            comb2_valid <= 1'b0;
+            comb2_copy  <= 1'b0;
+            comb3_valid <= 1'b0;
+            comb3_copy  <= 1'b0;
+        end else begin
+            comb2_valid <= comb1_valid;
+            comb2_copy  <= comb1_copy;
+            comb3_valid <= comb2_valid;
+            comb3_copy  <= comb2_copy;
         end
     end
 
@@ -201,9 +232,9 @@ module decimator (
             quant_copy  <= 1'b0;
             shift_hold  <= 5'd0;
         end else begin
-            quant_valid <= comb_valid;
-            quant_copy  <= comb_copy;
-            if (comb_valid && !comb_copy) begin
+            quant_valid <= comb3_valid;
+            quant_copy  <= comb3_copy;
+            if (comb3_valid && !comb3_copy) begin
                 shift_hold <= quant_shift;
             end
         end
