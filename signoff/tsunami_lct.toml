@@ -56,6 +56,100 @@ name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
 reason = "Liberty limits these SRAM pins to 0.04 ns, the edge of its own tables, which no kit cell meets; the SDC holds them to 0.5 ns"
 
 # -------------------------------------------------------------
+# Crossings
+# -------------------------------------------------------------
+
+# Test modes first: there test_mode bypasses the reset synchronizers, and
+# the tester holds the functional inputs, test_dom_sel and the resets
+# still while the clocks pulse.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins and holds it while the clocks pulse"
+
+[[crossing]]
+scheme = "static"
+from   = ["rx_*", "cp_*", "smp_valid", "cfg_sdi", "cfg_shift", "cfg_update", "cfg_capture"]
+modes  = ["shift", "capture"]
+reason = "the tester holds the functional inputs still through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["scan_en"]
+to     = ["u_occ_core.u_sync.stage", "u_occ_smp.u_sync.stage"]
+modes  = ["capture"]
+reason = "the scan_en fall reaches each OCC pulse counter through a two-flop synchronizer of its functional clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_en"]
+modes  = ["capture"]
+reason = "scan_en reaches every scan enable, clock gate test enable and OCC counter reset while the OCC gates are closed; the gates open only two synchronizer stages after its fall, and the constraints bound it below that"
+
+# Sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+stages = 3
+reason = "Gray FIFO pointers, each bit through three flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "FIFO words, held until the synchronized write pointer shows them to the read side"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_req", "u_ring.smp_req", "u_ring.core_sts_ack", "u_ring.smp_sts_ack"]
+reason = "four-phase configuration requests and status acknowledges from clk_cfg into each fast domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_core.cfg_ack", "u_cfg_smp.cfg_ack", "u_cfg_core.sts_req", "u_cfg_smp.sts_req"]
+reason = "four-phase configuration acknowledges and status requests from each fast domain into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_shadow", "u_ring.smp_shadow"]
+reason = "configuration shadow, held while a request is open and copied on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_core.sts_hold", "u_cfg_smp.sts_hold"]
+reason = "status snapshot, held while its request is open and copied on the synchronized rising request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_core.stage", "u_rst_smp.stage"]
+reason = "reset state of each fast domain into clk_cfg, so that the ring drops a handshake with a domain in reset"
+
+# Downlink state
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_est.sts_tdd_dl"]
+reason = "downlink state from clk_core into clk_smp through a two-flop synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_smp_n", "rst_core_n"]
+to     = ["u_smp_rst_in_core.stage", "u_core_rst_in_smp.stage"]
+reason = "FIFO clear: each fast domain takes the other one's reset pin through a level synchronizer of both edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_dom_sel"]
+reason = "the tester sets the capture domain before scan_en falls and holds it through the pattern"
+
+# -------------------------------------------------------------
 # Scan
 # -------------------------------------------------------------
 
