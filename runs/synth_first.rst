@@ -77,14 +77,14 @@ Table 3 gives the worst setup path of each clock.
 
 .. table:: Table 3. Worst path per clock after synthesis
 
-   ========  =======  ========  ==========================================================================
-   Clock     Mode     Slack, ns Path
-   ========  =======  ========  ==========================================================================
-   clk_core  func     -0.043    u_cfg_core.sts_loaded to u_cfg_core.sts_hold[0]/DE, one nor4b_1 for 45 pins
-   clk_smp   func     +1.758    u_shift.sine[2] to u_shift.product_is[20]
-   clk_cfg   func     +44.40    cfg_capture to u_ring.ring[27]
-   scan_clk  shift    +22.60    u_hist.u_cp_capture0.data[0]/D
-   ========  =======  ========  ==========================================================================
+   ========  =======  =========  ==========================================================================
+   Clock     Mode     Slack, ns  Path
+   ========  =======  =========  ==========================================================================
+   clk_core  func     -0.043     u_cfg_core.sts_loaded to u_cfg_core.sts_hold[0]/DE, one nor4b_1 for 45 pins
+   clk_smp   func     +1.758     u_shift.sine[2] to u_shift.product_is[20]
+   clk_cfg   func     +44.40     cfg_capture to u_ring.ring[27]
+   scan_clk  shift    +22.60     u_hist.u_cp_capture0.data[0]/D
+   ========  =======  =========  ==========================================================================
 
 The only clk_core miss lies on a net of 45 enable pins that synthesis left
 unbuffered for layout (slew 10.3 ns), so it is no logic depth. The
