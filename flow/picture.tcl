@@ -11,6 +11,6 @@ read_def [file join $place_dir $design.def]
 
 set picture [env_or LAYOUT_PICTURE [file join $place_dir placed.png]]
 # Supplies hidden
-save_image -width 1600 \
+save_image -width 2200 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $picture

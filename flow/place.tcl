@@ -159,12 +159,13 @@ write_verilog -remove_cells [list $tap_master $endcap_master] [file join $place_
 report_design_area
 estimate_parasitics -placement
 foreach clock {clk_core clk_smp clk_cfg} {
-  set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
+  set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
   if {[llength $paths] == 0} {
-    puts "Placed slack: $clock no constrained path"
-  } else {
-    puts [format "Placed slack: %-8s WNS %.3f ns" $clock [get_property [lindex $paths 0] slack]]
+    error "no constrained path on $clock"
   }
+  set path [lindex $paths 0]
+  puts [format "Placed slack: %-8s WNS %7.3f ns at %s" $clock [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
 }
 report_tns
 report_worst_slack -max
