@@ -28,9 +28,11 @@ $(PDN_ODB): $(SCAN_ODB)
 	$(LAYOUT_ENV) $(call layout_run,flow/pdn.tcl,$(PDN_DIR)/pdn.log) > /dev/null
 	test -s $@ && test -s signoff/$(TOP).power.toml
 
-# The picture is drawn by OpenROAD itself, which reads the placed DEF.
+# OpenROAD draws the placed DEF large enough to show the cells, and the
+# picture is then scaled down to a small file.
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$(PLACED_PICTURE) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$(PLACE_DIR)/placed.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
 	    { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	magick $(PLACE_DIR)/placed.png -resize 1400x -colors 32 $(PLACED_PICTURE)
 	test -s $(PLACED_PICTURE)
