@@ -29,8 +29,11 @@ sdc  = ["constraints/capture.sdc"]
 # Macros
 # -------------------------------------------------------------
 
+# The kit's model prints every access; this one keeps its edges and delays
+# and runs the testbench twice as fast.
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram_macro_model.v"]
 
 # -------------------------------------------------------------
 # Timing
