@@ -113,7 +113,9 @@ At 8 taps the design comes nearest the planned 36,000 cells, 1,433 below
 it; 10 taps lie 3,554 above. The counts were taken while the RTL was still
 changing, and a run a few minutes earlier at 8 taps gave 33,728 cells.
 
-Chosen CANCEL_TAPS: open.
+Chosen CANCEL_TAPS: 8, the RTL default. The taps then cover 8 times
+32.6 ns, or 260 ns of leakage spread. Scan flops add area but no cells,
+so the choice holds through the scan swap.
 
 5 Not checked
 =============
