@@ -179,7 +179,8 @@ proc connect_pin {inst pin net} {
 
 set enable_net [port_net $scan_enable_port]
 set chain_file [open [file join $place_dir scan_chains.txt] w]
-puts $chain_file "# Scan chains in shift order, scan_in end first, written by flow/scan_stitch.tcl"
+puts $chain_file "# Scan chains written by flow/scan_stitch.tcl"
+puts $chain_file "# chain INDEX CLOCK LENGTH SCAN_IN SCAN_OUT, then its flops from scan_in to scan_out"
 set index 0
 foreach entry $chains {
   lassign $entry clock chain
@@ -196,7 +197,7 @@ foreach entry $chains {
       set net [odb::dbNet_create $block "scan_chain${index}_[$inst getId]"]
       $q connect $net
     }
-    puts $chain_file "  [$inst getName]"
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
 
   # The scan output leaves its tie-off for the chain's last flop.
