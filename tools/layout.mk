@@ -14,7 +14,7 @@ PLACED_PICTURE := doc/placed.png
 # starts from the grid's checkpoint.
 floorplan: $(PDN_ODB)
 
-$(PLACED_DEF): $(PDN_ODB)
+$(PLACED_DEF) $(PLACE_DIR)/inputs.sha256: $(PDN_ODB)
 
 $(SCAN_ODB): $(FLOORPLAN_DEF) $(wildcard flow/*.tcl)
 	@mkdir -p $(@D)
