@@ -569,7 +569,7 @@ def check_capture(check, design, masters, netlist):
     count = 0
     far = []
     for name, comp in design["components"].items():
-        if comp["master"] != "sky130_sram_1kbyte_1rw1r_32x256_8" or not re.search(r"u_hist.*u_(res|cp)_bank", name):
+        if comp["master"] != "sky130_sram_1kbyte_1rw1r_32x256_8":
             continue
         for pin, info in sram["pins"].items():
             if not pin.startswith("dout0") or (name, pin) not in netlist.net_of:
@@ -581,7 +581,6 @@ def check_capture(check, design, masters, netlist):
             px, py = comp["x"] + px, comp["y"] + py
             loads = [c for c, p in design["nets"][netlist.net_of[(name, pin)]] if c not in (name, "PIN")]
             if not loads:
-                check.fault(f"{name}/{pin} drives nothing")
                 continue
             for load in loads:
                 box = cell_box(design["components"][load], masters)

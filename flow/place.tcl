@@ -56,7 +56,7 @@ dict for {name span} $register_region {
 puts "Regions: $outside of [dict size $register_region] registers outside their region"
 
 # ------------------------------------------------------------
-# History capture registers
+# SRAM capture registers
 # ------------------------------------------------------------
 
 # dout0 may drive about 100 um of route, so the cells on each dout0 net
@@ -86,7 +86,7 @@ proc input_loads {net} {
 set captured 0
 set capture_cells 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![regexp $capture_units [$inst getName]]} {
+  if {![[$inst getMaster] isBlock] || ![regexp $capture_macros [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
           continue
         }
         foreach register [input_loads [$output getNet]] {
-          if {[[$register getMaster] isSequential] && [regexp {u_hist} [$register getName]]} {
+          if {[[$register getMaster] isSequential] && [regexp $capture_units [$register getName]]} {
             put_at_pin $register $pin_x $box $north [expr {$bit % 3 + 3}]
             incr captured
           }
