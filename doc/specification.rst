@@ -580,8 +580,8 @@ then on, while locked,
   a multiple of 1,920 (0.5 ms, one slot at 30 kHz subcarrier spacing).
 
 tdd_period must divide 76,800. The outputs follow T within 40 clk_core
-cycles. When the outputs become inactive they fall without a switch
-pulse. The downlink state passes to clk_smp through a two-flop
+cycles. When the lock is lost, sts_tdd_dl falls with a switch pulse if it
+was 1. The downlink state passes to clk_smp through a two-flop
 synchronizer.
 
 7.6 Status and reset values

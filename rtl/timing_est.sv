@@ -544,9 +544,13 @@ module timing_est (
       sts_tdd_dl <= 1'b0;
       sts_tdd_switch <= 1'b0;
       sts_slot_start <= 1'b0;
-    end else if (clear | (decide & (lock_now | unlock_now)) | (state != STATE_LOCKED)) begin
+    end else if (clear) begin
       sts_tdd_dl <= 1'b0;
       sts_tdd_switch <= 1'b0;
+      sts_slot_start <= 1'b0;
+    end else if ((decide & (lock_now | unlock_now)) | (state != STATE_LOCKED)) begin
+      sts_tdd_dl <= 1'b0;
+      sts_tdd_switch <= sts_tdd_dl;
       sts_slot_start <= 1'b0;
     end else begin
       sts_tdd_switch <= 1'b0;
