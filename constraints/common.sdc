@@ -1,5 +1,5 @@
 # =============================================================
-# common.sdc  Drive, loads, derates and asynchronous inputs
+# common.sdc  Port drive, loads, derates and slew limit
 # =============================================================
 
 # Port drive and load
@@ -24,21 +24,3 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram_cell]
 # whole design is held to 0.5 ns, the SRAM's default for its other pins,
 # and those pins are listed in the sign-off configuration.
 set_max_transition 0.5 [current_design]
-
-# -------------------------------------------------------------
-# Asynchronous inputs
-# -------------------------------------------------------------
-
-# Resets are asserted asynchronously. In func mode each pin reaches its
-# own reset synchronizer and the level synchronizer of the FIFO clear in
-# the other fast domain, and in the test modes, where the synchronizers are
-# bypassed, every register. The bound keeps a release within one clk_core
-# period of every register that it reaches, and the hold check is cut.
-set reset_inputs [get_ports {rst_core_n rst_smp_n rst_cfg_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
-
-# test_dom_sel is set before scan_en falls and held through the pattern,
-# so it is only bounded, and its hold check is cut.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_dom_sel*]
-set_false_path -hold -from [get_ports test_dom_sel*]

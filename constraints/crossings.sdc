@@ -1,5 +1,5 @@
 # =============================================================
-# crossings.sdc  Clock domain crossings and idle scan ports
+# crossings.sdc  Clock crossings, asynchronous inputs, idle scan
 # =============================================================
 
 # Every crossing below passes a synchronizer, or carries held data that a
@@ -24,10 +24,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # clk_cfg and the fast domains
 # -------------------------------------------------------------
 
-# Configuration request and shadow into clk_core and clk_smp, their
-# acknowledges and the status snapshots back into clk_cfg. The held data
-# settles within one clk_core period, well ahead of the two synchronizer
-# stages that its request or acknowledge takes.
+# Configuration requests and shadow into clk_core and clk_smp, their
+# acknowledges, the status snapshots and the domain reset states back into
+# clk_cfg. The held data settles within one clk_core period, well ahead of
+# the two synchronizer stages that its request or acknowledge takes.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
@@ -38,14 +38,34 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clo
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
 
 # -------------------------------------------------------------
-# Scan ports outside shift
+# Resets and test_dom_sel
 # -------------------------------------------------------------
 
-# The tester drives scan_in and reads scan_out only while it shifts. In
-# this mode scan_in reaches only scan inputs that scan_en deselects, and
-# scan_out carries the chain ends to no one, so both are bounded and their
-# hold checks cut.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# Each reset is given a clocked start in its own domain only so that the
+# timer counts its endpoints as constrained. In func mode a reset pin
+# reaches its own reset synchronizer and the level synchronizer of the FIFO
+# clear in the other fast domain, in capture mode every register through
+# the bypass. The bound replaces the clock relation and keeps a release
+# within one clk_core period of every register, and the hold check is cut.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_smp  [get_ports rst_smp_n]
+set_input_delay 0.0 -clock clk_cfg  [get_ports rst_cfg_n]
+set reset_inputs [get_ports {rst_core_n rst_smp_n rst_cfg_n}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# test_dom_sel is set before scan_en falls and held through the pattern.
+# It starts on clk_core for the same reason as the resets, is bounded, and
+# its hold check is cut.
+set_input_delay 0.0 -clock clk_core [get_ports test_dom_sel*]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_dom_sel*]
+set_false_path -hold -from [get_ports test_dom_sel*]
+
+# -------------------------------------------------------------
+# Scan outputs
+# -------------------------------------------------------------
+
+# The tester reads scan_out only while it shifts. Here the chain ends
+# drive it to no one, so it is bounded and its hold check cut.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -34,6 +34,10 @@ set_case_analysis 0 [get_pins u_occ_core.u_mux.u_cell/S]
 set_case_analysis 0 [get_pins u_occ_smp.u_mux.u_cell/S]
 set_case_analysis 0 [get_pins u_cfg_clk_mux.u_cell/S]
 
+# The tester drives scan_in only while it shifts, so it is held low here
+# and the scan inputs that it reaches stay untimed.
+set_case_analysis 0 [get_ports scan_in*]
+
 source [file join $constraints common.sdc]
 
 # Mean arrival helper
@@ -77,7 +81,7 @@ set_output_delay {*}$cfg_outside -max 50.0 [get_ports cfg_sdo]
 set_output_delay {*}$cfg_outside -min 0.0  [get_ports cfg_sdo]
 
 # -------------------------------------------------------------
-# Crossings and idle scan ports
+# Crossings, asynchronous inputs and scan outputs
 # -------------------------------------------------------------
 
 source [file join $constraints crossings.sdc]

@@ -51,4 +51,35 @@ set_output_delay -clock scan_clk -min 5.0 [get_ports scan_out*]
 # Functional ports
 # -------------------------------------------------------------
 
-source [file join $constraints held_ports.sdc]
+# The tester holds the functional inputs still and strobes no functional
+# output while it shifts. The inputs start on scan_clk only so that the
+# timer counts their endpoints as constrained. All are bounded and their
+# hold checks cut.
+set held_inputs [get_ports {rx_* cp_* smp_valid cfg_sdi cfg_shift cfg_update cfg_capture}]
+set_input_delay 0.0 -clock scan_clk $held_inputs
+set_max_delay 10.0 -ignore_clock_latency -from $held_inputs
+set_false_path -hold -from $held_inputs
+
+# Functional outputs, strobed by no one here
+set ignored_outputs [get_ports {res_* sts_* cfg_sdo}]
+set_max_delay 10.0 -ignore_clock_latency -to $ignored_outputs
+set_false_path -hold -to $ignored_outputs
+
+# -------------------------------------------------------------
+# Resets and test_dom_sel
+# -------------------------------------------------------------
+
+# test_mode bypasses the reset synchronizers, so each reset pin reaches
+# every register of its domain. The resets start on scan_clk, which clocks
+# those registers here, and test_dom_sel on clk_core, which clocks the OCC
+# counters that read it, only so that the timer counts their endpoints as
+# constrained. Both are bounded and their hold checks cut.
+set reset_inputs [get_ports {rst_core_n rst_smp_n rst_cfg_n}]
+set_input_delay 0.0 -clock scan_clk $reset_inputs
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# test_dom_sel into the OCC counters, which scan_en holds in reset
+set_input_delay 0.0 -clock clk_core [get_ports test_dom_sel*]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_dom_sel*]
+set_false_path -hold -from [get_ports test_dom_sel*]
