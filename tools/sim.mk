@@ -1,0 +1,89 @@
+# =============================================================
+# sim.mk  Testbench builds and runs in Verilator and Poppy
+# =============================================================
+
+# Include from the project root: make -f tools/sim.mk bench
+# Verilator builds the bench the way sign-off does. Poppy runs it in
+# four states, which shows unknown values that Verilator hides.
+
+PDK_ROOT     ?= /opt/pdk
+SIM_BUILD    ?= build/tb
+BENCH_TOP    := tsunami_lct_tb
+BENCH_FILES  := tb/lct_bench_pkg.sv tb/tsunami_lct_tb.sv
+RTL_FILES     = $(shell cat rtl/files.f)
+CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+SIM_THREADS  ?= 2
+
+# run list, as the sign-off configuration lists it
+BENCH_RUNS   := workload resets crossings ring raster tdd lags search swap relock saturation
+SEED         ?= 1
+PERIOD_NS    ?= 12.195
+
+# Poppy runs: a short four-state run of every run's start, and one
+# from a random start state of the design
+POPPY_RUNS   ?= resets ring
+POPPY_SEED   ?= 3
+
+VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-poppy bench-poppy-random bench-clean
+
+# -----------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------
+
+$(VERILATOR_BIN): $(BENCH_FILES) $(RTL_FILES) rtl/files.f
+	@mkdir -p $(SIM_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  $(CELL_DEFINES) --top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator -j $(SIM_THREADS) \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+	  || (tail -30 $(SIM_BUILD)/verilator/build.log; exit 1)
+
+bench-build: $(VERILATOR_BIN)
+
+# every run from the project root; a run passes when its last line is BENCH PASS
+bench: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_BIN) +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/logs/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$$run.log | tail -1); \
+	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+bench-run-%: $(VERILATOR_BIN)
+	$(VERILATOR_BIN) +test=$* +seed=$(SEED) +period_ns=$(PERIOD_NS)
+
+# -----------------------------------------------------------------
+# Poppy, four states
+# -----------------------------------------------------------------
+
+$(SIM_BUILD)/poppy/files.f: $(BENCH_FILES) rtl/files.f
+	@mkdir -p $(SIM_BUILD)/poppy
+	@printf '%s\n' $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $@
+
+bench-poppy: $(SIM_BUILD)/poppy/files.f
+	@status=0; for run in $(POPPY_RUNS); do \
+	  poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
+	    --build-threads $(SIM_THREADS) +test=$$run +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +short \
+	    > $(SIM_BUILD)/poppy/$$run.log 2>&1 || status=1; \
+	  last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/$$run.log | tail -1); \
+	  printf '%-12s %s\n' $$run "$$last"; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+bench-poppy-random: $(SIM_BUILD)/poppy/files.f
+	poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
+	  --build-threads $(SIM_THREADS) --two-state=random:$(POPPY_SEED) --two-state-module tsunami_lct \
+	  +test=resets +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +short \
+	  > $(SIM_BUILD)/poppy/random.log 2>&1; \
+	last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/random.log | tail -1); echo "random start: $$last"; \
+	test "$$last" = "BENCH PASS"
+
+bench-clean:
+	rm -rf $(SIM_BUILD)
