@@ -27,6 +27,7 @@ UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.005
 CLOCK_CORE_HEIGHT = 0.05
 BANK_GAP_TOLERANCE_UM = 1.0
+SCAN_ENABLE_FANOUT = 50
 
 
 class Check:
@@ -544,6 +545,9 @@ def check_chains(check, design, netlist, settings, clocks, chain_file):
             check.fault(f"{clock} chains {values} differ by {100 * spread:.1f}%")
     check.note("chains: " + ", ".join(f"{index} {clock} {len(chain)}" for index, clock, chain in chains))
 
+    enable_loads = len(design["nets"].get(netlist.port_net.get(enable), [])) - 1
+    if enable_loads > SCAN_ENABLE_FANOUT:
+        check.fault(f"{enable} drives {enable_loads} pins without a buffer tree")
     for flop in scan_flops:
         source = netlist.through_buffers(flop, "SCE")
         if source is None or source != ("PIN", enable):

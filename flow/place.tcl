@@ -137,7 +137,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # scan enables on one wire. It is freed while repair builds its tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
-set_max_fanout $max_fanout [current_design]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

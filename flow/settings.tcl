@@ -109,4 +109,3 @@ set scan_strip_width    40.0
 set place_density       0.60
 set capture_macros      {u_hist.*u_(res|cp)_bank|u_front.*u_delay_ram}
 set capture_units       {u_hist|u_front}
-set max_fanout          24
