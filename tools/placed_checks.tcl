@@ -28,14 +28,64 @@ proc fault {text} {
 # Unconstrained endpoints
 # -------------------------------------------------------------
 
+# check_setup also lists endpoints that only a set_max_delay bounds, and scan
+# and data inputs of scan flops that the mode's scan_en deselects. Both are
+# taken as constrained: the first by its finite slack, the second by the
+# constant on the flop's SCE pin.
+proc deselected {pin} {
+    set name [get_name [get_property $pin liberty_port]]
+    set enable [get_pins -quiet [get_full_name [get_property $pin instance]]/SCE]
+    if {$enable eq "" || $name ni {D SCD}} {
+        return 0
+    }
+    set value [sta::pin_case_logic_value $enable]
+    return [expr {($name eq "SCD" && $value eq "0") || ($name eq "D" && $value eq "1")}]
+}
+
 set report $::env(CHECK_REPORT)
 check_setup -verbose -unconstrained_endpoints > $report
 set handle [open $report r]
-set text [read $handle]
+set lines [split [string trim [read $handle]] "\n"]
 close $handle
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count]} {
-    fault "$count unconstrained endpoints in [file tail $sdc_file]"
-    puts $text
+set listed {}
+set count 0
+foreach line $lines {
+    if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} {
+        continue
+    }
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend listed $name
+    } elseif {[string trim $line] ne ""} {
+        fault "unread line in the endpoint report: $line"
+    }
+}
+if {[llength $listed] != $count} {
+    fault "the endpoint report lists [llength $listed] pins for a count of $count"
+}
+set bounded 0
+set unselected 0
+set open_ends {}
+foreach name $listed {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        lappend open_ends $name
+    } elseif {[get_property $pin slack_max] ne "INF"} {
+        incr bounded
+    } elseif {[get_property $pin is_port] == 0 && [deselected $pin]} {
+        incr unselected
+    } else {
+        lappend open_ends $name
+    }
+}
+puts "endpoints listed by check_setup: $count, bounded by a path delay: $bounded, deselected by scan_en: $unselected"
+if {[llength $open_ends]} {
+    fault "[llength $open_ends] unconstrained endpoints in [file tail $sdc_file]"
+    foreach name [lrange $open_ends 0 19] {
+        puts "  $name"
+    }
 }
 
 # -------------------------------------------------------------
