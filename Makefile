@@ -22,7 +22,7 @@ space := $(empty) $(empty)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early bench model layout_check checks ci signoff clean FORCE
+.PHONY: all synth floorplan place eqcheck early bench signoff_bench model layout_check checks ci signoff clean FORCE
 
 all: place
 
@@ -118,14 +118,15 @@ $(PLACED_DEF): $(PLACE_DIR)/inputs.sha256
 $(PLACE_DIR)/checked: $(PLACED_DEF)
 	rm -f $@
 	sh tools/check_log.sh layout $(PLACE_DIR)/place.log
+	status=0; \
 	for sdc in $(SDC_MODES); do \
 	    mode=$$(basename $$sdc .sdc); \
 	    CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$$sdc CHECK_REPORT=$(PLACE_DIR)/setup_$$mode.rpt \
-	        $(call placed_check,$(PLACED_DEF),$(PLACE_DIR)/check_$$mode.log) > /dev/null || \
-	        { grep -E '^FAULT|^  ' $(PLACE_DIR)/check_$$mode.log | head -40; exit 1; }; \
-	    sh tools/check_log.sh layout $(PLACE_DIR)/check_$$mode.log || exit 1; \
-	    grep -E 'placed checks' $(PLACE_DIR)/check_$$mode.log | sed "s/^/$$mode: /"; \
-	done
+	        $(call placed_check,$(PLACED_DEF),$(PLACE_DIR)/check_$$mode.log) > /dev/null || status=1; \
+	    sh tools/check_log.sh layout $(PLACE_DIR)/check_$$mode.log || status=1; \
+	    grep -E '^FAULT|^  |placed checks' $(PLACE_DIR)/check_$$mode.log | head -30 | sed "s/^/$$mode: /"; \
+	done; \
+	exit $$status
 	touch $@
 
 SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc))
@@ -154,7 +155,11 @@ $(BUILD)/early/pass: $(BUILD)/early/inputs.sha256
 
 BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(BENCH_MUTANTS)),$(comma)mutants)
 
-bench: $(BUILD)/bench/pass
+# The simulator's own bench runs may join this target from tools/, so CI
+# names the sign-off part alone.
+bench: signoff_bench
+
+signoff_bench: $(BUILD)/bench/pass
 
 $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 	rm -f $@
@@ -186,7 +191,7 @@ checks: model layout_check
 # -------------------------------------------------------------
 
 # Every step runs, also after a failure, and each failure fails the run.
-CI_STEPS := bench synth floorplan place eqcheck early model layout_check
+CI_STEPS := signoff_bench synth floorplan place eqcheck early model layout_check
 
 ci:
 	@passed=0; failed=0; failures=""; \
