@@ -78,7 +78,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=crossings +seed=1",
+      "+test=ring +seed=1",
+      "+test=raster +seed=1",
+      "+test=tdd +seed=1",
+      "+test=lags +seed=1",
+      "+test=search +seed=1",
+      "+test=swap +seed=1",
+      "+test=relock +seed=1",
+      "+test=saturation +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
