@@ -1,0 +1,70 @@
+# =============================================================
+# netlist_sim.mk  Poppy runs of the OCC and scan netlist benches
+# =============================================================
+
+# make occ-sim OCC_NETLIST=FILE, make scan-sim SCAN_NETLIST=FILE SCAN_CHAINS=FILE
+# The defaults are the last netlist that the flow has scripts for, and the
+# chain list that the stitch wrote beside the placed netlist.
+
+OCC_NETLIST         ?= $(EQCHECK_NETLIST)
+SCAN_NETLIST        ?= $(PLACED_NETLIST)
+SCAN_CHAINS         ?= $(PLACE_DIR)/scan_chains.txt
+NETLIST_SIM_THREADS ?= 2
+
+OCC_SIM_DIR  := $(BUILD)/occ_sim
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+
+# Every flop and latch of the kit models takes one time unit and the other
+# cells none, so a pulse that the mux switch cuts short keeps its true width.
+NETLIST_SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    tb/sram_macro_model.v
+
+OCC_BENCH      := tests/occ/clock_monitor.sv tests/occ/occ_netlist_tb.sv
+OCC_SCENARIOS  := 13
+SCAN_BENCH     := tests/scan/scan_shift_tb.sv
+SCAN_CHAIN_COUNT := 8
+
+# log name from the stage folder of the netlist (synth, place, route)
+netlist_stage = $(notdir $(patsubst %/,%,$(dir $(1))))
+
+.PHONY: occ-sim scan-sim
+
+# The placed netlist and the chain list come with the placed DEF.
+$(PLACED_NETLIST) $(PLACE_DIR)/scan_chains.txt: $(PLACED_DEF)
+
+# -------------------------------------------------------------
+# Clock controllers
+# -------------------------------------------------------------
+
+# A run passes on exit 0 with the closing line for every scenario.
+occ-sim: $(OCC_NETLIST)
+	@mkdir -p $(OCC_SIM_DIR)
+	@log=$(OCC_SIM_DIR)/$(call netlist_stage,$(OCC_NETLIST)).log; \
+	start=$$(date +%s); \
+	poppy sim $(NETLIST_SIM_MODELS) $(OCC_NETLIST) $(OCC_BENCH) --top occ_netlist_tb \
+	    --build-threads $(NETLIST_SIM_THREADS) --threads $(NETLIST_SIM_THREADS) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|- |OCC NETLIST)|error' $$log | head -80; \
+	echo "occ-sim on $(OCC_NETLIST): exit $$status in $$(( $$(date +%s) - start )) s, log $$log"; \
+	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$log && \
+	    grep -qx 'OCC NETLIST PASS, $(OCC_SCENARIOS) scenarios' $$log
+
+# -------------------------------------------------------------
+# Scan chains
+# -------------------------------------------------------------
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_SIM_DIR)
+	@log=$(SCAN_SIM_DIR)/$(call netlist_stage,$(SCAN_NETLIST)).log; \
+	start=$$(date +%s); \
+	poppy sim $(NETLIST_SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) --top scan_shift_tb \
+	    --build-threads $(NETLIST_SIM_THREADS) --threads $(NETLIST_SIM_THREADS) \
+	    +chains=$(SCAN_CHAINS) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|- |SCAN SHIFT)|error|FATAL' $$log | head -40; \
+	echo "scan-sim on $(SCAN_NETLIST): exit $$status in $$(( $$(date +%s) - start )) s, log $$log"; \
+	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$log && \
+	    [ $$(grep -c '^PASS chain' $$log) -eq $(SCAN_CHAIN_COUNT) ] && \
+	    grep -qx 'SCAN SHIFT PASS, $(SCAN_CHAIN_COUNT) chains' $$log
