@@ -142,6 +142,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
+global_connect
 
 # ------------------------------------------------------------
 # Checkpoint
