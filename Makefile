@@ -184,7 +184,7 @@ model:
 layout_check: place
 	$(LAYOUT_CHECK)
 
-checks: model layout_check
+checks: model layout_check occ-sim scan-sim
 
 # -------------------------------------------------------------
 # Continuous integration
