@@ -175,7 +175,7 @@ signoff: place
 # Own checks
 # -------------------------------------------------------------
 
-MODEL_TEST   ?= python3 model/tsunami_model.py --self-test
+MODEL_TEST   ?= python3 model/selftest.py
 LAYOUT_CHECK ?= python3 flow/check_targets.py
 
 model:
