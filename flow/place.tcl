@@ -35,7 +35,48 @@ foreach region [$block getRegions] {
   }
 }
 
+# The clock controllers and the clk_cfg mux are held beside their clock
+# pins while the rest is placed, so that each tree starts at its pin and
+# the controllers' own logic gathers round them.
+proc hold_at_pin {unit port} {
+  set box  [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set row  [expr {round($::row_height * $::dbu)}]
+  set step [expr {round($::hold_spacing * $::dbu)}]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set west [expr {[$box xMin] <= [$core xMin]}]
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![in_unit [$inst getName] [list $unit]]} {
+      continue
+    }
+    set k [llength $held]
+    if {$west} {
+      set x [expr {[$core xMin] + 2 * $step * ($k / 4)}]
+      set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row + $k % 4 - 2) * $row}]
+    } else {
+      set x [expr {$pin_x + $step * ($k % 4 - 2)}]
+      set y [expr {[$core yMin] + $row * (1 + $k / 4)}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  puts "Clock roots: [llength $held] cells of $unit held beside $port"
+  return $held
+}
+
+set held {}
+foreach {unit port} $clock_roots {
+  set held [concat $held [hold_at_pin $unit $port]]
+}
+
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {

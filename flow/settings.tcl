@@ -107,5 +107,7 @@ set scan_strip_width    40.0
 # ------------------------------------------------------------
 
 set place_density       0.60
+set clock_roots         {u_occ_core clk_core u_occ_smp clk_smp u_cfg_clk_mux clk_cfg}
+set hold_spacing        12.0
 set capture_macros      {u_hist.*u_(res|cp)_bank|u_front.*u_delay_ram}
 set capture_units       {u_hist|u_front}
