@@ -98,7 +98,6 @@ module corr_engine (
   logic [15:0]  rom_neg_q;
   logic [15:0]  reference_neg_i;
   logic [15:0]  reference_neg_q;
-  logic [159:0] reference_window;
   logic [15:0]  arrival_neg_i;
   logic [15:0]  arrival_neg_q;
 
@@ -332,8 +331,8 @@ module corr_engine (
     end
   end
 
-  assign reference_window = {res_stage, res_last[31:0]};
-
+  // PSS reads fall between the reference reads, so the signs of the last word of each
+  // reference read are kept apart from res_last
   always_comb begin
     for (int sample = 0; sample < 16; sample++) begin
       arrival_neg_i[sample] = 1'b0;
@@ -344,8 +343,8 @@ module corr_engine (
             arrival_neg_i[sample] = reference_last_signs[2*(sample + offset)];
             arrival_neg_q[sample] = reference_last_signs[2*(sample + offset) + 1];
           end else begin
-            arrival_neg_i[sample] = reference_window[8*(sample + offset) + 3];
-            arrival_neg_q[sample] = reference_window[8*(sample + offset) + 7];
+            arrival_neg_i[sample] = res_stage[8*(sample + offset - 4) + 3];
+            arrival_neg_q[sample] = res_stage[8*(sample + offset - 4) + 7];
           end
         end
       end
