@@ -28,6 +28,7 @@ UTILIZATION_ABOVE = 0.005
 CLOCK_CORE_HEIGHT = 0.05
 BANK_GAP_TOLERANCE_UM = 1.0
 SCAN_ENABLE_FANOUT = 50
+ROOT_REACH_UM = 60.0
 
 
 class Check:
@@ -444,6 +445,25 @@ def check_layers(check, design, settings):
             check.fault(f"{count} signal wires on met5")
 
 
+def check_clock_roots(check, design, masters, settings):
+    roots = settings.get("clock_roots", [])
+    if not roots:
+        check.fault("no clock_roots in the flow settings")
+    for unit, port in zip(roots[0::2], roots[1::2]):
+        pin = design["pins"].get(port)
+        cells = [(name, comp) for name, comp in design["components"].items() if in_unit(name, unit)]
+        if pin is None or pin["x"] is None or not cells:
+            check.fault(f"clock root {unit} or its pin {port} missing")
+            continue
+        farthest = 0.0
+        for name, comp in cells:
+            box = cell_box(comp, masters)
+            farthest = max(farthest, abs((box[0] + box[2]) / 2 - pin["x"]) + abs((box[1] + box[3]) / 2 - pin["y"]))
+        if farthest > ROOT_REACH_UM:
+            check.fault(f"{unit} reaches {farthest:.1f} um from its pin {port}")
+        check.note(f"{unit}: {len(cells)} cells within {farthest:.1f} um of {port}")
+
+
 def register_clocks(netlist, design):
     clocks = {}
     for name, comp in design["components"].items():
@@ -622,6 +642,7 @@ def main():
         check_keepouts(check, design, masters, boxes)
         check_pins(check, design, settings, core)
         check_layers(check, design, settings)
+        check_clock_roots(check, design, masters, settings)
         clocks = register_clocks(netlist, design)
         check_domains(check, design, masters, settings, core, clocks)
         check_chains(check, design, netlist, settings, clocks, args.chains)
