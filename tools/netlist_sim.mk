@@ -3,11 +3,11 @@
 # =============================================================
 
 # make occ-sim OCC_NETLIST=FILE, make scan-sim SCAN_NETLIST=FILE SCAN_CHAINS=FILE
-# The defaults are the last netlist that the flow has scripts for, and the
-# chain list that the stitch wrote beside the placed netlist.
+# Both default to the last netlist that the flow has scripts for, as the
+# equivalence check does, and to the chain list that the stitch writes.
 
 OCC_NETLIST         ?= $(EQCHECK_NETLIST)
-SCAN_NETLIST        ?= $(PLACED_NETLIST)
+SCAN_NETLIST        ?= $(EQCHECK_NETLIST)
 SCAN_CHAINS         ?= $(PLACE_DIR)/scan_chains.txt
 NETLIST_SIM_THREADS ?= 2
 
