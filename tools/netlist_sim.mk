@@ -21,9 +21,9 @@ NETLIST_SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
     tb/sram_macro_model.v
 
-OCC_BENCH      := tests/occ/clock_monitor.sv tests/occ/occ_netlist_tb.sv
-OCC_SCENARIOS  := 13
-SCAN_BENCH     := tests/scan/scan_shift_tb.sv
+OCC_BENCH        := tests/occ/clock_monitor.sv tests/occ/occ_netlist_tb.sv
+OCC_SCENARIOS    := 13
+SCAN_BENCH       := tests/scan/scan_shift_tb.sv
 SCAN_CHAIN_COUNT := 8
 
 # log name from the stage folder of the netlist (synth, place, route)
