@@ -66,7 +66,8 @@ reason = "Liberty limits these SRAM pins to 0.04 ns, the edge of its own tables,
 
 # Test modes first: there test_mode bypasses the reset synchronizers, and
 # the tester holds the functional inputs, test_dom_sel and the resets
-# still while the clocks pulse.
+# still while the clocks pulse. The search takes scan_en as 0, so its path
+# into the OCC synchronizers is bounded by the capture constraints alone.
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
@@ -78,19 +79,6 @@ scheme = "static"
 from   = ["rx_*", "cp_*", "smp_valid", "cfg_sdi", "cfg_shift", "cfg_update", "cfg_capture"]
 modes  = ["shift", "capture"]
 reason = "the tester holds the functional inputs still through shift and capture"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["scan_en"]
-to     = ["u_occ_core.u_sync.stage", "u_occ_smp.u_sync.stage"]
-modes  = ["capture"]
-reason = "the scan_en fall reaches each OCC pulse counter through a two-flop synchronizer of its functional clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_en"]
-modes  = ["capture"]
-reason = "scan_en reaches every scan enable, clock gate test enable and OCC counter reset while the OCC gates are closed; the gates open only two synchronizer stages after its fall, and the constraints bound it below that"
 
 # Sample FIFO
 [[crossing]]
