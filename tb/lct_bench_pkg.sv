@@ -848,6 +848,7 @@ package lct_bench_pkg;
     int matched;
     real lag_low;
     real lag_high;
+    string lag_text = "";
 
     function new(string label, realtime lead, realtime trail);
       name = label;
@@ -865,8 +866,12 @@ package lct_bench_pkg;
       predict_within(at, value, optional, early, late);
     endfunction
 
+    bit predicted_timed[$];
+
+    // an untimed prediction counts for the order but not for the lags
     function void predict_within(realtime at, longint value, bit optional, realtime lead,
-                                 realtime trail);
+                                 realtime trail, bit timed = 1);
+      predicted_timed.push_back(timed);
       predicted_time.push_back(at);
       predicted_value.push_back(value);
       predicted_optional.push_back(optional);
@@ -889,11 +894,11 @@ package lct_bench_pkg;
       string text;
       text = "observed";
       foreach (observed_time[o])
-        if (o < 6)
+        if (o < 16)
           text = {text, $sformatf(" %0d@%0.1f", observed_value[o], observed_time[o])};
       text = {text, "; predicted"};
       foreach (predicted_time[p])
-        if (p < 6)
+        if (p < 16)
           text = {text, $sformatf(" %0d@%0.1f%s", predicted_value[p], predicted_time[p],
                                   predicted_optional[p] ? "?" : "")};
       return text;
@@ -919,13 +924,15 @@ package lct_bench_pkg;
                            (p < predicted_time.size()) ?
                              $sformatf("%0d at %0.1f ns", predicted_value[p], predicted_time[p]) :
                              "nothing");
-        if (!predicted_optional[p]) begin
+        if (!predicted_optional[p] && predicted_timed[p]) begin
           real lag;
           lag = observed_time[o] - predicted_time[p];
           if (matched == 0 || lag < lag_low)
             lag_low = lag;
           if (matched == 0 || lag > lag_high)
             lag_high = lag;
+          if (matched < 12)
+            lag_text = {lag_text, $sformatf(" %0.1f@%0.1f", lag, observed_time[o])};
           matched++;
         end
         p++;

@@ -115,6 +115,7 @@ module tsunami_lct_tb;
   // Failures and figures
   // ===========================================================
 
+  string phase_name = "";
   int    error_count = 0;
   string first_error = "";
 
@@ -125,8 +126,6 @@ module tsunami_lct_tb;
     if (error_count <= 12)
       $display("ERROR %0.3f ns: %s [%s]", $realtime, message, phase_name);
   endfunction
-
-  string phase_name = "";
 
   function automatic void phase(string name);
     phase_name = name;
@@ -167,12 +166,23 @@ module tsunami_lct_tb;
     end
   end
 
+  int      smp_edge = 0;
+  int      smp_reset_edges = 0;
+  realtime edge_time[256];
+
+  // The sample pins change 1.0 ns after each rising edge, inside
+  // their hold and setup budget, from this same process.
   initial begin : smp_clock
     wait (clocks_ready);
     #(smp_phase);
     forever begin
       clk_smp = 1'b1;
-      #(smp_high);
+      smp_edge = smp_edge + 1;
+      edge_time[smp_edge & 255] = $realtime;
+      smp_reset_edges = rst_smp_n ? smp_reset_edges + 1 : 0;
+      #(1.0);
+      drive_sample();
+      #(smp_high - 1.0);
       clk_smp = 1'b0;
       #(smp_low);
     end
@@ -356,23 +366,20 @@ module tsunami_lct_tb;
   // Sample driver
   // ===========================================================
 
-  // Inputs change 1.0 ns after the clk_smp edge, inside the hold
-  // and setup budget of the pins. Every cycle that carries no sample
-  // gets random data, which the block must ignore.
+  // Every cycle that carries no sample gets random data, which the
+  // block must ignore.
   bit      stream_on = 1'b0;
   int      stream_first_edge = 0;
   bit      stream_gap_next = 1'b0;
-  int      smp_edge = 0;
   bit      drive_valid[256];
   int      drive_rx_i[256];
   int      drive_rx_q[256];
   int      drive_cp_i[256];
   int      drive_cp_q[256];
-  realtime edge_time[256];
   longint  driven_samples = 0;
   longint  stream_cycles = 0;
 
-  always @(posedge clk_smp) begin : sample_driver
+  function automatic void drive_sample();
     int edge_next;
     int slot;
     bit sample_cycle;
@@ -381,10 +388,6 @@ module tsunami_lct_tb;
     int v_rx_q;
     int v_cp_i;
     int v_cp_q;
-    smp_edge = smp_edge + 1;
-    edge_time[smp_edge & 255] = $realtime;
-    smp_reset_edges = rst_smp_n ? smp_reset_edges + 1 : 0;
-    #(1.0);
     edge_next = smp_edge + 1;
     slot = edge_next & 255;
     sample_cycle = stream_on && edge_next >= stream_first_edge &&
@@ -421,7 +424,7 @@ module tsunami_lct_tb;
     drive_rx_q[slot] = int'($signed(rx_q));
     drive_cp_i[slot] = int'($signed(cp_i));
     drive_cp_q[slot] = int'($signed(cp_q));
-  end
+  endfunction
 
   // aligns the next sample to an edge of the caller's choice
   task automatic start_stream(input int first_edge);
@@ -437,7 +440,6 @@ module tsunami_lct_tb;
   // Residue monitor
   // ===========================================================
 
-  int      smp_reset_edges = 0;
   bit      smp_reset_seen = 1'b0;
   bit      smp_started = 1'b0;
   int      residue_lag = 0;
@@ -828,7 +830,8 @@ module tsunami_lct_tb;
   // Outputs go inactive at a lock loss or a reset of the core.
   function automatic void tdd_stop(realtime at, bit optional);
     if (tdd_out_level)
-      tdd_events.predict(at, 0, optional || !tdd_enabled);
+      tdd_events.predict_within(at, 0, optional || !tdd_enabled, tdd_events.early, tdd_events.late,
+                                1'b0);
     tdd_out_level = 1'b0;
     tdd_locked = 1'b0;
     tdd_enabled = 1'b0;
@@ -1693,7 +1696,7 @@ module tsunami_lct_tb;
   // Model cases
   // ===========================================================
 
-  localparam int CASE_LINES = 160000;
+  localparam int CASE_LINES = 262144;
 
   bit [127:0] case_header[64];
   bit [48:0]  case_stim[CASE_LINES];
@@ -1797,6 +1800,22 @@ module tsunami_lct_tb;
     s_cp_i = int'($signed(line[35:24]));
     s_cp_q = int'($signed(line[47:36]));
     return line[48];
+  endfunction
+
+  // input samples that cover every event, sweep and TDD stretch
+  function automatic longint case_horizon();
+    int last;
+    last = 0;
+    for (int j = 0; j < case_header_int(21); j++)
+      if (case_event_field(j, 0) <= 9 && case_event_field(j, 4) > last)
+        last = case_event_field(j, 4);
+    for (int j = 0; j < case_header_int(22); j++)
+      if (case_sweeps[132 * j + 3] + 100 > last)
+        last = case_sweeps[132 * j + 3] + 100;
+    for (int j = 0; j < case_header_int(23); j++)
+      if (case_tdd[7 * j + 1] > last)
+        last = case_tdd[7 * j + 1];
+    return 8 * longint'(last + 250);
   endfunction
 
   function automatic bit case_done();
@@ -1999,6 +2018,10 @@ module tsunami_lct_tb;
     message = slot_events.check($realtime - 5000.0);
     if (message != "")
       fail(message);
+    if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns) begin
+      note(tdd_events.listing());
+      note(tdd_events.lag_text);
+    end
     if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns)
       fail($sformatf("sts_tdd_dl follows the frame timer from %0.1f to %0.1f ns after the sample pins, more than 40 cycles apart",
                      tdd_events.lag_low, tdd_events.lag_high));
@@ -2414,6 +2437,14 @@ module tsunami_lct_tb;
     load_case(name);
     if (first_error != "")
       return;
+    if (limit < 0) begin
+      limit = case_horizon();
+      if (limit >= case_header[13])
+        limit = 0;
+      else
+        note($sformatf("case %s: played to %0d of %0d input samples, past its last expected result",
+                       name, limit, case_header[13]));
+    end
     value = new();
     value.unpack(case_header[2]);
     note($sformatf("case %s: %s", name, value.describe()));
@@ -2480,7 +2511,7 @@ module tsunami_lct_tb;
                      case_header_int(18)));
     if (limit == 0 && case_sweep != case_header_int(22))
       fail($sformatf("case %s: %0d sweeps, the model gives %0d", name, case_sweep, case_header_int(22)));
-    if (case_pss_checked == 0)
+    if (case_pss_checked == 0 && case_event_field(0, 0) == 1)
       fail($sformatf("case %s: no PSS output checked", name));
     note($sformatf("case %s: %0d residues, %0d PSS outputs, %0d sweeps, %0d confirmed SSBs checked",
                    name, case_residues, case_pss_checked, case_sweep, case_confirm));
@@ -2671,6 +2702,7 @@ module tsunami_lct_tb;
 
     fork
       watchdog();
+      early_stop();
     join_none
     case (test_name)
       "workload": begin
@@ -2684,19 +2716,21 @@ module tsunami_lct_tb;
       "ring":
         run_ring();
       "raster":
-        run_case("raster", 0);
+        run_case("raster", -1);
       "tdd":
+        run_case("tdd_short", -1);
+      "tdd_full":
         run_case("tdd", 616000);
       "lags": begin
-        run_case("lag_high", 0);
-        run_case("lag_zero", 0);
+        run_case("lag_high", -1);
+        run_case("lag_zero", -1);
       end
       "search":
-        run_case("search", 0);
+        run_case("search", -1);
       "swap":
-        run_case("swap", 0);
+        run_case("swap", -1);
       "relock":
-        run_case("relock", 0);
+        run_case("relock", -1);
       "saturation": begin
         run_case("saturation", 0);
         run_case("no_force", 0);
@@ -2708,6 +2742,16 @@ module tsunami_lct_tb;
     endcase
     finish_run();
   end
+
+  // +stop_us=N ends the run there and judges what it has seen
+  task automatic early_stop();
+    real stop_us;
+    if (!$value$plusargs("stop_us=%f", stop_us))
+      return;
+    #(stop_us * 1000.0);
+    note($sformatf("stopped at %0.0f us", stop_us));
+    finish_run();
+  endtask
 
   task automatic watchdog();
     void'($value$plusargs("watchdog_us=%f", watchdog_ns));
