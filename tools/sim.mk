@@ -26,6 +26,7 @@ PERIOD_NS    ?= 12.195
 # from a random start state of the design
 POPPY_RUNS   ?= resets ring
 POPPY_SEED   ?= 3
+POPPY_STOP_US ?= 150
 
 VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
@@ -70,7 +71,7 @@ $(SIM_BUILD)/poppy/files.f: $(BENCH_FILES) rtl/files.f
 bench-poppy: $(SIM_BUILD)/poppy/files.f
 	@status=0; for run in $(POPPY_RUNS); do \
 	  poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
-	    --build-threads $(SIM_THREADS) +test=$$run +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +short \
+	    --build-threads $(SIM_THREADS) +test=$$run +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +stop_us=$(POPPY_STOP_US) \
 	    > $(SIM_BUILD)/poppy/$$run.log 2>&1 || status=1; \
 	  last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/$$run.log | tail -1); \
 	  printf '%-12s %s\n' $$run "$$last"; \
@@ -80,7 +81,7 @@ bench-poppy: $(SIM_BUILD)/poppy/files.f
 bench-poppy-random: $(SIM_BUILD)/poppy/files.f
 	poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
 	  --build-threads $(SIM_THREADS) --two-state=random:$(POPPY_SEED) --two-state-module tsunami_lct \
-	  +test=resets +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +short \
+	  +test=resets +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +stop_us=$(POPPY_STOP_US) \
 	  > $(SIM_BUILD)/poppy/random.log 2>&1; \
 	last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/random.log | tail -1); echo "random start: $$last"; \
 	test "$$last" = "BENCH PASS"
