@@ -3,8 +3,8 @@
 # =============================================================
 
 SYNTH_THREADS   ?= 8
-EQCHECK_THREADS ?= 8
-EQCHECK_WALL_S  ?= 1500
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S  ?= 1500
 LAYOUT_THREADS  ?= 4
 
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -51,19 +51,22 @@ placed_check = laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(PL
 # Equivalence check
 # -------------------------------------------------------------
 
-EQCHECK_TOOL_INPUTS := tools/tools.mk tools/drop_ports.py
-EQCHECK_TOOL_WORDS := $(shell eqcheck --version 2>&1)
-EQCHECK_CLOCKS := clk_core clk_smp clk_cfg scan_clk
+# The netlist benches name the checked netlist by this older name.
+EQCHECK_NETLIST = $(EQUIV_NETLIST)
+
+EQUIV_TOOL_INPUTS := tools/tools.mk tools/drop_ports.py
+EQUIV_TOOL_WORDS := $(shell eqcheck --version 2>&1)
+EQUIV_CLOCKS := clk_core clk_smp clk_cfg scan_clk
 
 # The check refuses a path through a link and inputs in its own folder, so
 # it runs in the resolved folder with its inputs in in/. scan_out is taken
 # off the netlist copy as it is off the reference. Only exit 0 passes.
-define eqcheck_recipe
-	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/pass $(EQCHECK_DIR)/report.json
-	mkdir -p $(EQCHECK_DIR)/in
-	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
+define equiv_recipe
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass $(EQUIV_DIR)/report.json
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	python3 tools/drop_ports.py --top $(TOP) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -73,19 +76,19 @@ define eqcheck_recipe
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(EQCHECK_CLOCKS))]"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQCHECK_THREADS)"; \
-	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	} > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h 'Verdict' run.log | tail -1; \
 	    if [ $$status -ne 0 ]; then tail -20 run.log; echo "equivalence check: exit $$status"; exit 1; fi
-	touch $(EQCHECK_DIR)/pass
+	touch $(EQUIV_DIR)/pass
 endef
 
 # -------------------------------------------------------------
