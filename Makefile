@@ -49,14 +49,14 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 # The equivalence check and the early sign-off take the last netlist and
 # layout that the flow has scripts for.
 ifneq ($(wildcard flow/place.tcl),)
-EQCHECK_NETLIST := $(PLACED_NETLIST)
+EQUIV_NETLIST := $(PLACED_NETLIST)
 EARLY_INPUT     := $(PLACED_DEF)
 else
-EQCHECK_NETLIST := $(SYNTH_NETLIST)
+EQUIV_NETLIST := $(SYNTH_NETLIST)
 EARLY_INPUT     := $(SYNTH_NETLIST)
 endif
 
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 SIGNOFF_DIR := $(BUILD)/signoff
 
 include $(sort $(wildcard tools/*.mk))
@@ -80,7 +80,7 @@ FORCE:
 $(eval $(call content_stamp,synth,$(RTL_INPUTS) $(SDC_INPUTS) $(SYNTH_SDC) $(SYNTH_TOOL_INPUTS),taps=$(CANCEL_TAPS) $(SYNTH_TOOL_WORDS)))
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(wildcard flow/*.tcl) tools/tools.mk,$(LAYOUT_TOOL_WORDS)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_DEF) $(SDC_INPUTS) $(wildcard flow/*.tcl) tools/tools.mk $(PLACED_CHECK_SCRIPT) tools/check_log.sh,$(LAYOUT_TOOL_WORDS)))
-$(eval $(call content_stamp,eqcheck,$(EQCHECK_NETLIST) $(SYNTH_DIR)/reference.v $(EQCHECK_TOOL_INPUTS),$(EQCHECK_CLOCKS) $(EQCHECK_TOOL_WORDS)))
+$(eval $(call content_stamp,equiv,$(EQUIV_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_TOOL_INPUTS),$(EQUIV_CLOCKS) $(EQUIV_TOOL_WORDS)))
 $(eval $(call content_stamp,early,$(EARLY_INPUT) $(SDC_INPUTS) $(wildcard signoff/*.toml),))
 $(eval $(call content_stamp,bench,$(RTL_INPUTS) $(wildcard tb/* signoff/* design.json designs/*),mutants=$(BENCH_MUTANTS)))
 
@@ -135,10 +135,10 @@ SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc)
 # Equivalence check
 # -------------------------------------------------------------
 
-eqcheck: $(EQCHECK_DIR)/pass
+eqcheck: $(EQUIV_DIR)/pass
 
-$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
-	$(eqcheck_recipe)
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	$(equiv_recipe)
 
 # -------------------------------------------------------------
 # Sign-off
@@ -210,4 +210,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQCHECK_DIR) $(BUILD)/early $(BUILD)/bench
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench
