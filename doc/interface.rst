@@ -348,8 +348,8 @@ free. Table 7 gives the step at which each field is read.
    miss_limit
    frame_offset   at each lock, and while locked 3 cycles after it reaches clk_core, when T
                   moves by the change
-   tdd_period,    at each round of the TDD remainder, every 18 clk_core cycles
-   tdd_dl_len
+   tdd_period     at the start of each round of the TDD remainder, every 18 clk_core cycles
+   tdd_dl_len     at the end of each round of the TDD remainder
    =============  ==========================================================================
 
 A return to the search state after a dropped candidate or a lost lock
@@ -464,6 +464,12 @@ cases that need more are the following.
 * pss_threshold in a span or a window. The threshold is compared once,
   when the span ends or the window is decided, so the value in force at
   that cycle applies to the whole span or window.
+
+* tdd_period and tdd_dl_len while the TDD outputs are active. The round
+  of the TDD remainder that is running at the update compares T modulo the
+  old tdd_period with the new tdd_dl_len, so one sts_tdd_dl value, held for
+  18 cycles, can follow neither pattern and give two extra switch pulses.
+  The next round follows the new pattern.
 
 * lock_count and miss_limit act at the next window decision. A lock_count
   lowered below the hits already counted locks at the next hit, and a
