@@ -29,7 +29,7 @@ module clock_monitor #(
             last_fall  = -1.0;
         end else if (clock !== 1'b0 && clock !== 1'b1) begin
             faults++;
-            $display("- %s: %s at %0.3f ns", NAME, clock === 1'bz ? "floating" : "unknown", $realtime);
+            $display("- %s: unknown at %0.3f ns", NAME, $realtime);
             last_level = clock;
         end else if (clock === last_level) begin
             faults++;
