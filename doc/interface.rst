@@ -167,13 +167,13 @@ rst_smp_n, which acts within 4 clk_core cycles of the assertion.
    sts_loop_delay  lag 0 to 127 of the largest cross-correlation magnitude,      clear
                    first lag on a tie, updated at the end of each complete
                    sweep
-   sts_tdd_dl      1 while (T mod tdd_period) < tdd_dl_len, once the TDD         clear, lock,
-                   outputs are active (Section 4.3), updated every 18 cycles     loss of lock
-   sts_tdd_switch  high for one cycle in the first cycle of each new             clear, lock,
-                   sts_tdd_dl value, including its first rise after              loss of lock
-                   activation
-   sts_slot_start  high for one cycle each time T takes a new multiple of        clear, lock,
-                   1,920 while the TDD outputs are active                        loss of lock
+   sts_tdd_dl      1 while (T mod tdd_period) < tdd_dl_len, once the TDD         clear, loss
+                   outputs are active (Section 4.3), updated every 18 cycles     of lock
+   sts_tdd_switch  high for one cycle in the first cycle of each new             clear
+                   sts_tdd_dl value, including its first rise after
+                   activation and its fall at a lost lock
+   sts_slot_start  high for one cycle each time T takes a new multiple of        clear, loss
+                   1,920 while the TDD outputs are active                        of lock
    sts_corr_valid  high for one cycle with each correlation output               clear
    sts_corr_xcorr  0 for a PSS output and 1 for a cross-correlation output,      clear
                    updated at the edge of each sts_corr_valid and held
@@ -181,9 +181,10 @@ rst_smp_n, which acts within 4 clk_core cycles of the assertion.
                    edge of each sts_corr_valid and held (bit 13 is always 0)
    ==============  ============================================================  ============
 
-The TDD outputs fall to 0 without a switch pulse when the estimator locks,
-when the lock is lost and on a clear. All three follow the frame timer T
-of the Tsunami-LCT block specification, Section 7.4.
+When the lock is lost, sts_tdd_dl falls with a switch pulse if it was 1.
+A clear takes the TDD outputs to 0 without a pulse, as it does every
+status output. All three follow the frame timer T of the Tsunami-LCT block
+specification, Section 7.4.
 
 4.2 Timing relations
 --------------------
@@ -336,7 +337,7 @@ free. Table 7 gives the step at which each field is read.
    cp_delay       in the cycle after the sample cycle of n, for the copy c[n + 3] = cp[n - D]
    freq_k         in the first cycle in which e[n] is on res_i and res_q, as the step
                   phi[n + 1] = phi[n] + freq_k, so the phase stays continuous
-   quant_shift    at the 5th clk_smp edge after e[8m + 7] is on res_i and res_q, once for
+   quant_shift    at the 11th clk_smp edge after e[8m + 7] is on res_i and res_q, once for
                   both the residue and the copy of history sample m
    search_en      a rise starts the search at the next clk_core edge (Section 6.3), a fall
                   stops the search and any sweep and clears the status at the next edge
