@@ -19,7 +19,7 @@ edge has no pins.
 
 The outline follows from the synthesized area at a starting utilization of
 45% and is fixed at RTL freeze. The present floorplan gives a die of
-4,703 by 1,101 um (4.27:1). The block is signed off at ss, 1.60 V, 100 C
+4,379 by 1,074 um (4.08:1). The block is signed off at ss, 1.60 V, 100 C
 with 5% OCV, and for hold also at ff, in the func, shift and capture modes.
 
 The ports and their cycle timing are given in the Tsunami-LCT interface.
@@ -139,21 +139,23 @@ one clock domain only, so no lockup latch is needed, and the chains of one
 domain are balanced within 10%. The pulse counters and synchronizers of
 the OCCs are the only flops outside the chains, and no chain ends on the
 first stage of a synchronizer. The chains are stitched by location after
-the first global placement. Table 4 gives the chains of the present
-netlist, which the placement writes to build/place/scan_chains.txt.
+the first global placement. Each domain gets one chain, and each further
+chain goes to the domain whose chains are then longest. Table 4 gives the
+chains of the present netlist, which the placement writes to
+build/place/scan_chains.txt.
 
 .. table:: Table 4. Scan chains
 
    ======  ========  ======  =========================
    Chains  Clock     Flops   Ports
    ======  ========  ======  =========================
-   0       clk_cfg   258     scan_in[0], scan_out[0]
-   1 to 3  clk_core  2,037   scan_in[3:1], scan_out[3:1]
-   4 to 7  clk_smp   3,044   scan_in[7:4], scan_out[7:4]
+   0       clk_cfg   458     scan_in[0], scan_out[0]
+   1 to 4  clk_core  719     scan_in[4:1], scan_out[4:1]
+   5 to 7  clk_smp   924     scan_in[7:5], scan_out[7:5]
    ======  ========  ======  =========================
 
 A load takes as many scan_clk cycles as the longest chain holds flops,
-3,044 cycles or 152 us at 20 MHz. The RTL ties scan_out low, so the chains
+924 cycles or 46.2 us at 20 MHz. The RTL ties scan_out low, so the chains
 exist only in the placed netlist.
 
 4 Resets
@@ -321,6 +323,13 @@ its inputs changes. Scratch and results go under build/.
               build/place/scan_chains.txt
    picture    doc/placed.png                                   picture of the placed design
    =========  ===============================================  ===============================================
+
+The targets occ-sim and scan-sim simulate the placed netlist. The first
+takes each OCC through shift, capture and back to shift, with scan_en
+falling in both phases of the functional clock, and checks for two
+full-width pulses per capture and no runt. The second shifts a pattern
+through every chain. Each has a companion target that shows the check
+failing on a faulty copy of the netlist.
 
 The constraints are sources and need no target. constraints/func.sdc,
 constraints/shift.sdc and constraints/capture.sdc give the three modes,
