@@ -18,6 +18,7 @@ SRAM_LEF = f"{PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kby
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e?)df")
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|decap|fill)")
+STAGE = re.compile(r"^(.*)\.stage\[(\d+)\]")
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 # Targets that are not flow settings
@@ -510,6 +511,12 @@ def check_chains(check, design, netlist, settings, clocks, chain_file):
         if name in scan_flops and any(in_unit(name, unit) for unit in excluded):
             check.fault(f"clock controller flop {name} is a scan flop")
 
+    stages = defaultdict(int)
+    for name in components:
+        stage = STAGE.match(name)
+        if stage:
+            stages[stage.group(1)] = max(stages[stage.group(1)], int(stage.group(2)))
+
     following = defaultdict(list)
     for flop in scan_flops:
         following[netlist.through_buffers(flop, "SCD")].append(flop)
@@ -542,9 +549,12 @@ def check_chains(check, design, netlist, settings, clocks, chain_file):
             check.fault(f"chain {index} holds flops of {', '.join(sorted(domains))}")
         last = chain[-1]
         source = netlist.through_buffers(last, "D")
+        stage = STAGE.match(last)
         if source is None or source[0] == "PIN" or "conb" in components[source[0]]["master"] \
                 or (FLOP.match(components[source[0]]["master"]) and clocks.get(source[0]) != clocks.get(last)):
             check.fault(f"chain {index} ends on {last}, the first stage of a synchronizer")
+        elif stage and int(stage.group(2)) < stages[stage.group(1)]:
+            check.fault(f"chain {index} ends on {last}, an inner stage of a synchronizer")
         chains.append((index, sorted(domains)[0], chain))
 
     if len(chains) != count:

@@ -66,24 +66,45 @@ for {set spare [expr {$scan_chains - [dict size $chains_of]}]} {$spare > 0} {inc
 # ------------------------------------------------------------
 
 # Flops are taken in north-south strips from west to east, up one strip
-# and down the next, and each clock's sequence is cut into equal chains.
+# and down the next. The stages of each synchronizer follow one another
+# at the place of its first stage, so that a stage feeds no flop but the
+# next stage.
+proc synchronizer_stage {name} {
+  if {[regexp {^(.*)\.stage\[([0-9]+)\]} [string map {\\ {}} $name] -> prefix index]} {
+    return [list $prefix $index]
+  }
+  return {}
+}
+
 proc strip_order {flops} {
   set keyed {}
+  set stages [dict create]
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set strip [expr {int($x / ($::scan_strip_width * $::dbu))}]
     set along [expr {$strip % 2 ? -$y : $y}]
-    lappend keyed [list $strip $along $inst]
+    set stage [synchronizer_stage [$inst getName]]
+    if {$stage != {}} {
+      dict lappend stages [lindex $stage 0] [list [lindex $stage 1] $inst]
+    }
+    lappend keyed [list $strip $along $inst $stage]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    lassign $item strip along inst stage
+    if {$stage == {}} {
+      lappend ordered $inst
+    } elseif {[dict exists $stages [lindex $stage 0]]} {
+      foreach member [lsort -integer -index 0 [dict get $stages [lindex $stage 0]]] {
+        lappend ordered [lindex $member 1]
+      }
+      dict unset stages [lindex $stage 0]
+    }
   }
   return $ordered
 }
 
-# A chain must not end on the first stage of a synchronizer, whose data
-# comes from another clock, a port or a constant.
+# A first stage takes its data from another clock, a port or a constant.
 proc synchronizer_input {inst clock} {
   set term [$inst findITerm D]
   if {$term == "NULL"} {
@@ -126,29 +147,39 @@ proc synchronizer_input {inst clock} {
   return 0
 }
 
+# Chain ends are picked by name, not by place, so that the registers that
+# drive scan_out stay the same from run to run. No synchronizer stage and
+# no flop with a first-stage input ends a chain.
 set chains {}
 foreach clock $clock_order {
   if {![dict exists $chains_of $clock]} {
     continue
   }
-  set ordered [strip_order [dict get $flops_of $clock]]
   set count [dict get $chains_of $clock]
+  set names [dict create]
+  foreach inst [dict get $flops_of $clock] {
+    if {[synchronizer_stage [$inst getName]] == {} && ![synchronizer_input $inst $clock]} {
+      dict set names [$inst getName] $inst
+    }
+  }
+  set ends {}
+  foreach name [lrange [lsort -dictionary [dict keys $names]] 0 [expr {$count - 1}]] {
+    lappend ends [dict get $names $name]
+  }
+  if {[llength $ends] < $count} {
+    error "too few $clock flops can end a chain"
+  }
+  set ordered {}
+  foreach inst [strip_order [dict get $flops_of $clock]] {
+    if {[lsearch -exact $ends $inst] < 0} {
+      lappend ordered $inst
+    }
+  }
   set total [llength $ordered]
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last  [expr {($i + 1) * $total / $count - 1}]
-    set chain [lrange $ordered $first $last]
-    for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
-      if {![synchronizer_input [lindex $chain $k] $clock]} {
-        break
-      }
-    }
-    if {$k < 0} {
-      error "every flop of a $clock chain takes a synchronizer input"
-    }
-    set tail [lindex $chain $k]
-    set chain [concat [lreplace $chain $k $k] [list $tail]]
-    lappend chains [list $clock $chain]
+    lappend chains [list $clock [concat [lrange $ordered $first $last] [list [lindex $ends $i]]]]
   }
 }
 
