@@ -81,7 +81,10 @@ scan_en is the test enable of the functional clock gates.
 
 In test mode the reset synchronizers are bypassed and the reset pins reach
 their flops directly. The tester holds rst_core_n, rst_smp_n and rst_cfg_n
-high through shift and capture, unless a pattern controls them.
+high through shift and capture, unless a pattern controls them. It holds
+the functional inputs still through shift and capture, and scan_in low
+outside shift, because the func and capture constraints take scan_in as
+constant 0.
 
 3.2 OCC protocol
 ----------------
@@ -333,8 +336,8 @@ failing on a faulty copy of the netlist.
 
 The constraints are sources and need no target. constraints/func.sdc,
 constraints/shift.sdc and constraints/capture.sdc give the three modes,
-each with a reason for each exception, and source common.sdc,
-crossings.sdc and held_ports.sdc of the same folder. The targets early,
+each with a reason for each exception. All three source common.sdc of
+the same folder, and func.sdc and capture.sdc also crossings.sdc. The targets early,
 bench and signoff run the sign-off command and write reports, not views.
 
 No target builds the clock tree, the detailed routing, GDS, LEF, a
