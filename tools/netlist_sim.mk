@@ -6,8 +6,8 @@
 # Both default to the last netlist that the flow has scripts for, as the
 # equivalence check does, and to the chain list that the stitch writes.
 
-OCC_NETLIST         ?= $(EQCHECK_NETLIST)
-SCAN_NETLIST        ?= $(EQCHECK_NETLIST)
+OCC_NETLIST         ?= $(EQUIV_NETLIST)
+SCAN_NETLIST        ?= $(EQUIV_NETLIST)
 SCAN_CHAINS         ?= $(PLACE_DIR)/scan_chains.txt
 NETLIST_SIM_THREADS ?= 2
 
