@@ -653,6 +653,38 @@ package lct_bench_pkg;
 
       copy_i[n & 511] = cp_i;
       copy_q[n & 511] = cp_q;
+
+      // one hypothesis and no change in reach: step it in place
+      if (states.size() == 1 &&
+          (states[0].config_step >= config_changes.size() ||
+           config_changes[states[0].config_step].earliest > at) &&
+          (states[0].gate_step >= gate_changes.size() ||
+           gate_changes[states[0].gate_step].earliest > at)) begin
+        canceller_state s;
+        int source;
+        int model_i;
+        int model_q;
+        s = states[0];
+        s.take_delay(n);
+        source = n - s.cp_delay - 3;
+        s.step(n, (source >= 0) ? copy_i[source & 511] : 0, (source >= 0) ? copy_q[source & 511] : 0,
+               rx_i, rx_q, model_i, model_q);
+        e_i = visible ? res_i : model_i;
+        e_q = visible ? res_q : model_q;
+        if (!visible)
+          return 1;
+        checked++;
+        if (model_i != res_i || model_q != res_q) begin
+          errors++;
+          last_error = $sformatf("sample %0d residue (%0d, %0d), expected (%0d, %0d) from rx (%0d, %0d) [%s]",
+                                 n, res_i, res_q, model_i, model_q, rx_i, rx_q, s.describe());
+          return 0;
+        end
+        if (s.last_saturated)
+          saturated++;
+        return 1;
+      end
+
       foreach (states[j])
         expand(states[j], n, at, candidates);
 
@@ -676,7 +708,6 @@ package lct_bench_pkg;
         if (j == 0) begin
           first_i = model_i;
           first_q = model_q;
-          first_state = s.describe();
         end
         if (visible && (model_i != res_i || model_q != res_q))
           continue;
@@ -693,6 +724,7 @@ package lct_bench_pkg;
         checked++;
       if (kept.size() == 0) begin
         errors++;
+        first_state = candidates[0].describe();
         last_error = $sformatf("sample %0d residue (%0d, %0d), expected (%0d, %0d) from rx (%0d, %0d) [%s]",
                                n, res_i, res_q, first_i, first_q, rx_i, rx_q, first_state);
         // carry on with the first hypothesis, forced to the pins

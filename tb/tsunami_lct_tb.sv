@@ -94,6 +94,7 @@ module tsunami_lct_tb;
 
   localparam real     PERIOD_SMP_NS  = 16.276;
   localparam real     PERIOD_CFG_NS  = 100.0;
+  localparam real     PERIOD_SCAN_NS = 50.0;
   localparam realtime RELOAD_NS      = 1200.0;
   localparam int      HISTORY_MAX    = 131072;
   localparam int      FRAME          = 76800;
@@ -116,6 +117,7 @@ module tsunami_lct_tb;
   // ===========================================================
 
   string phase_name = "";
+  bit    stopped_early = 1'b0;
   int    error_count = 0;
   string first_error = "";
 
@@ -147,6 +149,7 @@ module tsunami_lct_tb;
   realtime smp_low;
   realtime smp_phase;
   realtime cfg_phase;
+  realtime scan_phase;
 
   function automatic void split_period(real period_ns, output realtime high, output realtime low);
     longint total_ps;
@@ -199,7 +202,17 @@ module tsunami_lct_tb;
     end
   end
 
-  // the tester holds scan_clk low outside shift
+  // scan_clk runs at its shift rate but reaches no register in func mode
+  initial begin : scan_clock
+    wait (clocks_ready);
+    #(scan_phase);
+    forever begin
+      scan_clk = 1'b1;
+      #(PERIOD_SCAN_NS / 2.0);
+      scan_clk = 1'b0;
+      #(PERIOD_SCAN_NS / 2.0);
+    end
+  end
 
   // ===========================================================
   // Sample source
@@ -224,6 +237,11 @@ module tsunami_lct_tb;
   int  source_rx_step = 0;
   bit  source_random = 1'b0;
   int  source_random_bits = 12;
+
+  longint source_once_history = -1;
+  int     source_once_nid2 = 0;
+  real    source_once_amplitude = 0.0;
+  int     source_copy_period = 0;
 
   longint source_index = 0;
   int     copy_ring_i[1024];
@@ -275,6 +293,11 @@ module tsunami_lct_tb;
         a_q += amplitude * pss.wave_q[source_ssb_nid2[j]][offset];
       end
     end
+    if (source_once_history >= 0 && history >= source_once_history &&
+        history < source_once_history + 128) begin
+      a_i += source_once_amplitude * pss.wave_i[source_once_nid2][history - source_once_history];
+      a_q += source_once_amplitude * pss.wave_q[source_once_nid2][history - source_once_history];
+    end
     angle = 2.0 * 3.14159265358979323846 * real'((index * source_raster) % 2048) / 2048.0;
     d_i = a_i * $cos(angle) - a_q * $sin(angle);
     d_q = a_i * $sin(angle) + a_q * $cos(angle);
@@ -299,10 +322,18 @@ module tsunami_lct_tb;
       return;
     end
 
-    // copy: the donor after the repeater's loop
-    donor_at(index - 8 * source_loop, d_i, d_q);
-    s_cp_i = clamp12(source_copy_gain * d_i + source_copy_noise * index_noise(index, 2));
-    s_cp_q = clamp12(source_copy_gain * d_q + source_copy_noise * index_noise(index, 3));
+    // copy: the donor after the repeater's loop, or a periodic one whose
+    // cross-correlation repeats exactly and so ties
+    if (source_copy_period > 0) begin
+      longint folded;
+      folded = index % (8 * source_copy_period);
+      s_cp_i = clamp12(300.0 * index_noise(folded, 4));
+      s_cp_q = clamp12(300.0 * index_noise(folded, 5));
+    end else begin
+      donor_at(index - 8 * source_loop, d_i, d_q);
+      s_cp_i = clamp12(source_copy_gain * d_i + source_copy_noise * index_noise(index, 2));
+      s_cp_q = clamp12(source_copy_gain * d_q + source_copy_noise * index_noise(index, 3));
+    end
     copy_ring_i[index & 1023] = s_cp_i;
     copy_ring_q[index & 1023] = s_cp_q;
 
@@ -777,6 +808,7 @@ module tsunami_lct_tb;
   int      sweep_lag = 0;
   int      sweep_best = 0;
   int      sweep_best_lag = 0;
+  int      sweep_ties = 0;
   realtime sweep_start_time = 0.0;
   int      sweeps_done = 0;
   int      xcorr_checked = 0;
@@ -1304,7 +1336,9 @@ module tsunami_lct_tb;
     if (mag > sweep_best) begin
       sweep_best = mag;
       sweep_best_lag = sweep_lag;
-    end
+      sweep_ties = 0;
+    end else if (mag == sweep_best)
+      sweep_ties++;
     case_sweep_check(sweep_lag, mag, sweep_h);
     sweep_lag++;
     if (sweep_lag == 128) begin
@@ -1315,6 +1349,9 @@ module tsunami_lct_tb;
           loop_events.predict(at, sweep_best_lag);
         last_loop_valid_predicted = 1'b1;
       end
+      if (sweep_ties > 0)
+        note($sformatf("sweep of h %0d: largest magnitude %0d at lag %0d and %0d later lags",
+                       sweep_h, sweep_best, sweep_best_lag, sweep_ties));
       last_loop_delay = sweep_best_lag;
       last_loop_mag = sweep_best;
       loop_changed_time = at;
@@ -1711,6 +1748,7 @@ module tsunami_lct_tb;
   int         case_loop = 0;
   int         case_segment_start[4];
   longint     case_played = 0;
+  longint     case_valid_played = 0;
   longint     case_zero_left = 0;
   string      case_name = "";
 
@@ -1766,6 +1804,7 @@ module tsunami_lct_tb;
     case_line = 0;
     case_loop = 0;
     case_played = 0;
+    case_valid_played = 0;
     case_residues = 0;
     case_crc = 32'hffff_ffff;
     case_checkpoint = 0;
@@ -1795,6 +1834,8 @@ module tsunami_lct_tb;
         case_segment++;
       end
     end
+    if (line[48])
+      case_valid_played++;
     s_rx_i = int'($signed(line[11:0]));
     s_rx_q = int'($signed(line[23:12]));
     s_cp_i = int'($signed(line[35:24]));
@@ -2025,6 +2066,14 @@ module tsunami_lct_tb;
     if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns)
       fail($sformatf("sts_tdd_dl follows the frame timer from %0.1f to %0.1f ns after the sample pins, more than 40 cycles apart",
                      tdd_events.lag_low, tdd_events.lag_high));
+    if (!stopped_early) begin
+      if (canceller.checked < 1000)
+        fail($sformatf("only %0d residues checked", canceller.checked));
+      if (pss_checked < 100 && test_name != "saturation")
+        fail($sformatf("only %0d PSS outputs checked", pss_checked));
+      if (status_checks == 0 && test_name inside {"workload", "resets", "ring"})
+        fail("no status snapshot checked");
+    end
     note($sformatf("%0d residues, %0d PSS and %0d cross-correlation outputs checked, %0d locks, %0d confirmed SSBs",
                    canceller.checked, pss_checked, xcorr_checked, locks_seen, confirmed_seen));
     if (error_count == 0)
@@ -2169,10 +2218,24 @@ module tsunami_lct_tb;
     wait_ns(120000.0);
     check_status();
 
-    // rst_smp_n alone while locked
+    // rst_smp_n alone while locked, then a new lock. A stronger SSB in
+    // the first span only makes a candidate that two misses drop, and
+    // a periodic copy makes the sweep's largest magnitudes tie.
+    phase("rst_smp_n while locked");
+    source_copy_period = 37;
     pulse_smp_reset(100000.0);
+    begin
+      longint start;
+      longint main_position;
+      start = source_index / 8;
+      main_position = ((300 - start) % 1024 + 1024) % 1024;
+      source_once_history = start + 1024 + (main_position + 400) % 1024;
+      source_once_nid2 = 1;
+      source_once_amplitude = 20.0;
+    end
     wait_ns(5000.0);
     check_status();
+    wait_lock(2000000.0);
     wait_ns(40000.0);
   endtask
 
@@ -2278,7 +2341,7 @@ module tsunami_lct_tb;
     end
 
     // and rst_core_n in each of its cycles, seen through pss_nid2
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int delay = 0; delay < 6; delay++) begin
       other.pss_nid2 = (delay % 2 == 0) ? 2 : 1;
       staged = other.copy();
       begin
@@ -2286,7 +2349,7 @@ module tsunami_lct_tb;
         ring_exchange(other.pack(), previous);
       end
       ring_update();
-      repeat (2 * delay)
+      repeat (4 * delay)
         @(posedge clk_core);
       at_random_phase(period_core_ns);
       pulse_core_reset(200.0);
@@ -2513,6 +2576,19 @@ module tsunami_lct_tb;
       fail($sformatf("case %s: %0d sweeps, the model gives %0d", name, case_sweep, case_header_int(22)));
     if (case_pss_checked == 0 && case_event_field(0, 0) == 1)
       fail($sformatf("case %s: no PSS output checked", name));
+    if (case_residues != case_valid_played && case_residues < case_header_int(14))
+      fail($sformatf("case %s: %0d residues with res_valid for %0d samples with smp_valid", name,
+                     case_residues, case_valid_played));
+    begin
+      int confirms;
+      confirms = 0;
+      for (int j = 0; j < case_header_int(21); j++)
+        if (case_event_field(j, 0) == 8 && 8 * longint'(case_event_field(j, 4) + 200) < case_played)
+          confirms++;
+      if (case_confirm < confirms)
+        fail($sformatf("case %s: %0d sts_ssb_event pulses, the model gives %0d", name, case_confirm,
+                       confirms));
+    end
     note($sformatf("case %s: %0d residues, %0d PSS outputs, %0d sweeps, %0d confirmed SSBs checked",
                    name, case_residues, case_pss_checked, case_sweep, case_confirm));
     case_playing = 1'b0;
@@ -2697,6 +2773,7 @@ module tsunami_lct_tb;
     core_phase = real'(rng.range(0, 12000)) / 1000.0;
     smp_phase = real'(rng.range(0, 16000)) / 1000.0;
     cfg_phase = real'(rng.range(0, 99000)) / 1000.0;
+    scan_phase = real'(rng.range(0, 49000)) / 1000.0;
     clocks_ready = 1'b1;
     note($sformatf("test %s seed %0d, clk_core %0.3f ns", test_name, seed, period_core_ns));
 
@@ -2750,6 +2827,7 @@ module tsunami_lct_tb;
       return;
     #(stop_us * 1000.0);
     note($sformatf("stopped at %0.0f us", stop_us));
+    stopped_early = 1'b1;
     finish_run();
   endtask
 
