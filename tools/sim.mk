@@ -3,8 +3,9 @@
 # =============================================================
 
 # Include from the project root: make -f tools/sim.mk bench
-# Verilator builds the bench the way sign-off does. Poppy runs it in
-# four states, which shows unknown values that Verilator hides.
+# Verilator builds the bench the way sign-off does, with the quiet SRAM
+# model that the sign-off configuration names. Poppy runs it in four
+# states, which shows unknown values that Verilator hides.
 
 PDK_ROOT     ?= /opt/pdk
 SIM_BUILD    ?= build/tb
@@ -13,7 +14,7 @@ BENCH_FILES  := tb/lct_bench_pkg.sv tb/tsunami_lct_tb.sv
 RTL_FILES     = $(shell cat rtl/files.f)
 CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SRAM_MODEL   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SRAM_MODEL   := tb/sram_macro_model.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SIM_THREADS  ?= 2
 
@@ -24,7 +25,7 @@ PERIOD_NS    ?= 12.195
 
 # Poppy runs: a short four-state run of every run's start, and one
 # from a random start state of the design
-POPPY_RUNS   ?= resets ring
+POPPY_RUNS   ?= resets ring search
 POPPY_SEED   ?= 3
 POPPY_STOP_US ?= 150
 
@@ -36,7 +37,7 @@ VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 # Verilator
 # -----------------------------------------------------------------
 
-$(VERILATOR_BIN): $(BENCH_FILES) $(RTL_FILES) rtl/files.f
+$(VERILATOR_BIN): $(BENCH_FILES) $(SRAM_MODEL) $(RTL_FILES) rtl/files.f
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  $(CELL_DEFINES) --top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator -j $(SIM_THREADS) \
