@@ -4,169 +4,165 @@
 
 [power]
 sources.vccd1 = [
-  ["met4", 116.840, 1.000],
-  ["met4", 116.840, 1073.060],
-  ["met4", 1256.720, 1.000],
-  ["met4", 1256.720, 1073.060],
-  ["met4", 1283.860, 1.000],
-  ["met4", 1283.860, 1073.060],
-  ["met4", 143.980, 1.000],
-  ["met4", 143.980, 1073.060],
-  ["met4", 171.120, 1.000],
-  ["met4", 171.120, 1073.060],
-  ["met4", 1772.380, 1.000],
-  ["met4", 1772.380, 1073.060],
-  ["met4", 1799.520, 1.000],
-  ["met4", 1799.520, 1073.060],
-  ["met4", 1826.660, 1.000],
-  ["met4", 1826.660, 1073.060],
-  ["met4", 198.260, 1.000],
-  ["met4", 198.260, 1073.060],
-  ["met4", 2315.180, 1.000],
-  ["met4", 2315.180, 1073.060],
-  ["met4", 2342.320, 1.000],
-  ["met4", 2342.320, 1073.060],
-  ["met4", 2369.460, 1.000],
-  ["met4", 2369.460, 1073.060],
-  ["met4", 2396.600, 1.000],
-  ["met4", 2396.600, 1073.060],
-  ["met4", 2423.740, 1.000],
-  ["met4", 2423.740, 1073.060],
-  ["met4", 2450.880, 1.000],
-  ["met4", 2450.880, 1073.060],
-  ["met4", 2478.020, 1.000],
-  ["met4", 2478.020, 1073.060],
-  ["met4", 2505.160, 1.000],
-  ["met4", 2505.160, 1073.060],
-  ["met4", 2532.300, 1.000],
-  ["met4", 2532.300, 1073.060],
-  ["met4", 2559.440, 1.000],
-  ["met4", 2559.440, 1073.060],
-  ["met4", 2586.580, 1.000],
-  ["met4", 2586.580, 1073.060],
-  ["met4", 2613.720, 1.000],
-  ["met4", 2613.720, 1073.060],
-  ["met4", 2640.860, 1.000],
-  ["met4", 2640.860, 1073.060],
-  ["met4", 2668.000, 1.000],
-  ["met4", 2668.000, 1073.060],
-  ["met4", 2695.140, 1.000],
-  ["met4", 2695.140, 1073.060],
-  ["met4", 2722.280, 1.000],
-  ["met4", 2722.280, 1073.060],
-  ["met4", 2749.420, 1.000],
-  ["met4", 2749.420, 1073.060],
-  ["met4", 2776.560, 1.000],
-  ["met4", 2776.560, 1073.060],
-  ["met4", 2803.700, 1.000],
-  ["met4", 2803.700, 1073.060],
-  ["met4", 2830.840, 1.000],
-  ["met4", 2830.840, 1073.060],
-  ["met4", 2857.980, 1.000],
-  ["met4", 2857.980, 1073.060],
-  ["met4", 2885.120, 1.000],
-  ["met4", 2885.120, 1073.060],
-  ["met4", 2912.260, 1.000],
-  ["met4", 2912.260, 1073.060],
-  ["met4", 2939.400, 1.000],
-  ["met4", 2939.400, 1073.060],
-  ["met4", 2966.540, 1.000],
-  ["met4", 2966.540, 1073.060],
-  ["met4", 2993.680, 1.000],
-  ["met4", 2993.680, 1073.060],
-  ["met4", 3020.820, 1.000],
-  ["met4", 3020.820, 1073.060],
-  ["met4", 3047.960, 1.000],
-  ["met4", 3047.960, 1073.060],
-  ["met4", 3075.100, 1.000],
-  ["met4", 3075.100, 1073.060],
-  ["met4", 3102.240, 1.000],
-  ["met4", 3102.240, 1073.060],
-  ["met4", 3129.380, 1.000],
-  ["met4", 3129.380, 1073.060],
-  ["met4", 3156.520, 1.000],
-  ["met4", 3156.520, 1073.060],
-  ["met4", 3183.660, 1.000],
-  ["met4", 3183.660, 1073.060],
-  ["met4", 3210.800, 1.000],
-  ["met4", 3210.800, 1073.060],
-  ["met4", 3237.940, 1.000],
-  ["met4", 3237.940, 1073.060],
-  ["met4", 3265.080, 1.000],
-  ["met4", 3265.080, 1073.060],
-  ["met4", 3292.220, 1.000],
-  ["met4", 3292.220, 1073.060],
-  ["met4", 3319.360, 1.000],
-  ["met4", 3319.360, 1073.060],
-  ["met4", 3346.500, 1.000],
-  ["met4", 3346.500, 1073.060],
-  ["met4", 3373.640, 1.000],
-  ["met4", 3373.640, 1073.060],
-  ["met4", 3400.780, 1.000],
-  ["met4", 3400.780, 1073.060],
-  ["met4", 3427.920, 1.000],
-  ["met4", 3427.920, 1073.060],
-  ["met4", 3455.060, 1.000],
-  ["met4", 3455.060, 1073.060],
-  ["met4", 3482.200, 1.000],
-  ["met4", 3482.200, 1073.060],
-  ["met4", 3509.340, 1.000],
-  ["met4", 3509.340, 1073.060],
-  ["met4", 3536.480, 1.000],
-  ["met4", 3536.480, 1073.060],
-  ["met4", 35.420, 1.000],
-  ["met4", 35.420, 1073.060],
-  ["met4", 3563.620, 1.000],
-  ["met4", 3563.620, 1073.060],
-  ["met4", 3590.760, 1.000],
-  ["met4", 3590.760, 1073.060],
-  ["met4", 3617.900, 1.000],
-  ["met4", 3617.900, 1073.060],
-  ["met4", 3645.040, 1.000],
-  ["met4", 3645.040, 1073.060],
-  ["met4", 3672.180, 1.000],
-  ["met4", 3672.180, 1073.060],
-  ["met4", 3699.320, 1.000],
-  ["met4", 3699.320, 1073.060],
-  ["met4", 3726.460, 1.000],
-  ["met4", 3726.460, 1073.060],
-  ["met4", 3753.600, 1.000],
-  ["met4", 3753.600, 1073.060],
-  ["met4", 3780.740, 1.000],
-  ["met4", 3780.740, 1073.060],
-  ["met4", 3807.880, 1.000],
-  ["met4", 3807.880, 1073.060],
-  ["met4", 3835.020, 1.000],
-  ["met4", 3835.020, 1073.060],
-  ["met4", 3862.160, 1.000],
-  ["met4", 3862.160, 1073.060],
-  ["met4", 3889.300, 1.000],
-  ["met4", 3889.300, 1073.060],
-  ["met4", 3916.440, 1.000],
-  ["met4", 3943.580, 1.000],
-  ["met4", 3970.720, 1.000],
-  ["met4", 3997.860, 1.000],
-  ["met4", 4025.000, 1.000],
-  ["met4", 4052.140, 1.000],
-  ["met4", 4079.280, 1.000],
-  ["met4", 4106.420, 1.000],
-  ["met4", 4133.560, 1.000],
-  ["met4", 4160.700, 1.000],
-  ["met4", 4187.840, 1.000],
-  ["met4", 4214.980, 1.000],
-  ["met4", 4242.120, 1.000],
-  ["met4", 4269.260, 1.000],
-  ["met4", 4296.400, 1.000],
-  ["met4", 4323.540, 1.000],
-  ["met4", 4350.680, 1.000],
-  ["met4", 62.560, 1.000],
-  ["met4", 62.560, 1073.060],
-  ["met4", 713.920, 1.000],
-  ["met4", 713.920, 1073.060],
-  ["met4", 741.060, 1.000],
-  ["met4", 741.060, 1073.060],
-  ["met4", 89.700, 1.000],
-  ["met4", 89.700, 1073.060],
+  ["met4", 113.160, 1.000],
+  ["met4", 113.160, 1073.060],
+  ["met4", 1253.040, 1.000],
+  ["met4", 1253.040, 1073.060],
+  ["met4", 1280.180, 1.000],
+  ["met4", 1280.180, 1073.060],
+  ["met4", 140.300, 1.000],
+  ["met4", 140.300, 1073.060],
+  ["met4", 167.440, 1.000],
+  ["met4", 167.440, 1073.060],
+  ["met4", 1795.840, 1.000],
+  ["met4", 1795.840, 1073.060],
+  ["met4", 1822.980, 1.000],
+  ["met4", 1822.980, 1073.060],
+  ["met4", 194.580, 1.000],
+  ["met4", 194.580, 1073.060],
+  ["met4", 2338.640, 1.000],
+  ["met4", 2338.640, 1073.060],
+  ["met4", 2365.780, 1.000],
+  ["met4", 2365.780, 1073.060],
+  ["met4", 2392.920, 1.000],
+  ["met4", 2392.920, 1073.060],
+  ["met4", 2420.060, 1.000],
+  ["met4", 2420.060, 1073.060],
+  ["met4", 2447.200, 1.000],
+  ["met4", 2447.200, 1073.060],
+  ["met4", 2474.340, 1.000],
+  ["met4", 2474.340, 1073.060],
+  ["met4", 2501.480, 1.000],
+  ["met4", 2501.480, 1073.060],
+  ["met4", 2528.620, 1.000],
+  ["met4", 2528.620, 1073.060],
+  ["met4", 2555.760, 1.000],
+  ["met4", 2555.760, 1073.060],
+  ["met4", 2582.900, 1.000],
+  ["met4", 2582.900, 1073.060],
+  ["met4", 2610.040, 1.000],
+  ["met4", 2610.040, 1073.060],
+  ["met4", 2637.180, 1.000],
+  ["met4", 2637.180, 1073.060],
+  ["met4", 2664.320, 1.000],
+  ["met4", 2664.320, 1073.060],
+  ["met4", 2691.460, 1.000],
+  ["met4", 2691.460, 1073.060],
+  ["met4", 2718.600, 1.000],
+  ["met4", 2718.600, 1073.060],
+  ["met4", 2745.740, 1.000],
+  ["met4", 2745.740, 1073.060],
+  ["met4", 2772.880, 1.000],
+  ["met4", 2772.880, 1073.060],
+  ["met4", 2800.020, 1.000],
+  ["met4", 2800.020, 1073.060],
+  ["met4", 2827.160, 1.000],
+  ["met4", 2827.160, 1073.060],
+  ["met4", 2854.300, 1.000],
+  ["met4", 2854.300, 1073.060],
+  ["met4", 2881.440, 1.000],
+  ["met4", 2881.440, 1073.060],
+  ["met4", 2908.580, 1.000],
+  ["met4", 2908.580, 1073.060],
+  ["met4", 2935.720, 1.000],
+  ["met4", 2935.720, 1073.060],
+  ["met4", 2962.860, 1.000],
+  ["met4", 2962.860, 1073.060],
+  ["met4", 2990.000, 1.000],
+  ["met4", 2990.000, 1073.060],
+  ["met4", 3017.140, 1.000],
+  ["met4", 3017.140, 1073.060],
+  ["met4", 3044.280, 1.000],
+  ["met4", 3044.280, 1073.060],
+  ["met4", 3071.420, 1.000],
+  ["met4", 3071.420, 1073.060],
+  ["met4", 3098.560, 1.000],
+  ["met4", 3098.560, 1073.060],
+  ["met4", 3125.700, 1.000],
+  ["met4", 3125.700, 1073.060],
+  ["met4", 3152.840, 1.000],
+  ["met4", 3152.840, 1073.060],
+  ["met4", 31.740, 1.000],
+  ["met4", 31.740, 1073.060],
+  ["met4", 3179.980, 1.000],
+  ["met4", 3179.980, 1073.060],
+  ["met4", 3207.120, 1.000],
+  ["met4", 3207.120, 1073.060],
+  ["met4", 3234.260, 1.000],
+  ["met4", 3234.260, 1073.060],
+  ["met4", 3261.400, 1.000],
+  ["met4", 3261.400, 1073.060],
+  ["met4", 3288.540, 1.000],
+  ["met4", 3288.540, 1073.060],
+  ["met4", 3315.680, 1.000],
+  ["met4", 3315.680, 1073.060],
+  ["met4", 3342.820, 1.000],
+  ["met4", 3342.820, 1073.060],
+  ["met4", 3369.960, 1.000],
+  ["met4", 3369.960, 1073.060],
+  ["met4", 3397.100, 1.000],
+  ["met4", 3397.100, 1073.060],
+  ["met4", 3424.240, 1.000],
+  ["met4", 3424.240, 1073.060],
+  ["met4", 3451.380, 1.000],
+  ["met4", 3451.380, 1073.060],
+  ["met4", 3478.520, 1.000],
+  ["met4", 3478.520, 1073.060],
+  ["met4", 3505.660, 1.000],
+  ["met4", 3505.660, 1073.060],
+  ["met4", 3532.800, 1.000],
+  ["met4", 3532.800, 1073.060],
+  ["met4", 3559.940, 1.000],
+  ["met4", 3559.940, 1073.060],
+  ["met4", 3587.080, 1.000],
+  ["met4", 3587.080, 1073.060],
+  ["met4", 3614.220, 1.000],
+  ["met4", 3614.220, 1073.060],
+  ["met4", 3641.360, 1.000],
+  ["met4", 3641.360, 1073.060],
+  ["met4", 3668.500, 1.000],
+  ["met4", 3668.500, 1073.060],
+  ["met4", 3695.640, 1.000],
+  ["met4", 3695.640, 1073.060],
+  ["met4", 3722.780, 1.000],
+  ["met4", 3722.780, 1073.060],
+  ["met4", 3749.920, 1.000],
+  ["met4", 3749.920, 1073.060],
+  ["met4", 3777.060, 1.000],
+  ["met4", 3777.060, 1073.060],
+  ["met4", 3804.200, 1.000],
+  ["met4", 3804.200, 1073.060],
+  ["met4", 3831.340, 1.000],
+  ["met4", 3831.340, 1073.060],
+  ["met4", 3858.480, 1.000],
+  ["met4", 3858.480, 1073.060],
+  ["met4", 3885.620, 1.000],
+  ["met4", 3885.620, 1073.060],
+  ["met4", 3912.760, 1.000],
+  ["met4", 3939.900, 1.000],
+  ["met4", 3967.040, 1.000],
+  ["met4", 3994.180, 1.000],
+  ["met4", 4021.320, 1.000],
+  ["met4", 4048.460, 1.000],
+  ["met4", 4075.600, 1.000],
+  ["met4", 4102.740, 1.000],
+  ["met4", 4129.880, 1.000],
+  ["met4", 4157.020, 1.000],
+  ["met4", 4184.160, 1.000],
+  ["met4", 4211.300, 1.000],
+  ["met4", 4238.440, 1.000],
+  ["met4", 4265.580, 1.000],
+  ["met4", 4292.720, 1.000],
+  ["met4", 4319.860, 1.000],
+  ["met4", 4347.000, 1.000],
+  ["met4", 58.880, 1.000],
+  ["met4", 58.880, 1073.060],
+  ["met4", 710.240, 1.000],
+  ["met4", 710.240, 1073.060],
+  ["met4", 737.380, 1.000],
+  ["met4", 737.380, 1073.060],
+  ["met4", 86.020, 1.000],
+  ["met4", 86.020, 1073.060],
   ["met5", 1.000, 1014.560],
   ["met5", 1.000, 1041.760],
   ["met5", 1.000, 116.960],
@@ -205,206 +201,207 @@ sources.vccd1 = [
   ["met5", 1.000, 932.960],
   ["met5", 1.000, 960.160],
   ["met5", 1.000, 987.360],
-  ["met5", 4385.100, 1014.560],
-  ["met5", 4385.100, 1041.760],
-  ["met5", 4385.100, 116.960],
-  ["met5", 4385.100, 144.160],
-  ["met5", 4385.100, 171.360],
-  ["met5", 4385.100, 198.560],
-  ["met5", 4385.100, 225.760],
-  ["met5", 4385.100, 252.960],
-  ["met5", 4385.100, 280.160],
-  ["met5", 4385.100, 307.360],
-  ["met5", 4385.100, 334.560],
-  ["met5", 4385.100, 35.360],
-  ["met5", 4385.100, 361.760],
-  ["met5", 4385.100, 388.960],
-  ["met5", 4385.100, 416.160],
-  ["met5", 4385.100, 443.360],
-  ["met5", 4385.100, 470.560],
-  ["met5", 4385.100, 497.760],
-  ["met5", 4385.100, 524.960],
-  ["met5", 4385.100, 552.160],
-  ["met5", 4385.100, 579.360],
-  ["met5", 4385.100, 606.560],
-  ["met5", 4385.100, 62.560],
-  ["met5", 4385.100, 633.760],
-  ["met5", 4385.100, 660.960],
-  ["met5", 4385.100, 688.160],
-  ["met5", 4385.100, 715.360],
-  ["met5", 4385.100, 742.560],
-  ["met5", 4385.100, 769.760],
-  ["met5", 4385.100, 796.960],
-  ["met5", 4385.100, 824.160],
-  ["met5", 4385.100, 851.360],
-  ["met5", 4385.100, 878.560],
-  ["met5", 4385.100, 89.760],
-  ["met5", 4385.100, 905.760],
-  ["met5", 4385.100, 932.960],
-  ["met5", 4385.100, 960.160],
-  ["met5", 4385.100, 987.360]
+  ["met5", 4377.740, 1014.560],
+  ["met5", 4377.740, 1041.760],
+  ["met5", 4377.740, 116.960],
+  ["met5", 4377.740, 144.160],
+  ["met5", 4377.740, 171.360],
+  ["met5", 4377.740, 198.560],
+  ["met5", 4377.740, 225.760],
+  ["met5", 4377.740, 252.960],
+  ["met5", 4377.740, 280.160],
+  ["met5", 4377.740, 307.360],
+  ["met5", 4377.740, 334.560],
+  ["met5", 4377.740, 35.360],
+  ["met5", 4377.740, 361.760],
+  ["met5", 4377.740, 388.960],
+  ["met5", 4377.740, 416.160],
+  ["met5", 4377.740, 443.360],
+  ["met5", 4377.740, 470.560],
+  ["met5", 4377.740, 497.760],
+  ["met5", 4377.740, 524.960],
+  ["met5", 4377.740, 552.160],
+  ["met5", 4377.740, 579.360],
+  ["met5", 4377.740, 606.560],
+  ["met5", 4377.740, 62.560],
+  ["met5", 4377.740, 633.760],
+  ["met5", 4377.740, 660.960],
+  ["met5", 4377.740, 688.160],
+  ["met5", 4377.740, 715.360],
+  ["met5", 4377.740, 742.560],
+  ["met5", 4377.740, 769.760],
+  ["met5", 4377.740, 796.960],
+  ["met5", 4377.740, 824.160],
+  ["met5", 4377.740, 851.360],
+  ["met5", 4377.740, 878.560],
+  ["met5", 4377.740, 89.760],
+  ["met5", 4377.740, 905.760],
+  ["met5", 4377.740, 932.960],
+  ["met5", 4377.740, 960.160],
+  ["met5", 4377.740, 987.360]
 ]
 sources.vssd1 = [
-  ["met4", 103.270, 1.000],
-  ["met4", 103.270, 1073.060],
-  ["met4", 1243.150, 1.000],
-  ["met4", 1243.150, 1073.060],
-  ["met4", 1270.290, 1.000],
-  ["met4", 1270.290, 1073.060],
-  ["met4", 130.410, 1.000],
-  ["met4", 130.410, 1073.060],
-  ["met4", 157.550, 1.000],
-  ["met4", 157.550, 1073.060],
-  ["met4", 1785.950, 1.000],
-  ["met4", 1785.950, 1073.060],
-  ["met4", 1813.090, 1.000],
-  ["met4", 1813.090, 1073.060],
-  ["met4", 184.690, 1.000],
-  ["met4", 184.690, 1073.060],
-  ["met4", 21.850, 1.000],
-  ["met4", 21.850, 1073.060],
-  ["met4", 2328.750, 1.000],
-  ["met4", 2328.750, 1073.060],
-  ["met4", 2355.890, 1.000],
-  ["met4", 2355.890, 1073.060],
-  ["met4", 2383.030, 1.000],
-  ["met4", 2383.030, 1073.060],
-  ["met4", 2410.170, 1.000],
-  ["met4", 2410.170, 1073.060],
-  ["met4", 2437.310, 1.000],
-  ["met4", 2437.310, 1073.060],
-  ["met4", 2464.450, 1.000],
-  ["met4", 2464.450, 1073.060],
-  ["met4", 2491.590, 1.000],
-  ["met4", 2491.590, 1073.060],
-  ["met4", 2518.730, 1.000],
-  ["met4", 2518.730, 1073.060],
-  ["met4", 2545.870, 1.000],
-  ["met4", 2545.870, 1073.060],
-  ["met4", 2573.010, 1.000],
-  ["met4", 2573.010, 1073.060],
-  ["met4", 2600.150, 1.000],
-  ["met4", 2600.150, 1073.060],
-  ["met4", 2627.290, 1.000],
-  ["met4", 2627.290, 1073.060],
-  ["met4", 2654.430, 1.000],
-  ["met4", 2654.430, 1073.060],
-  ["met4", 2681.570, 1.000],
-  ["met4", 2681.570, 1073.060],
-  ["met4", 2708.710, 1.000],
-  ["met4", 2708.710, 1073.060],
-  ["met4", 2735.850, 1.000],
-  ["met4", 2735.850, 1073.060],
-  ["met4", 2762.990, 1.000],
-  ["met4", 2762.990, 1073.060],
-  ["met4", 2790.130, 1.000],
-  ["met4", 2790.130, 1073.060],
-  ["met4", 2817.270, 1.000],
-  ["met4", 2817.270, 1073.060],
-  ["met4", 2844.410, 1.000],
-  ["met4", 2844.410, 1073.060],
-  ["met4", 2871.550, 1.000],
-  ["met4", 2871.550, 1073.060],
-  ["met4", 2898.690, 1.000],
-  ["met4", 2898.690, 1073.060],
-  ["met4", 2925.830, 1.000],
-  ["met4", 2925.830, 1073.060],
-  ["met4", 2952.970, 1.000],
-  ["met4", 2952.970, 1073.060],
-  ["met4", 2980.110, 1.000],
-  ["met4", 2980.110, 1073.060],
-  ["met4", 3007.250, 1.000],
-  ["met4", 3007.250, 1073.060],
-  ["met4", 3034.390, 1.000],
-  ["met4", 3034.390, 1073.060],
-  ["met4", 3061.530, 1.000],
-  ["met4", 3061.530, 1073.060],
-  ["met4", 3088.670, 1.000],
-  ["met4", 3088.670, 1073.060],
-  ["met4", 3115.810, 1.000],
-  ["met4", 3115.810, 1073.060],
-  ["met4", 3142.950, 1.000],
-  ["met4", 3142.950, 1073.060],
-  ["met4", 3170.090, 1.000],
-  ["met4", 3170.090, 1073.060],
-  ["met4", 3197.230, 1.000],
-  ["met4", 3197.230, 1073.060],
-  ["met4", 3224.370, 1.000],
-  ["met4", 3224.370, 1073.060],
-  ["met4", 3251.510, 1.000],
-  ["met4", 3251.510, 1073.060],
-  ["met4", 3278.650, 1.000],
-  ["met4", 3278.650, 1073.060],
-  ["met4", 3305.790, 1.000],
-  ["met4", 3305.790, 1073.060],
-  ["met4", 3332.930, 1.000],
-  ["met4", 3332.930, 1073.060],
-  ["met4", 3360.070, 1.000],
-  ["met4", 3360.070, 1073.060],
-  ["met4", 3387.210, 1.000],
-  ["met4", 3387.210, 1073.060],
-  ["met4", 3414.350, 1.000],
-  ["met4", 3414.350, 1073.060],
-  ["met4", 3441.490, 1.000],
-  ["met4", 3441.490, 1073.060],
-  ["met4", 3468.630, 1.000],
-  ["met4", 3468.630, 1073.060],
-  ["met4", 3495.770, 1.000],
-  ["met4", 3495.770, 1073.060],
-  ["met4", 3522.910, 1.000],
-  ["met4", 3522.910, 1073.060],
-  ["met4", 3550.050, 1.000],
-  ["met4", 3550.050, 1073.060],
-  ["met4", 3577.190, 1.000],
-  ["met4", 3577.190, 1073.060],
-  ["met4", 3604.330, 1.000],
-  ["met4", 3604.330, 1073.060],
-  ["met4", 3631.470, 1.000],
-  ["met4", 3631.470, 1073.060],
-  ["met4", 3658.610, 1.000],
-  ["met4", 3658.610, 1073.060],
-  ["met4", 3685.750, 1.000],
-  ["met4", 3685.750, 1073.060],
-  ["met4", 3712.890, 1.000],
-  ["met4", 3712.890, 1073.060],
-  ["met4", 3740.030, 1.000],
-  ["met4", 3740.030, 1073.060],
-  ["met4", 3767.170, 1.000],
-  ["met4", 3767.170, 1073.060],
-  ["met4", 3794.310, 1.000],
-  ["met4", 3794.310, 1073.060],
-  ["met4", 3821.450, 1.000],
-  ["met4", 3821.450, 1073.060],
-  ["met4", 3848.590, 1.000],
-  ["met4", 3848.590, 1073.060],
-  ["met4", 3875.730, 1.000],
-  ["met4", 3875.730, 1073.060],
-  ["met4", 3902.870, 1.000],
-  ["met4", 3930.010, 1.000],
-  ["met4", 3957.150, 1.000],
-  ["met4", 3984.290, 1.000],
-  ["met4", 4011.430, 1.000],
-  ["met4", 4038.570, 1.000],
-  ["met4", 4065.710, 1.000],
-  ["met4", 4092.850, 1.000],
-  ["met4", 4119.990, 1.000],
-  ["met4", 4147.130, 1.000],
-  ["met4", 4174.270, 1.000],
-  ["met4", 4201.410, 1.000],
-  ["met4", 4228.550, 1.000],
-  ["met4", 4255.690, 1.000],
-  ["met4", 4282.830, 1.000],
-  ["met4", 4309.970, 1.000],
-  ["met4", 4337.110, 1.000],
-  ["met4", 4364.250, 1.000],
-  ["met4", 48.990, 1.000],
-  ["met4", 48.990, 1073.060],
-  ["met4", 700.350, 1.000],
-  ["met4", 700.350, 1073.060],
-  ["met4", 727.490, 1.000],
-  ["met4", 727.490, 1073.060],
-  ["met4", 76.130, 1.000],
-  ["met4", 76.130, 1073.060],
+  ["met4", 1239.470, 1.000],
+  ["met4", 1239.470, 1073.060],
+  ["met4", 1266.610, 1.000],
+  ["met4", 1266.610, 1073.060],
+  ["met4", 126.730, 1.000],
+  ["met4", 126.730, 1073.060],
+  ["met4", 153.870, 1.000],
+  ["met4", 153.870, 1073.060],
+  ["met4", 1782.270, 1.000],
+  ["met4", 1782.270, 1073.060],
+  ["met4", 1809.410, 1.000],
+  ["met4", 1809.410, 1073.060],
+  ["met4", 181.010, 1.000],
+  ["met4", 181.010, 1073.060],
+  ["met4", 18.170, 1.000],
+  ["met4", 18.170, 1073.060],
+  ["met4", 208.150, 1073.060],
+  ["met4", 2325.070, 1.000],
+  ["met4", 2325.070, 1073.060],
+  ["met4", 2352.210, 1.000],
+  ["met4", 2352.210, 1073.060],
+  ["met4", 2379.350, 1.000],
+  ["met4", 2379.350, 1073.060],
+  ["met4", 2406.490, 1.000],
+  ["met4", 2406.490, 1073.060],
+  ["met4", 2433.630, 1.000],
+  ["met4", 2433.630, 1073.060],
+  ["met4", 2460.770, 1.000],
+  ["met4", 2460.770, 1073.060],
+  ["met4", 2487.910, 1.000],
+  ["met4", 2487.910, 1073.060],
+  ["met4", 2515.050, 1.000],
+  ["met4", 2515.050, 1073.060],
+  ["met4", 2542.190, 1.000],
+  ["met4", 2542.190, 1073.060],
+  ["met4", 2569.330, 1.000],
+  ["met4", 2569.330, 1073.060],
+  ["met4", 2596.470, 1.000],
+  ["met4", 2596.470, 1073.060],
+  ["met4", 2623.610, 1.000],
+  ["met4", 2623.610, 1073.060],
+  ["met4", 2650.750, 1.000],
+  ["met4", 2650.750, 1073.060],
+  ["met4", 2677.890, 1.000],
+  ["met4", 2677.890, 1073.060],
+  ["met4", 2705.030, 1.000],
+  ["met4", 2705.030, 1073.060],
+  ["met4", 2732.170, 1.000],
+  ["met4", 2732.170, 1073.060],
+  ["met4", 2759.310, 1.000],
+  ["met4", 2759.310, 1073.060],
+  ["met4", 2786.450, 1.000],
+  ["met4", 2786.450, 1073.060],
+  ["met4", 2813.590, 1.000],
+  ["met4", 2813.590, 1073.060],
+  ["met4", 2840.730, 1.000],
+  ["met4", 2840.730, 1073.060],
+  ["met4", 2867.870, 1.000],
+  ["met4", 2867.870, 1073.060],
+  ["met4", 2895.010, 1.000],
+  ["met4", 2895.010, 1073.060],
+  ["met4", 2922.150, 1.000],
+  ["met4", 2922.150, 1073.060],
+  ["met4", 2949.290, 1.000],
+  ["met4", 2949.290, 1073.060],
+  ["met4", 2976.430, 1.000],
+  ["met4", 2976.430, 1073.060],
+  ["met4", 3003.570, 1.000],
+  ["met4", 3003.570, 1073.060],
+  ["met4", 3030.710, 1.000],
+  ["met4", 3030.710, 1073.060],
+  ["met4", 3057.850, 1.000],
+  ["met4", 3057.850, 1073.060],
+  ["met4", 3084.990, 1.000],
+  ["met4", 3084.990, 1073.060],
+  ["met4", 3112.130, 1.000],
+  ["met4", 3112.130, 1073.060],
+  ["met4", 3139.270, 1.000],
+  ["met4", 3139.270, 1073.060],
+  ["met4", 3166.410, 1.000],
+  ["met4", 3166.410, 1073.060],
+  ["met4", 3193.550, 1.000],
+  ["met4", 3193.550, 1073.060],
+  ["met4", 3220.690, 1.000],
+  ["met4", 3220.690, 1073.060],
+  ["met4", 3247.830, 1.000],
+  ["met4", 3247.830, 1073.060],
+  ["met4", 3274.970, 1.000],
+  ["met4", 3274.970, 1073.060],
+  ["met4", 3302.110, 1.000],
+  ["met4", 3302.110, 1073.060],
+  ["met4", 3329.250, 1.000],
+  ["met4", 3329.250, 1073.060],
+  ["met4", 3356.390, 1.000],
+  ["met4", 3356.390, 1073.060],
+  ["met4", 3383.530, 1.000],
+  ["met4", 3383.530, 1073.060],
+  ["met4", 3410.670, 1.000],
+  ["met4", 3410.670, 1073.060],
+  ["met4", 3437.810, 1.000],
+  ["met4", 3437.810, 1073.060],
+  ["met4", 3464.950, 1.000],
+  ["met4", 3464.950, 1073.060],
+  ["met4", 3492.090, 1.000],
+  ["met4", 3492.090, 1073.060],
+  ["met4", 3519.230, 1.000],
+  ["met4", 3519.230, 1073.060],
+  ["met4", 3546.370, 1.000],
+  ["met4", 3546.370, 1073.060],
+  ["met4", 3573.510, 1.000],
+  ["met4", 3573.510, 1073.060],
+  ["met4", 3600.650, 1.000],
+  ["met4", 3600.650, 1073.060],
+  ["met4", 3627.790, 1.000],
+  ["met4", 3627.790, 1073.060],
+  ["met4", 3654.930, 1.000],
+  ["met4", 3654.930, 1073.060],
+  ["met4", 3682.070, 1.000],
+  ["met4", 3682.070, 1073.060],
+  ["met4", 3709.210, 1.000],
+  ["met4", 3709.210, 1073.060],
+  ["met4", 3736.350, 1.000],
+  ["met4", 3736.350, 1073.060],
+  ["met4", 3763.490, 1.000],
+  ["met4", 3763.490, 1073.060],
+  ["met4", 3790.630, 1.000],
+  ["met4", 3790.630, 1073.060],
+  ["met4", 3817.770, 1.000],
+  ["met4", 3817.770, 1073.060],
+  ["met4", 3844.910, 1.000],
+  ["met4", 3844.910, 1073.060],
+  ["met4", 3872.050, 1.000],
+  ["met4", 3872.050, 1073.060],
+  ["met4", 3899.190, 1.000],
+  ["met4", 3926.330, 1.000],
+  ["met4", 3953.470, 1.000],
+  ["met4", 3980.610, 1.000],
+  ["met4", 4007.750, 1.000],
+  ["met4", 4034.890, 1.000],
+  ["met4", 4062.030, 1.000],
+  ["met4", 4089.170, 1.000],
+  ["met4", 4116.310, 1.000],
+  ["met4", 4143.450, 1.000],
+  ["met4", 4170.590, 1.000],
+  ["met4", 4197.730, 1.000],
+  ["met4", 4224.870, 1.000],
+  ["met4", 4252.010, 1.000],
+  ["met4", 4279.150, 1.000],
+  ["met4", 4306.290, 1.000],
+  ["met4", 4333.430, 1.000],
+  ["met4", 4360.570, 1.000],
+  ["met4", 45.310, 1.000],
+  ["met4", 45.310, 1073.060],
+  ["met4", 696.670, 1.000],
+  ["met4", 696.670, 1073.060],
+  ["met4", 723.810, 1.000],
+  ["met4", 723.810, 1073.060],
+  ["met4", 72.450, 1.000],
+  ["met4", 72.450, 1073.060],
+  ["met4", 99.590, 1.000],
+  ["met4", 99.590, 1073.060],
   ["met5", 1.000, 1000.960],
   ["met5", 1.000, 1028.160],
   ["met5", 1.000, 103.360],
@@ -444,43 +441,43 @@ sources.vssd1 = [
   ["met5", 1.000, 919.360],
   ["met5", 1.000, 946.560],
   ["met5", 1.000, 973.760],
-  ["met5", 4385.100, 1000.960],
-  ["met5", 4385.100, 1028.160],
-  ["met5", 4385.100, 103.360],
-  ["met5", 4385.100, 1055.360],
-  ["met5", 4385.100, 130.560],
-  ["met5", 4385.100, 157.760],
-  ["met5", 4385.100, 184.960],
-  ["met5", 4385.100, 212.160],
-  ["met5", 4385.100, 21.760],
-  ["met5", 4385.100, 239.360],
-  ["met5", 4385.100, 266.560],
-  ["met5", 4385.100, 293.760],
-  ["met5", 4385.100, 320.960],
-  ["met5", 4385.100, 348.160],
-  ["met5", 4385.100, 375.360],
-  ["met5", 4385.100, 402.560],
-  ["met5", 4385.100, 429.760],
-  ["met5", 4385.100, 456.960],
-  ["met5", 4385.100, 484.160],
-  ["met5", 4385.100, 48.960],
-  ["met5", 4385.100, 511.360],
-  ["met5", 4385.100, 538.560],
-  ["met5", 4385.100, 565.760],
-  ["met5", 4385.100, 592.960],
-  ["met5", 4385.100, 620.160],
-  ["met5", 4385.100, 647.360],
-  ["met5", 4385.100, 674.560],
-  ["met5", 4385.100, 701.760],
-  ["met5", 4385.100, 728.960],
-  ["met5", 4385.100, 756.160],
-  ["met5", 4385.100, 76.160],
-  ["met5", 4385.100, 783.360],
-  ["met5", 4385.100, 810.560],
-  ["met5", 4385.100, 837.760],
-  ["met5", 4385.100, 864.960],
-  ["met5", 4385.100, 892.160],
-  ["met5", 4385.100, 919.360],
-  ["met5", 4385.100, 946.560],
-  ["met5", 4385.100, 973.760]
+  ["met5", 4377.740, 1000.960],
+  ["met5", 4377.740, 1028.160],
+  ["met5", 4377.740, 103.360],
+  ["met5", 4377.740, 1055.360],
+  ["met5", 4377.740, 130.560],
+  ["met5", 4377.740, 157.760],
+  ["met5", 4377.740, 184.960],
+  ["met5", 4377.740, 212.160],
+  ["met5", 4377.740, 21.760],
+  ["met5", 4377.740, 239.360],
+  ["met5", 4377.740, 266.560],
+  ["met5", 4377.740, 293.760],
+  ["met5", 4377.740, 320.960],
+  ["met5", 4377.740, 348.160],
+  ["met5", 4377.740, 375.360],
+  ["met5", 4377.740, 402.560],
+  ["met5", 4377.740, 429.760],
+  ["met5", 4377.740, 456.960],
+  ["met5", 4377.740, 484.160],
+  ["met5", 4377.740, 48.960],
+  ["met5", 4377.740, 511.360],
+  ["met5", 4377.740, 538.560],
+  ["met5", 4377.740, 565.760],
+  ["met5", 4377.740, 592.960],
+  ["met5", 4377.740, 620.160],
+  ["met5", 4377.740, 647.360],
+  ["met5", 4377.740, 674.560],
+  ["met5", 4377.740, 701.760],
+  ["met5", 4377.740, 728.960],
+  ["met5", 4377.740, 756.160],
+  ["met5", 4377.740, 76.160],
+  ["met5", 4377.740, 783.360],
+  ["met5", 4377.740, 810.560],
+  ["met5", 4377.740, 837.760],
+  ["met5", 4377.740, 864.960],
+  ["met5", 4377.740, 892.160],
+  ["met5", 4377.740, 919.360],
+  ["met5", 4377.740, 946.560],
+  ["met5", 4377.740, 973.760]
 ]
