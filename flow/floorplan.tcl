@@ -343,12 +343,19 @@ set_io_pin_constraint -pin_names [ports_matching {sts_*}] \
 set_io_pin_constraint -pin_names [ports_matching {clk_cfg scan_* test_* rst_* cfg_*}] \
   -region left:*
 
-# clk_core enters mid-height beside its OCC, and clk_smp in the middle of
-# the sample domain's south edge beside its own.
+# clk_core enters mid-height beside its OCC. clk_smp enters the south edge
+# half way between the sample domain's west edge and the delay RAM's clock
+# pin, its farthest sinks on either side.
+foreach inst $macros {
+  if {[regexp {u_delay_ram} [$inst getName]]} {
+    set clock_box [[$inst findITerm clk0] getBBox]
+    set ram_clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+  }
+}
 place_pin -pin_name clk_core -layer $pin_layer_horizontal \
   -location [list 0 [expr {$die_height / 2.0}]] -force_to_die_boundary
 place_pin -pin_name clk_smp -layer $pin_layer_vertical \
-  -location [list [expr {($sample_x0 + $core_x1) / 2.0}] 0] -force_to_die_boundary
+  -location [list [expr {($sample_x0 + $ram_clock_x) / 2.0}] 0] -force_to_die_boundary
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_min_distance -corner_avoidance 20
