@@ -13,7 +13,7 @@ The synthesized netlist at 8 canceller taps (33,878 cells, from
 ``make synth``) was taken through ``make floorplan`` and ``make place`` on
 4 threads, with constraints/func.sdc at ss. The floorplan, scan swap and
 grid stages took 7 s together, and placement with the placed-design gates
-of the three modes 32 s, of which global placement took 14 s.
+of the three modes 32 s, of which global placement took 14 to 24 s.
 
 2 Outline
 =========
@@ -55,7 +55,7 @@ Table 2 gives the SRAM places, lower left corners in die coordinates.
    ======================  ======  =====================  ============================
 
 The banks stand 59.8 um apart, and each gap carries a soft placement
-blockage, which holds 10 to 13 cells after legalization. The grid has 235
+blockage, which holds 8 to 15 cells after legalization. The grid has 235
 feed points on vccd1 and 239 on vssd1.
 
 3 Placement
@@ -69,21 +69,21 @@ at ss.
    ===================================  ==========================================
    Item                                 Value
    ===================================  ==========================================
-   WNS clk_core                         +0.555 ns (u_corr.magnitude[11])
-   WNS clk_smp                          +0.536 ns (u_dec.back2_q[21])
-   WNS clk_cfg                          +42.83 ns
-   Worst hold                           +0.46 ns
-   Repair                               5,068 buffers in 3,037 nets, 816 resized
+   WNS clk_core                         +0.553 ns (u_corr.magnitude[11])
+   WNS clk_smp                          +0.571 ns (u_canc.g_multiplier[1].product_iq[27])
+   WNS clk_cfg                          +42.84 ns
+   Worst hold                           +0.45 ns
+   Repair                               5,075 buffers in 3,043 nets, 802 resized
    Global route overflow                0 on met1 to met4 (usage 10, 12, 18, 6%)
-   Tightest global-route area           117% at (3,133, 373) to (3,160, 400) um
+   Tightest global-route area           118% at (290, 524) to (317, 552) um
    Scan chains                          clk_cfg 458; clk_core 718 to 719 (4);
                                         clk_smp 924 (3)
-   Farthest dout0 load from its pin     21.2 um
+   Farthest dout0 load from its pin     23.8 um
    Layout target check                  0 faults
    ===================================  ==========================================
 
-The tightest area lies in the canceller, and 2.2% of the die lies above
-100% of what detailed routing can fill. A lower placement density did not
+The tightest area lies at the west end of the channel, and 2.1% of the die
+lies above 100% of what detailed routing can fill. A lower placement density did not
 relieve it, as Table 4 shows, so the density stays at 0.60.
 
 .. table:: Table 4. Placement density
@@ -91,7 +91,7 @@ relieve it, as Table 4 shows, so the density stays at 0.60.
    =======  =========  =========  ========  ====================
    Density  clk_core   clk_smp    Buffers   Die above 100%
    =======  =========  =========  ========  ====================
-   0.60     +0.555 ns  +0.536 ns  5,068     2.2%
+   0.60     +0.553 ns  +0.571 ns  5,075     2.1%
    0.50     +0.589 ns  +0.532 ns  5,518     2.2%
    0.42     +0.455 ns  +0.270 ns  5,827     1.8%
    =======  =========  =========  ========  ====================
@@ -121,9 +121,14 @@ In the free incremental pass the farthest was the clock gate of u_occ_smp,
 whose enable logic takes scan_en and test_mode from the west edge, moved
 1,870 um west, so the regions must hold through the timed pass. Repair
 inside the regions added 897 buffers that belong to no region, and the
-result was 0.2 to 0.3 ns worse than repair after the regions. The clock
-controllers and the clk_cfg mux are now held beside their clock pins
-during global placement, within 46 um of them.
+result was 0.2 to 0.3 ns worse than repair after the regions.
+
+Left free, u_occ_core went to the north-west corner and u_occ_smp 1,000 um
+from the clk_smp pin. The clock controllers and the clk_cfg mux are now
+held beside their clock pins during global placement, within 46 um of
+them. clk_smp enters the south edge half way between the sample domain's
+west edge and the delay RAM's clock pin, which brought the farthest
+clk_smp register from 2,011 to 1,780 um (x plus y) from u_occ_smp.
 
 5 Not checked
 =============
