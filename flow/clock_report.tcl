@@ -1,0 +1,149 @@
+# =============================================================
+# clock_report.tcl  Skew and insertion per clock domain
+# =============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+set mode      $::env(REPORT_MODE)
+set corners   [list $::env(REPORT_CORNER)]
+set def_file  $::env(REPORT_DEF)
+set table     $::env(REPORT_TABLE)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+read_def $def_file
+set ::clock_tree_built 1
+read_sdc [file join $mode_sdc_dir $mode.sdc]
+source [file join $platform_dir setRC.tcl]
+set_propagated_clock [all_clocks]
+
+# Routed wires are extracted with the corner's rules, placed ones estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] == "CLOCK" && [$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file [dict get $corner_rules [lindex $corners 0]]
+} else {
+  estimate_parasitics -placement
+}
+
+# The tree is measured as built, so the OCV derates are taken off here.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# ------------------------------------------------------------
+# Sinks by domain
+# ------------------------------------------------------------
+
+# A sink's domain is the tree that it hangs on: the OCC mux or clk_cfg mux
+# it is traced back to, or the port itself for the OCC counters and
+# synchronizers, which count in the domain of their own clock.
+set domain_of_root {
+  u_occ_core    core
+  clk_core      core
+  u_occ_smp     sample
+  clk_smp       sample
+  u_cfg_clk_mux cfg
+  clk_cfg       cfg
+}
+
+set block [ord::get_db_block]
+set faults 0
+set rows {}
+set arrivals [dict create]
+set latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set root [clock_root $iterm]
+  if {![dict exists $domain_of_root $root]} {
+    puts "FAULT: no domain for $name (root $root)"
+    incr faults
+    continue
+  }
+  set domain [dict get $domain_of_root $root]
+
+  # Skew is the spread of one edge over the whole domain, and insertion
+  # the latest active edge: the rising one at registers and the falling
+  # one at the SRAMs.
+  set active [expr {[[$inst getMaster] isBlock] ? "fall" : "rise"}]
+  foreach clock $clocks {
+    set clock_name [get_name $clock]
+    set period [get_property $clock period]
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        puts "FAULT: no $edge arrival at $name"
+        incr faults
+        continue
+      }
+      # Arrivals hold the source edge, which is taken off here.
+      set source_edge [expr {$edge == "rise" ? 0.0 : $period / 2.0}]
+      set latency [expr {fmod($arrival - $source_edge + 10.0 * $period, $period)}]
+      dict lappend arrivals [list $clock_name $domain] $edge $latency
+      if {$edge == $active} {
+        dict lappend arrivals [list $clock_name $domain] active $latency
+        set key [list $clock_name $domain]
+        if {![dict exists $latest $key] || [lindex [dict get $latest $key] 0] < $latency} {
+          dict set latest $key [list $latency $name]
+        }
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------
+# Table
+# ------------------------------------------------------------
+
+set report [open $table a]
+dict for {key values} $arrivals {
+  lassign $key clock domain
+  set times [dict create rise {} fall {} active {}]
+  foreach {edge latency} $values {
+    dict lappend times $edge $latency
+  }
+  set skew 0.0
+  foreach edge {rise fall} {
+    set sorted [lsort -real [dict get $times $edge]]
+    set skew [expr {max($skew, [lindex $sorted end] - [lindex $sorted 0])}]
+  }
+  set sorted [lsort -real [dict get $times active]]
+  set early [lindex $sorted 0]
+  set late [lindex $sorted end]
+  set sinks [llength $sorted]
+  set misses {}
+  if {$skew > $skew_target + 1e-6} {
+    lappend misses "skew over $skew_target"
+  }
+  if {[dict exists $insertion_target $clock] && $late > [dict get $insertion_target $clock] + 1e-6} {
+    lappend misses "insertion over [dict get $insertion_target $clock]"
+  }
+  set verdict [expr {[llength $misses] ? [join $misses ", "] : "ok"}]
+  incr faults [llength $misses]
+  set line [format "%-8s %-5s %-9s %-7s %6d %7.3f %7.3f %7.3f  %s" \
+              $mode [lindex $corners 0] $clock $domain $sinks $early $late $skew $verdict]
+  puts $report $line
+  puts "Clock tree: $line (latest [lindex [dict get $latest $key] 1])"
+}
+close $report
+
+if {[dict size $arrivals] == 0} {
+  puts "FAULT: no clock arrival at any sink"
+  incr faults
+}
+puts "clock tree check: $faults faults"
+if {$faults} {
+  exit 1
+}

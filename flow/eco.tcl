@@ -1,0 +1,136 @@
+# =============================================================
+# eco.tcl  Timing and slew repair on the routed design
+# =============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_def [file join $route_dir $design.def]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source [file join $platform_dir setRC.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Parasitics of the routed design, from sign-off's extraction when given
+set spef_dir [env_or ECO_SPEF_DIR $route_dir]
+foreach corner $corners {
+  set spef [file join $spef_dir $design.$corner.spef]
+  if {![file exists $spef]} {
+    set spef [file join $spef_dir $corner.spef]
+  }
+  read_spef -corner $corner $spef
+}
+report_clock_slack "Before the ECO"
+
+set block [ord::get_db_block]
+file mkdir $eco_dir
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+# Places, masters and pin counts are kept, so that the nets of every cell
+# that moves, changes or comes new lose their wires and are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] == "PLACED"
+      && [lindex [dict get $before $name] 1] == [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+repair_antennas $diode_master -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc [file join $eco_dir drc.rpt]
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# ------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------
+
+write_db  [file join $eco_dir $design.odb]
+write_def [file join $eco_dir $design.def]
+write_verilog -remove_cells [concat $tap_master $endcap_master $fill_masters] [file join $eco_dir $design.v]
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+puts "Antennas: [check_antennas -report_file [file join $eco_dir antenna.rpt]] nets in violation"
+detailed_route -check_only -output_drc [file join $eco_dir drc_check.rpt]
+
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef [file join $eco_dir $design.$corner.spef]
+}
+foreach corner $corners {
+  read_spef -corner $corner [file join $eco_dir $design.$corner.spef]
+}
+report_clock_slack "After the ECO"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,91 @@
+# =============================================================
+# route.tcl  Global and detailed routing, antennas and fill
+# =============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_def [file join $cts_dir $design.def]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source [file join $platform_dir setRC.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+file mkdir $route_dir
+
+# ------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------
+
+# met1 and met2 keep room for pin access and the rails' vias, which halves
+# the detailed route.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $route_dir congestion.rpt]
+estimate_parasitics -global_routing
+report_clock_slack "Global route, before repair"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_slack "Global route"
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+
+repair_antennas $diode_master -ratio_margin $antenna_margin
+check_placement
+
+# ------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc [file join $route_dir drc.rpt]
+
+# ------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------
+
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# ------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------
+
+write_db  [file join $route_dir $design.odb]
+write_def [file join $route_dir $design.def]
+write_verilog -remove_cells [concat $tap_master $endcap_master $fill_masters] [file join $route_dir $design.v]
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+puts "Antennas: [check_antennas -report_file [file join $route_dir antenna.rpt]] nets in violation"
+detailed_route -check_only -output_drc [file join $route_dir drc_check.rpt]
+
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef [file join $route_dir $design.$corner.spef]
+}
+foreach corner $corners {
+  read_spef -corner $corner [file join $route_dir $design.$corner.spef]
+}
+report_clock_slack "Routed"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,53 @@
+# =============================================================
+# settings_route.tcl  Settings of the stages after placement
+# =============================================================
+
+set cts_dir             [file join $build_root cts]
+set route_dir           [file join $build_root route]
+set eco_dir             [file join $build_root eco]
+set final_dir           [file join $build_root final]
+
+# Corners
+set fast_lib            [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set rc_rules_dir        [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
+set slow_rc_rules       [file join $rc_rules_dir rules.openrcx.sky130A.max.calibre]
+set fast_rc_rules       [file join $rc_rules_dir rules.openrcx.sky130A.min.calibre]
+set sram_gate_area      0.06
+
+# Modes
+set mode_sdc_dir        [file join $project_root constraints]
+set mode_names          {func shift capture}
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew        0.50
+set cts_cluster_size    32
+set cts_cluster_span    150
+set clock_root_cells    {u_occ_core.u_gate.u_cell u_occ_core.u_mux.u_cell u_occ_smp.u_gate.u_cell
+                         u_occ_smp.u_mux.u_cell u_cfg_clk_mux.u_cell}
+set trunk_rule          clock_trunk
+set trunk_clock         clk_core
+set trunk_levels        3
+
+# Targets, per domain, SRAM clock pins and controllers included
+set skew_target         0.60
+set insertion_target    {clk_core 3.5 clk_smp 3.0}
+
+# Repair after the tree
+set setup_margin        0.05
+set hold_margin         0.10
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+# Share of each layer's tracks kept from global routing
+set layer_adjustments   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_margin      30
+set diode_master        sky130_fd_sc_hd__diode_2
+set fill_masters        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_masters       {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
