@@ -46,6 +46,21 @@ PLACE_DIR      := $(BUILD)/place
 PLACED_DEF     := $(PLACE_DIR)/$(TOP).def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 
+# Scripts of the stages after placement, which the earlier stages never read
+ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
+                   route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py)
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
+
+CTS_DIR     := $(BUILD)/cts
+CTS_DEF     := $(CTS_DIR)/$(TOP).def
+ROUTE_DIR   := $(BUILD)/route
+ROUTED_DEF  := $(ROUTE_DIR)/$(TOP).def
+ECO_DIR     := $(BUILD)/eco
+ECO_DEF     := $(ECO_DIR)/$(TOP).def
+FINAL_DIR   := $(BUILD)/final
+FINAL_GDS   := $(FINAL_DIR)/$(TOP).gds
+
 # The equivalence check and the early sign-off take the last netlist and
 # layout that the flow has scripts for.
 ifneq ($(wildcard flow/place.tcl),)
@@ -78,11 +93,14 @@ endef
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS) $(SDC_INPUTS) $(SYNTH_SDC) $(SYNTH_TOOL_INPUTS),taps=$(CANCEL_TAPS) $(SYNTH_TOOL_WORDS)))
-$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(wildcard flow/*.tcl) tools/tools.mk,$(LAYOUT_TOOL_WORDS)))
-$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) $(SDC_INPUTS) $(wildcard flow/*.tcl) tools/tools.mk $(PLACED_CHECK_SCRIPT) tools/check_log.sh,$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk,$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk $(PLACED_CHECK_SCRIPT) tools/check_log.sh,$(LAYOUT_TOOL_WORDS)))
 $(eval $(call content_stamp,equiv,$(EQUIV_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_TOOL_INPUTS),$(EQUIV_CLOCKS) $(EQUIV_TOOL_WORDS)))
 $(eval $(call content_stamp,early,$(EARLY_INPUT) $(SDC_INPUTS) $(wildcard signoff/*.toml),))
 $(eval $(call content_stamp,bench,$(RTL_INPUTS) $(wildcard tb/* signoff/* design.json designs/*),mutants=$(BENCH_MUTANTS)))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,route,$(CTS_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
 
 # -------------------------------------------------------------
 # Synthesis
@@ -130,6 +148,150 @@ $(PLACE_DIR)/checked: $(PLACED_DEF)
 	touch $@
 
 SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc))
+
+# -------------------------------------------------------------
+# Clock tree, routing and ECO
+# -------------------------------------------------------------
+
+.PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc
+
+MODE_NAMES := func shift capture
+CORNERS    := slow fast
+CLOCK_CHECK_DEF ?= $(ECO_DEF)
+CLOCK_CHECK_DIR ?= $(ECO_DIR)
+
+# $(call clock_table,DEF,FOLDER) measures skew and insertion of every
+# domain in each mode and corner into FOLDER/clock_tree.txt, and fails when
+# a domain misses its target.
+define clock_table
+	rm -f $(2)/clock_tree.txt
+	printf '%-8s %-5s %-9s %-7s %6s %7s %7s %7s  %s\n' mode corner clock domain sinks min max skew verdict > $(2)/clock_tree.txt
+	status=0; \
+	for mode in $(MODE_NAMES); do \
+	    for corner in $(CORNERS); do \
+	        REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DEF=$(1) REPORT_TABLE=$(2)/clock_tree.txt \
+	            $(call route_run,flow/clock_report.tcl,$(2)/clock_$${mode}_$${corner}.log) > /dev/null || status=1; \
+	        grep -h '^FAULT' $(2)/clock_$${mode}_$${corner}.log | head -5; \
+	    done; \
+	done; \
+	cat $(2)/clock_tree.txt; \
+	exit $$status
+endef
+
+cts: $(CTS_DIR)/checked
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/checked
+
+$(CTS_DEF): $(CTS_DIR)/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(call route_run,flow/cts.tcl,$(CTS_DIR)/cts.log) > /dev/null
+	sh tools/check_log.sh layout $(CTS_DIR)/cts.log
+	grep -E '^Tree' $(CTS_DIR)/cts.log
+	test -s $@
+
+$(CTS_DIR)/checked: $(CTS_DEF) flow/clock_report.tcl
+	rm -f $@
+	$(call clock_table,$(CTS_DEF),$(CTS_DIR))
+	touch $@
+
+# The route starts from the tree whether or not its check passed, so that
+# a missed target shows in the routed figures too.
+route: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(call route_run,flow/route.tcl,$(ROUTE_DIR)/route.log) > /dev/null
+	sh tools/check_log.sh layout $(ROUTE_DIR)/route.log
+	grep -E '^(Global route|Routed)|^Antennas|GRT-9010|Number of violations' $(ROUTE_DIR)/route.log | tail -12
+	test -s $@
+
+eco: $(ECO_DEF)
+
+$(ECO_DEF): $(ECO_DIR)/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null
+	sh tools/check_log.sh layout $(ECO_DIR)/eco.log
+	grep -E '^(Before|After) the ECO|^ECO:|^Antennas|Number of violations' $(ECO_DIR)/eco.log | tail -12
+	test -s $@
+
+clock_check: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	$(call clock_table,$(CLOCK_CHECK_DEF),$(CLOCK_CHECK_DIR))
+
+# -------------------------------------------------------------
+# GDS and hand-off views
+# -------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_DIR      := $(PDK_ROOT)/sky130A/libs.ref
+SRAM_MASTER  := sky130_sram_1kbyte_1rw1r_32x256_8
+ROUTED_PICTURE := doc/routed.png
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ECO_DEF) flow/stream_gds.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 flow/stream_gds.py --def $(ECO_DEF) --top $(TOP) --out $@ \
+	    --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM_MASTER).lef \
+	    --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --gds $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM_MASTER).gds \
+	    --macro $(SRAM_MASTER) > $(FINAL_DIR)/stream_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/stream_gds.log; exit 1; }
+	tail -1 $(FINAL_DIR)/stream_gds.log
+
+routed_picture: $(ECO_DEF)
+	@mkdir -p $(FINAL_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$(FINAL_DIR)/routed.png \
+	    openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
+	    { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	magick $(FINAL_DIR)/routed.png -resize 1400x -colors 32 $(ROUTED_PICTURE)
+	test -s $(ROUTED_PICTURE)
+
+views: gds lef liberty netlist spef sdc
+
+lef: $(FINAL_DIR)/$(TOP).lef
+
+$(FINAL_DIR)/$(TOP).lef: $(ECO_DEF) flow/abstract.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call route_run,flow/abstract.tcl,$(FINAL_DIR)/abstract.log) > /dev/null
+	test -s $@
+
+# The models are timed from a copy of the mode SDC without its port
+# drivers, and each corner is written in a session of its own.
+MODEL_SDC_DIR := $(FINAL_DIR)/model_sdc
+
+liberty: $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP)_$(corner).lib)
+
+$(FINAL_DIR)/$(TOP)_%.lib: $(ECO_DEF) flow/timing_model.tcl $(SDC_INPUTS)
+	@mkdir -p $(MODEL_SDC_DIR)
+	rm -f $@
+	cp constraints/*.sdc $(MODEL_SDC_DIR)/
+	grep -v '^set_driving_cell' constraints/common.sdc > $(MODEL_SDC_DIR)/common.sdc
+	! grep -q set_driving_cell $(MODEL_SDC_DIR)/*.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc \
+	    $(call route_run,flow/timing_model.tcl,$(FINAL_DIR)/timing_model_$*.log) > /dev/null
+	sh tools/check_log.sh layout $(FINAL_DIR)/timing_model_$*.log
+	test -s $@
+
+netlist: $(FINAL_DIR)/$(TOP).v
+
+$(FINAL_DIR)/$(TOP).v: $(ECO_DEF)
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/$(TOP).v $@
+
+spef: $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)
+
+$(FINAL_DIR)/$(TOP).%.spef: $(ECO_DEF)
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/$(TOP).$*.spef $@
+
+sdc: $(addprefix $(FINAL_DIR)/sdc/,$(notdir $(SDC_INPUTS)))
+
+$(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # -------------------------------------------------------------
 # Equivalence check
