@@ -40,8 +40,8 @@ and mux.
    Clock     Frequency  Source                           Pin                          Root           Insertion
    ========  =========  ===============================  ===========================  =============  =========
    clk_core  82 MHz     chip clock generator             west edge, mid-height        u_occ_core     3.5 ns
-   clk_smp   61.44 MHz  transceiver interface, with the  south edge, middle of the    u_occ_smp      3.0 ns
-                        samples                          sample domain
+   clk_smp   61.44 MHz  transceiver interface, with the  south edge, in the sample    u_occ_smp      3.0 ns
+                        samples                          domain
    clk_cfg   10 MHz     master of the register ring      west edge                    u_cfg_clk_mux
    scan_clk  20 MHz     test controller, shift only      west edge                    OCC muxes,
                                                                                       u_cfg_clk_mux
@@ -271,7 +271,8 @@ their exact positions.
    south  rx_i, rx_q, cp_i, cp_q, smp_valid                   along the sample domain, from 2,470 um east of
                                                               the west core edge to 20 um short of the east
                                                               core edge
-   south  clk_smp                                             middle of the sample domain
+   south  clk_smp                                             half way between the west edge of the sample
+                                                              domain and the clock pin of the delay RAM
    north  res_valid, res_i, res_q                             along the sample domain, west of the delay RAM
    north  sts_*                                               west column, 10 to 190 um from the west core edge
    west   clk_core                                            mid-height
@@ -309,40 +310,53 @@ share, and the drop of the chip grid up to the feed points adds to it.
 8 Hand-off views
 ================
 
-The Makefile builds the views of Table 8, each redone when the content of
-its inputs changes. Scratch and results go under build/.
+The Makefile builds the stages and views of Table 8. Each stage is redone
+when the content of its inputs changes, and its results go under build/.
+The target views builds every view of the last column that ends in
+build/final/.
 
-.. table:: Table 8. Views
+.. table:: Table 8. Stages and views
 
-   =========  ===============================================  ===============================================
-   Target     Writes                                           View
-   =========  ===============================================  ===============================================
-   synth      build/synth/tsunami_lct.v                        flat gate netlist at ss, before scan
-   floorplan  build/floorplan/tsunami_lct.def,                 outline, macros, pins, taps, scan flops and
-              build/pdn/tsunami_lct.odb,                       grid, and the grid feed points
-              signoff/tsunami_lct.power.toml
-   place      build/place/tsunami_lct.def,                     placed design with stitched scan chains, which
-              build/place/tsunami_lct.v,                       is the scan netlist, checked in every mode
-              build/place/scan_chains.txt
-   picture    doc/placed.png                                   picture of the placed design
-   =========  ===============================================  ===============================================
+   ==============  ================================================  ============================================
+   Target          Writes                                            Contents
+   ==============  ================================================  ============================================
+   synth           build/synth/tsunami_lct.v                         flat gate netlist at ss, before scan
+   floorplan       build/floorplan/tsunami_lct.def,                  outline, macros, pins, taps, scan flops,
+                   build/pdn/tsunami_lct.odb,                        grid and its feed points
+                   signoff/tsunami_lct.power.toml
+   place           build/place/tsunami_lct.def, tsunami_lct.v,       placed design with stitched scan chains,
+                   scan_chains.txt                                   checked in every mode
+   cts             build/cts/tsunami_lct.def, clock_tree.txt         clock trees, with skew and insertion per
+                                                                     domain, mode and corner
+   route           build/route/tsunami_lct.def                       routed design on met1 to met4
+   eco             build/eco/tsunami_lct.def, tsunami_lct.v,         routed design after the scripted ECO, with
+                   tsunami_lct.slow.spef, tsunami_lct.fast.spef      parasitics at both corners
+   clock_check     clock_tree.txt beside the checked DEF             skew and insertion table of a finished DEF
+   gds             build/final/tsunami_lct.gds                       layout stream with the cell and SRAM layouts
+   lef             build/final/tsunami_lct.lef                       abstract of the block
+   liberty         build/final/tsunami_lct_slow.lib,                 timing models at ss, 1.60 V, 100 C and at
+                   tsunami_lct_fast.lib                              ff, 1.95 V, -40 C, from the func constraints
+   netlist         build/final/tsunami_lct.v                         netlist of the ECO design, with scan
+   spef            build/final/tsunami_lct.slow.spef,                parasitics at both corners
+                   tsunami_lct.fast.spef
+   sdc             build/final/sdc/                                  copies of the mode constraints
+   picture         doc/placed.png                                    picture of the placed design
+   routed_picture  doc/routed.png                                    picture of the routed design
+   ==============  ================================================  ============================================
+
+The constraints are sources, which the sdc target copies. func.sdc,
+shift.sdc and capture.sdc give the three modes, each with a reason for each
+exception. All three source common.sdc of the same folder, and func.sdc and
+capture.sdc also crossings.sdc. The Liberty models are timed from copies
+of these files without their port drivers.
 
 The targets occ-sim and scan-sim simulate the placed netlist. The first
 takes each OCC through shift, capture and back to shift, with scan_en
 falling in both phases of the functional clock, and checks for two
 full-width pulses per capture and no runt. The second shifts a pattern
 through every chain. Each has a companion target that shows the check
-failing on a faulty copy of the netlist.
-
-The constraints are sources and need no target. constraints/func.sdc,
-constraints/shift.sdc and constraints/capture.sdc give the three modes,
-each with a reason for each exception. All three source common.sdc of
-the same folder, and func.sdc and capture.sdc also crossings.sdc. The targets early,
-bench and signoff run the sign-off command and write reports, not views.
-
-No target builds the clock tree, the detailed routing, GDS, LEF, a
-Liberty model, SPEF or a routed netlist yet, so these views are not
-available.
+failing on a faulty copy of the netlist. The targets early, bench and
+signoff run the sign-off command and write reports.
 
 9 Known limits
 ==============
@@ -357,8 +371,10 @@ available.
   0.5 ns, and the sign-off configuration lists these pins.
 * The logic power of 30 to 50 mW is an estimate, not an analysis with
   activity.
-* No routed database exists yet, so the timing figures come from
-  placement and no extracted parasitics.
+* The insertion caps of Table 1 are targets. The clock_tree.txt table of
+  each layout stage gives the skew and insertion that the tree reaches in
+  each mode and corner, and the mean arrival that the chip must match
+  follows from it.
 * func.sdc sources the helper of the sign-off installation
   (/opt/signoff/sdc.tcl) for the mean clock arrival, so the SDC is not
   yet self-contained for a chip flow.
