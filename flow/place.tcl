@@ -20,9 +20,9 @@ file mkdir $place_dir
 # Global placement
 # ------------------------------------------------------------
 
-# The placer closes each region to cells outside it, and the regions cover
-# the core, so timing-driven placement must not add buffers here. Repair
-# follows once the regions are dropped.
+# The placer closes each region to cells outside it, so timing-driven
+# placement must not add buffers while the regions stand. Repair follows
+# once they are dropped.
 set register_region [dict create]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
