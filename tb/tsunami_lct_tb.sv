@@ -1086,11 +1086,12 @@ module tsunami_lct_tb;
       fail("sts_tdd_switch high for two cycles");
     if (sts_slot_start === 1'b1 && last_slot)
       fail("sts_slot_start high for two cycles");
-    // A fall with the lock, a stop or a reset need not pulse.
+    // Every change pulses, the fall at a lost lock too, but not a fall
+    // to the reset values at a reset, a restart or a stop of the search.
     if (sts_tdd_switch === 1'b1 && sts_tdd_dl === last_dl)
       fail($sformatf("sts_tdd_switch without a change of sts_tdd_dl (%0b)", last_dl));
-    if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && sts_ssb_lock === 1'b1 && last_lock &&
-        rst_core_n && !core_held)
+    if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && last_lock && rst_core_n && !core_held &&
+        $realtime > core_ignore_until && !(core_change_open && !core_next_config.search_en))
       fail($sformatf("sts_tdd_dl goes %0b to %0b while locked without sts_tdd_switch", last_dl,
                      sts_tdd_dl));
 
