@@ -227,12 +227,18 @@ KIT_DIR      := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_MASTER  := sky130_sram_1kbyte_1rw1r_32x256_8
 ROUTED_PICTURE := doc/routed.png
 
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+
+$(FINAL_DEF): $(ECO_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ECO_DEF) flow/stream_gds.py
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 	@mkdir -p $(@D)
 	rm -f $@
-	python3 flow/stream_gds.py --def $(ECO_DEF) --top $(TOP) --out $@ \
+	python3 flow/stream_gds.py --def $(FINAL_DEF) --top $(TOP) --out $@ \
 	    --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	    --lef $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM_MASTER).lef \
@@ -248,7 +254,7 @@ routed_picture: $(ECO_DEF)
 	magick $(FINAL_DIR)/routed.png -resize 1400x -colors 32 $(ROUTED_PICTURE)
 	test -s $(ROUTED_PICTURE)
 
-views: gds lef liberty netlist spef sdc
+views: $(FINAL_DEF) gds lef liberty netlist spef sdc
 
 lef: $(FINAL_DIR)/$(TOP).lef
 
