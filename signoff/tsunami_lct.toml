@@ -9,7 +9,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/tsunami_lct.v"
-def   = "build/place/tsunami_lct.def"
+def   = "build/final/tsunami_lct.def"
+gds   = "build/final/tsunami_lct.gds"
 
 # -------------------------------------------------------------
 # Modes
