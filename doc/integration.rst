@@ -312,8 +312,8 @@ share, and the drop of the chip grid up to the feed points adds to it.
 
 The Makefile builds the stages and views of Table 8. Each stage is redone
 when the content of its inputs changes, and its results go under build/.
-The target views builds every view of the last column that ends in
-build/final/.
+The target views builds the copy of the final DEF and every view from gds
+to sdc, all in build/final/.
 
 .. table:: Table 8. Stages and views
 
@@ -332,6 +332,7 @@ build/final/.
    eco             build/eco/tsunami_lct.def, tsunami_lct.v,         routed design after the scripted ECO, with
                    tsunami_lct.slow.spef, tsunami_lct.fast.spef      parasitics at both corners
    clock_check     clock_tree.txt beside the checked DEF             skew and insertion table of a finished DEF
+   views           build/final/tsunami_lct.def                       copy of the ECO DEF, and the views gds to sdc
    gds             build/final/tsunami_lct.gds                       layout stream with the cell and SRAM layouts
    lef             build/final/tsunami_lct.lef                       abstract of the block
    liberty         build/final/tsunami_lct_slow.lib,                 timing models at ss, 1.60 V, 100 C and at
