@@ -2148,6 +2148,13 @@ module tsunami_lct_tb;
     @(posedge clk_cfg);
     wait_ns(20.0);
     serve_assert_cfg_reset();
+
+    // every command held high while the ring is in reset
+    @(negedge clk_cfg);
+    cfg_sdi = 1'b1;
+    cfg_shift = 1'b1;
+    cfg_update = 1'b1;
+    cfg_capture = 1'b1;
     wait_ns(length);
     @(posedge clk_cfg);
     wait_ns(real'(rng.range(1, 40)));
