@@ -46,8 +46,13 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# Test ports freed for slew repair, as in routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $slew_margin
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin

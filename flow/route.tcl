@@ -16,7 +16,64 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+set block [ord::get_db_block]
 file mkdir $route_dir
+
+# ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Every port that switches meets a buffer first. An input that reaches
+# logic gets a buffer ahead of all its loads, and an output driven by logic
+# or shared with other loads gets one of its own.
+proc buffer_like {master} {
+  return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|diode)} [$master getName]]
+}
+
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set needed 0
+  foreach term [$net getITerms] {
+    if {![buffer_like [[$term getInst] getMaster]]} {
+      set needed 1
+    }
+  }
+  if {[$bterm getIoType] == "OUTPUT" && [llength [$net getITerms]] > 1} {
+    set needed 1
+  }
+  if {!$needed} {
+    continue
+  }
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$label]
+  set inner [odb::dbNet_create $block port_net_$label]
+  if {[$bterm getIoType] == "INPUT"} {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend buffered $name
+}
+puts "Port buffers: [llength $buffered] ([join $buffered {, }])"
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------
 # Global route
@@ -31,8 +88,14 @@ global_route -congestion_report_file [file join $route_dir congestion.rpt]
 estimate_parasitics -global_routing
 report_clock_slack "Global route, before repair"
 
+# Nets behind the test ports are constant in func mode, so the timer gives
+# them no slew, but sign-off holds them to the limit all the same.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $slew_margin
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin

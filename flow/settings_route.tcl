@@ -37,6 +37,12 @@ set trunk_levels        3
 set skew_target         0.60
 set insertion_target    {clk_core 3.5 clk_smp 3.0}
 
+# Ports held by func mode's case analysis, freed while slew is repaired
+set test_ports          {test_mode scan_en scan_in*}
+set clock_ports         {clk_core clk_smp clk_cfg scan_clk}
+set port_buffer_cell    sky130_fd_sc_hd__buf_4
+set slew_margin         10
+
 # Repair after the tree
 set setup_margin        0.05
 set hold_margin         0.10
