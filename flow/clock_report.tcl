@@ -90,7 +90,7 @@ foreach pin [all_registers -clock_pins] {
       }
       # Arrivals hold the source edge, which is taken off here.
       set source_edge [expr {$edge == "rise" ? 0.0 : $period / 2.0}]
-      set latency [expr {fmod($arrival - $source_edge + 10.0 * $period, $period)}]
+      set latency [expr {$arrival - $source_edge}]
       dict lappend arrivals [list $clock_name $domain] $edge $latency
       if {$edge == $active} {
         dict lappend arrivals [list $clock_name $domain] active $latency
