@@ -16,9 +16,9 @@ module tsunami_lct_tb;
   logic        clk_smp = 1'b0;
   logic        clk_cfg = 1'b0;
   logic        scan_clk = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_smp_n = 1'b0;
-  logic        rst_cfg_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_smp_n = 1'b1;
+  logic        rst_cfg_n = 1'b1;
   logic        test_mode = 1'b0;
   logic [1:0]  test_dom_sel = 2'b00;
   logic        scan_en = 1'b0;
@@ -1253,27 +1253,34 @@ module tsunami_lct_tb;
       return 0;
     match_count = 0;
     best = -1;
-    for (int start = search_first_low; start <= search_first_high; start++) begin
-      int index;
-      int seen;
-      bit good;
-      if (start < 0)
-        continue;
-      good = 1'b1;
-      seen = 0;
-      index = 0;
-      while (seen < 8 && index < corr_time.size()) begin
-        if (!corr_xcorr[index]) begin
-          if (pss_magnitude(search_nid2, start + seen) != corr_mag[index])
-            good = 1'b0;
-          seen++;
+    // the reference of a change that starts the search may already act
+    for (int choice = 0; choice < 2 && best < 0; choice++) begin
+      int nid2;
+      nid2 = (choice == 0) ? search_nid2 : search_nid2_next;
+      for (int start = search_first_low; start <= search_first_high; start++) begin
+        int index;
+        int seen;
+        bit good;
+        if (start < 0)
+          continue;
+        good = 1'b1;
+        seen = 0;
+        index = 0;
+        while (seen < 8 && index < corr_time.size()) begin
+          if (!corr_xcorr[index]) begin
+            if (pss_magnitude(nid2, start + seen) != corr_mag[index])
+              good = 1'b0;
+            seen++;
+          end
+          index++;
         end
-        index++;
-      end
-      if (good) begin
-        match_count++;
-        if (best < 0)
-          best = start;
+        if (good) begin
+          match_count++;
+          if (best < 0) begin
+            best = start;
+            search_nid2 = nid2;
+          end
+        end
       end
     end
     if (best < 0) begin
@@ -1965,8 +1972,14 @@ module tsunami_lct_tb;
   // Resets from time 0, released one by one at random times past
   // their minimum lengths. The stream starts once the configuration
   // has reached both domains.
+  // The reset pins start high for three clk_cfg periods, so that each
+  // reset synchronizer fills with ones and its output falls when the pin
+  // falls. A register with an asynchronous reset on a gated clock is
+  // cleared only by that edge in simulation, whatever its start value.
   task automatic serve_power_up(input ring_config value);
     bit [127:0] unused;
+    if ($realtime < 1.0)
+      wait_ns(3.0 * PERIOD_CFG_NS);
     stop_stream();
     case_playing = 1'b0;
     serve_assert_smp_reset();
@@ -2522,6 +2535,8 @@ module tsunami_lct_tb;
     quiet_scene();
 
     // all resets, then the ring, then the domains
+    if ($realtime < 1.0)
+      wait_ns(3.0 * PERIOD_CFG_NS);
     stop_stream();
     case_playing = 1'b0;
     serve_assert_smp_reset();
