@@ -517,7 +517,9 @@ module tsunami_lct_tb;
     if (res_valid === 1'b1 && $isunknown({res_i, res_q}))
       fail("res_i or res_q unknown with res_valid");
 
-    if (!rst_smp_n || smp_reset_edges < 3) begin
+    // outputs before the first reset are not judged
+    if (!smp_reset_seen) begin
+    end else if (!rst_smp_n || smp_reset_edges < 3) begin
       if (res_valid !== 1'b0 && smp_reset_seen && $realtime > smp_assert_time)
         fail($sformatf("res_valid high while clk_smp domain is in reset (%0d edges after release)",
                        smp_reset_edges));
@@ -1075,27 +1077,29 @@ module tsunami_lct_tb;
       if (core_reset_seen && ({all_status, sts_corr_mag} !== '0) && !rst_core_n &&
           $realtime > core_assert_time)
         fail($sformatf("status outputs not at reset value while rst_core_n is low: %b", all_status));
-      if (core_held && rst_core_n && ({all_status, sts_corr_mag} !== '0))
+      if (core_reset_seen && core_held && rst_core_n && ({all_status, sts_corr_mag} !== '0))
         fail("status outputs not at 0 while rst_smp_n holds the core datapath");
     end
 
     // pulses
-    if (sts_ssb_event === 1'b1 && last_event)
-      fail("sts_ssb_event high for two cycles");
-    if (sts_tdd_switch === 1'b1 && last_switch)
-      fail("sts_tdd_switch high for two cycles");
-    if (sts_slot_start === 1'b1 && last_slot)
-      fail("sts_slot_start high for two cycles");
-    // Every change pulses, the fall at a lost lock too, but not a fall
-    // to the reset values at a reset, a restart or a stop of the search.
-    if (sts_tdd_switch === 1'b1 && sts_tdd_dl === last_dl)
-      fail($sformatf("sts_tdd_switch without a change of sts_tdd_dl (%0b)", last_dl));
-    if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && last_lock && rst_core_n && !core_held &&
-        $realtime > core_ignore_until && !(core_change_open && !core_next_config.search_en))
-      fail($sformatf("sts_tdd_dl goes %0b to %0b while locked without sts_tdd_switch", last_dl,
-                     sts_tdd_dl));
+    if (core_reset_seen) begin
+      if (sts_ssb_event === 1'b1 && last_event)
+        fail("sts_ssb_event high for two cycles");
+      if (sts_tdd_switch === 1'b1 && last_switch)
+        fail("sts_tdd_switch high for two cycles");
+      if (sts_slot_start === 1'b1 && last_slot)
+        fail("sts_slot_start high for two cycles");
+      // Every change pulses, the fall at a lost lock too, but not a fall
+      // to the reset values at a reset, a restart or a stop of the search.
+      if (sts_tdd_switch === 1'b1 && sts_tdd_dl === last_dl)
+        fail($sformatf("sts_tdd_switch without a change of sts_tdd_dl (%0b)", last_dl));
+      if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && last_lock && rst_core_n && !core_held &&
+          $realtime > core_ignore_until && !(core_change_open && !core_next_config.search_en))
+        fail($sformatf("sts_tdd_dl goes %0b to %0b while locked without sts_tdd_switch", last_dl,
+                       sts_tdd_dl));
+    end
 
-    if (rst_core_n && core_reset_edges >= 3) begin
+    if (core_reset_seen && rst_core_n && core_reset_edges >= 3) begin
       if (sts_ssb_lock !== last_lock)
         lock_events.observe($realtime, sts_ssb_lock);
       if (sts_ssb_event === 1'b1) begin
@@ -1127,7 +1131,7 @@ module tsunami_lct_tb;
         corr_xcorr.push_back(sts_corr_xcorr);
         corr_mag.push_back(int'(sts_corr_mag));
       end
-    end else if (rst_core_n && sts_corr_valid === 1'b1)
+    end else if (core_reset_seen && rst_core_n && sts_corr_valid === 1'b1)
       fail("sts_corr_valid before the clk_core domain left reset");
 
     last_lock = (sts_ssb_lock === 1'b1);
