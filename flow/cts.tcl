@@ -20,6 +20,7 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 file mkdir $cts_dir
 
 # ------------------------------------------------------------
@@ -89,6 +90,94 @@ foreach net $trunk_nets {
   assign_ndr -ndr $trunk_rule -net [$net getName]
 }
 puts "Trunk: [llength $trunk_nets] clk_core nets on $trunk_rule"
+
+# ------------------------------------------------------------
+# scan_clk
+# ------------------------------------------------------------
+
+# scan_clk runs from the west edge to the three muxes and on through the
+# functional trees. Placement buffered its long leg to the clk_smp mux as a
+# plain signal, which made it several ns later there than at the west
+# muxes, so that shift mode missed hold between domains. That leg takes
+# strong clock buffers in the same places, and delay cells ahead of the
+# other muxes then bring scan_clk to the registers of every domain at about
+# the same time.
+proc scan_leg_buffers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend found {*}[scan_leg_buffers [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_net [[$block findBTerm $scan_clock_port] getNet]
+foreach inst [scan_leg_buffers $scan_net] {
+  replace_cell [$inst getName] $cts_root_buffer
+}
+
+create_clock -name scan_clk -period 50.0 [get_ports $scan_clock_port]
+set_propagated_clock [get_clocks scan_clk]
+
+# Shift-mode arrival at a domain's registers: scan_clk at the mux input
+# plus the functional clock's way from the mux output to the registers.
+proc scan_arrival {mux clock} {
+  set input [get_property [get_pins $mux/A1] arrival_max_rise]
+  set output [get_property [get_pins $mux/X] arrival_max_rise]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$input + $total / $count - $output}]
+}
+
+estimate_parasitics -placement
+set latest 0.0
+foreach {mux clock} $scan_mux_clocks {
+  set arrival [scan_arrival $mux $clock]
+  puts [format "scan_clk: %-24s %.3f ns at its registers before balancing" $mux $arrival]
+  set latest [expr {max($latest, $arrival)}]
+}
+# Coarse delay cells first, then finer ones, and a cell that would carry a
+# domain past the latest one by more than the tolerance is taken out again.
+foreach {mux clock} $scan_mux_clocks {
+  set count 0
+  foreach cell $scan_delay_cells {
+    while {$count < $scan_delay_limit && $latest - [scan_arrival $mux $clock] > $scan_balance_tolerance} {
+      set location [[$block findInst $mux] getLocation]
+      unset_dont_touch [get_cells $mux]
+      set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] \
+                   -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                   -buffer_name scan_delay -net_name scan_delay_net]
+      set_dont_touch [get_cells $mux]
+      estimate_parasitics -placement
+      if {[scan_arrival $mux $clock] - $latest > $scan_balance_tolerance} {
+        unset_dont_touch [get_cells $mux]
+        remove_buffers [get_cells [get_name $delay]]
+        set_dont_touch [get_cells $mux]
+        estimate_parasitics -placement
+        break
+      }
+      incr count
+    }
+  }
+  puts [format "scan_clk: %-24s %2d delay cells, %.3f ns at its registers, latest %.3f ns" \
+          $mux $count [scan_arrival $mux $clock] $latest]
+}
+delete_clock [get_clocks scan_clk]
 
 # ------------------------------------------------------------
 # Repair after the tree

@@ -33,6 +33,13 @@ set trunk_rule          clock_trunk
 set trunk_clock         clk_core
 set trunk_levels        3
 
+# scan_clk balance across the three muxes
+set scan_clock_port     scan_clk
+set scan_mux_clocks     {u_occ_smp.u_mux.u_cell clk_smp u_occ_core.u_mux.u_cell clk_core u_cfg_clk_mux.u_cell clk_cfg}
+set scan_delay_cells    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
+set scan_delay_limit    12
+set scan_balance_tolerance 0.15
+
 # Targets, per domain, SRAM clock pins and controllers included
 set skew_target         0.60
 set insertion_target    {clk_core 3.5 clk_smp 3.0}
