@@ -7,9 +7,16 @@ source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_def [file join $route_dir $design.def]
+# A pass repairs one mode: func first, from the routed design, then shift
+# from the func pass, for hold between the domains that scan_clk reaches
+# through different muxes.
+set eco_mode [env_or ECO_MODE func]
+set eco_input [env_or ECO_INPUT $route_dir]
+set eco_dir [env_or ECO_OUTPUT $eco_dir]
+
+read_def [file join $eco_input $design.def]
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc [file join $mode_sdc_dir $eco_mode.sdc]
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,7 +24,7 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Parasitics of the routed design, from sign-off's extraction when given
-set spef_dir [env_or ECO_SPEF_DIR $route_dir]
+set spef_dir [env_or ECO_SPEF_DIR $eco_input]
 foreach corner $corners {
   set spef [file join $spef_dir $design.$corner.spef]
   if {![file exists $spef]} {
@@ -25,7 +32,7 @@ foreach corner $corners {
   }
   read_spef -corner $corner $spef
 }
-report_clock_slack "Before the ECO"
+report_clock_slack "Before the $eco_mode ECO"
 
 set block [ord::get_db_block]
 file mkdir $eco_dir
@@ -46,17 +53,21 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-# Test ports freed for slew repair, as in routing
 global_route -start_incremental
-unset_case_analysis [get_ports $test_ports]
-repair_design -slew_margin $slew_margin
-foreach port $test_ports {
-  set_case_analysis 0 [get_ports $port]
+if {$eco_mode == "func"} {
+  # Test ports freed for slew repair, as in routing
+  unset_case_analysis [get_ports $test_ports]
+  repair_design -slew_margin $slew_margin
+  foreach port $test_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
+} else {
+  repair_timing -hold -hold_margin $hold_margin
 }
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -136,6 +147,6 @@ foreach corner $corners {
 foreach corner $corners {
   read_spef -corner $corner [file join $eco_dir $design.$corner.spef]
 }
-report_clock_slack "After the ECO"
+report_clock_slack "After the $eco_mode ECO"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
