@@ -207,11 +207,18 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha256
 
 eco: $(ECO_DEF)
 
+# The func pass repairs slew, setup and hold from the routed design, and
+# the shift pass then repairs hold in shift mode on its result.
 $(ECO_DEF): $(ECO_DIR)/inputs.sha256
 	rm -f $@
-	$(LAYOUT_ENV) $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null
-	sh tools/check_log.sh layout $(ECO_DIR)/eco.log
-	grep -E '^(Before|After) the ECO|^ECO:|^Antennas|Number of violations' $(ECO_DIR)/eco.log | tail -12
+	mkdir -p $(ECO_DIR)/func
+	ECO_MODE=func ECO_INPUT=$(ROUTE_DIR) ECO_OUTPUT=$(ECO_DIR)/func \
+	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_func.log) > /dev/null
+	sh tools/check_log.sh layout $(ECO_DIR)/eco_func.log
+	ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/func ECO_OUTPUT=$(ECO_DIR) \
+	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_shift.log) > /dev/null
+	sh tools/check_log.sh layout $(ECO_DIR)/eco_shift.log
+	grep -h -E '^(Before|After) the|^ECO:|^Antennas' $(ECO_DIR)/eco_func.log $(ECO_DIR)/eco_shift.log
 	test -s $@
 
 clock_check: $(CLOCK_CHECK_DEF)
