@@ -526,7 +526,7 @@ package lct_bench_pkg;
       last_error = "";
     endfunction
 
-    // every tap count of the specification, each loop delay listed
+    // every even tap count from 6 to 12, each loop delay listed
     function void restart(int loops[$], ring_config start);
       states.delete();
       config_changes.delete();

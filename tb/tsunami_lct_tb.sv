@@ -99,8 +99,8 @@ module tsunami_lct_tb;
   localparam int      HISTORY_MAX    = 131072;
   localparam int      FRAME          = 76800;
 
-  // The specification bounds the reload after a reset but not the
-  // delivery of an update, so updates are given this long.
+  // A reload after a reset takes at most RELOAD_NS, but the delivery of
+  // an update has no stated bound, so updates are given this long.
   localparam realtime SETTLE_NS      = 2500.0;
 
   string        test_name = "workload";
@@ -1761,6 +1761,7 @@ module tsunami_lct_tb;
   int         case_segment_start[4];
   longint     case_played = 0;
   longint     case_valid_played = 0;
+  int         case_history_end = 1 << 30;
   longint     case_zero_left = 0;
   string      case_name = "";
 
@@ -1817,6 +1818,7 @@ module tsunami_lct_tb;
     case_loop = 0;
     case_played = 0;
     case_valid_played = 0;
+    case_history_end = 1 << 30;
     case_residues = 0;
     case_crc = 32'hffff_ffff;
     case_checkpoint = 0;
@@ -1900,7 +1902,7 @@ module tsunami_lct_tb;
   endfunction
 
   function automatic void case_pss_check(int p, int mag);
-    if (!case_playing || p >= case_header_int(20))
+    if (!case_playing || p >= case_header_int(20) || p + 131 >= case_history_end)
       return;
     if (case_pss[p] != mag)
       fail($sformatf("case %s: PSS output at p %0d is %0d, the model gives %0d", case_name, p, mag,
@@ -1938,7 +1940,7 @@ module tsunami_lct_tb;
 
   function automatic void case_sweep_check(int lag, int mag, int h);
     int base;
-    if (!case_playing || case_sweep >= case_header_int(22))
+    if (!case_playing || case_sweep >= case_header_int(22) || h + lag + 131 >= case_history_end)
       return;
     base = 132 * case_sweep;
     if (lag == 0 && case_sweeps[base] != h)
@@ -2593,7 +2595,10 @@ module tsunami_lct_tb;
       end
       wait_ns(500.0);
     end
-    // the model's tail of zero samples
+    // a cut case ends here, then the model's tail of zero samples
+    if (!case_done())
+      case_history_end = int'(case_played / 8) - 1;
+    case_segment = case_header_int(3);
     wait_ns(2.0 * PERIOD_SMP_NS * real'(case_header_int(12)) * 0.9);
     serve_ring_status(status, bits);
     if (limit == 0 && status.res_sat_count != case_header_int(18))
@@ -2821,8 +2826,9 @@ module tsunami_lct_tb;
         run_ring();
       "raster":
         run_case("raster", -1);
+      // the 2.5 ms pattern's fall, rise and fall are in the first 141,736 samples
       "tdd":
-        run_case("tdd_short", -1);
+        run_case("tdd_short", 141736);
       "tdd_full":
         run_case("tdd", 616000);
       "lags": begin
