@@ -18,7 +18,8 @@ read_sdc [file join $mode_sdc_dir $mode.sdc]
 source [file join $platform_dir setRC.tcl]
 set_propagated_clock [all_clocks]
 
-# Routed wires are extracted with the corner's rules, placed ones estimated.
+# A routed stage's own SPEF is read, other routed wires are extracted with
+# the corner's rules, and placed ones estimated.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] == "CLOCK" && [$net getWire] != "NULL"} {
@@ -26,8 +27,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file [dict get $corner_rules [lindex $corners 0]]
+set corner [lindex $corners 0]
+set stage_spef [file rootname $def_file].$corner.spef
+if {[file exists $stage_spef]} {
+  read_spef -corner $corner $stage_spef
+} elseif {$routed} {
+  # The timer takes an extraction only through a SPEF file.
+  set spef [file rootname $table].$mode.$corner.spef
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef $spef
+  read_spef -corner $corner $spef
 } else {
   estimate_parasitics -placement
 }
