@@ -1,0 +1,21 @@
+.. =============================================================
+.. README.rst  Table of the layout runs of tsunami_lct
+.. =============================================================
+
+==========================
+Layout runs of tsunami_lct
+==========================
+
+Each run that decided something has a record in this folder. Table 1 lists
+them with the stage they reached and their figures at ss (setup) and ff
+(hold). Placed figures rest on ideal clocks, later ones on the built tree.
+
+.. table:: Table 1. Runs
+
+   ===================  ===========  ===========  ======  ===========  ========  =====  ===========
+   Record               Stage        WNS          TNS     Hold         Overflow  DRC    Area
+   ===================  ===========  ===========  ======  ===========  ========  =====  ===========
+   place_first          placement    +0.566 ns    0       +0.43 ns     0         -      48.1%
+   clock_tree_first     clock tree   +0.465 ns    0       +0.109 ns    -         -      48.3%
+   route_first          routed, ECO  +0.847 ns    0       +0.151 ns    0         0      49%, 2.25 mm2
+   ===================  ===========  ===========  ======  ===========  ========  =====  ===========
