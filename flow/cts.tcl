@@ -31,6 +31,7 @@ file mkdir $cts_dir
 # mux, and hold the OCC counters and synchronizers on the port side of the
 # gate as sinks of the same tree, so that the controllers count in its
 # skew. scan_clk shares every tree behind the muxes.
+#
 # The OCC gates and muxes and the clk_cfg mux stay beside their pins and
 # at their placed size. Left free, the tree builder pulls them into the
 # middle of their domain and shrinks the gates, which costs a long wire
