@@ -58,8 +58,8 @@ modes     = ["shift"]
 output_ns = [5.0, 5.0]
 
 [[timing.macro_pin]]
-name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
-reason = "Liberty limits these SRAM pins to 0.04 ns, the edge of its own tables, which no kit cell meets; the SDC holds them to 0.5 ns"
+name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "Liberty limits these SRAM pins to 0.04 ns, the edge of its own tables, which no kit cell meets; the SDC holds them to 0.5 ns. Port 1 is tied off, so addr1 never switches"
 
 # -------------------------------------------------------------
 # Crossings
