@@ -31,7 +31,7 @@ POPPY_STOP_US ?= 150
 
 VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy bench-poppy-random bench-clean
+.PHONY: bench bench-build bench-long bench-poppy bench-poppy-random bench-clean
 
 # -----------------------------------------------------------------
 # Verilator
@@ -55,6 +55,19 @@ bench: $(VERILATOR_BIN)
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$$run.log | tail -1); \
 	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+# The 5 ms SSB period case takes about 20 ms of simulated time, too long
+# for the sign-off run list, so it runs here on its own.
+LONG_RUNS    ?= tdd_full
+
+bench-long: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; for run in $(LONG_RUNS); do \
+	  $(VERILATOR_BIN) +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/logs/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$$run.log | tail -1); \
+	  printf '%-12s %s\n' $$run "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
