@@ -25,7 +25,9 @@ file mkdir $route_dir
 
 # Every port that switches meets a buffer first. An input that reaches
 # logic gets a buffer ahead of all its loads, and an output driven by logic
-# or shared with other loads gets one of its own.
+# or shared with other loads gets one of its own. The port keeps its net,
+# because a net that keeps the port's name after the port has moved off it
+# is written out as a second driver of the port.
 proc buffer_like {master} {
   return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|diode)} [$master getName]]
 }
@@ -61,10 +63,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
