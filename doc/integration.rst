@@ -48,6 +48,23 @@ and mux.
    ========  =========  ===============================  ===========================  =============  =========
 
 The skew within each domain, SRAM clock pins included, is at most 0.6 ns.
+Table 2 gives the clock arrival at the registers of the present routed
+design in func mode, from the pin to the earliest and the latest sink.
+
+.. table:: Table 2. Clock arrival in the routed design
+
+   ========  ==================  ==================  =======
+   Clock     ss, 1.60 V, 100 C   ff, 1.95 V, -40 C   Skew
+   ========  ==================  ==================  =======
+   clk_core  3.46 to 3.67 ns     1.23 to 1.31 ns     0.25 ns
+   clk_smp   2.87 to 3.08 ns     1.04 to 1.10 ns     0.32 ns
+   clk_cfg   1.89 to 1.93 ns     0.67 to 0.70 ns     0.04 ns
+   ========  ==================  ==================  =======
+
+At ss the latest arrival lies above the insertion caps of Table 1, by
+0.17 ns on clk_core and 0.08 ns on clk_smp. The mean arrival that the
+chip must match for the output budgets of Section 5 lies within these
+ranges.
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
 the next rising edge, and the constraints assume a 50% duty cycle, so
@@ -64,11 +81,11 @@ resets, whose minimum lengths count their cycles.
 3.1 Modes
 ---------
 
-test_mode and scan_en set the mode, as Table 2 gives. test_mode is static
+test_mode and scan_en set the mode, as Table 3 gives. test_mode is static
 for the whole test. In func, test_mode and scan_en must both be 0, because
 scan_en is the test enable of the functional clock gates.
 
-.. table:: Table 2. Modes
+.. table:: Table 3. Modes
 
    =======  =========  =======  ==============================================================
    Mode     test_mode  scan_en  Clocks at the registers
@@ -94,7 +111,7 @@ mux. In shift the gate stays closed and the mux passes scan_clk. In
 capture a pulse counter on the functional clock opens the gate for two
 cycles, in the selected OCC only. A pattern runs as follows.
 
-1. test_dom_sel is set for the pattern (Table 3) before scan_en falls and
+1. test_dom_sel is set for the pattern (Table 4) before scan_en falls and
    held until the pattern ends.
 2. The chains are loaded with scan_en = 1. scan_in changes 10 ns after the
    falling edge of scan_clk and holds to 10 ns after the next falling edge,
@@ -114,9 +131,9 @@ cycles, in the selected OCC only. A pattern runs as follows.
    for at least one functional clock period after the rise. The chains are
    then unloaded while the next pattern is loaded.
 
-Table 3 gives the pulses of each value of test_dom_sel.
+Table 4 gives the pulses of each value of test_dom_sel.
 
-.. table:: Table 3. Capture domain
+.. table:: Table 4. Capture domain
 
    ============  ==============================================================
    test_dom_sel  Capture pulses
@@ -143,11 +160,11 @@ domain are balanced within 10%. The pulse counters and synchronizers of
 the OCCs are the only flops outside the chains, and no chain ends on the
 first stage of a synchronizer. The chains are stitched by location after
 the first global placement. Each domain gets one chain, and each further
-chain goes to the domain whose chains are then longest. Table 4 gives the
+chain goes to the domain whose chains are then longest. Table 5 gives the
 chains of the present netlist, which the placement writes to
 build/place/scan_chains.txt.
 
-.. table:: Table 4. Scan chains
+.. table:: Table 5. Scan chains
 
    ======  ========  ======  =========================
    Chains  Clock     Flops   Ports
@@ -167,9 +184,9 @@ exist only in the placed netlist.
 The three resets are active low, asserted asynchronously and released
 through a two-flop synchronizer of their own domain. A domain takes its
 first active edge at the 3rd rising edge of its clock after the pin rises.
-Table 5 gives the minimum lengths, with the clocks running.
+Table 6 gives the minimum lengths, with the clocks running.
 
-.. table:: Table 5. Reset lengths
+.. table:: Table 6. Reset lengths
 
    ==========  ======  ====================================================================
    Reset       Length  Reason
@@ -215,11 +232,11 @@ so the controller must program the ring again after each rst_cfg_n.
 5 Port budgets
 ==============
 
-Table 6 gives the budget of each interface in func mode and the point that
+Table 7 gives the budget of each interface in func mode and the point that
 it is referred to. The mean arrival is the mean clock arrival at the
-block's registers, which lies within the insertion cap of Table 1.
+block's registers, which Table 2 bounds for the present routed design.
 
-.. table:: Table 6. Port budgets
+.. table:: Table 7. Port budgets
 
    ============================  ========  ======================================  ==========================
    Ports                         Clock     Budget                                  Referred to
@@ -259,11 +276,11 @@ transition limit is 0.5 ns.
 6 Pins
 ======
 
-The pins lie on three edges, as Table 7 gives. Pins on the north and south
+The pins lie on three edges, as Table 8 gives. Pins on the north and south
 edges are on met2, and pins on the west edge on met3. The placed DEF holds
 their exact positions.
 
-.. table:: Table 7. Pin sides
+.. table:: Table 8. Pin sides
 
    =====  ==================================================  ================================================
    Edge   Pins                                                Place
@@ -310,12 +327,12 @@ share, and the drop of the chip grid up to the feed points adds to it.
 8 Hand-off views
 ================
 
-The Makefile builds the stages and views of Table 8. Each stage is redone
+The Makefile builds the stages and views of Table 9. Each stage is redone
 when the content of its inputs changes, and its results go under build/.
 The target views builds the copy of the final DEF and every view from gds
 to sdc, all in build/final/.
 
-.. table:: Table 8. Stages and views
+.. table:: Table 9. Stages and views
 
    ==============  ================================================  ============================================
    Target          Writes                                            Contents
@@ -372,10 +389,9 @@ signoff run the sign-off command and write reports.
   0.5 ns, and the sign-off configuration lists these pins.
 * The logic power of 30 to 50 mW is an estimate, not an analysis with
   activity.
-* The insertion caps of Table 1 are targets. The clock_tree.txt table of
-  each layout stage gives the skew and insertion that the tree reaches in
-  each mode and corner, and the mean arrival that the chip must match
-  follows from it.
+* The clock insertion at ss exceeds its caps (Table 2). The clock_tree.txt
+  table of each layout stage gives the skew and insertion in each mode and
+  corner.
 * func.sdc sources the helper of the sign-off installation
   (/opt/signoff/sdc.tcl) for the mean clock arrival, so the SDC is not
   yet self-contained for a chip flow.
