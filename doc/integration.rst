@@ -166,13 +166,13 @@ build/place/scan_chains.txt.
 
 .. table:: Table 5. Scan chains
 
-   ======  ========  ======  =========================
-   Chains  Clock     Flops   Ports
-   ======  ========  ======  =========================
-   0       clk_cfg   458     scan_in[0], scan_out[0]
-   1 to 4  clk_core  719     scan_in[4:1], scan_out[4:1]
-   5 to 7  clk_smp   924     scan_in[7:5], scan_out[7:5]
-   ======  ========  ======  =========================
+   ======  ========  ==========  ===========================
+   Chains  Clock     Flops       Ports
+   ======  ========  ==========  ===========================
+   0       clk_cfg   458         scan_in[0], scan_out[0]
+   1 to 4  clk_core  718 to 719  scan_in[4:1], scan_out[4:1]
+   5 to 7  clk_smp   924         scan_in[7:5], scan_out[7:5]
+   ======  ========  ==========  ===========================
 
 A load takes as many scan_clk cycles as the longest chain holds flops,
 924 cycles or 46.2 us at 20 MHz. The RTL ties scan_out low, so the chains
