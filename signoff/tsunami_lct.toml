@@ -152,3 +152,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# -------------------------------------------------------------
+# Benches
+# -------------------------------------------------------------
+
+# Test mode: shift and capture pulses seen through the slot phase of
+# the PSS outputs and the sample phase of the residues.
+[[extra_bench]]
+top      = "tsunami_lct_occ_tb"
+files    = ["tb/lct_bench_pkg.sv", "tb/tsunami_lct_occ_tb.sv"]
+plusargs = ["+seed=1"]
