@@ -98,6 +98,7 @@ module tsunami_lct_tb;
   localparam realtime RELOAD_NS      = 1200.0;
   localparam int      HISTORY_MAX    = 131072;
   localparam int      FRAME          = 76800;
+  localparam real     WORD_NS        = 16.0 * PERIOD_SMP_NS;
 
   // A reload after a reset takes at most RELOAD_NS, but the delivery of
   // an update has no stated bound, so updates are given this long.
@@ -158,10 +159,15 @@ module tsunami_lct_tb;
     low = realtime'(total_ps - total_ps / 2) / 1000.0;
   endfunction
 
+  // a held clk_core stays low and restarts with a full high phase
+  bit core_clock_held = 1'b0;
+
   initial begin : core_clock
     wait (clocks_ready);
     #(core_phase);
     forever begin
+      if (core_clock_held)
+        wait (!core_clock_held);
       clk_core = 1'b1;
       #(core_high);
       clk_core = 1'b0;
@@ -1223,6 +1229,10 @@ module tsunami_lct_tb;
         mixed_allowance--;
         expected = mag;
       end
+      if (expected != mag && near_core_pause(m)) begin
+        pause_windows++;
+        expected = mag;
+      end
       if (expected != mag)
         fail($sformatf("PSS output at p %0d: magnitude %0d, expected %0d (N_ID(2) %0d or %0d, offset %0d)",
                        search_next, mag, expected, search_nid2, search_nid2_next, core_offset));
@@ -1237,6 +1247,22 @@ module tsunami_lct_tb;
       search_next++;
     end
     return 1;
+  endfunction
+
+  // After a clk_core pause the FIFO delivers its words in a burst,
+  // faster than the history writes them, so windows with samples from
+  // about the pause are not compared. Numbering errors persist after it.
+  realtime core_pause_start[$];
+  realtime core_pause_end[$];
+  int      pause_windows = 0;
+
+  function automatic bit near_core_pause(int m);
+    foreach (core_pause_start[j])
+      for (int k = 0; k < 132; k++)
+        if (history_time[m + k] >= core_pause_start[j] - 2500.0 &&
+            history_time[m + k] <= core_pause_end[j] + 1000.0)
+          return 1'b1;
+    return 1'b0;
   endfunction
 
   // The first PSS output fixes the start when asynchronous timing
@@ -2285,6 +2311,22 @@ module tsunami_lct_tb;
     smp_reset_first_sample(200.0);
     wait_ns(45000.0);
     check_status();
+
+    // The FIFO holds 8 words and the read register one more, so a
+    // clk_core pause of 6.5 words loses none. Pause and gap make 17
+    // words, which moves the read pointer through every value.
+    phase("clk_core pauses");
+    for (int pause = 0; pause < 8; pause++) begin
+      @(negedge clk_core);
+      core_pause_start.push_back($realtime);
+      core_clock_held = 1'b1;
+      wait_ns(6.5 * WORD_NS);
+      core_clock_held = 1'b0;
+      core_pause_end.push_back($realtime);
+      wait_ns(10.5 * WORD_NS);
+    end
+    wait_ns(50000.0);
+    note($sformatf("%0d PSS windows near a clk_core pause not compared", pause_windows));
 
     // rst_core_n alone at its minimum length
     @(posedge clk_core);
