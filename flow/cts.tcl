@@ -48,6 +48,181 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------
+
+# At ss a clkbuf cell spends 0.25 to 0.3 ns in its own two stages, and a buf
+# cell of the same drive about 0.05 ns less at the loads of this tree, with
+# the same output slew. The trees below the OCC muxes and the port buffers
+# take buf cells in the places that the tree builder chose, so every sink
+# gains about the same and the balance stays.
+proc swap_tree_cells {net} {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {![$term isInputSignal] || ![dict exists $::tree_cell_swaps $master]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    replace_cell [$inst getName] [dict get $::tree_cell_swaps $master]
+    swap_tree_cells $output
+  }
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+foreach mux $occ_muxes {
+  swap_tree_cells [[[$block findInst $mux] findITerm X] getNet]
+}
+foreach port $swap_clock_ports {
+  foreach term [net_loads [[$block findBTerm $port] getNet]] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $tree_cell_swaps $master]} {
+      replace_cell [$inst getName] [dict get $tree_cell_swaps $master]
+    }
+  }
+}
+
+# The OCC muxes are sized up once the tree stands, which keeps the tree
+# that the smaller mux gave. mux2_8 passes the rising edge about 0.05 ns
+# sooner into the root buffer and the falling edge about as much later.
+foreach mux $occ_muxes {
+  unset_dont_touch [get_cells $mux]
+  replace_cell $mux $occ_mux_cell
+  set_dont_touch [get_cells $mux]
+}
+
+# ------------------------------------------------------------
+# Root branch
+# ------------------------------------------------------------
+
+# Where the root buffer drives one lone buffer at the first branching point,
+# as on clk_smp, whose root stands at the south edge, the root buffer takes
+# over the branch net. The lone buffer goes back where that leaves the
+# branch buffers with a slew over the limit.
+proc pin_name {term} {
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+proc worst_slew {terms} {
+  set worst 0.0
+  foreach term $terms {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $term]] slew_max_$edge])}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+foreach mux $occ_muxes {
+  set root [[lindex [net_loads [[[$block findInst $mux] findITerm X] getNet]] 0] getInst]
+  set loads [net_loads [[$root findITerm X] getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set repeater [[lindex $loads 0] getInst]
+  set master [[$repeater getMaster] getName]
+  lassign [$repeater getLocation] x y
+  set branches [net_loads [[$repeater findITerm X] getNet]]
+  set branch_pins {}
+  foreach term $branches {
+    lappend branch_pins [pin_name $term]
+  }
+  remove_buffers [get_cells [$repeater getName]]
+  estimate_parasitics -placement
+  set slew [worst_slew $branches]
+  if {$slew > $branch_slew_limit} {
+    insert_buffer -buffer_cell $master -load_pins [get_pins $branch_pins] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_branch -net_name clock_branch_net
+    estimate_parasitics -placement
+    puts [format "Root branch: %-24s buffer kept, %.3f ns at the branches without it" $mux $slew]
+  } else {
+    puts [format "Root branch: %-24s buffer taken out, %.3f ns at the branches" $mux $slew]
+  }
+}
+
+# ------------------------------------------------------------
+# OCC counters
+# ------------------------------------------------------------
+
+# The tree builder held the OCC counters and synchronizers level with the
+# registers by a chain of buffers from the port buffer. The faster trees
+# leave them late, so buffers of that chain are taken out, nearest the
+# counters first, until their mean arrival is within the tolerance of the
+# registers' mean.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc counter_chain {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set chain {}
+  while {1} {
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver == "NULL" || ![regexp {__(clk)?buf_} [[$driver getMaster] getName]]} {
+      return $chain
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[llength [net_loads $net]] == 1} {
+      lappend chain $driver
+    }
+  }
+}
+
+foreach {unit clock} $occ_counter_clocks {
+  set counter_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match $unit.* [get_full_name $pin]]} {
+      lappend counter_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+  set registers [mean_arrival $register_pins]
+  set removed 0
+  while {[mean_arrival $counter_pins] - $registers > $counter_balance_tolerance} {
+    set chain [counter_chain [lindex $counter_pins 0]]
+    if {[llength $chain] == 0} {
+      break
+    }
+    remove_buffers [get_cells [[lindex $chain 0] getName]]
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "OCC counters: %-10s %d chain buffers taken out, %.3f ns against %.3f ns at the registers" \
+          $unit $removed [mean_arrival $counter_pins] $registers]
+}
+
+# ------------------------------------------------------------
 # clk_core trunk
 # ------------------------------------------------------------
 
@@ -62,7 +237,7 @@ proc clock_buffer_loads {net} {
       continue
     }
     set master [[$term getInst] getMaster]
-    if {[string match *clkbuf* [$master getName]]} {
+    if {[regexp {__(clk)?buf_} [$master getName]]} {
       foreach output [[$term getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
           lappend outputs [$output getNet]

@@ -29,6 +29,15 @@ set cts_cluster_size    32
 set cts_cluster_span    150
 set clock_root_cells    {u_occ_core.u_gate.u_cell u_occ_core.u_mux.u_cell u_occ_smp.u_gate.u_cell
                          u_occ_smp.u_mux.u_cell u_cfg_clk_mux.u_cell}
+set tree_cell_swaps     {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16
+                         sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__buf_8
+                         sky130_fd_sc_hd__clkbuf_4  sky130_fd_sc_hd__buf_4}
+set swap_clock_ports    {clk_core clk_smp}
+set occ_muxes           {u_occ_core.u_mux.u_cell u_occ_smp.u_mux.u_cell}
+set occ_mux_cell        sky130_fd_sc_hd__mux2_8
+set branch_slew_limit   0.40
+set occ_counter_clocks  {u_occ_core clk_core u_occ_smp clk_smp}
+set counter_balance_tolerance 0.10
 set trunk_rule          clock_trunk
 set trunk_clock         clk_core
 set trunk_levels        3
