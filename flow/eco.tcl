@@ -122,6 +122,7 @@ repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc [file join $eco_dir drc.rpt]
 filler_placement $fill_masters
+source [file join [file dirname [info script]] supplies.tcl]
 global_connect
 check_placement
 

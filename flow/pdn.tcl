@@ -14,12 +14,7 @@ set dbu   [$block getDefUnits]
 # Supply connections
 # ------------------------------------------------------------
 
-add_global_connection -net $power_net  -inst_pattern {.*} -pin_pattern {^VPWR$} -power
-add_global_connection -net $power_net  -inst_pattern {.*} -pin_pattern {^VPB$}
-add_global_connection -net $power_net  -inst_pattern {.*} -pin_pattern "^${power_net}\$"
-add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VGND$} -ground
-add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VNB$}
-add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern "^${ground_net}\$"
+source [file join [file dirname [info script]] supplies.tcl]
 global_connect
 
 set_voltage_domain -name CORE -power $power_net -ground $ground_net

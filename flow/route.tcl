@@ -76,6 +76,7 @@ foreach bterm [$block getBTerms] {
   lappend buffered $name
 }
 puts "Port buffers: [llength $buffered] ([join $buffered {, }])"
+source [file join [file dirname [info script]] supplies.tcl]
 global_connect
 detailed_placement
 
