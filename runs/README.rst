@@ -18,4 +18,6 @@ them with the stage they reached and their figures at ss (setup) and ff
    place_first          placement    +0.566 ns    0       +0.43 ns     0         -      48.1%
    clock_tree_first     clock tree   +0.465 ns    0       +0.109 ns    -         -      48.3%
    route_first          routed, ECO  +0.847 ns    0       +0.151 ns    0         0      49%, 2.25 mm2
+   clock_tree_second    clock tree   +0.427 ns    0       +0.109 ns    -         -      48.7%
+   clock_tree_second    routed, ECO  +0.853 ns    0       +0.151 ns    0         0      49%, 2.25 mm2
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
