@@ -56,15 +56,14 @@ design in func mode, from the pin to the earliest and the latest sink.
    ========  ==================  ==================  =======
    Clock     ss, 1.60 V, 100 C   ff, 1.95 V, -40 C   Skew
    ========  ==================  ==================  =======
-   clk_core  3.46 to 3.67 ns     1.23 to 1.31 ns     0.25 ns
-   clk_smp   2.87 to 3.08 ns     1.04 to 1.10 ns     0.32 ns
-   clk_cfg   1.89 to 1.93 ns     0.67 to 0.70 ns     0.04 ns
+   clk_core  3.07 to 3.40 ns     1.14 to 1.25 ns     0.33 ns
+   clk_smp   2.59 to 2.82 ns     0.92 to 1.02 ns     0.45 ns
+   clk_cfg   1.87 to 1.90 ns     0.67 to 0.69 ns     0.04 ns
    ========  ==================  ==================  =======
 
-At ss the latest arrival lies above the insertion caps of Table 1, by
-0.17 ns on clk_core and 0.08 ns on clk_smp. The mean arrival that the
-chip must match for the output budgets of Section 5 lies within these
-ranges.
+The latest arrival at ss lies within the insertion caps of Table 1, and
+the mean arrival that the chip must match for the output budgets of
+Section 5 lies within these ranges.
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
 the next rising edge, and the constraints assume a 50% duty cycle, so
@@ -389,7 +388,7 @@ signoff run the sign-off command and write reports.
   0.5 ns, and the sign-off configuration lists these pins.
 * The logic power of 30 to 50 mW is an estimate, not an analysis with
   activity.
-* The clock insertion at ss exceeds its caps (Table 2). The clock_tree.txt
+* Table 2 holds for the present routed design only. The clock_tree.txt
   table of each layout stage gives the skew and insertion in each mode and
   corner.
 * func.sdc sources the helper of the sign-off installation
