@@ -64,6 +64,7 @@ design in func mode, from the pin to the earliest and the latest sink.
 The latest arrival at ss lies within the insertion caps of Table 1, and
 the mean arrival that the chip must match for the output budgets of
 Section 5 lies within these ranges.
+
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
 the next rising edge, and the constraints assume a 50% duty cycle, so
