@@ -101,6 +101,7 @@ module tsunami_lct_occ_tb;
   real         period_core_ns = 12.195;
   bit          clocks_ready = 1'b0;
   bit          cfg_clock_on = 1'b1;
+  bit          reset_seen = 1'b0;
   bench_random rng;
 
   int    error_count = 0;
@@ -189,7 +190,7 @@ module tsunami_lct_occ_tb;
 
   task automatic sample_core();
     #(2.0);
-    if (!rst_core_n || !rst_smp_n) begin
+    if (!reset_seen || !rst_core_n || !rst_smp_n) begin
       last_pss_cycle = -1;
       return;
     end
@@ -208,7 +209,7 @@ module tsunami_lct_occ_tb;
 
   task automatic sample_smp();
     #(2.0);
-    if (!rst_core_n || !rst_smp_n) begin
+    if (!reset_seen || !rst_core_n || !rst_smp_n) begin
       last_residue_cycle = -1;
       return;
     end
@@ -389,6 +390,7 @@ module tsunami_lct_occ_tb;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_cfg_n = 1'b0;
+    reset_seen = 1'b1;
     #(700.0);
     rst_cfg_n = 1'b1;
     repeat (3)
