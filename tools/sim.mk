@@ -31,7 +31,13 @@ POPPY_STOP_US ?= 150
 
 VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-long bench-poppy bench-poppy-random bench-clean
+# test-mode bench, the sign-off configuration's extra bench
+OCC_TOP      := tsunami_lct_occ_tb
+OCC_FILES    := tb/lct_bench_pkg.sv tb/tsunami_lct_occ_tb.sv
+OCC_BIN      := $(SIM_BUILD)/occ/V$(OCC_TOP)
+
+.PHONY: bench bench-build bench-long bench-poppy bench-poppy-random bench-clean \
+        bench-occ bench-occ-poppy
 
 # -----------------------------------------------------------------
 # Verilator
@@ -74,6 +80,19 @@ bench-long: $(VERILATOR_BIN)
 bench-run-%: $(VERILATOR_BIN)
 	$(VERILATOR_BIN) +test=$* +seed=$(SEED) +period_ns=$(PERIOD_NS)
 
+$(OCC_BIN): $(OCC_FILES) $(SRAM_MODEL) $(RTL_FILES) rtl/files.f
+	@mkdir -p $(SIM_BUILD)/occ
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  $(CELL_DEFINES) --top-module $(OCC_TOP) -Mdir $(SIM_BUILD)/occ -j $(SIM_THREADS) \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(OCC_FILES) > $(SIM_BUILD)/occ/build.log 2>&1 \
+	  || (tail -30 $(SIM_BUILD)/occ/build.log; exit 1)
+
+bench-occ: $(OCC_BIN)
+	@$(OCC_BIN) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/occ/run.log 2>&1; \
+	last=$$(grep -v '^- ' $(SIM_BUILD)/occ/run.log | tail -1); \
+	printf '%-12s %s\n' occ "$$last"; \
+	test "$$last" = "BENCH PASS"
+
 # -----------------------------------------------------------------
 # Poppy, four states
 # -----------------------------------------------------------------
@@ -98,6 +117,17 @@ bench-poppy-random: $(SIM_BUILD)/poppy/files.f
 	  +test=resets +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) +stop_us=$(POPPY_STOP_US) \
 	  > $(SIM_BUILD)/poppy/random.log 2>&1; \
 	last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/random.log | tail -1); echo "random start: $$last"; \
+	test "$$last" = "BENCH PASS"
+
+$(SIM_BUILD)/poppy/occ_files.f: $(OCC_FILES) rtl/files.f
+	@mkdir -p $(SIM_BUILD)/poppy
+	@printf '%s\n' $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(OCC_FILES) > $@
+
+bench-occ-poppy: $(SIM_BUILD)/poppy/occ_files.f
+	poppy sim -f $(SIM_BUILD)/poppy/occ_files.f --top $(OCC_TOP) --seed $(POPPY_SEED) \
+	  --build-threads $(SIM_THREADS) +seed=$(POPPY_SEED) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_BUILD)/poppy/occ.log 2>&1; \
+	last=$$(grep 'BENCH ' $(SIM_BUILD)/poppy/occ.log | tail -1); echo "occ: $$last"; \
 	test "$$last" = "BENCH PASS"
 
 bench-clean:
