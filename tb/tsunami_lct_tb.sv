@@ -2112,6 +2112,14 @@ module tsunami_lct_tb;
     message = slot_events.check($realtime - 5000.0);
     if (message != "")
       fail(message);
+    // A slot start marks one history sample, which reaches clk_core a
+    // fixed time after the pins within a synchronizer cycle, so its lag
+    // varies by a few cycles. A frame timer one sample off moves it 260 ns.
+    if (slot_events.matched > 1 && slot_events.lag_high - slot_events.lag_low > 6.0 * period_core_ns) begin
+      note(slot_events.lag_text);
+      fail($sformatf("sts_slot_start follows its history sample from %0.1f to %0.1f ns after the sample pins, more than 6 cycles apart",
+                     slot_events.lag_low, slot_events.lag_high));
+    end
     if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns) begin
       note(tdd_events.listing());
       note(tdd_events.lag_text);
