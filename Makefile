@@ -13,7 +13,7 @@ export PDK_ROOT FLOW_HOME
 CANCEL_TAPS ?=
 
 # Mutants join the bench step once the testbench passes.
-BENCH_MUTANTS ?= 0
+BENCH_MUTANTS ?= 1
 
 comma := ,
 empty :=
@@ -22,7 +22,7 @@ space := $(empty) $(empty)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early bench signoff_bench model layout_check checks ci signoff clean FORCE
+.PHONY: all synth floorplan place eqcheck early bench signoff_bench model layout_check checks ci signoff signoff_full clean FORCE
 
 all: place
 
@@ -343,8 +343,17 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 	tail -1 $(BUILD)/bench/signoff.log
 	touch $@
 
-signoff: place
+# The full sign-off runs on the final layout, and the project's own checks
+# on the final netlist. Every step runs, also after a failure.
+SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-poppy \
+                 occ-sim scan-sim occ-sim-mutant scan-sim-mutant
+FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
+
+signoff_full: views
 	$(call signoff_run,$(SIGNOFF_DIR)/$(TOP))
+
+signoff: views
+	@$(call run_steps,$(SIGNOFF_STEPS),$(FINAL_SIM_VARS))
 
 # -------------------------------------------------------------
 # Own checks
@@ -366,23 +375,30 @@ checks: model layout_check occ-sim scan-sim
 # -------------------------------------------------------------
 
 # Every step runs, also after a failure, and each failure fails the run.
-CI_STEPS := signoff_bench synth floorplan place eqcheck early model layout_check
+CI_STEPS := signoff_bench synth floorplan place eqcheck early model layout_check \
+            bench-long bench-poppy occ-sim scan-sim
+
+# $(call run_steps,STEPS,MAKE_VARIABLES) runs each step, counts the steps
+# that pass and fail, and fails when any step fails.
+define run_steps
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+    echo "=== $$step"; \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step $(2); then \
+        passed=$$((passed + 1)); result=passed; \
+    else \
+        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+    fi; \
+    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+done; \
+[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); result=passed; \
-	    else \
-	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
-	    fi; \
-	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call run_steps,$(CI_STEPS))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench
