@@ -328,7 +328,7 @@ $(BUILD)/early/pass: $(BUILD)/early/inputs.sha256
 	tail -1 $(BUILD)/early/signoff.log
 	touch $@
 
-BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(BENCH_MUTANTS)),$(comma)mutants)
+BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(BENCH_MUTANTS)),$(comma)mutants)
 
 # The simulator's own bench runs may join this target from tools/, so CI
 # names the sign-off part alone.
