@@ -70,6 +70,13 @@ Setup checks carry an uncertainty of 3% of the period and hold checks
 the next rising edge, and the constraints assume a 50% duty cycle, so
 clk_core and clk_smp must arrive with a duty cycle close to 50%.
 
+clk_core must run without a pause while samples arrive. The FIFO holds 9
+history samples (2.3 us) and drops samples beyond that, and after a
+shorter pause it delivers the held samples in a burst, faster than the
+histories can write them, so that some history words are lost and the
+correlations over them are wrong. The chip must therefore not gate
+clk_core while the sample domain runs.
+
 clk_cfg must run whenever a domain reset is asserted or released, because
 the ring sees the domain resets through synchronizers on clk_cfg and answers
 each release with a reload. The fast clocks must run during their
