@@ -369,6 +369,9 @@ to sdc, all in build/final/.
    routed_picture  doc/routed.png                                    picture of the routed design
    ==============  ================================================  ============================================
 
+At this revision every view of Table 9 has been built from the routed
+design after the ECO.
+
 The constraints are sources, which the sdc target copies. func.sdc,
 shift.sdc and capture.sdc give the three modes, each with a reason for each
 exception. All three source common.sdc of the same folder, and func.sdc and
@@ -394,6 +397,9 @@ signoff run the sign-off command and write reports.
 * The Liberty limits the SRAM address and write mask inputs to a
   transition of 0.04 ns, which no kit cell meets. The design holds them to
   0.5 ns, and the sign-off configuration lists these pins.
+* The Liberty models leave out the path exceptions that name their end
+  points or a through point, among them the bounds between clock domains,
+  so they can be tighter than the block.
 * The logic power of 30 to 50 mW is an estimate, not an analysis with
   activity.
 * Table 2 holds for the present routed design only. The clock_tree.txt
