@@ -25,53 +25,99 @@ Flow runs are the make targets of the repository.
 
 Table 1 lists the findings of the first review.
 
-.. table:: Table 1. First review
+.. list-table:: Table 1. First review
+   :header-rows: 1
 
-   ===  ========  ===========================================  ===============================================  ==================================
-   ID   Severity  Failing case                                 Fix                                              Covered by
-   ===  ========  ===========================================  ===============================================  ==================================
-   R1   high      SSB 8 subcarriers off the carrier centre     rotator u_shift moves residue and copy by k      run ``raster``
-                  gives a PSS peak about 21 dB down, so the    times 15 kHz before decimation
-                  block never locks
-   R2   high      TDD timing kept modulo a 5 ms SSB period     frame timer modulo 20 ms, loaded at lock from    runs ``tdd``, ``tdd_full``
-                  puts a 2 ms pattern two slots off in every   the SSB position and a 20 ms frame offset
-                  second period
-   R3   medium    a cross-correlation started at               sweep starts when 166 samples past the SSB are   run ``lags``
-                  confirmation reads copy samples not yet      written
-                  written at lags above about 16
-   R4   medium    search started from the oldest sample        fill counter, start two words after the oldest   run ``search``
-                  reads unwritten rows after a core reset       written word
-   R5   medium    several SSBs of one PSS in a burst whose     after acquisition, search and miss count only    run ``swap``
-                  order of strength changes break the lock     within 2 samples of the reference position
-   R6   high      OCC gate with scan_en as test enable         OCC gates without test enable (dlclkp)           OCC netlist simulation
-                  passes a runt when scan_en falls while the                                                    (make occ-sim)
-                  clock is high
-   R7   high      a toggle handshake cleared by a reset         four-phase request per domain acting on the      run ``ring``
-                  reloads defaults or keeps stale fields by    rising request, reload request from a domain
-                  parity                                       that leaves reset
-   R8   high      scan_clk clocking the ring in capture,        clk_cfg mux passes clk_cfg outside shift,        capture-mode timing; OCC
-                  with one OCC always firing                   test_dom_sel 00 and 11                           simulation with 00 and 11
-   R9   medium    scan_en constant in every mode leaves the    scan_en live in capture, case analysis on the    capture-mode constraints
-                  path from the pin to every scan enable        mux select pins, paths bounded                   (signoff early)
-                  untimed
-   R10  medium    FIFO cleared from one side only lets a       reset synchronizer for the other side's reset    run ``crossings``
-                  write land while the other pointer leaves    in each domain
-                  reset
-   R11  medium    shifts in the first clk_cfg edges after      release delay of the ring stated in the          run ``resets``
-                  rst_cfg_n are lost                           specification (Section 2.4)
-   R12  high      clk_smp sinks in the west column put         every clk_smp register in the sample domain      region guides in the floorplan;
-                  insertion at 4.05 to 4.53 ns                 (region guides)                                  placed insertion estimate in runs/
-   R13  high      clk_core sinks 3 mm from the root put        estimator at the channel's west end, every       region guides; placed insertion
-                  insertion at 3.4 to 4.0 ns                   clk_core register within 2.3 mm                  estimate in runs/
-   R14  medium    a 300 um dout0 route breaks the 27.6 fF      capture registers placed at the dout0 pins       placement script and floorplan check
-                  output limit on about 280 nets                                                                (make checks)
-   R15  medium    scan port registers of three domains see     scan ports timed against the scan_clk pin,       shift-mode constraints
-                  scan_clk through roots of different delay    chain ends listed as clocked apart               (signoff early)
-   R16  medium    macros flush with the die edge leave no      routing strip of 10 um between every macro and   floorplan check (make checks)
-                  route to the port 1 tie-offs                 the die edge
-   R17  medium    the rotator takes the estimate to about      CANCEL_TAPS set from the first synthesis         runs/synth_first.rst
-                  39,800 cells at 8 taps
-   ===  ========  ===========================================  ===============================================  ==================================
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - SSB 8 subcarriers off the carrier centre gives a PSS peak about 21 dB down, so the block never locks
+     - rotator u_shift moves residue and copy by k times 15 kHz before decimation
+     - run ``raster``
+   * - R2
+     - high
+     - TDD timing kept modulo a 5 ms SSB period puts a 2 ms pattern two slots off in every second period
+     - frame timer modulo 20 ms, loaded at lock from the SSB position and a 20 ms frame offset
+     - runs ``tdd``, ``tdd_full``
+   * - R3
+     - medium
+     - a cross-correlation started at confirmation reads copy samples not yet written at lags above about 16
+     - sweep starts when 166 samples past the SSB are written
+     - run ``lags``
+   * - R4
+     - medium
+     - search started from the oldest sample reads unwritten rows after a core reset
+     - fill counter, start two words after the oldest written word
+     - run ``search``
+   * - R5
+     - medium
+     - several SSBs of one PSS in a burst whose order of strength changes break the lock
+     - after acquisition, search and miss count only within 2 samples of the reference position
+     - run ``swap``
+   * - R6
+     - high
+     - OCC gate with scan_en as test enable passes a runt when scan_en falls while the clock is high
+     - OCC gates without test enable (dlclkp)
+     - OCC netlist simulation of the routed netlist (make occ-sim), 13 of 13 scenarios, and the test-mode testbench tsunami_lct_occ_tb
+   * - R7
+     - high
+     - a toggle handshake cleared by a reset reloads defaults or keeps stale fields by parity
+     - four-phase request per domain acting on the rising request, reload request from a domain that leaves reset
+     - run ``ring``
+   * - R8
+     - high
+     - scan_clk clocking the ring in capture, with one OCC always firing
+     - clk_cfg mux passes clk_cfg outside shift, test_dom_sel 00 and 11
+     - capture-mode timing of the full sign-off (runs/signoff_first.rst), and the OCC simulation with test_dom_sel 00 and 11
+   * - R9
+     - medium
+     - scan_en constant in every mode leaves the path from the pin to every scan enable untimed
+     - scan_en live in capture, case analysis on the mux select pins, paths bounded
+     - capture-mode constrained, exceptions and slack checks of the full sign-off (runs/signoff_first.rst)
+   * - R10
+     - medium
+     - FIFO cleared from one side only lets a write land while the other pointer leaves reset
+     - reset synchronizer for the other side's reset in each domain
+     - run ``crossings``
+   * - R11
+     - medium
+     - shifts in the first clk_cfg edges after rst_cfg_n are lost
+     - release delay of the ring stated in the specification (Section 2.4)
+     - run ``resets``
+   * - R12
+     - high
+     - clk_smp sinks in the west column put insertion at 4.05 to 4.53 ns
+     - every clk_smp register in the sample domain (region guides)
+     - make clock_check on the routed trees, 2.817 ns insertion on clk_smp at ss (runs/clock_tree_second.rst)
+   * - R13
+     - high
+     - clk_core sinks 3 mm from the root put insertion at 3.4 to 4.0 ns
+     - estimator at the channel's west end, every clk_core register within 2.3 mm
+     - make clock_check on the routed trees, 3.400 ns insertion on clk_core at ss (runs/clock_tree_second.rst)
+   * - R14
+     - medium
+     - a 300 um dout0 route breaks the 27.6 fF output limit on about 280 nets
+     - capture registers placed at the dout0 pins
+     - make layout_check (farthest dout0 load 23.8 um) and the electrical check of the full sign-off
+   * - R15
+     - medium
+     - scan port registers of three domains see scan_clk through roots of different delay
+     - scan ports timed against the scan_clk pin in the shift constraints, chain ends fixed by name so that their registers stay put
+     - clocks check of the full sign-off; the pin-referred scan budgets stand open in signoff/pending
+   * - R16
+     - medium
+     - macros flush with the die edge leave no route to the port 1 tie-offs
+     - routing strip of 10 um between every macro and the die edge
+     - routing and LVS checks of the full sign-off, with no open on any SRAM pin
+   * - R17
+     - medium
+     - the rotator takes the estimate to about 39,800 cells at 8 taps
+     - CANCEL_TAPS set from the first synthesis
+     - runs/synth_first.rst
 
 3 Second review
 ===============
@@ -79,24 +125,41 @@ Table 1 lists the findings of the first review.
 Table 2 lists the cases of the second reading. Each held against the plan
 as it then stood.
 
-.. table:: Table 2. Second review
+.. list-table:: Table 2. Second review
+   :header-rows: 1
 
-   ===  ========  ===========================================  ===============================================  ==================================
-   ID   Severity  Failing case                                 Fix                                              Covered by
-   ===  ========  ===========================================  ===============================================  ==================================
-   S1   high      a frame offset written after a relock on     a new offset moves the frame timer by the        run ``relock``
-                  another SSB never reaches the frame timer,   change, and the TDD outputs stay inactive after
-                  so the switch points stay 0.5 ms wrong        each lock until the next update
-   S2   high      rst_smp_n alone leaves lock and TDD timing   the synchronized rst_smp_n restarts the core     run ``workload``
-                  valid on a broken sample count                datapath and clears the status
-   S3   medium    rst_smp_n clears FIFO read logic             both edges of the reset synchronized in          run ``crossings``
-                  asynchronously inside the setup window of    clk_core as a synchronous clear, write pointer
-                  running clk_core counters                    synchronizer of three stages
-   S4   medium    an update made while another domain's        staging register copied to the shadow once no    run ``ring``
-                  handshake is open is lost                    handshake is open, a domain in reset holds none
-   S5   medium    rst_cfg_n during an update gives a domain    requests dropped at once, shadow cleared two     run ``ring``
-                  a mixed configuration                        clk_cfg cycles later, longer minimum length
-   S6   medium    two SSBs of equal strength alternating as    a candidate confirmed by hits within 2 samples,  run ``swap``
-                  the strongest never give two consistent      replaced only after misses
-                  bursts, so the block never locks
-   ===  ========  ===========================================  ===============================================  ==================================
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - a frame offset written after a relock on another SSB never reaches the frame timer, so the switch points stay 0.5 ms wrong
+     - a new offset moves the frame timer by the change, and the TDD outputs stay inactive after each lock until the next update
+     - run ``relock``
+   * - S2
+     - high
+     - rst_smp_n alone leaves lock and TDD timing valid on a broken sample count
+     - the synchronized rst_smp_n restarts the core datapath and clears the status
+     - run ``workload``
+   * - S3
+     - medium
+     - rst_smp_n clears FIFO read logic asynchronously inside the setup window of running clk_core counters
+     - both edges of the reset synchronized in clk_core as a synchronous clear, write pointer synchronizer of three stages
+     - run ``crossings``
+   * - S4
+     - medium
+     - an update made while another domain's handshake is open is lost
+     - staging register copied to the shadow once no handshake is open, a domain in reset holds none
+     - run ``ring``
+   * - S5
+     - medium
+     - rst_cfg_n during an update gives a domain a mixed configuration
+     - requests dropped at once, shadow cleared two clk_cfg cycles later, longer minimum length
+     - run ``ring``
+   * - S6
+     - medium
+     - two SSBs of equal strength alternating as the strongest never give two consistent bursts, so the block never locks
+     - a candidate confirmed by hits within 2 samples, replaced only after misses
+     - run ``swap``
