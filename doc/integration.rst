@@ -198,17 +198,16 @@ Table 6 gives the minimum lengths, with the clocks running.
    ==========  ======  ====================================================================
    Reset       Length  Reason
    ==========  ======  ====================================================================
-   rst_smp_n   200 ns  more than four clk_smp and four clk_core periods and the release,
-                       and two clk_cfg periods for the ring to see it
-   rst_core_n  200 ns  as rst_smp_n
+   rst_smp_n   400 ns  three clk_cfg periods for the ring to see it, with margin, which
+                       also covers four clk_smp and four clk_core periods and the release
+   rst_core_n  400 ns  as rst_smp_n
    rst_cfg_n   600 ns  six clk_cfg periods
    ==========  ======  ====================================================================
 
-A domain reset of 300 ns or more is seen and dropped by the ring before
-the domain leaves it. A domain reset between 200 and 300 ns can let the
-domain run briefly on the previous ring value until its reload arrives
-(Tsunami-LCT interface, Section 6.5), so the chip should hold each domain
-reset for at least 300 ns. The reset pins must be free of glitches,
+The ring sees a domain reset and drops its request at most 300 ns after
+the reset falls. A shorter reset can let the domain copy the previous ring
+value on its old request until its reload arrives (Tsunami-LCT interface,
+Section 6.5), which is why the minimum is 400 ns. The reset pins must be free of glitches,
 because any low pulse clears its domain.
 
 At power-up the resets are applied in this order, so that every sample is

@@ -533,8 +533,9 @@ side writes no word until both sides are out of reset.
 
 A domain reset drops the configuration handshake of that domain once the
 ring has seen the reset through its synchronizer, within 3 clk_cfg cycles,
-and its release is the reload request. A domain reset shorter than 300 ns
-can end before the ring has dropped the request. The domain then copies
+and its release is the reload request. A domain reset below the minimum
+length of 400 ns, and shorter than 300 ns, can end before the ring has
+dropped the request. The domain then copies
 the shadow on the old request, and the reload that follows replaces it
 within 0.5 us. If the ring loads a waiting update into the shadow at the
 clk_cfg edge that drops the request, that copy can mix old and new fields

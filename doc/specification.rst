@@ -123,11 +123,11 @@ Table 4 gives the effect and the minimum length of each reset.
    =========  ===========  ===========================================================
    Reset      Min. length  Effect
    =========  ===========  ===========================================================
-   rst_smp_n  200 ns       Clears the clk_smp domain. smp_valid is ignored and
+   rst_smp_n  400 ns       Clears the clk_smp domain. smp_valid is ignored and
                            res_valid is low. Clears the FIFO. Restarts the core
                            datapath (Section 7.7). The clk_smp configuration runs on
                            its defaults until the reload of Section 8.4 completes.
-   rst_core_n  200 ns      Clears the clk_core domain. The status outputs hold their
+   rst_core_n  400 ns      Clears the clk_core domain. The status outputs hold their
                            reset values, and the downlink state seen by the canceller
                            is 0. Clears the FIFO. The clk_core configuration runs on
                            its defaults until the reload completes.
@@ -138,10 +138,13 @@ Table 4 gives the effect and the minimum length of each reset.
    =========  ===========  ===========================================================
 
 The minimum lengths cover the slowest synchronizer that each reset must
-cross. 200 ns is more than four clk_smp and four clk_core periods plus the
-release delay, and two clk_cfg periods, in which the ring takes a domain
-reset through its own synchronizer (Section 8.4). 600 ns is six clk_cfg
-periods.
+cross. The ring takes a domain reset through its own two-flop
+synchronizer and drops that domain's request at the 3rd clk_cfg edge after
+the reset falls (Section 8.4), up to 300 ns later, so a domain reset must
+last 400 ns, which also covers four clk_smp and four clk_core periods and
+the release delay. A shorter one can end before the ring has seen it, and
+the domain then copies the shadow on its old request. 600 ns is six
+clk_cfg periods.
 
 The ring takes its first cfg_shift, cfg_update or cfg_capture on the 3rd
 rising clk_cfg edge after rst_cfg_n rises. A command at the 1st or 2nd edge

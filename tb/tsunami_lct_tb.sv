@@ -2323,7 +2323,7 @@ module tsunami_lct_tb;
     wait_ns(20000.0);
 
     // rst_smp_n alone, first sample at the first edge allowed
-    smp_reset_first_sample(200.0);
+    smp_reset_first_sample(400.0);
     wait_ns(45000.0);
     check_status();
 
@@ -2346,7 +2346,7 @@ module tsunami_lct_tb;
     // rst_core_n alone at its minimum length
     @(posedge clk_core);
     at_random_phase(period_core_ns);
-    pulse_core_reset(200.0);
+    pulse_core_reset(400.0);
     wait_ns(45000.0);
 
     // rst_cfg_n alone, ring access at the first edge allowed
@@ -2362,10 +2362,10 @@ module tsunami_lct_tb;
     assert_smp_reset();
     assert_core_reset();
     assert_cfg_reset();
-    wait_ns(200.0);
+    wait_ns(400.0);
     release_smp_reset();
     release_core_reset();
-    wait_ns(400.0);
+    wait_ns(200.0);
     release_cfg_reset();
     wait_ns(10000.0);
     source_random = 1'b0;
@@ -2374,9 +2374,9 @@ module tsunami_lct_tb;
     wait_ns(45000.0);
 
     // each alone once more, mid-traffic with random lengths
-    pulse_smp_reset(200.0 + real'(rng.range(0, 800)));
+    pulse_smp_reset(400.0 + real'(rng.range(0, 800)));
     wait_ns(20000.0);
-    pulse_core_reset(200.0 + real'(rng.range(0, 800)));
+    pulse_core_reset(400.0 + real'(rng.range(0, 800)));
     wait_ns(42000.0);
     check_status();
   endtask
@@ -2394,7 +2394,7 @@ module tsunami_lct_tb;
     for (int phase = 0; phase < 16; phase++) begin
       int target;
       assert_core_reset();
-      wait_ns(200.0 + real'(rng.range(0, 100)));
+      wait_ns(400.0 + real'(rng.range(0, 100)));
       // a cycle of chosen phase against the sample count
       target = smp_edge + 4;
       target = target + ((first_sample_edge + phase - target) % 16 + 16) % 16;
@@ -2420,7 +2420,7 @@ module tsunami_lct_tb;
       repeat (delay)
         @(posedge clk_smp);
       at_random_phase(PERIOD_SMP_NS);
-      pulse_smp_reset(200.0);
+      pulse_smp_reset(400.0);
       wait_ns(6000.0);
     end
 
@@ -2436,7 +2436,7 @@ module tsunami_lct_tb;
       repeat (4 * delay)
         @(posedge clk_core);
       at_random_phase(period_core_ns);
-      pulse_core_reset(200.0);
+      pulse_core_reset(400.0);
       wait_ns(40000.0);
     end
   endtask
@@ -2513,8 +2513,8 @@ module tsunami_lct_tb;
         wait_ns(SETTLE_NS);
         phase($sformatf("reset %0d alone after %0d updates", which, count));
         case (which)
-          0: pulse_smp_reset(200.0 + real'(rng.range(0, 300)));
-          1: pulse_core_reset(200.0 + real'(rng.range(0, 300)));
+          0: pulse_smp_reset(400.0 + real'(rng.range(0, 300)));
+          1: pulse_core_reset(400.0 + real'(rng.range(0, 300)));
           default: begin
             assert_cfg_reset();
             wait_ns(600.0 + real'(rng.range(0, 300)));
