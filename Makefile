@@ -83,14 +83,19 @@ include $(sort $(wildcard tools/*.mk))
 # $(call content_stamp,STAGE,FILES,WORDS) renews $(BUILD)/STAGE/inputs.sha256
 # only when the content of FILES or the WORDS change, so a stage that depends
 # on it is redone for a new content and never for a new date alone.
+# The FILES are prerequisites too, so that a stage's inputs are built first
+# from a clean checkout. Their dates decide nothing, since the stamp is
+# renewed only for a new content.
 define content_stamp
-$(BUILD)/$(1)/inputs.sha256: FORCE
+$(BUILD)/$(1)/inputs.sha256: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new || { rm -f $$@.new; echo "$(1): missing inputs"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
 FORCE:
+
+$(SYNTH_DIR)/reference.v: $(SYNTH_NETLIST) ;
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS) $(SDC_INPUTS) $(SYNTH_SDC) $(SYNTH_TOOL_INPUTS),taps=$(CANCEL_TAPS) $(SYNTH_TOOL_WORDS)))
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk,$(LAYOUT_TOOL_WORDS)))
