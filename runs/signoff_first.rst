@@ -93,3 +93,22 @@ own checks of the same layout (clock insertion and skew per domain, OCC
 and scan shift simulations of build/final/tsunami_lct.v, each also seen to
 fail on its bad input) passed, as Table 3 of clock_tree_second.rst and the
 make targets occ-sim and scan-sim show.
+
+3 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was then run once in a clean clone of commit 5a284dd,
+which builds every stage to GDS and the views, runs the whole sign-off
+and then the project's own checks on the final netlist. It took 49.5
+minutes and gave the same figures as Table 2. Its last lines read::
+
+   SIGNOFF OPEN tsunami_lct (not signed off): 28 passed; open: mutants, sdc;
+   not applicable: frozen, rebuilt, levels, faults
+   10 passed, 0 failed
+
+The record check passed against runs/signoff.csv. The own checks were the
+clock check, the floorplan check, the model self-test, the long TDD run,
+the four-state runs, the OCC and scan shift simulations of the final
+netlist, and those two simulations on their bad netlists, which failed as
+they must.
+
