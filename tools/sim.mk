@@ -36,7 +36,7 @@ OCC_TOP      := tsunami_lct_occ_tb
 OCC_FILES    := tb/lct_bench_pkg.sv tb/tsunami_lct_occ_tb.sv
 OCC_BIN      := $(SIM_BUILD)/occ/V$(OCC_TOP)
 
-.PHONY: bench bench-build bench-long bench-poppy bench-poppy-random bench-clean \
+.PHONY: bench bench-build bench-long bench-four-state bench-poppy bench-poppy-random bench-clean \
         bench-occ bench-occ-poppy
 
 # -----------------------------------------------------------------
@@ -110,6 +110,9 @@ bench-poppy: $(SIM_BUILD)/poppy/files.f
 	  printf '%-12s %s\n' $$run "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# the name that the Makefile's step lists use
+bench-four-state: bench-poppy
 
 bench-poppy-random: $(SIM_BUILD)/poppy/files.f
 	poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
