@@ -22,7 +22,7 @@ space := $(empty) $(empty)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early bench signoff_bench model layout_check checks ci signoff signoff_full clean FORCE
+.PHONY: all synth floorplan place equiv early bench signoff_bench model layout_check checks ci signoff signoff_full clean FORCE
 
 all: place
 
@@ -315,7 +315,7 @@ $(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 # Equivalence check
 # -------------------------------------------------------------
 
-eqcheck: $(EQUIV_DIR)/pass
+equiv: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	$(equiv_recipe)
@@ -350,7 +350,7 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 
 # The full sign-off runs on the final layout, and the project's own checks
 # on the final netlist. Every step runs, also after a failure.
-SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-poppy \
+SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
                  occ-sim scan-sim occ-sim-mutant scan-sim-mutant
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
@@ -380,8 +380,8 @@ checks: model layout_check occ-sim scan-sim
 # -------------------------------------------------------------
 
 # Every step runs, also after a failure, and each failure fails the run.
-CI_STEPS := signoff_bench synth floorplan place eqcheck early model layout_check \
-            bench-long bench-poppy occ-sim scan-sim
+CI_STEPS := signoff_bench synth floorplan place equiv early model layout_check \
+            bench-long bench-four-state occ-sim scan-sim
 
 # $(call run_steps,STEPS,MAKE_VARIABLES) runs each step, counts the steps
 # that pass and fail, and fails when any step fails.
