@@ -67,6 +67,22 @@ modes     = ["func"]
 input_ns  = [0.0, 50.0]
 output_ns = [0.0, 50.0]
 
+# Scan ports in shift mode. The chains of the three domains see scan_clk through roots of different delay,
+# so the tester's budgets count from the scan_clk pin: scan_in changes 10 ns after the falling edge, and
+# scan_out is strobed 5 ns before the rising edge.
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [10.0, 10.0]
+against  = "pin"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [5.0, 5.0]
+against   = "pin"
+
 # Throughput and latency, from the workload run of the testbench
 
 [[goal]]
@@ -95,3 +111,9 @@ max    = 7
 figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 4.0
+
+# Outline at 45% starting utilization, fixed at RTL freeze: die 4,378.74 x 1,074.06 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4710000

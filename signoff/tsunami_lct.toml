@@ -47,16 +47,6 @@ name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-[[timing.port]]
-name     = ["scan_in*"]
-modes    = ["shift"]
-input_ns = [10.0, 10.0]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["shift"]
-output_ns = [5.0, 5.0]
-
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "Liberty limits these SRAM pins to 0.04 ns, the edge of its own tables, which no kit cell meets; the SDC holds them to 0.5 ns. Port 1 is tied off, so addr1 never switches"
