@@ -733,3 +733,697 @@ functional clock gate but never of the OCC gates.
 In shift mode scan_in is valid 10 ns after the falling edge of scan_clk at
 the pin and held to 10 ns after the next falling edge, and scan_out is
 sampled by the tester 5 ns before the rising edge of scan_clk.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The block is long and narrow, with its long edges north and south, because
+it sits between neighbors on both of them. The outline follows from the
+synthesized netlist at a starting utilization of 45%, counted over the
+cells and the SRAMs, and an aspect ratio of at least 4:1. The netlist at
+CANCEL_TAPS = 8 holds 353,428 um2 of cells (runs/place_first.rst) and the
+nine SRAMs hold 9 x 479.78 x 397.5 = 1,716,413 um2, so the core must cover
+
+  A = (353,428 + 1,716,413) / 0.45 = 4,599,646 um2
+
+The core is surrounded by the margins that keep the strip of Section 11.2
+free between each SRAM and the die edge. They are 22 sites (10.12 um) on
+the west and east, 4 rows (10.88 um) on the south and 7.82 um on the north,
+where the north SRAMs leave another 2.34 um of their top row free. The die
+is thus 20.24 um wider and 18.70 um higher than the core. With the core
+height h and the core width A / h, the die is exactly 4:1 when
+
+  4 (h + 18.70) = A / h + 20.24,  so h = 1,065.5 um, or 391.7 rows of 2.72 um
+
+The row count is then lowered from 391 until the top edge of the north SRAM
+row lies 0.8 to 1.5 um above a line of the router's 6.9 um cell grid,
+because an edge 2.5 um or more above a line leaves too few tracks across it
+and overflows. 388 rows are the first to fit, with the north top edge at
+1,063.90 um, 1.30 um above a line. The south top edge at 408.38 um lies
+1.28 um above one. Fewer rows only make the die longer, so the ratio stays
+above 4:1. The core width is the area over the height, rounded up to whole
+sites:
+
+  w = 4,599,646 / (388 x 2.72) = 4,358.37 um, so 9,475 sites = 4,358.50 um
+
+Table 11 gives the resulting outline.
+
+.. table:: Table 11. Outline
+
+   =====================  =====================================================
+   Item                   Value
+   =====================  =====================================================
+   Core                   4,358.50 x 1,055.36 um at (10.12, 10.88),
+                          388 rows of 9,475 sites, 4,599,787 um2
+   Die                    4,378.74 x 1,074.06 um, 4.08:1, 4,703,029 um2
+   Starting utilization   45.0% (cells and SRAMs)
+   =====================  =====================================================
+
+Taps, end caps, the scan swap and the repair of placement raise the
+utilization to 48.1% when placed (runs/place_first.rst) and to 48.7% at
+sign-off (runs/signoff_first.rst). The specification's limit on the die
+area, 4,710,000 um2, lies 6,971 um2 above this outline. At 388 rows the die
+grows only in width, so the netlist may gain about 3,080 um2 of cells
+(0.9%) before the outline reaches that limit.
+
+11.2 Memories and channel
+-------------------------
+
+The eight history banks stand in two rows of four at the west end, with the
+residue banks along the north edge and the copy banks along the south edge,
+and the delay RAM stands at the east end of the north row (Section 9). Each
+SRAM has its port 0 pins on its bottom and west edges and its port 1 pins
+on its top and east edges. The north row is placed in R0 and the south row
+in MX. Port 0 of each bank thus faces the channel between the rows, where
+the engine and the capture registers stand, and port 1 faces the die edge.
+Table 12 gives the places, lower left corners in die coordinates.
+
+.. table:: Table 12. SRAM places
+
+   =====================  ======  ===================================  ===========================
+   Instance               Orient  Lower left (um)                      Strip to the die edge
+   =====================  ======  ===================================  ===========================
+   u_hist.u_res_bank0-3   R0      x 210.22, 749.80, 1,289.84,          north 10.16 um
+                                  1,829.42, y 666.40
+   u_hist.u_cp_bank0-3    MX      same x, y 10.88                      south 10.88 um
+   u_front.u_delay_ram    R0      3,888.84, 666.40                     north 10.16 um, east 10.12 um
+   =====================  ======  ===================================  ===========================
+
+The banks start 200 um from the west core edge, which leaves that column to
+the ring, the clock controllers and the status registers. They stand at a
+pitch of 539.58 um, the SRAM width and a gap of 59.80 um, so each row ends
+at x 2,309.20 um. Each gap carries a soft placement blockage, which keeps
+logic out of the mouths of the channel, and each SRAM has a halo of 2 um.
+The rows leave a channel of 666.40 - 408.38 = 258.02 um. Any four
+consecutive history words lie in the four banks of one row (Section 5), and
+each read of the engine reaches across the whole row. The capture registers
+stand at the dout0 pins, the farthest 23.8 um from its pin
+(runs/place_first.rst).
+
+Between the outer edge of each SRAM and the die edge a strip of at least
+10 um stays free of cells. It carries the routes from the tie cells to the
+port 1 pins. The margins of Section 11.1 give it 10.16 um on the north
+edge, 10.88 um on the south edge and 10.12 um east of the delay RAM.
+
+11.3 Placement regions
+----------------------
+
+During global placement each register is held in the region of its clock
+domain, and logic in the region of the registers that it feeds. Registers
+are sorted by the root that clocks them, traced back through buffers, gates
+and muxes. The regions span the full core height, as Table 13 gives, and
+each stops 10 um short of its inner edges, so that legalization keeps its
+registers within the planned bounds. Placement drops the regions after the
+timing-driven global placement and repairs the design without them
+(runs/place_first.rst, Section 4).
+
+.. table:: Table 13. Placement regions
+
+   =======  ===================  ====================  ==================================================
+   Region   From west core edge  Die x (um)            Contents
+   =======  ===================  ====================  ==================================================
+   west     0 to 200 um          10.12 to 210.12       clk_cfg registers, u_occ_core, u_cfg_clk_mux,
+                                                       u_rst_core, u_rst_cfg, status output registers
+   core     200 to 2,300 um      210.12 to 2,310.12    clk_core registers of the histories, the engine
+                                                       and the estimator, in the channel
+   fifo     2,300 to 2,450 um    2,310.12 to 2,460.12  sample FIFO
+   sample   2,450 um to the end  2,460.12 to 4,368.62  clk_smp registers and the delay RAM
+   =======  ===================  ====================  ==================================================
+
+The core region spans the four bank columns, 4 x 539.58 - 59.80 =
+2,098.5 um, which keeps all clk_core registers within 2.3 mm of the west
+core edge. The sample region starts 150 um east of the last bank, so that
+no clk_smp register lies among the histories (R12 and R13 of the
+Tsunami-LCT design review, Section 2). The clock controllers and
+u_cfg_clk_mux are held within 46 um of their clock pins.
+
+11.4 Pins
+---------
+
+The 155 signal pins lie on three edges, and the east edge has none. Pins on
+the north and south edges are on met2, and pins on the west edge on met3.
+Table 14 gives the interfaces of each edge, from west to east along the
+north and south edges, with the span that each may take.
+
+.. table:: Table 14. Pins
+
+   =====  ===================================  =====  ==================================================
+   Edge   Pins                                 Count  Span (um)
+   =====  ===================================  =====  ==================================================
+   north  sts_*                                49     x 20.12 to 200.12, above the status registers
+   north  res_*                                25     x 2,480.12 to 3,868.84, from 20 um inside the
+                                                      sample region to 20 um short of the delay RAM
+   south  rx_*, cp_*, smp_valid                49     x 2,480.12 to 4,348.62, to 20 um short of the east
+                                                      core edge
+   south  clk_smp                              1      x 3,189.20
+   west   clk_core                             1      y 537.03, mid-height
+   west   clk_cfg, scan_clk, rst_*, cfg_*,     30     the whole edge
+          test_mode, test_dom_sel, scan_en,
+          scan_in, scan_out
+   =====  ===================================  =====  ==================================================
+
+clk_core enters mid-height beside u_occ_core, at the west end of the
+channel. clk_smp enters the south edge half way between the west edge of
+the sample region and the clock pin of the delay RAM at x 3,918.27 um,
+which are its farthest sinks on either side:
+
+  x = (2,460.12 + 3,918.27) / 2 = 3,189.20 um
+
+Each placed pin snaps to the nearest routing track. Within its span the pin
+placer orders the bits by wire length, so the bits of a bus need not stand
+in index order. Pins stand at least 2 um apart and 20 um from each corner.
+
+12 Power grid
+=============
+
+12.1 Grid
+---------
+
+The block has one supply pair, vccd1 and vssd1 (Tsunami-LCT integration
+notes, Section 7). Table 15 gives the layers of the grid.
+
+.. table:: Table 15. Grid layers
+
+   =====  ==========  =======  ============================  ==============================================
+   Layer  Direction   Width    Pitch per net                 Extent
+   =====  ==========  =======  ============================  ==============================================
+   met1   horizontal  0.48 um  5.44 um, on the row edges     every cell row
+   met4   vertical    1.6 um   27.14 um (59 sites), the      die edge to die edge, stopped 2 um short of
+                               nets 13.57 um apart           every SRAM
+   met5   horizontal  1.6 um   27.2 um (10 rows), the nets   west to east die edge, across every SRAM
+                               13.6 um apart
+   =====  ==========  =======  ============================  ==============================================
+
+The strap pitches are whole numbers of sites and rows, which keeps each
+strap at the same place over the cells. Each pattern is centred on the
+core, which puts the first straps at x 18.17 um and y 21.76 um and keeps
+them off the core edges, where their vias would be cut off. The met5 straps
+drop onto the met4 ring pins on the west and east sides of each SRAM. The
+grid has 38 met5 straps of vccd1 and 39 of vssd1.
+
+The straps run out to the die edge, where the chip grid continues them. A
+feed point sits on the centre line of each strap end, 1 um inside the die
+edge, on met4 along the north and south edges and on met5 along the west
+and east edges. The grid has 235 feed points on vccd1 and 239 on vssd1
+(runs/place_first.rst), and the drop analysis takes them as ideal sources.
+met4 reaches the long edges only where no SRAM stands in the way, which is
+in the west column, in the three bank gaps with two straps of each net, and
+along the FIFO and sample regions. The history rows are therefore fed
+mainly along met5, from the west column and from the FIFO region.
+
+12.2 Static IR drop
+-------------------
+
+The specification allows 4 mW for each SRAM, and the logic is estimated at
+30 to 50 mW (Tsunami-LCT integration notes, Section 7). At the upper end
+and 1.8 V each SRAM draws 2.22 mA and the logic 27.8 mA, 47.8 mA in all on
+each rail. The logic current is shared by cell count, 65% in the sample
+domain (u_canc, u_front, u_shift, u_dec and u_cfg_smp) and 30% in the core
+domain (u_hist, u_corr, u_est and u_cfg_core), after the cells per unit of
+runs/synth_first.rst, Table 2. The limit is 3% of 1.8 V, 54 mV on each
+rail, and the drop of the chip grid up to the feed points comes on top of
+it.
+
+The estimate treats each strap layer of one net as a sheet. The PDK gives
+met4 0.047 Ohm/sq and met5 0.0285 Ohm/sq, so across the met4 straps the
+sheet resistance is
+
+  R4 = 0.047 Ohm/sq x 27.14 um / 1.6 um = 0.80 Ohm/sq
+
+and along the 38 met5 straps the block has
+
+  r5 = 0.0285 Ohm/sq / (38 x 1.6 um) = 0.47 mOhm per um of length
+
+In the sample region the met4 straps run from edge to edge between feed
+points a height H of 1,072 um apart. 65% of the logic current, 18.2 mA, over the
+1.82 mm2 of the region that the delay RAM leaves free is a density J of
+10.0 mA/mm2, which gives at the centre line
+
+  dV1 = R4 J H^2 / 8 = 0.80 x 10.0e-9 A/um2 x (1,072 um)^2 / 8 = 1.1 mV
+
+Along the history rows the eight banks and 30% of the logic current, a
+current I of 26.1 mA, are spread over the length L of 2,100 um between the
+west column and the FIFO region and carried along met5 to both ends. With the met4
+straps of the bank gaps left out, the middle lies
+
+  dV2 = I r5 L / 8 = 26.1 mA x 0.47 mOhm/um x 2,100 um / 8 = 3.2 mV
+
+above the ends, which are taken to lie at dV1. Table 16 sums the estimate
+and sets the measured drop beside it.
+
+.. table:: Table 16. Static IR drop per rail
+
+   ==============================  =========  ==========  ============================
+   Part                            Current    Drop        Source
+   ==============================  =========  ==========  ============================
+   sample region, met4 sheet       18.2 mA    1.1 mV      estimate
+   history rows, met5 straps       26.1 mA    3.2 mV      estimate
+   worst point, middle of the      47.8 mA    4.3 mV,     estimate
+   channel                         in all     0.24%
+   routed design                              4.9 mV,     runs/signoff_first.rst
+                                              0.27%
+   limit                                      54 mV, 3%   the specification's limit
+   ==============================  =========  ==========  ============================
+
+The estimate leaves out the vias, the met1 rails and the current that the
+history rows draw through the sample region, and lies 0.6 mV below the
+measured drop. Both are about a tenth of the limit. The same run measured
+99.2 mW at the workload, 49.9 mW of it in the SRAMs, which is 15% above the
+86 mW taken here, and the drop grows in proportion to the current. Each
+met5 strap carries at most 0.34 mA into the history rows, against the 16 mA
+of average current that the PDK allows on a 1.6 um met5 strap at 90 C.
+
+13 Clock trees
+==============
+
+13.1 Structure
+--------------
+
+Each fast clock enters at its pin, meets a port buffer, passes the gate and
+mux of its on-chip clock controller (Section 2.3) and a root buffer, and
+fans out from there to its registers and SRAM clock pins. clk_cfg passes
+u_cfg_clk_mux in place of a controller. The controller cells and
+u_cfg_clk_mux are held beside their pins at their placed size, because the
+tree builder would otherwise pull them into the middle of the domain and
+put a long wire ahead of the gate (runs/clock_tree_first.rst, Section 2).
+The counters and synchronizers of each controller are sinks of the same
+tree, so that they count in its skew. Table 17 gives the trees.
+
+.. list-table:: Table 17. Clock trees
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Port buffer
+     - Controller
+     - Root and trunk
+     - Leaves
+     - Sinks
+   * - clk_core
+     - west edge, mid-height
+     - buf_16
+     - u_occ_core, dlclkp_4 and mux2_8
+     - root buffer at the west end of the channel, and a designed trunk along the channel on met3 and met4 at double width and double spacing
+     - buf_8, up to 32 sinks within 150 um
+     - 2,886
+   * - clk_smp
+     - south edge, x 3,189.20 um
+     - buf_16
+     - u_occ_smp, dlclkp_4 and mux2_8
+     - root buffer at the south edge, driving the first branch net directly
+     - buf_8 and buf_16, up to 32 sinks within 150 um
+     - 2,777
+   * - clk_cfg
+     - west edge
+     - clkbuf_16
+     - u_cfg_clk_mux, mux2_4
+     - tree in the west column
+     - clkbuf cells, up to 32 sinks within 150 um
+     - 458
+
+The sink counts are those of runs/clock_tree_second.rst, including the
+controllers and the SRAM clock pins. The port buffer of each clock is the
+root buffer that the tree builder puts on the port net, because sign-off
+asks for a buffer at each port that switches.
+
+13.2 Insertion
+--------------
+
+Insertion is measured from the clock pin to the latest sink, the controller
+included, with the rising edge at the registers and the falling edge at the
+SRAMs. It is capped at 3.5 ns on clk_core and 3.0 ns on clk_smp at ss,
+1.60 V, 100 C with the 5% late derate on cells and wires. The derate scales
+the whole path, so the tree as built may take at most
+
+  clk_core: 3.5 / 1.05 = 3.333 ns      clk_smp: 3.0 / 1.05 = 2.857 ns
+
+The trees of runs/clock_tree_second.rst take 3.400 ns and 2.817 ns as
+built, 3.570 ns and 2.958 ns with the derate. clk_core thus exceeds its cap
+by 0.070 ns, while clk_smp meets its cap by 0.042 ns. That run compared the
+as-built figures with the caps.
+
+At ss a clock buffer spends most of its delay in its own two stages, 0.40
+to 0.52 ns for a clkbuf_16 at the loads of these trees and about 0.05 ns
+less for a buf cell of the same drive, while the wires add little
+(runs/clock_tree_second.rst, Section 2). The insertion is therefore set by
+the number of stages. The clk_core tree of that run has six buffer levels
+below the mux, because the tree builder balances it around a point near the
+middle of the domain, so that even a sink near the root sees a path out and
+back. clk_core is given a designed trunk instead, from the root at the
+west end of the channel, with two strong trunk stages on a wide, spaced
+route, and only the branches and leaves are left to the tree builder.
+Tables 18 and 19 give the budget of each stage as built and the cumulative
+arrival with the derate. Each budget rests on the stage delay of the first
+routed tree (runs/clock_tree_second.rst, Table 1), with buf cells in place
+of the clkbuf cells.
+
+.. list-table:: Table 18. clk_core insertion budget at ss
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - First routed tree
+     - Budget
+     - Cumulative, derated
+     - Measured
+   * - port buffer
+     - buf_16
+     - 0.215 ns (clkbuf_16)
+     - 0.20 ns
+     - 0.21 ns
+     - to be filled from run X
+   * - controller gate
+     - dlclkp_4
+     - 0.290 ns
+     - 0.30 ns
+     - 0.53 ns
+     - to be filled from run X
+   * - controller mux
+     - mux2_8
+     - 0.382 ns (mux2_4)
+     - 0.35 ns
+     - 0.89 ns
+     - to be filled from run X
+   * - root buffer
+     - buf_16
+     - 0.480 ns
+     - 0.45 ns
+     - 1.37 ns
+     - to be filled from run X
+   * - first trunk stage
+     - buf_16
+     - 0.516 ns (first branch)
+     - 0.45 ns
+     - 1.84 ns
+     - to be filled from run X
+   * - second trunk stage
+     - buf_16
+     - 0.414 ns (second branch)
+     - 0.45 ns
+     - 2.31 ns
+     - to be filled from run X
+   * - branch
+     - buf_16
+     - 0.397 and 0.441 ns (third and fourth branch)
+     - 0.40 ns
+     - 2.73 ns
+     - to be filled from run X
+   * - leaf
+     - buf_8
+     - 0.443 ns (clkbuf_8)
+     - 0.45 ns
+     - 3.20 ns
+     - to be filled from run X
+   * - wires and sink pin
+     -
+     - 0.087 ns
+     - 0.15 ns
+     - 3.36 ns
+     - to be filled from run X
+   * - total
+     -
+     - 3.665 ns
+     - 3.20 ns
+     - 3.36 ns against 3.5 ns
+     - to be filled from run X
+
+.. list-table:: Table 19. clk_smp insertion budget at ss
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - First routed tree
+     - Budget
+     - Cumulative, derated
+     - Measured
+   * - port buffer
+     - buf_16
+     - 0.215 ns (clkbuf_16)
+     - 0.20 ns
+     - 0.21 ns
+     - to be filled from run X
+   * - controller gate
+     - dlclkp_4
+     - 0.289 ns
+     - 0.30 ns
+     - 0.53 ns
+     - to be filled from run X
+   * - controller mux
+     - mux2_8
+     - 0.303 ns (mux2_4)
+     - 0.30 ns
+     - 0.84 ns
+     - to be filled from run X
+   * - root buffer
+     - buf_16
+     - 0.313 ns, driving one buffer 534 um away
+     - 0.45 ns
+     - 1.31 ns
+     - to be filled from run X
+   * - first branch
+     - buf_16
+     - 0.521 ns (second branch)
+     - 0.50 ns
+     - 1.84 ns
+     - to be filled from run X
+   * - second branch
+     - buf_16
+     - 0.534 ns (third branch)
+     - 0.50 ns
+     - 2.36 ns
+     - to be filled from run X
+   * - leaf
+     - buf_16
+     - 0.431 ns (clkbuf_16)
+     - 0.40 ns
+     - 2.78 ns
+     - to be filled from run X
+   * - wires and sink pin
+     -
+     - 0.087 ns
+     - 0.15 ns
+     - 2.94 ns
+     - to be filled from run X
+   * - total
+     -
+     - 3.082 ns
+     - 2.80 ns
+     - 2.94 ns against 3.0 ns
+     - to be filled from run X
+
+The clk_core budget has eight stages from the pin against nine in the tree
+of runs/clock_tree_second.rst, and keeps 0.14 ns of its cap in reserve. The
+clk_smp budget follows the present tree, whose root buffer already drives
+the first branch net, and keeps 0.06 ns in reserve. The present clk_smp
+tree, at 2.958 ns with the derate, uses 0.018 ns of that reserve. clk_cfg
+and scan_clk have no insertion cap.
+
+13.3 Skew and slew
+------------------
+
+The skew of a domain is the spread of the latest arrival over its sinks,
+the SRAM clock pins at their falling edge and the controllers included, and
+is at most 0.6 ns in each mode and corner. The tree builder is bounded at
+0.5 ns, and 0.1 ns is kept for the difference between the placement
+estimate of the tree and the routed extraction, which was 0.10 to 0.12 ns
+(runs/clock_tree_first.rst, Section 5). The skew also enters the SRAM read
+and output margins of Section 14.
+
+The clock slew at the clock pins of the registers and SRAMs is at most
+150 ps at the typical corner. The present trees show a worst clock pin slew
+of 0.229 ns at ss (runs/clock_tree_second.rst) and of 145 ps at the typical
+corner (runs/signoff_first.rst), a ratio of 1.58, so the budget corresponds
+to about 0.24 ns at ss. Inside the tree the branch buffers may see up to
+0.40 ns at ss where the root buffer drives the first branch net directly.
+
+Table 20 sets the budgets against the present trees and leaves room for the
+trees of the designed trunk. The derated insertion of the present trees is
+the as-built figure times 1.05.
+
+.. list-table:: Table 20. Clock figures
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Present trees
+     - Run
+     - Final trees
+   * - clk_core insertion, ss, derated
+     - 3.5 ns
+     - 3.570 ns (3.400 ns as built)
+     - runs/clock_tree_second.rst
+     - to be filled from run X
+   * - clk_smp insertion, ss, derated
+     - 3.0 ns
+     - 2.958 ns (2.817 ns as built)
+     - runs/clock_tree_second.rst
+     - to be filled from run X
+   * - clk_core skew
+     - 0.6 ns
+     - 0.327 ns
+     - runs/clock_tree_second.rst
+     - to be filled from run X
+   * - clk_smp skew
+     - 0.6 ns
+     - 0.447 ns
+     - runs/clock_tree_second.rst
+     - to be filled from run X
+   * - clk_cfg skew
+     - 0.6 ns
+     - 0.040 ns
+     - runs/clock_tree_second.rst
+     - to be filled from run X
+   * - clock pin slew, typical corner
+     - 150 ps
+     - 145 ps
+     - runs/signoff_first.rst
+     - to be filled from run X
+
+Sign-off reports a worst domain skew of 0.332 ns on the same layout
+(runs/signoff_first.rst). The project's clock check also counts the SRAM
+clock pins at the falling edge and the controllers, and the larger clk_smp
+skew lies between the delay RAM and the counters
+(runs/clock_tree_second.rst, Section 4).
+
+13.4 scan_clk
+-------------
+
+In shift mode scan_clk reaches the scan flops through the three muxes and
+the functional trees below them. Its leg from the west edge to the clk_smp
+mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
+clk_cfg muxes bring the three domains within 0.15 ns of each other at the
+tree stage, so that the paths between domains meet hold in shift mode. The
+routed trees deliver scan_clk between 4.949 and 5.438 ns at ss, with a skew
+of at most 0.371 ns in a domain (runs/clock_tree_second.rst).
+
+14 Port budgets
+===============
+
+14.1 Conditions
+---------------
+
+Table 5 gives the budget of each interface in func mode, and Section 10 the
+scan budgets. The sample and scan ports count from the edge at the clock
+pin, and the residue, status and ring ports from the mean clock arrival at
+the registers. The margins below are taken at ss with the 5% derate, a
+setup uncertainty of 3% of the period (0.366 ns on clk_core, 0.488 ns on
+clk_smp, 3.0 ns on clk_cfg and 1.5 ns on scan_clk) and a hold uncertainty
+of 50 ps. A scan flop of the cell library has a setup time of about 0.5 ns,
+a hold time below zero and a clock-to-output delay of about 0.6 ns at ss,
+0.63 ns with the derate.
+
+14.2 Sample inputs
+------------------
+
+A sample bit is valid from 7.3 ns after a clk_smp edge at the pin to 1.0 ns
+after the next edge. Its input register samples it when the clock arrives
+there, one insertion delay L after the pin edge. The input path delay d
+must therefore meet
+
+  setup:  7.3 + 1.05 d <= 16.276 - 0.488 + 0.95 L - 0.5
+  hold:   1.0 + 0.95 d >= 1.05 L + 0.05
+
+With the present clk_smp arrivals of 2.587 to 2.817 ns at ss
+(runs/clock_tree_second.rst), setup allows d up to 9.95 ns and hold asks
+for at least 2.11 ns. Without the derate the floor would be the insertion
+less 0.95 ns (Tsunami-LCT integration notes, Section 5), and the derate
+raises it by 0.24 ns. The floor grows with the insertion, to 2.16 ns at the
+3.0 ns cap. With d at its floor, 7.8 ns of setup margin remain. At ff the
+arrivals of 0.921 to 1.015 ns ask for only 0.12 ns, which the same delay
+covers.
+
+14.3 SRAM reads
+---------------
+
+dout0 follows the falling clock edge at the SRAM and is captured at the
+next rising edge (Section 5), so a read has the low phase of the clock. The
+SRAM gives dout0 at most 0.484 ns after the falling edge at its largest
+load of 27.6 fF in its typical view, 0.532 ns with its 10% derate, and the route to
+the capture register adds little. The launching edge at the SRAM can be
+late and the capturing edge early by the derate on the tree and the skew
+budget, 0.10 L + 0.95 x 0.6 ns with L the as-built insertion allowance. The
+buf cells also pass the falling edge 0.02 to 0.05 ns later than the rising
+one at each stage (runs/clock_tree_second.rst, Section 5), and 0.05 ns is
+taken for each buffer stage of Tables 18 and 19. Table 21 adds up the read.
+
+.. table:: Table 21. SRAM read margin at ss
+
+   ==================================  ==========  ==========
+   Item                                clk_core    clk_smp
+   ==================================  ==========  ==========
+   low phase                           6.098 ns    8.138 ns
+   setup uncertainty                   0.366 ns    0.488 ns
+   dout0 after the falling edge        0.532 ns    0.532 ns
+   setup of the capture register       0.500 ns    0.500 ns
+   derate and skew on the tree         0.903 ns    0.856 ns
+   later falling edge, 6 and 5 stages  0.300 ns    0.250 ns
+   margin                              3.497 ns    5.512 ns
+   ==================================  ==========  ==========
+
+The margin is also how far the low phase may shrink before a read fails.
+clk_core must therefore arrive with a high phase of at most 78% of its
+period and clk_smp with at most 83%. Address, data and enables are
+registered beside each bank on the rising edge, which the SRAM also takes,
+so those paths have a full period against a setup of 0.113 ns with the
+derate.
+
+14.4 Outputs and the ring
+-------------------------
+
+The residue, status and ring budgets count from the mean clock arrival at
+the registers, so the insertion cancels, and the chip clocks the registers
+on its side with the same latency (Tsunami-LCT integration notes, Section 5).
+The block may spend the period less the external delay and the setup
+uncertainty between its clock and the pin. A port register can be clocked
+up to the skew budget after the mean, and an output then leaves its
+register 0.63 ns later. An input must reach its register one setup time
+before a clock that can come up to the skew budget before the mean.
+Table 22 gives what remains for the route, to be met with the derated route
+delay.
+
+.. table:: Table 22. Output and ring budgets at ss
+
+   ========================  ========  ========  ========  ===========  =========  ==========
+   Ports                     Clock     Period    External  Uncertainty  For the    Left for
+                                                 delay                  block      the route
+   ========================  ========  ========  ========  ===========  =========  ==========
+   res_*                     clk_smp   16.276    6.5       0.488        9.288      8.06
+   sts_*                     clk_core  12.195    5.5       0.366        6.329      5.10
+   cfg_sdo                   clk_cfg   100.0     50.0      3.0          47.0       45.77
+   cfg_sdi, cfg_shift,       clk_cfg   100.0     50.0      3.0          47.0       45.9
+   cfg_update, cfg_capture
+   ========================  ========  ========  ========  ===========  =========  ==========
+
+All figures are in ns. The residue registers stand in the sample region,
+the status registers within 200 um of their pins and the ring in the west
+column beside its pins, so each route takes a small part of what is left.
+Sign-off reports a port register skew of 0.087 ns on the present layout
+(runs/signoff_first.rst).
+
+For hold, the minimum external delay of 0 asks that an output changes no
+earlier than 50 ps after the mean arrival. A register clocked before the
+mean needs that much delay from its clock to the pin at ff. With the
+present spreads at ff of 0.218 ns on clk_smp, 0.149 ns on clk_core and
+0.023 ns on clk_cfg (runs/clock_tree_second.rst), this is at most 0.28,
+0.21 and 0.08 ns, and the hold repair pads any output that falls short.
+
+14.5 Scan ports
+---------------
+
+With the rising edges of scan_clk at 0 and 50 ns, scan_in is stable at the
+pin from 35 to 85 ns. The first flop of a chain samples it at 50 ns plus
+the scan_clk insertion, 4.949 to 5.438 ns at ss (Section 13.4), or 4.70 to
+5.71 ns with the derate. This leaves
+
+  setup:  54.70 - 35 - 1.5 - 0.5 = 17.70 ns
+  hold:   85 - 55.71 - 0.05 = 29.24 ns
+
+from which the route from scan_in to the flop takes its delay for setup and
+adds it for hold. The last flop of a chain launches scan_out by 5.71 ns and
+its output leaves 0.63 ns later, so 45 - 1.5 - 5.71 - 0.63 = 37.16 ns
+remain for the route before the tester strobes at 45 ns. The tester strobes
+the previous bit at -5 ns, and the earliest change at 4.70 ns comes 9.70 ns
+later, which leaves 9.65 ns of hold margin.
