@@ -2,9 +2,9 @@
 .. specification.rst  Tsunami-LCT block specification
 .. ===========================================================================
 
-==============================
+===============================
 Tsunami-LCT block specification
-==============================
+===============================
 
 1 Design
 ========
@@ -120,22 +120,22 @@ Table 4 gives the effect and the minimum length of each reset.
 
 .. table:: Table 4. Resets
 
-   =========  ===========  ===========================================================
-   Reset      Min. length  Effect
-   =========  ===========  ===========================================================
-   rst_smp_n  400 ns       Clears the clk_smp domain. smp_valid is ignored and
-                           res_valid is low. Clears the FIFO. Restarts the core
-                           datapath (Section 7.7). The clk_smp configuration runs on
-                           its defaults until the reload of Section 8.4 completes.
-   rst_core_n  400 ns      Clears the clk_core domain. The status outputs hold their
-                           reset values, and the downlink state seen by the canceller
-                           is 0. Clears the FIFO. The clk_core configuration runs on
-                           its defaults until the reload completes.
-   rst_cfg_n  600 ns       Clears the ring, the staging register and the status copy.
-                           clk_core and clk_smp keep their configuration while it is
-                           low. After it rises the ring sends its default
-                           configuration to both domains.
-   =========  ===========  ===========================================================
+   ==========  ===========  ===========================================================
+   Reset       Min. length  Effect
+   ==========  ===========  ===========================================================
+   rst_smp_n   400 ns       Clears the clk_smp domain. smp_valid is ignored and
+                            res_valid is low. Clears the FIFO. Restarts the core
+                            datapath (Section 7.7). The clk_smp configuration runs on
+                            its defaults until the reload of Section 8.4 completes.
+   rst_core_n  400 ns       Clears the clk_core domain. The status outputs hold their
+                            reset values, and the downlink state seen by the canceller
+                            is 0. Clears the FIFO. The clk_core configuration runs on
+                            its defaults until the reload completes.
+   rst_cfg_n   600 ns       Clears the ring, the staging register and the status copy.
+                            clk_core and clk_smp keep their configuration while it is
+                            low. After it rises the ring sends its default
+                            configuration to both domains.
+   ==========  ===========  ===========================================================
 
 The minimum lengths cover the slowest synchronizer that each reset must
 cross. The ring takes a domain reset through its own two-flop
@@ -161,17 +161,17 @@ with the budgets of func mode.
 
 .. table:: Table 5. Interfaces
 
-   ===================  =====  =====================================  ========  ============================
-   Prefix               Edge   Interface                              Clock     Budget
-   ===================  =====  =====================================  ========  ============================
-   rx_, cp_, smp_valid  south  samples from the transceiver interface clk_smp   valid 7.3 ns after clk_smp
-                                                                                at the pin, held 1.0 ns
-   res_                 north  residue to the forwarding datapath     clk_smp   output delay 6.5 ns
-   sts_                 north  status to the repeater controller      clk_core  output delay 5.5 ns
-   cfg_                 west   register ring                          clk_cfg   input and output delay 50 ns
-   clk_, rst_           west   clocks and resets (clk_smp south)      none      asynchronous resets
-   scan_, test_         west   scan and test control                  scan_clk  Section 10
-   ===================  =====  =====================================  ========  ============================
+   =======================  =====  ======================================  ========  ============================
+   Prefix                   Edge   Interface                               Clock     Budget
+   =======================  =====  ======================================  ========  ============================
+   rx\_, cp\_, smp_valid    south  samples from the transceiver interface  clk_smp   valid 7.3 ns after clk_smp
+                                                                                     at the pin, held 1.0 ns
+   res\_                    north  residue to the forwarding datapath      clk_smp   output delay 6.5 ns
+   sts\_                    north  status to the repeater controller       clk_core  output delay 5.5 ns
+   cfg\_                    west   register ring                           clk_cfg   input and output delay 50 ns
+   clk\_, rst\_             west   clocks and resets (clk_smp south)       none      asynchronous resets
+   scan\_, test\_           west   scan and test control                   scan_clk  Section 10
+   =======================  =====  ======================================  ========  ============================
 
 The sample budget counts from the clk_smp edge at the pin, because the
 transceiver interface forwards clk_smp with the data. The residue, status
@@ -196,27 +196,27 @@ Table 6 lists every port.
    scan_en             in   1                scan enable
    scan_in             in   8                scan chain inputs
    scan_out            out  8                scan chain outputs
-   rx_i, rx_q          in   12   clk_smp     donor receive sample, two's complement
-   cp_i, cp_q          in   12   clk_smp     copy of the transmitted sample
-   smp_valid           in   1    clk_smp     sample present, every second cycle
-   res_valid           out  1    clk_smp     residue present
-   res_i, res_q        out  12   clk_smp     residue, two's complement
-   sts_ssb_lock        out  1    clk_core    SSB locked
-   sts_ssb_event       out  1    clk_core    pulse at each confirmed SSB
-   sts_ssb_pos         out  20   clk_core    position of the last confirmed SSB
-   sts_loop_valid      out  1    clk_core    sts_loop_delay is valid
-   sts_loop_delay      out  7    clk_core    loop delay in history samples
-   sts_tdd_dl          out  1    clk_core    downlink
-   sts_tdd_switch      out  1    clk_core    pulse at each change of sts_tdd_dl
-   sts_slot_start      out  1    clk_core    pulse at each 0.5 ms slot start
-   sts_corr_valid      out  1    clk_core    pulse with each correlation output
-   sts_corr_xcorr      out  1    clk_core    0 for a PSS output, 1 for a cross-correlation
-   sts_corr_mag        out  14   clk_core    magnitude of the correlation output
-   cfg_sdi             in   1    clk_cfg     ring serial input
-   cfg_shift           in   1    clk_cfg     shift the ring one bit
-   cfg_update          in   1    clk_cfg     copy the ring into the configuration
-   cfg_capture         in   1    clk_cfg     load the status snapshot into the ring
-   cfg_sdo             out  1    clk_cfg     ring serial output
+   rx_i, rx_q          in   12     clk_smp   donor receive sample, two's complement
+   cp_i, cp_q          in   12     clk_smp   copy of the transmitted sample
+   smp_valid           in   1      clk_smp   sample present, every second cycle
+   res_valid           out  1      clk_smp   residue present
+   res_i, res_q        out  12     clk_smp   residue, two's complement
+   sts_ssb_lock        out  1      clk_core  SSB locked
+   sts_ssb_event       out  1      clk_core  pulse at each confirmed SSB
+   sts_ssb_pos         out  20     clk_core  position of the last confirmed SSB
+   sts_loop_valid      out  1      clk_core  sts_loop_delay is valid
+   sts_loop_delay      out  7      clk_core  loop delay in history samples
+   sts_tdd_dl          out  1      clk_core  downlink
+   sts_tdd_switch      out  1      clk_core  pulse at each change of sts_tdd_dl
+   sts_slot_start      out  1      clk_core  pulse at each 0.5 ms slot start
+   sts_corr_valid      out  1      clk_core  pulse with each correlation output
+   sts_corr_xcorr      out  1      clk_core  0 for a PSS output, 1 for a cross-correlation
+   sts_corr_mag        out  14     clk_core  magnitude of the correlation output
+   cfg_sdi             in   1      clk_cfg   ring serial input
+   cfg_shift           in   1      clk_cfg   shift the ring one bit
+   cfg_update          in   1      clk_cfg   copy the ring into the configuration
+   cfg_capture         in   1      clk_cfg   load the status snapshot into the ring
+   cfg_sdo             out  1      clk_cfg   ring serial output
    ==================  ===  =====  ========  ==============================================
 
 Every output is driven from a register, except scan_out in shift mode,
@@ -712,13 +712,13 @@ them.
 
 .. table:: Table 10. Memories
 
-   ====================  ========  ===========================================  ==========  ===========
-   Instance              Clock     Use                                          Place       Orientation
-   ====================  ========  ===========================================  ==========  ===========
-   u_front.u_delay_ram   clk_smp   copy delay line, 24 of 32 bits               north, east R0
-   u_hist.u_res_bank0-3  clk_core  residue history                              north row   R0
-   u_hist.u_cp_bank0-3   clk_core  copy history                                 south row   MX
-   ====================  ========  ===========================================  ==========  ===========
+   ====================  ========  ===========================================  ===========  ===========
+   Instance              Clock     Use                                          Place        Orientation
+   ====================  ========  ===========================================  ===========  ===========
+   u_front.u_delay_ram   clk_smp   copy delay line, 24 of 32 bits               north, east  R0
+   u_hist.u_res_bank0-3  clk_core  residue history                              north row    R0
+   u_hist.u_cp_bank0-3   clk_core  copy history                                 south row    MX
+   ====================  ========  ===========================================  ===========  ===========
 
 10 Test
 =======
