@@ -48,7 +48,8 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 
 # Scripts of the stages after placement, which the earlier stages never read
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
-                   route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py)
+                   route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
+                   write_sdf.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
@@ -351,7 +352,7 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 # The full sign-off runs on the final layout, and the project's own checks
 # on the final netlist. Every step runs, also after a failure.
 SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
-                 occ-sim scan-sim occ-sim-mutant scan-sim-mutant
+                 occ-sim scan-sim occ-sim-mutant scan-sim-mutant occ-sim-timed occ-sim-timed-mutant
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 signoff_full: views

@@ -53,7 +53,7 @@ def chain_flops(path, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutation", choices=["occ-gate-open", "chain-skip"])
+    parser.add_argument("mutation", choices=["occ-gate-open", "occ-latch-bypass", "chain-skip"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains")
@@ -67,6 +67,22 @@ def main():
     if args.mutation == "occ-gate-open":
         text = reconnect(text, "u_occ_core.u_gate.u_cell", "GATE", "1'b1")
         print("u_occ_core.u_gate.u_cell GATE tied to 1")
+
+    # An AND of enable and clock takes the place of the gate of u_occ_core,
+    # so the enable reaches the clock without its latch. The latch cell
+    # stays with its output open, so that its delays still annotate.
+    if args.mutation == "occ-latch-bypass":
+        name = "u_occ_core.u_gate.u_cell"
+        start, end = instance_span(text, name)
+        block = text[start:end]
+        enable, clock, output = (pin_net(block, pin).group(1) for pin in ("GATE", "CLK", "GCLK"))
+        text = reconnect(text, name, "GCLK", "occ_core_latch_open")
+        start, _ = instance_span(text, name)
+        bypass = (f"wire occ_core_latch_open;\n"
+                  f" sky130_fd_sc_hd__and2_4 occ_core_gate_bypass (.A({enable} ), .B({clock} ),"
+                  f" .X({output} ));\n ")
+        text = text[:start] + bypass + text[start:]
+        print(f"{name} bypassed: {output} = {enable} and {clock}")
 
     # The middle flop of a chain takes the scan input of the flop ahead of
     # it, so the chain is one flop short.
