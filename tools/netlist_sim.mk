@@ -105,3 +105,107 @@ scan-sim-mutant: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	else \
 	    echo "scan-sim did not fail on the short chain (exit $$status), log $$log"; exit 1; \
 	fi
+
+# -------------------------------------------------------------
+# Clock controllers with routed delays
+# -------------------------------------------------------------
+
+# make occ-sim-timed OCC_TIMED_DIR=FOLDER takes the netlist, DEF and SPEF of
+# one routed stage, final by default, and the capture-mode clock tree logs
+# of the same layout for the latest sink of each domain.
+OCC_TIMED_DIR      ?= $(FINAL_DIR)
+OCC_TIMED_CLOCKS   ?= $(CLOCK_CHECK_DIR)
+OCC_TIMED_CORNERS  := slow fast
+OCC_TIMED_THREADS  ?= 4
+OCC_TIMED_PATTERNS := 168
+
+OCC_TIMED_SIM_DIR  := $(BUILD)/occ_timed/$(notdir $(OCC_TIMED_DIR))
+OCC_TIMED_NETLIST  := $(OCC_TIMED_DIR)/$(TOP).v
+OCC_TIMED_BENCH    := tests/occ/clock_monitor.sv tests/occ/occ_timed_tb.sv
+OCC_TIMED_SDF      := $(foreach corner,$(OCC_TIMED_CORNERS),$(OCC_TIMED_SIM_DIR)/$(TOP).$(corner).sdf)
+SDF_SCRIPTS        := flow/write_sdf.tcl flow/settings.tcl flow/settings_route.tcl flow/corners.tcl \
+                      tools/sdf_hooks.tcl
+
+# The kit's timing models, whose specify paths and checks take the SDF.
+# The SRAMs keep their model and are timed at their pins.
+TIMED_SIM_MODELS := --timescale 1ns/1ps \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    tb/sram_macro_model.v
+
+.PHONY: occ-sim-timed occ-sim-timed-mutant
+
+# One router session a corner writes that corner's SDF.
+$(OCC_TIMED_SIM_DIR)/$(TOP).%.sdf: $(OCC_TIMED_DIR)/$(TOP).def $(OCC_TIMED_DIR)/$(TOP).%.spef $(SDF_SCRIPTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	SDF_CORNER=$* SDF_DEF=$(OCC_TIMED_DIR)/$(TOP).def SDF_SPEF=$(OCC_TIMED_DIR)/$(TOP).$*.spef \
+	    SDF_FILE=$@ SDF_HOOKS=tools/sdf_hooks.tcl LAYOUT_THREADS=$(OCC_TIMED_THREADS) \
+	    laypnr -exit -no_splash -threads $(OCC_TIMED_THREADS) -log $(@D)/sdf_$*.log flow/write_sdf.tcl > /dev/null
+	sh tools/check_log.sh layout $(@D)/sdf_$*.log
+	test -s $@
+
+# $(call occ_timed_run,NETLIST,CORNER,FOLDER) writes the probes of the
+# corner's clock tree log and runs the bench on its SDF into FOLDER, and
+# leaves the simulator's exit status in $$status.
+occ_timed_run = mkdir -p $(3); rm -f $(3)/run.log $(3)/checks.tsv; \
+    python3 tests/occ/occ_probes.py $(OCC_TIMED_CLOCKS)/clock_capture_$(2).log $(1) $(3)/occ_probes.svh \
+        > $(3)/probes.log 2>&1; \
+    status=$$?; cat $(3)/probes.log; \
+    if [ $$status -eq 0 ]; then \
+        poppy sim $(TIMED_SIM_MODELS) $(1) $(OCC_TIMED_BENCH) -I $(3) --top occ_timed_tb \
+            -sdf max:occ_timed_tb.dut=$(OCC_TIMED_SIM_DIR)/$(TOP).$(2).sdf -tchk_report $(3)/checks.tsv \
+            --build-threads $(OCC_TIMED_THREADS) --threads $(OCC_TIMED_THREADS) > $(3)/run.log 2>&1; \
+        status=$$?; \
+    fi
+
+# $(call sdf_complete,LOG) is true when every cell, path, wire and check
+# of the SDF found its place in the netlist.
+sdf_complete = grep -q '(0 not found, 0 CELLTYPE mismatch)' $(1) && \
+    grep -qE 'IOPATH ([0-9]+) \(\1 applied\)' $(1) && grep -q ', 0 unresolved)' $(1) && \
+    grep -qE 'TIMINGCHECK ([0-9]+) \(\1 applied\)' $(1) && grep -q 'parse errors 0;' $(1)
+
+# scan_en enters the synchronizer and the pulse counter of each OCC
+# without a clock, so those flops alone may break a timing check.
+OCC_ASYNC_FLOPS := \.u_occ_(core|smp)\.(u_sync\.stage|pulse_count)\[
+
+# A corner passes on exit 0 with the closing line for every pattern, a
+# complete annotation and no timing violation outside the OCC flops that
+# scan_en reaches without a clock.
+occ-sim-timed: $(OCC_TIMED_NETLIST) $(OCC_TIMED_SDF)
+	@status_all=0; \
+	for corner in $(OCC_TIMED_CORNERS); do \
+	    start=$$(date +%s); \
+	    folder=$(OCC_TIMED_SIM_DIR)/$$corner; \
+	    $(call occ_timed_run,$(OCC_TIMED_NETLIST),$$corner,$$folder); \
+	    grep -E '^(FAIL|- |OCC TIMED|core sink|sample sink|cfg sink|clk_|point )|^\[sdf\]|error' \
+	        $$folder/run.log | head -80; \
+	    others=$$(tail -n +2 $$folder/checks.tsv 2>/dev/null | grep -cvE '$(OCC_ASYNC_FLOPS)'); \
+	    echo "timing violations: $$(tail -n +2 $$folder/checks.tsv 2>/dev/null | grep -cE '$(OCC_ASYNC_FLOPS)') at the OCC flops that scan_en reaches, $$others elsewhere"; \
+	    echo "occ-sim-timed $$corner on $(OCC_TIMED_NETLIST): exit $$status in $$(( $$(date +%s) - start )) s, log $$folder/run.log"; \
+	    if [ $$status -eq 0 ] && ! grep -q '^FAIL' $$folder/run.log && \
+	        grep -qx 'OCC TIMED PASS, $(OCC_TIMED_PATTERNS) patterns' $$folder/run.log && \
+	        $(call sdf_complete,$$folder/run.log) && [ -f $$folder/checks.tsv ] && [ "$$others" = 0 ]; then \
+	        echo "occ-sim-timed $$corner passed"; \
+	    else \
+	        echo "occ-sim-timed $$corner FAILED"; status_all=1; \
+	    fi; \
+	done; \
+	exit $$status_all
+
+# The same bench at ss on a copy whose core OCC gate is an AND of enable
+# and clock, without its latch, must fail the clk_core captures alone.
+occ-sim-timed-mutant: $(OCC_TIMED_NETLIST) $(OCC_TIMED_SIM_DIR)/$(TOP).slow.sdf
+	@mkdir -p $(OCC_TIMED_SIM_DIR)/mutant
+	@python3 tests/netlist_mutant.py occ-latch-bypass $(OCC_TIMED_NETLIST) $(OCC_TIMED_SIM_DIR)/mutant/$(TOP).v
+	@folder=$(OCC_TIMED_SIM_DIR)/mutant/slow; \
+	$(call occ_timed_run,$(OCC_TIMED_SIM_DIR)/mutant/$(TOP).v,slow,$$folder); \
+	grep -E '^(FAIL|OCC TIMED)|runt' $$folder/run.log | head -20; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL test_dom_sel 01' $$folder/run.log && \
+	    ! grep -qE '^FAIL test_dom_sel (10|00|11)' $$folder/run.log && \
+	    grep -q '^OCC TIMED FAIL' $$folder/run.log && grep -q 'runt of' $$folder/run.log && \
+	    grep -q 'parse errors 0;' $$folder/run.log; then \
+	    echo "occ-sim-timed fails with the core OCC latch bypassed, log $$folder/run.log"; \
+	else \
+	    echo "occ-sim-timed did not fail with the core OCC latch bypassed (exit $$status), log $$folder/run.log"; exit 1; \
+	fi
