@@ -95,7 +95,11 @@ clock cycles, only in the OCC that test_dom_sel selects. The gated clock
 thus carries exactly two full-width pulses per capture. The first pulse
 starts at the 3rd rising edge of the functional clock after scan_en falls,
 or at the 4th when the fall comes too close before the 1st edge to be taken
-there. The second pulse follows one period later.
+there. The second pulse follows one period later. These edges are counted
+at the synchronizer, which sees the functional clock later than the pin by
+the clock's delay up to it (about 3.1 ns for clk_core at ss). Counted at
+the pins, the first pulse thus starts at the 2nd, 3rd or 4th rising edge
+after the fall of scan_en.
 
 The tester holds scan_clk low for at least one functional clock period
 before and after each scan_en edge, and keeps scan_en low for at least 8
