@@ -267,7 +267,9 @@ routed_picture: $(ECO_DEF)
 	magick $(FINAL_DIR)/routed.png -resize 1400x -colors 32 $(ROUTED_PICTURE)
 	test -s $(ROUTED_PICTURE)
 
-views: $(FINAL_DEF) gds lef liberty netlist spef sdc
+.PHONY: chains chains_mutant model_compare model_compare_mutant
+
+views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc
 
 lef: $(FINAL_DIR)/$(TOP).lef
 
@@ -277,22 +279,80 @@ $(FINAL_DIR)/$(TOP).lef: $(ECO_DEF) flow/abstract.tcl
 	$(call route_run,flow/abstract.tcl,$(FINAL_DIR)/abstract.log) > /dev/null
 	test -s $@
 
-# The models are timed from a copy of the mode SDC without its port
-# drivers, and each corner is written in a session of its own.
+# Timing models in func and shift, each corner and mode in a session of its
+# own. Capture needs none, because its pulses take the func clock paths at
+# the func periods and the tester holds every other port.
+MODEL_MODES   := func shift
 MODEL_SDC_DIR := $(FINAL_DIR)/model_sdc
+MODELS        := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP)_$(mode)_$(corner).lib))
 
-liberty: $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP)_$(corner).lib)
+liberty: $(MODELS)
 
-$(FINAL_DIR)/$(TOP)_%.lib: $(ECO_DEF) flow/timing_model.tcl $(SDC_INPUTS)
-	@mkdir -p $(MODEL_SDC_DIR)
+# The models are timed from copies of the mode SDCs without port drivers.
+$(MODEL_SDC_DIR)/common.sdc: $(SDC_INPUTS)
+	@mkdir -p $(@D)
+	cp $(SDC_INPUTS) $(@D)/
+	grep -v '^set_driving_cell' constraints/common.sdc > $@
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+$(FINAL_DIR)/$(TOP)_%.lib: $(ECO_DEF) flow/timing_model.tcl $(MODEL_SDC_DIR)/common.sdc
 	rm -f $@
-	cp constraints/*.sdc $(MODEL_SDC_DIR)/
-	grep -v '^set_driving_cell' constraints/common.sdc > $(MODEL_SDC_DIR)/common.sdc
-	! grep -q set_driving_cell $(MODEL_SDC_DIR)/*.sdc
-	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc \
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC_DIR=$(MODEL_SDC_DIR) \
 	    $(call route_run,flow/timing_model.tcl,$(FINAL_DIR)/timing_model_$*.log) > /dev/null
 	sh tools/check_log.sh layout $(FINAL_DIR)/timing_model_$*.log
 	test -s $@
+
+# Each model's port arcs against flat timing of the routed block in the same
+# mode and corner. The run fails where a model is optimistic by more than
+# MODEL_TOLERANCE ns.
+MODEL_COMPARE_DIR     := $(BUILD)/model_compare
+MODEL_TOLERANCE       ?= 0.010
+MODEL_COMPARE_THREADS ?= 4
+
+model_compare: $(MODEL_COMPARE_DIR)/compare.txt
+
+SPEF_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)
+
+$(MODEL_COMPARE_DIR)/compare.txt: $(MODELS) $(FINAL_DIR)/$(TOP).v $(SPEF_VIEWS) tests/timing/model_arcs.tcl tests/timing/model_compare.py
+	@mkdir -p $(@D)
+	rm -f $@
+	for mode in $(MODEL_MODES); do \
+	    for corner in $(CORNERS); do \
+	        for view in flat model; do \
+	            ARCS_VIEW=$$view ARCS_MODE=$$mode ARCS_CORNER=$$corner ARCS_SDC_DIR=$(MODEL_SDC_DIR) \
+	                ARCS_OUTPUT=$(@D)/$${mode}_$${corner}_$$view.tsv \
+	                sta -no_init -no_splash -exit -threads $(MODEL_COMPARE_THREADS) tests/timing/model_arcs.tcl \
+	                > $(@D)/$${mode}_$${corner}_$$view.log 2>&1 || { tail -20 $(@D)/$${mode}_$${corner}_$$view.log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+	python3 tests/timing/model_compare.py --folder $(@D) --modes $(MODEL_MODES) --corners $(CORNERS) \
+	    --tolerance $(MODEL_TOLERANCE) --output $@.new
+	mv $@.new $@
+
+# The comparison must fail on a copy of its arcs in which the func model at
+# ss is 0.1 ns optimistic at one input and lacks a hold arc at another.
+MODEL_MUTANT_DIR := $(MODEL_COMPARE_DIR)/mutant
+
+model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
+	@rm -rf $(MODEL_MUTANT_DIR)
+	@mkdir -p $(MODEL_MUTANT_DIR)
+	@cp $(MODEL_COMPARE_DIR)/*.tsv $(MODEL_MUTANT_DIR)/
+	@awk -F '\t' -v OFS='\t' '$$1 == "rx_i[0]" && $$3 == "setup" { $$5 = sprintf("%.4f", $$5 - 0.1) } \
+	    !($$1 == "cfg_sdi" && $$3 == "hold" && $$4 == "rise") { print }' \
+	    $(MODEL_COMPARE_DIR)/func_slow_model.tsv > $(MODEL_MUTANT_DIR)/func_slow_model.tsv
+	@if python3 tests/timing/model_compare.py --folder $(MODEL_MUTANT_DIR) --modes $(MODEL_MODES) \
+	    --corners $(CORNERS) --tolerance $(MODEL_TOLERANCE) --output $(MODEL_MUTANT_DIR)/compare.txt \
+	    > /dev/null; then \
+	    echo "model compare did not fail on the faulty arcs"; exit 1; \
+	fi; \
+	grep -E '^FAULT|^model compare' $(MODEL_MUTANT_DIR)/compare.txt; \
+	if grep -q '^FAULT .*optimistic by 0.1.* rx_i\[0\]' $(MODEL_MUTANT_DIR)/compare.txt && \
+	    grep -q '^FAULT .*no hold arc of cfg_sdi' $(MODEL_MUTANT_DIR)/compare.txt; then \
+	    echo "model compare fails on the faulty arcs"; \
+	else \
+	    echo "model compare failed, but not on both faulty arcs"; exit 1; \
+	fi
 
 netlist: $(FINAL_DIR)/$(TOP).v
 
@@ -300,7 +360,41 @@ $(FINAL_DIR)/$(TOP).v: $(ECO_DEF)
 	@mkdir -p $(@D)
 	cp $(ECO_DIR)/$(TOP).v $@
 
-spef: $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)
+# The chain map is traced from the netlist it describes, so it fails on a
+# broken chain.
+chains: $(FINAL_DIR)/$(TOP).chains
+
+$(BUILD)/%.chains: $(BUILD)/%.v flow/chain_map.py
+	rm -f $@
+	python3 flow/chain_map.py $< --top $(TOP) --output $@
+
+# The chain map must fail on copies of the netlist in which chain 3 is cut,
+# skips a flop or closes on itself.
+CHAIN_FAULTS     := cut:stops skip:forks loop:loop
+CHAIN_MUTANT_DIR := $(BUILD)/chain_mutants
+
+chains_mutant: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).chains
+	@mkdir -p $(CHAIN_MUTANT_DIR)
+	@failed=0; \
+	for fault in $(CHAIN_FAULTS); do \
+	    kind=$${fault%%:*}; word=$${fault#*:}; \
+	    python3 tests/netlist_mutant.py chain-$$kind --chains $(FINAL_DIR)/$(TOP).chains --chain 3 \
+	        $(FINAL_DIR)/$(TOP).v $(CHAIN_MUTANT_DIR)/$$kind.v; \
+	    python3 flow/chain_map.py $(CHAIN_MUTANT_DIR)/$$kind.v --top $(TOP) \
+	        --output $(CHAIN_MUTANT_DIR)/$$kind.chains > $(CHAIN_MUTANT_DIR)/$$kind.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^FAULT .*$$word" $(CHAIN_MUTANT_DIR)/$$kind.log | head -1; \
+	    grep '^chain map' $(CHAIN_MUTANT_DIR)/$$kind.log; \
+	    if [ $$status -ne 0 ] && [ ! -e $(CHAIN_MUTANT_DIR)/$$kind.chains ] && \
+	        grep -q "^FAULT .*$$word" $(CHAIN_MUTANT_DIR)/$$kind.log; then \
+	        echo "chain map fails on the $$kind copy"; \
+	    else \
+	        echo "chain map did not fail on the $$kind copy (exit $$status)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+spef: $(SPEF_VIEWS)
 
 $(FINAL_DIR)/$(TOP).%.spef: $(ECO_DEF)
 	@mkdir -p $(@D)
@@ -352,7 +446,8 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 # The full sign-off runs on the final layout, and the project's own checks
 # on the final netlist. Every step runs, also after a failure.
 SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
-                 occ-sim scan-sim occ-sim-mutant scan-sim-mutant occ-sim-timed occ-sim-timed-mutant
+                 occ-sim scan-sim occ-sim-mutant scan-sim-mutant chains_mutant model_compare model_compare_mutant \
+                 occ-sim-timed occ-sim-timed-mutant
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 signoff_full: views

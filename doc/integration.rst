@@ -103,44 +103,93 @@ scan_en is the test enable of the functional clock gates.
    capture  1          0        the pulses of the domain that test_dom_sel selects
    =======  =========  =======  ==============================================================
 
-In test mode the reset synchronizers are bypassed and the reset pins reach
-their flops directly. The tester holds rst_core_n, rst_smp_n and rst_cfg_n
-high through shift and capture, unless a pattern controls them. It holds
-the functional inputs still through shift and capture, and scan_in low
-outside shift, because the func and capture constraints take scan_in as
-constant 0.
+3.2 Pins through the test
+-------------------------
 
-3.2 OCC protocol
-----------------
+Table 4 gives the state of every pin from test entry to test exit. The
+tester holds the functional inputs still through shift and capture,
+because the shift and capture constraints bound them without a clock
+relation and cut their hold checks. It holds scan_in low outside shift,
+because the func and capture constraints take scan_in as constant 0. In
+test mode the reset synchronizers are bypassed and the reset pins reach
+their flops directly, so a reset pin that falls clears the chains of its
+domain.
 
-Each OCC is a latch clock gate without test enable, followed by a clock
-mux. In shift the gate stays closed and the mux passes scan_clk. In
-capture a pulse counter on the functional clock opens the gate for two
-cycles, in the selected OCC only. A pattern runs as follows.
+.. table:: Table 4. Pins through the test
 
-1. test_dom_sel is set for the pattern (Table 4) before scan_en falls and
-   held until the pattern ends.
-2. The chains are loaded with scan_en = 1. scan_in changes 10 ns after the
-   falling edge of scan_clk and holds to 10 ns after the next falling edge,
-   and the tester strobes scan_out 5 ns before the rising edge. clk_core
-   and clk_smp may run during shift.
-3. scan_clk stops low at least one functional clock period before scan_en
-   falls. clk_cfg is low at that point as well.
-4. scan_en falls while clk_core and clk_smp run. The selected OCC gives its
-   launch pulse at the 3rd rising edge of its functional clock after the
-   fall, or at the 4th when the fall comes too close before the 1st edge to
-   be taken there. The capture pulse follows one period later. Both pulses
-   have the full width of the functional clock.
-5. scan_en stays low for at least 8 functional clock periods. With
-   test_dom_sel = 00 the tester gives the launch and capture pulses on
-   clk_cfg instead, at its 100 ns period, and otherwise holds clk_cfg low.
-6. scan_en rises while scan_clk and clk_cfg are low, and scan_clk stays low
-   for at least one functional clock period after the rise. The chains are
-   then unloaded while the next pattern is loaded.
+   ========================================  ====================================================
+   Pins                                      State
+   ========================================  ====================================================
+   test_mode                                 1
+   scan_en                                   1 in shift, 0 in capture
+   test_dom_sel                              set for each pattern before scan_en falls, and held
+                                             until scan_en has risen again
+   scan_clk                                  20 MHz in shift, low at all other times
+   scan_in                                   driven in shift, low at all other times
+   clk_core, clk_smp                         running at 82 MHz and 61.44 MHz
+   clk_cfg                                   low, but for the two tester pulses of a capture
+                                             with test_dom_sel 00
+   rst_core_n, rst_smp_n, rst_cfg_n          high, unless a pattern controls them
+   rx_i, rx_q, cp_i, cp_q, smp_valid,        held at a constant value
+   cfg_sdi, cfg_shift, cfg_update,
+   cfg_capture
+   ========================================  ====================================================
 
-Table 4 gives the pulses of each value of test_dom_sel.
+3.3 Test protocol
+-----------------
 
-.. table:: Table 4. Capture domain
+The protocol follows the clock controllers of the Tsunami-LCT block
+specification, Section 2.3, and the shift timing of its Section 10. Each
+OCC is a latch clock gate without test enable, followed by a clock mux. The
+mux passes scan_clk while test_mode and scan_en are both 1, and the gated
+functional clock otherwise. scan_en holds the pulse counter of each OCC and
+its two-flop synchronizer in reset. All times are at the block pins.
+
+The test is entered as follows.
+
+1. The resets are released, clk_core and clk_smp run, scan_clk and clk_cfg
+   are low, and test_dom_sel is set to 11.
+2. test_mode rises. No OCC is selected, so each gate closes at the next low
+   phase of its clock and the gated clocks stop low. The reset
+   synchronizers are bypassed from here on.
+3. At least one clk_smp period (16.3 ns) later, scan_en rises. The clock
+   muxes then switch between two inputs that are both low.
+
+Each pattern then runs as follows.
+
+4. The chains are loaded with scan_en at 1, at the shift timing of
+   Section 3.4. test_dom_sel is set for the pattern (Table 5) during the
+   load.
+5. scan_clk stops low at least one clk_smp period before scan_en falls.
+   clk_cfg is low at that point as well.
+6. scan_en falls while clk_core and clk_smp run, at any phase of either.
+   The selected OCC gives its launch pulse at the 3rd rising edge of its
+   functional clock after the fall, or at the 4th when the fall comes too
+   close before the 1st edge for the synchronizer to take it there. The
+   capture pulse follows at the next rising edge. Both pulses have the full
+   width of the functional clock.
+7. With test_dom_sel at 00 the tester gives the launch and capture pulses
+   on clk_cfg instead. The first rises at least 12.2 ns after the fall of
+   scan_en, each is high for 50 ns at the 100 ns period, and clk_cfg stays
+   low after the second.
+8. scan_en stays low for at least 8 periods of the selected functional
+   clock, and in a capture with test_dom_sel 00 until the second clk_cfg
+   pulse has fallen.
+9. scan_en rises while scan_clk and clk_cfg are low, and scan_clk stays low
+   for at least one clk_smp period after the rise. The chains are then
+   unloaded while the next pattern is loaded.
+
+The test is left as follows.
+
+10. After the last unload, scan_clk stops low and test_dom_sel is set to
+    11. scan_en falls, and at least one clk_smp period later test_mode
+    falls. The OCC gates then open at the next low phase of their clocks.
+11. The flops hold scan data, so the domains are reset as Section 4 gives
+    before the block is used.
+
+Table 5 gives the pulses of each value of test_dom_sel.
+
+.. table:: Table 5. Capture domain
 
    ============  ==============================================================
    test_dom_sel  Capture pulses
@@ -152,13 +201,73 @@ Table 4 gives the pulses of each value of test_dom_sel.
    11            none
    ============  ==============================================================
 
+The tester cannot tell whether the 3rd or the 4th edge launches, so it
+waits for both. Table 6 gives the times from the fall of scan_en to the
+rising edges of the two pulses at the clock pin, and the shortest time for
+which scan_en stays low.
+
+.. table:: Table 6. Capture pulses after the fall of scan_en
+
+   ========  =========  ===============  ===============  ===============
+   Clock     Period     Launch pulse     Capture pulse    scan_en low for
+   ========  =========  ===============  ===============  ===============
+   clk_core  12.195 ns  24.4 to 48.8 ns  36.6 to 61.0 ns  97.6 ns
+   clk_smp   16.276 ns  32.6 to 65.1 ns  48.8 to 81.4 ns  130.2 ns
+   ========  =========  ===============  ===============  ===============
+
+The edges are counted at the pins. At ss, the scan_en tree reaches the
+synchronizer of u_occ_smp 6.9 ns after the pin, 4.2 ns later than clk_smp
+does, so a fall less than about 4.6 ns ahead of a clk_smp edge at the pins
+is taken at the next edge, which the 4th edge covers. For u_occ_core,
+scan_en and clk_core arrive within 0.5 ns of each other. The 12.2 ns of
+step 7 is one clk_core period, which covers the 12 ns within which the
+capture constraints settle every scan enable after the fall.
+
 Because scan_clk is low at each scan_en edge, and the OCC gates are closed
 there, the OCC muxes switch only while both inputs are low. The clk_cfg mux
 has no gate ahead of it, so clk_cfg must also be low at each scan_en edge,
 and low through the capture of all patterns other than 00, to avoid a
 runt clock at the ring.
 
-3.3 Scan chains
+3.4 Shift timing
+----------------
+
+Table 7 gives the shift timing at the block pins.
+
+.. table:: Table 7. Shift timing
+
+   ========  ============================================================
+   Pin       Timing
+   ========  ============================================================
+   scan_clk  20 MHz, 50 ns period, 25 ns high
+   scan_in   changes 10 ns after the falling edge of scan_clk, and holds
+             to 10 ns after the next falling edge
+   scan_out  strobed by the tester 5 ns before the rising edge of scan_clk
+   ========  ============================================================
+
+scan_clk reaches the scan flops about 5 ns after its pin at ss, so scan_in
+may change after the rising edge at the pin, and a setup time at scan_in
+is negative. Table 8 gives the worst arcs of all eight scan inputs and
+outputs from flat timing of the routed block in shift mode, and the
+margins that they leave at the timing of Table 7. The chip's own delays on
+scan_clk, scan_in and scan_out come out of these margins.
+
+.. table:: Table 8. Scan pin arcs and margins
+
+   ==========================  ========  ========  ===========  ===========
+   Arc                         ss        ff        Margin, ss   Margin, ff
+   ==========================  ========  ========  ===========  ===========
+   scan_in setup, largest      -0.59 ns  -0.39 ns  15.6 ns      15.4 ns
+   scan_in hold, largest       4.45 ns   1.71 ns   30.5 ns      33.3 ns
+   scan_out delay, largest     10.54 ns  3.71 ns   34.5 ns      41.3 ns
+   scan_out delay, smallest    6.03 ns   2.19 ns   11.0 ns      7.2 ns
+   ==========================  ========  ========  ===========  ===========
+
+The scan_out delays count from the rising edge of scan_clk at the pin. The
+margins are 15 ns less the setup time, 35 ns less the hold time, 45 ns
+less the largest delay, and 5 ns plus the smallest delay.
+
+3.5 Scan chains
 ---------------
 
 Eight chains run from scan_in[7:0] to scan_out[7:0]. Each holds flops of
@@ -167,11 +276,19 @@ domain are balanced within 10%. The pulse counters and synchronizers of
 the OCCs are the only flops outside the chains, and no chain ends on the
 first stage of a synchronizer. The chains are stitched by location after
 the first global placement. Each domain gets one chain, and each further
-chain goes to the domain whose chains are then longest. Table 5 gives the
-chains of the present netlist, which the placement writes to
-build/place/scan_chains.txt.
+chain goes to the domain whose chains are then longest.
 
-.. table:: Table 5. Scan chains
+The chain map, build/final/tsunami_lct.chains, is traced from the hand-off
+netlist by flow/chain_map.py (target chains). It gives for each chain its
+scan_in and scan_out ports, its clock, its length and its scan cells by
+instance name, in order from scan_in to scan_out. The trace passes the
+buffers between scan cells, 390 in the present netlist, and fails on a
+scan input that is not driven by the previous cell's Q, a fork, a loop, a
+chain that does not reach its own scan_out, a scan cell on no chain, a
+chain of two clocks and a scan enable that does not come from scan_en. No
+map is written then. Table 9 gives the chains of the present netlist.
+
+.. table:: Table 9. Scan chains
 
    ======  ========  ==========  ===========================
    Chains  Clock     Flops       Ports
@@ -183,7 +300,15 @@ build/place/scan_chains.txt.
 
 A load takes as many scan_clk cycles as the longest chain holds flops,
 924 cycles or 46.2 us at 20 MHz. The RTL ties scan_out low, so the chains
-exist only in the placed netlist.
+exist only from the placed netlist on.
+
+The shift simulation (target scan-sim) runs on the hand-off netlist and
+takes the chains, their ports, lengths and the order of their cells from
+the chain map. It shifts a random pattern through every chain at the
+timing of Table 7, compares scan_out with the bits sent one chain length
+earlier, and checks in front of every rising edge that each cell holds the
+bit that its place in the map calls for. Section 8.5 names the targets
+that show both checks failing on faulty inputs.
 
 4 Resets
 ========
@@ -191,9 +316,9 @@ exist only in the placed netlist.
 The three resets are active low, asserted asynchronously and released
 through a two-flop synchronizer of their own domain. A domain takes its
 first active edge at the 3rd rising edge of its clock after the pin rises.
-Table 6 gives the minimum lengths, with the clocks running.
+Table 10 gives the minimum lengths, with the clocks running.
 
-.. table:: Table 6. Reset lengths
+.. table:: Table 10. Reset lengths
 
    ==========  ======  ====================================================================
    Reset       Length  Reason
@@ -238,11 +363,11 @@ so the controller must program the ring again after each rst_cfg_n.
 5 Port budgets
 ==============
 
-Table 7 gives the budget of each interface in func mode and the point that
+Table 11 gives the budget of each interface in func mode and the point that
 it is referred to. The mean arrival is the mean clock arrival at the
 block's registers, which Table 2 bounds for the present routed design.
 
-.. table:: Table 7. Port budgets
+.. table:: Table 11. Port budgets
 
    ============================  ========  ======================================  ==========================
    Ports                         Clock     Budget                                  Referred to
@@ -282,11 +407,11 @@ transition limit is 0.5 ns.
 6 Pins
 ======
 
-The pins lie on three edges, as Table 8 gives. Pins on the north and south
+The pins lie on three edges, as Table 12 gives. Pins on the north and south
 edges are on met2, and pins on the west edge on met3. The placed DEF holds
 their exact positions.
 
-.. table:: Table 8. Pin sides
+.. table:: Table 12. Pin sides
 
    =====  ==================================================  ================================================
    Edge   Pins                                                Place
@@ -333,12 +458,14 @@ share, and the drop of the chip grid up to the feed points adds to it.
 8 Hand-off views
 ================
 
-The Makefile builds the stages and views of Table 9. Each stage is redone
-when the content of its inputs changes, and its results go under build/.
-The target views builds the copy of the final DEF and every view from gds
-to sdc, all in build/final/.
+8.1 Stages and views
+--------------------
 
-.. table:: Table 9. Stages and views
+The Makefile builds the stages of Table 13 and the views of Table 14. Each
+stage is redone when the content of its inputs changes, and its results go
+under build/.
+
+.. table:: Table 13. Stages
 
    ==============  ================================================  ============================================
    Target          Writes                                            Contents
@@ -355,35 +482,184 @@ to sdc, all in build/final/.
    eco             build/eco/tsunami_lct.def, tsunami_lct.v,         routed design after the scripted ECO, with
                    tsunami_lct.slow.spef, tsunami_lct.fast.spef      parasitics at both corners
    clock_check     clock_tree.txt beside the checked DEF             skew and insertion table of a finished DEF
-   views           build/final/tsunami_lct.def                       copy of the ECO DEF, and the views gds to sdc
-   gds             build/final/tsunami_lct.gds                       layout stream with the cell and SRAM layouts
-   lef             build/final/tsunami_lct.lef                       abstract of the block
-   liberty         build/final/tsunami_lct_slow.lib,                 timing models at ss, 1.60 V, 100 C and at
-                   tsunami_lct_fast.lib                              ff, 1.95 V, -40 C, from the func constraints
-   netlist         build/final/tsunami_lct.v                         netlist of the ECO design, with scan
-   spef            build/final/tsunami_lct.slow.spef,                parasitics at both corners
-                   tsunami_lct.fast.spef
-   sdc             build/final/sdc/                                  copies of the mode constraints
    picture         doc/placed.png                                    picture of the placed design
    routed_picture  doc/routed.png                                    picture of the routed design
    ==============  ================================================  ============================================
 
-At this revision every view of Table 9 has been built from the routed
-design after the ECO.
+The target views builds every view of Table 14 into build/final/ from the
+design after the ECO. The table gives the target of each view and the run
+that last built it. The views run is the one of the record First hand-off
+views of tsunami_lct, Section 1, which built every view of the table anew.
 
-The constraints are sources, which the sdc target copies. func.sdc,
-shift.sdc and capture.sdc give the three modes, each with a reason for each
-exception. All three source common.sdc of the same folder, and func.sdc and
-capture.sdc also crossings.sdc. The Liberty models are timed from copies
-of these files without their port drivers.
+.. table:: Table 14. Hand-off views
 
-The targets occ-sim and scan-sim simulate the placed netlist. The first
-takes each OCC through shift, capture and back to shift, with scan_en
-falling in both phases of the functional clock, and checks for two
-full-width pulses per capture and no runt. The second shifts a pattern
-through every chain. Each has a companion target that shows the check
-failing on a faulty copy of the netlist. The targets early, bench and
-signoff run the sign-off command and write reports.
+   ====================  =============================================  =======  =========
+   View                  File in build/final/                           Target   Last run
+   ====================  =============================================  =======  =========
+   Layout                tsunami_lct.gds, with the cell and SRAM        gds      views run
+                         layouts
+   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views    views run
+   Abstract              tsunami_lct.lef                                lef      views run
+   Timing models, func   tsunami_lct_func_slow.lib,                     liberty  views run
+                         tsunami_lct_func_fast.lib
+   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty  views run
+                         tsunami_lct_shift_fast.lib
+   Netlist with scan     tsunami_lct.v                                  netlist  views run
+   Chain map             tsunami_lct.chains                             chains   views run
+   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef     views run
+   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc      views run
+                         with sdc/common.sdc and sdc/crossings.sdc
+   ====================  =============================================  =======  =========
+
+The slow files are at ss, 1.60 V, 100 C with maximum RC, and the fast files
+at ff, 1.95 V, -40 C with minimum RC.
+
+8.2 Constraints
+---------------
+
+func.sdc, shift.sdc and capture.sdc give the three modes. All three source
+common.sdc of the same folder, and func.sdc and capture.sdc also
+crossings.sdc, so the five files travel together. Each path exception
+stands in a paragraph whose comment gives its reason, 32 in the five
+files at this revision. The sign-off's exceptions check judges that every
+exception has its reason and matches real paths.
+
+8.3 Timing models
+-----------------
+
+The timing models are written by the router from the routed design and its
+parasitics, one mode and one corner in each session, so that no corner's
+delays reach another's model. They are timed from copies of the mode SDCs
+without set_driving_cell, so that no port driver is counted into an arc.
+
+Models are kept for func and for shift, each at ss and at ff. func gives
+the budgets of Section 5. shift gives scan_in and scan_out against
+scan_clk, which the chip needs to close its scan paths to the tester
+(Section 3.4), and the hold of scan_in at ff. Capture has no model. Its
+launch and capture pulses pass the same OCC gates and muxes as in func, at
+the func periods and with full width, so the func models hold for a path
+across the block edge in capture. Every other pin is held by the tester in
+capture or strobed by no one, and the fall of scan_en is taken through the
+OCC synchronizers inside the block. A capture model written once for this
+decision held the clock relations of func, and setup arcs alone for the
+held inputs and for scan_en.
+
+A Liberty model holds no path exception. The router keeps an exception
+that names only its start point (-from) in that it leaves out the hold
+arcs that the exception cuts. It leaves out every exception with -through
+or -to, and notes this in the log of each model. Table 15 lists the
+exceptions of each mode by kind and what the models make of them.
+
+.. table:: Table 15. Path exceptions in the models
+
+   ======  ==================================================  ======================================================
+   Model   Exceptions                                          In the model
+   ======  ==================================================  ======================================================
+   func    6 bounds between clocks (-from and -to a clock)     left out, and since they bound paths inside the
+                                                               block only, no port arc changes
+   func    6 hold cuts between clocks                          left out, as the bounds
+   func    bound and hold cut to scan_out (-to)                left out, so scan_out keeps its latest and earliest
+                                                               clock to output arcs from its chain's clock
+   func    bounds and hold cuts from rst_core_n, rst_smp_n,    setup arcs without the 10 ns bound, and no hold
+           rst_cfg_n and test_dom_sel (-from)                  arcs
+   shift   bound and hold cut to res_*, sts_* and cfg_sdo      left out, so these outputs keep their earliest clock
+           (-to)                                               to output arcs from scan_clk
+   shift   bounds and hold cuts from the functional inputs,    setup arcs without the 10 ns bound, and no hold
+           the resets and test_dom_sel (-from)                 arcs
+   ======  ==================================================  ======================================================
+
+The chip must therefore carry the 10 ns bounds from rst_core_n,
+rst_smp_n, rst_cfg_n and test_dom_sel, and in shift from the functional
+inputs, into its own constraints. Without false paths to scan_out in func
+and to the functional outputs in shift, the models are too tight there,
+because the chip then times hold checks that the block does not need.
+
+The models hold the 5% OCV derate of the constraints in their setup and
+hold arcs, but not in their clock to output arcs. The chip must therefore
+derate the block's cell delays by 5% both ways, as it does its own cells.
+Read without that derate, the clock to output arcs were optimistic by up
+to 0.51 ns in shift at ss and 0.39 ns in func at ss.
+
+8.4 Model comparison
+--------------------
+
+The target model_compare times the port arcs of each model and of the flat
+routed block in the same mode and corner with OpenSTA
+(tests/timing/model_arcs.tcl), and compares them
+(tests/timing/model_compare.py). The flat block is the hand-off netlist
+with its parasitics under the whole mode SDC less its port delays. The
+model is read alone in a wrapper, with the 5% derate on its cell delays.
+Each input starts at the rising edge of each clock in turn, with no delay,
+no transition and no uncertainty, and each output ends there with no
+delay and the 10 fF load.
+
+An arc is the setup or hold time at an input against the clock edge at
+the clock pin, or the delay from that edge to an output. A model arc is
+optimistic where it is smaller than the flat one for setup, hold and the
+latest output, and larger for the earliest output. The comparison fails
+where a model arc is optimistic by more than 10 ps, or where flat timing
+checks an arc that the model lacks. Table 16 gives the largest differences
+from the comparison run of the record First hand-off views of tsunami_lct,
+Section 3.
+
+.. table:: Table 16. Model arcs against flat timing
+
+   ==========  ===============  ====  ==========  =========================  ===========  ======================
+   Model       Arc              Arcs  Optimistic  At                         Pessimistic  At
+   ==========  ===============  ====  ==========  =========================  ===========  ======================
+   func, ss    setup            121   3.8 ps      rst_core_n rise, clk_core  1.5 ps       cfg_update fall
+   func, ss    hold             106   1.5 ps      cp_q[10] rise              32.8 ps      cfg_update fall
+   func, ss    latest output    166   3.2 ps      scan_out[5] rise           5.7 ps       sts_ssb_pos[16] rise
+   func, ss    earliest output  150   4.2 ps      sts_loop_valid rise        none
+   func, ff    setup            121   0.2 ps      cfg_capture rise           0.6 ps       test_dom_sel[1] rise
+   func, ff    hold             106   0.4 ps      cp_i[3] rise               9.5 ps       cfg_update fall
+   func, ff    latest output    166   0.3 ps      scan_out[4] rise           2.1 ps       sts_loop_valid rise
+   func, ff    earliest output  150   0.3 ps      res_i[9] fall              1.2 ps       sts_tdd_dl fall
+   shift, ss   setup            136   4.3 ps      scan_in[3] fall            1.5 ps       cfg_update fall
+   shift, ss   hold             16    0.7 ps      scan_in[6] fall            1.9 ps       scan_in[3] fall
+   shift, ss   latest output    166   3.4 ps      scan_out[5] rise           6.9 ps       sts_ssb_pos[10] fall
+   shift, ss   earliest output  16    3.6 ps      scan_out[6] fall           0.3 ps       scan_out[0] fall
+   shift, ff   setup            136   0.5 ps      test_dom_sel[1] rise,      0.8 ps       rx_i[8] rise
+                                                  clk_core
+   shift, ff   hold             16    0.6 ps      scan_in[6] rise            0.2 ps       scan_in[3] rise
+   shift, ff   latest output    166   0.4 ps      scan_out[4] rise           2.8 ps       sts_ssb_pos[16] rise
+   shift, ff   earliest output  16    0.1 ps      scan_out[2] fall           1.2 ps       scan_out[4] rise
+   ==========  ===============  ====  ==========  =========================  ===========  ======================
+
+Every model is optimistic somewhere. The largest amount is 4.3 ps, at the
+setup of scan_in[3] in shift at ss, and in func at ss every earliest
+output arc is optimistic, by 0.4 to 4.2 ps. These lie within the 10 ps
+of the comparison, but a chip that closes hold at these outputs with less
+than 5 ps to spare can miss where the model shows none. No model lacks an
+arc that flat timing checks. The models alone have the earliest output
+arcs of scan_out in func and of the functional outputs in shift, as
+Table 15 explains.
+
+8.5 Checks of the views
+-----------------------
+
+Each check of the views has a target that shows it failing on a faulty
+input, as Table 17 gives.
+
+.. table:: Table 17. Checks of the views
+
+   =============  ====================  =====================================================
+   Check          Shown failing by      Faulty input
+   =============  ====================  =====================================================
+   chains         chains_mutant         netlist copies in which chain 3 is cut, skips a flop
+                                        or closes on itself
+   scan-sim       scan-sim-mutant       a netlist copy in which chain 3 skips a flop, and a
+                                        chain map that lists two flops of chain 3 swapped
+   model_compare  model_compare_mutant  func arcs at ss with one input 0.1 ns optimistic and
+                                        one hold arc missing
+   occ-sim        occ-sim-mutant        a netlist copy with the gate of u_occ_core open
+   =============  ====================  =====================================================
+
+occ-sim simulates the placed netlist. It takes each OCC through shift,
+capture and back to shift, with scan_en falling in both phases of the
+functional clock, and checks for two full-width pulses per capture and no
+runt. The targets early, bench and signoff run the sign-off command and
+write reports.
 
 9 Known limits
 ==============
@@ -396,9 +672,11 @@ signoff run the sign-off command and write reports.
 * The Liberty limits the SRAM address and write mask inputs to a
   transition of 0.04 ns, which no kit cell meets. The design holds them to
   0.5 ns, and the sign-off configuration lists these pins.
-* The Liberty models leave out the path exceptions that name their end
-  points or a through point, among them the bounds between clock domains,
-  so they can be tighter than the block.
+* The Liberty models hold no path exception and no derate in their clock
+  to output arcs (Section 8.3). They are optimistic by up to 4.3 ps against
+  flat timing (Section 8.4).
+* The entry and exit sequences of Section 3.3 follow from the RTL of the
+  OCCs and were not simulated.
 * The logic power of 30 to 50 mW is an estimate, not an analysis with
   activity.
 * Table 2 holds for the present routed design only. The clock_tree.txt

@@ -10,7 +10,7 @@ import sys
 
 def instance_span(text, name):
     """Start and end of the instance NAME, from its cell to its closing ');'."""
-    pattern = re.compile(r"(\w+)\s+\\" + re.escape(name) + r"\s+\(")
+    pattern = re.compile(r"(\w+)\s+\\?" + re.escape(name) + r"\s+\(")
     found = list(pattern.finditer(text))
     if len(found) != 1:
         sys.exit(f"instance {name}: found {len(found)} times")
@@ -53,8 +53,9 @@ def chain_flops(path, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutation", choices=["occ-gate-open", "occ-latch-bypass", "chain-skip"])
-    parser.add_argument("netlist")
+    parser.add_argument("mutation", choices=["occ-gate-open", "occ-latch-bypass", "chain-skip", "chain-cut",
+                                             "chain-loop", "map-swap"])
+    parser.add_argument("netlist", help="netlist, or the chain map for map-swap")
     parser.add_argument("output")
     parser.add_argument("--chains")
     parser.add_argument("--chain", type=int, default=3)
@@ -62,6 +63,18 @@ def main():
 
     with open(args.netlist) as source:
         text = source.read()
+
+    # The chain map, not the netlist, lists the middle flop of a chain after
+    # the one behind it.
+    if args.mutation == "map-swap":
+        flops = chain_flops(args.netlist, args.chain)
+        middle = len(flops) // 2
+        lines = text.split("\n")
+        start = lines.index(next(line for line in lines if line.startswith(f"chain {args.chain} ")))
+        first = lines.index(f"  {flops[middle]}", start)
+        lines[first], lines[first + 1] = lines[first + 1], lines[first]
+        text = "\n".join(lines)
+        print(f"chain {args.chain} flops {middle + 1} and {middle + 2} of {len(flops)} swapped in the map")
 
     # The gate of u_occ_core passes clk_core in every mode.
     if args.mutation == "occ-gate-open":
@@ -84,18 +97,41 @@ def main():
         text = text[:start] + bypass + text[start:]
         print(f"{name} bypassed: {output} = {enable} and {clock}")
 
+    if args.mutation.startswith("chain-"):
+        if not args.chains:
+            sys.exit(f"{args.mutation} needs --chains")
+        flops = chain_flops(args.chains, args.chain)
+
     # The middle flop of a chain takes the scan input of the flop ahead of
     # it, so the chain is one flop short.
     if args.mutation == "chain-skip":
-        if not args.chains:
-            sys.exit("chain-skip needs --chains")
-        flops = chain_flops(args.chains, args.chain)
         middle = len(flops) // 2
         start, end = instance_span(text, flops[middle - 1])
         skipped_input = pin_net(text[start:end], "SCD").group(1)
         text = reconnect(text, flops[middle], "SCD", skipped_input)
         print(f"chain {args.chain} flop {middle + 1} of {len(flops)} ({flops[middle]}) "
               f"takes {skipped_input}")
+
+    # The scan input of the middle flop is tied low, so the chain stops
+    # ahead of it.
+    if args.mutation == "chain-cut":
+        middle = len(flops) // 2
+        text = reconnect(text, flops[middle], "SCD", "1'b0")
+        print(f"chain {args.chain} flop {middle + 1} of {len(flops)} ({flops[middle]}) SCD tied to 0")
+
+    # The flops from a third to two thirds of the chain close on themselves,
+    # and the chain takes the flop after them from the flop ahead of them.
+    if args.mutation == "chain-loop":
+        first = len(flops) // 3
+        last = 2 * len(flops) // 3
+        start, end = instance_span(text, flops[first])
+        entry = pin_net(text[start:end], "SCD").group(1)
+        start, end = instance_span(text, flops[last])
+        loop_back = pin_net(text[start:end], "Q").group(1)
+        text = reconnect(text, flops[first], "SCD", loop_back)
+        text = reconnect(text, flops[last + 1], "SCD", entry)
+        print(f"chain {args.chain} flops {first + 1} to {last + 1} of {len(flops)} form a loop, "
+              f"flop {last + 2} takes {entry}")
 
     with open(args.output, "w") as result:
         result.write(text)

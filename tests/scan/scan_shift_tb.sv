@@ -6,7 +6,9 @@
 
 module scan_shift_tb;
 
-    localparam int      CHAINS      = 8;
+    // chains, lengths, ports and the scan cells in order, from the chain map
+    `include "chain_map.svh"
+
     localparam realtime SCAN_PERIOD = 50.0;
     localparam realtime CORE_PERIOD = 12.195;
     localparam realtime SMP_PERIOD  = 16.276;
@@ -17,7 +19,6 @@ module scan_shift_tb;
 
     // bits compared behind the longest chain
     localparam int      EXTRA       = 256;
-    localparam int      MAX_CYCLES  = 4096;
 
     // -------------------------------------------------------------
     // Design
@@ -26,8 +27,8 @@ module scan_shift_tb;
     logic        clk_core = 1'b0;
     logic        clk_smp = 1'b0;
     logic        scan_clk = 1'b0;
-    logic [7:0]  scan_in = 8'h00;
-    wire  [7:0]  scan_out;
+    logic [SCAN_WIDTH-1:0] scan_in = '0;
+    wire  [SCAN_WIDTH-1:0] scan_out;
     wire         res_valid;
     wire  [11:0] res_i;
     wire  [11:0] res_q;
@@ -90,54 +91,16 @@ module scan_shift_tb;
     always #(SMP_PERIOD / 2.0) clk_smp = !clk_smp;
 
     // -------------------------------------------------------------
-    // Chain list
-    // -------------------------------------------------------------
-
-    int    chain_length[CHAINS];
-    string chain_clock[CHAINS];
-    bit    chain_listed[CHAINS];
-
-    task automatic read_chains(string path);
-        int    file;
-        int    index;
-        int    length;
-        string line;
-        string clock;
-        string input_port;
-        string output_port;
-        file = $fopen(path, "r");
-        if (file == 0)
-            $fatal(1, "no chain list %s", path);
-        while ($fgets(line, file)) begin
-            if (line.substr(0, 5) == "chain ") begin
-                if ($sscanf(line, "chain %d %s %d %s %s", index, clock, length, input_port,
-                            output_port) != 5 || index < 0 || index >= CHAINS || length < 1 ||
-                    chain_listed[index])
-                    $fatal(1, "chain list line not understood: %s", line);
-                if (input_port != $sformatf("scan_in[%0d]", index) ||
-                    output_port != $sformatf("scan_out[%0d]", index))
-                    $fatal(1, "chain %0d runs %s to %s", index, input_port, output_port);
-                chain_length[index] = length;
-                chain_clock[index] = clock;
-                chain_listed[index] = 1'b1;
-            end
-        end
-        $fclose(file);
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            if (!chain_listed[chain])
-                $fatal(1, "chain %0d missing from %s", chain, path);
-        end
-    endtask
-
-    // -------------------------------------------------------------
     // Shift
     // -------------------------------------------------------------
 
+    localparam int CYCLES = CHAIN_LONGEST + EXTRA;
+
     // One xorshift generator per chain, so every simulator sends the
     // same bits.
-    logic [31:0] state[CHAINS];
-    bit          sent[CHAINS][MAX_CYCLES];
-    logic        seen[CHAINS][MAX_CYCLES];
+    logic [31:0] state[CHAIN_COUNT];
+    bit          sent[CHAIN_COUNT][CYCLES];
+    logic        seen[CHAIN_COUNT][CYCLES];
 
     function automatic bit next_bit(int chain);
         state[chain] ^= state[chain] << 13;
@@ -158,43 +121,66 @@ module scan_shift_tb;
         return count;
     endfunction
 
+    // Once a chain is full, the cell at place j from scan_in holds the bit
+    // sent ahead of edge k - 1 - j in front of every rising edge k. Cells
+    // that ever differ are out of map order.
+    bit [CHAIN_CELLS-1:0] misplaced = '0;
+
+    task automatic check_cells(int chain, int k);
+        for (int j = 0; j < chain_length(chain); j++) begin
+            if (cell_q[chain_start(chain) + j] !== sent[chain][k - 1 - j])
+                misplaced[chain_start(chain) + j] = 1'b1;
+        end
+    endtask
+
+    function automatic int ordered_cells(int chain);
+        int count;
+        count = 0;
+        for (int j = 0; j < chain_length(chain); j++) begin
+            if (!misplaced[chain_start(chain) + j])
+                count++;
+        end
+        return count;
+    endfunction
+
+    function automatic int first_misplaced(int chain);
+        for (int j = 0; j < chain_length(chain); j++) begin
+            if (misplaced[chain_start(chain) + j])
+                return j;
+        end
+        return -1;
+    endfunction
+
     int errors = 0;
 
     initial begin
-        string path;
-        int    cycles;
-        int    longest;
-        int    good;
-        int    best_length;
-        int    best;
-        int    score;
-        int    first_bad;
+        int cycles;
+        int good;
+        int in_place;
+        int best_length;
+        int score;
+        int first_bad;
+        int length;
 
-        if (!$value$plusargs("chains=%s", path))
-            $fatal(1, "no +chains=FILE");
-        read_chains(path);
-        longest = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            if (chain_length[chain] > longest)
-                longest = chain_length[chain];
+        for (int chain = 0; chain < CHAIN_COUNT; chain++)
             state[chain] = 32'h1234_5679 * (chain + 1);
-        end
-        cycles = longest + EXTRA;
-        if (cycles > MAX_CYCLES)
-            $fatal(1, "chains of %0d flops exceed the bench", longest);
+        cycles = CYCLES;
 
         // scan_in changes after the falling edge, scan_out is sampled
         // ahead of the rising edge
         #(SCAN_PERIOD / 2.0);
         for (int k = 0; k < cycles; k++) begin
             #(INPUT_DELAY);
-            for (int chain = 0; chain < CHAINS; chain++) begin
+            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
                 sent[chain][k] = next_bit(chain);
-                scan_in[chain] = sent[chain][k];
+                scan_in[chain_input(chain)] = sent[chain][k];
             end
             #(SCAN_PERIOD / 2.0 - INPUT_DELAY - SAMPLE_LEAD);
-            for (int chain = 0; chain < CHAINS; chain++)
-                seen[chain][k] = scan_out[chain];
+            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                seen[chain][k] = scan_out[chain_output(chain)];
+                if (k >= chain_length(chain))
+                    check_cells(chain, k);
+            end
             #(SAMPLE_LEAD);
             scan_clk = 1'b1;
             #(SCAN_PERIOD / 2.0);
@@ -205,42 +191,46 @@ module scan_shift_tb;
         // Compare
         // -------------------------------------------------------------
 
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            good = returned_bits(chain, chain_length[chain], cycles);
-            if (good == cycles - chain_length[chain]) begin
-                $display("PASS chain %0d %s, %0d flops, %0d bits back in order", chain,
-                         chain_clock[chain], chain_length[chain], good);
-            end else begin
-                errors++;
-                first_bad = -1;
-                for (int k = cycles - 1; k >= chain_length[chain]; k--) begin
-                    if (seen[chain][k] !== sent[chain][k - chain_length[chain]])
-                        first_bad = k;
-                end
-                best = -1;
-                best_length = -1;
-                for (int length = 1; length < cycles - EXTRA / 2; length++) begin
-                    score = returned_bits(chain, length, length + EXTRA / 2);
-                    if (score == EXTRA / 2 && best < 0) begin
-                        best = score;
-                        best_length = length;
-                    end
-                end
-                $display("FAIL chain %0d %s, %0d flops, %0d of %0d bits back, first wrong at edge %0d (%b)",
-                         chain, chain_clock[chain], chain_length[chain], good,
-                         cycles - chain_length[chain], first_bad, seen[chain][first_bad]);
-                if (best_length > 0)
-                    $display("- chain %0d returns its input after %0d edges", chain, best_length);
-                else
-                    $display("- chain %0d returns its input after no length", chain);
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            length = chain_length(chain);
+            good = returned_bits(chain, length, cycles);
+            in_place = ordered_cells(chain);
+            if (good == cycles - length && in_place == length) begin
+                $display("PASS chain %0d %s, %0d flops, %0d bits back in order, every cell in map order",
+                         chain, chain_clock(chain), length, good);
+                continue;
             end
+            errors++;
+            first_bad = -1;
+            for (int k = cycles - 1; k >= length; k--) begin
+                if (seen[chain][k] !== sent[chain][k - length])
+                    first_bad = k;
+            end
+            $display("FAIL chain %0d %s, %0d flops, %0d of %0d bits back, %0d of %0d cells in map order",
+                     chain, chain_clock(chain), length, good, cycles - length, in_place, length);
+            if (first_bad >= 0)
+                $display("- chain %0d first wrong bit at edge %0d (%b)", chain, first_bad,
+                         seen[chain][first_bad]);
+            if (first_misplaced(chain) >= 0)
+                $display("- chain %0d cell %0d of the map is the first that is out of map order",
+                         chain, first_misplaced(chain) + 1);
+            best_length = -1;
+            for (int trial = 1; trial < cycles - EXTRA / 2 && best_length < 0; trial++) begin
+                score = returned_bits(chain, trial, trial + EXTRA / 2);
+                if (score == EXTRA / 2)
+                    best_length = trial;
+            end
+            if (best_length > 0)
+                $display("- chain %0d returns its input after %0d edges", chain, best_length);
+            else
+                $display("- chain %0d returns its input after no length", chain);
         end
 
         if (errors == 0) begin
-            $display("SCAN SHIFT PASS, %0d chains", CHAINS);
+            $display("SCAN SHIFT PASS, %0d chains", CHAIN_COUNT);
             $finish;
         end else begin
-            $display("SCAN SHIFT FAIL, %0d of %0d chains", errors, CHAINS);
+            $display("SCAN SHIFT FAIL, %0d of %0d chains", errors, CHAIN_COUNT);
             $fatal(1, "scan chains failed");
         end
     end
