@@ -16,7 +16,7 @@ floorplan: $(PDN_ODB)
 
 $(PLACED_DEF) $(PLACE_DIR)/inputs.sha256: $(PDN_ODB)
 
-$(SCAN_ODB): $(FLOORPLAN_DEF) $(PLACE_SCRIPTS)
+$(SCAN_ODB): $(FLOORPLAN_DEF)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(LAYOUT_ENV) $(call layout_run,flow/scan_swap.tcl,$(SCAN_DIR)/scan_swap.log) > /dev/null

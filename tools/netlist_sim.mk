@@ -4,11 +4,12 @@
 
 # make occ-sim OCC_NETLIST=FILE, make scan-sim SCAN_NETLIST=FILE SCAN_CHAINS=FILE
 # Both default to the last netlist that the flow has scripts for, as the
-# equivalence check does, and to the chain list that the stitch writes.
+# equivalence check does, and the scan bench to the chain map traced from
+# the netlist that it runs on. make signoff names the hand-off netlist.
 
 OCC_NETLIST         ?= $(EQUIV_NETLIST)
 SCAN_NETLIST        ?= $(EQUIV_NETLIST)
-SCAN_CHAINS         ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_CHAINS         ?= $(basename $(SCAN_NETLIST)).chains
 NETLIST_SIM_THREADS ?= 2
 
 OCC_SIM_DIR  := $(BUILD)/occ_sim
@@ -24,15 +25,14 @@ NETLIST_SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps \
 OCC_BENCH        := tests/occ/clock_monitor.sv tests/occ/occ_netlist_tb.sv
 OCC_SCENARIOS    := 13
 SCAN_BENCH       := tests/scan/scan_shift_tb.sv
-SCAN_CHAIN_COUNT := 8
 
 # log name from the stage folder of the netlist (synth, place, route)
 netlist_stage = $(notdir $(patsubst %/,%,$(dir $(1))))
 
 .PHONY: occ-sim scan-sim occ-sim-mutant scan-sim-mutant
 
-# The placed netlist and the chain list come with the placed DEF.
-$(PLACED_NETLIST) $(PLACE_DIR)/scan_chains.txt: $(PLACED_DEF)
+# The placed netlist comes with the placed DEF.
+$(PLACED_NETLIST): $(PLACED_DEF)
 
 # $(call occ_run,NETLIST,LOG) and $(call scan_run,NETLIST,CHAINS,LOG) leave
 # the simulator's exit status in $$status.
@@ -40,9 +40,12 @@ occ_run = poppy sim $(NETLIST_SIM_MODELS) $(1) $(OCC_BENCH) --top occ_netlist_tb
     --build-threads $(NETLIST_SIM_THREADS) --threads $(NETLIST_SIM_THREADS) > $(2) 2>&1; \
     status=$$?
 
-scan_run = poppy sim $(NETLIST_SIM_MODELS) $(1) $(SCAN_BENCH) --top scan_shift_tb \
-    --build-threads $(NETLIST_SIM_THREADS) --threads $(NETLIST_SIM_THREADS) \
-    +chains=$(2) > $(3) 2>&1; \
+# The bench includes the chain map as SystemVerilog, written into a folder
+# of the run's own.
+scan_run = include_dir=$$(dirname $(3))/include; mkdir -p $$include_dir && \
+    python3 tests/scan/chain_include.py $(2) $$include_dir/chain_map.svh > /dev/null && \
+    poppy sim $(NETLIST_SIM_MODELS) -I $$include_dir $(1) $(SCAN_BENCH) --top scan_shift_tb \
+    --build-threads $(NETLIST_SIM_THREADS) --threads $(NETLIST_SIM_THREADS) > $(3) 2>&1; \
     status=$$?
 
 # -------------------------------------------------------------
@@ -79,32 +82,46 @@ occ-sim-mutant: $(OCC_NETLIST)
 # Scan chains
 # -------------------------------------------------------------
 
+# The count of chains comes from the chain map.
+scan_chain_count = $$(grep -c '^chain ' $(SCAN_CHAINS))
+
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_SIM_DIR)
 	@log=$(SCAN_SIM_DIR)/$(call netlist_stage,$(SCAN_NETLIST)).log; \
+	chains=$(scan_chain_count); \
 	start=$$(date +%s); \
 	$(call scan_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$$log); \
 	grep -E '^(PASS|FAIL|- |SCAN SHIFT)|error|FATAL' $$log | head -40; \
-	echo "scan-sim on $(SCAN_NETLIST): exit $$status in $$(( $$(date +%s) - start )) s, log $$log"; \
-	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$log && \
-	    [ $$(grep -c '^PASS chain' $$log) -eq $(SCAN_CHAIN_COUNT) ] && \
-	    grep -qx 'SCAN SHIFT PASS, $(SCAN_CHAIN_COUNT) chains' $$log
+	echo "scan-sim on $(SCAN_NETLIST) with $(SCAN_CHAINS): exit $$status in $$(( $$(date +%s) - start )) s, log $$log"; \
+	[ $$status -eq 0 ] && [ $$chains -gt 0 ] && ! grep -q '^FAIL' $$log && \
+	    [ $$(grep -c '^PASS chain' $$log) -eq $$chains ] && \
+	    grep -qx "SCAN SHIFT PASS, $$chains chains" $$log
 
 # A copy in which one flop of chain 3 skips the flop ahead of it must fail
-# that chain alone.
+# that chain alone, run against the map of the intact netlist. So must the
+# intact netlist against a map that lists two flops of chain 3 swapped.
 scan-sim-mutant: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@mkdir -p $(SCAN_SIM_DIR)/mutant
+	@mkdir -p $(SCAN_SIM_DIR)/mutant $(SCAN_SIM_DIR)/swapped
 	@python3 tests/netlist_mutant.py chain-skip --chains $(SCAN_CHAINS) --chain 3 \
 	    $(SCAN_NETLIST) $(SCAN_SIM_DIR)/mutant/tsunami_lct.v
-	@log=$(SCAN_SIM_DIR)/mutant.log; \
-	$(call scan_run,$(SCAN_SIM_DIR)/mutant/tsunami_lct.v,$(SCAN_CHAINS),$$log); \
-	grep -E '^(FAIL|- |SCAN SHIFT)' $$log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL chain 3 ' $$log && \
-	    grep -qx 'SCAN SHIFT FAIL, 1 of $(SCAN_CHAIN_COUNT) chains' $$log; then \
-	    echo "scan-sim fails on the short chain, log $$log"; \
-	else \
-	    echo "scan-sim did not fail on the short chain (exit $$status), log $$log"; exit 1; \
-	fi
+	@python3 tests/netlist_mutant.py map-swap --chain 3 $(SCAN_CHAINS) $(SCAN_SIM_DIR)/swapped/tsunami_lct.chains
+	@chains=$(scan_chain_count); failed=0; \
+	for case in mutant swapped; do \
+	    log=$(SCAN_SIM_DIR)/$$case/scan_sim.log; \
+	    if [ $$case = mutant ]; then \
+	        $(call scan_run,$(SCAN_SIM_DIR)/mutant/tsunami_lct.v,$(SCAN_CHAINS),$$log); \
+	    else \
+	        $(call scan_run,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/swapped/tsunami_lct.chains,$$log); \
+	    fi; \
+	    grep -E '^(FAIL|- |SCAN SHIFT)' $$log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL chain 3 ' $$log && \
+	        grep -qx "SCAN SHIFT FAIL, 1 of $$chains chains" $$log; then \
+	        echo "scan-sim fails on the $$case chain 3, log $$log"; \
+	    else \
+	        echo "scan-sim did not fail on the $$case chain 3 (exit $$status), log $$log"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 # -------------------------------------------------------------
 # Clock controllers with routed delays
