@@ -210,8 +210,12 @@ cycles.
    sts_loop_valid, sts_loop_delay              1 cycle after the sts_corr_valid of lag 127
    first lag of a sweep                        once h + 166 history samples are written, where h
                                                is the confirmed SSB that started the sweep
-   sts_tdd_dl and sts_tdd_switch               18 to 36 cycles after T takes the value that
-                                               they show
+   start of a TDD round                        every 18 cycles, at the edges X + 18k after
+                                               the restart of the core datapath, where the
+                                               PSS outputs rise at the edges X + 16m + 1
+   sts_tdd_dl and sts_tdd_switch               at the edge S + 18 for the round that starts at
+                                               edge S, 19 to 36 cycles after T takes the value
+                                               that they show
    sts_slot_start                              1 cycle after T takes the multiple of 1,920
    ==========================================  ===================================================
 
@@ -225,12 +229,18 @@ slot.
 4.3 TDD activation
 ------------------
 
-After each new lock the TDD outputs stay at 0 until the next
-configuration update reaches clk_core. Any update counts, even one that
-changes no field. An update that arrives in the cycle of the lock or in
-the cycle after it does not count. The outputs become active within 50
-cycles of the counted update, once its frame offset has moved T, and the
-first sts_tdd_dl value that they show gives a switch pulse if it is 1.
+After each new lock the TDD outputs stay at 0 until a configuration
+update is counted. The first update that reaches clk_core at least one
+edge after the edge at which sts_ssb_lock rises counts, even one that
+changes no field. Its tdd_period and tdd_dl_len come into use at edge
+A = E + 3, where E is the edge at which it reaches clk_core, together with
+the move of T by its frame_offset. When the update changes the frame offset
+and sts_ssb_event rises at edge E + 2 while sts_ssb_lock is already high,
+A is E + 4. The outputs become active at the end of the first TDD round
+that starts at edge A + 1 or later, 22 to 40 cycles after edge E, and the
+first sts_tdd_dl value gives a switch pulse if it is 1. The rounds and the
+pattern in use are those of the Tsunami-LCT block specification,
+Section 7.5.
 
 5 Register ring
 ===============
@@ -341,16 +351,18 @@ free. Table 7 gives the step at which each field is read.
                   both the residue and the copy of history sample m
    search_en      a rise starts the search at the next clk_core edge (Section 6.3), a fall
                   stops the search and any sweep and clears the status at the next edge
-   pss_nid2       in each of the 8 cycles in which a segment of a PSS window is formed
+   pss_nid2       once for each PSS window, at the clk_core edge that ends slot cycle 3,
+                  before its segments are formed, 14 cycles before its sts_corr_valid rises
    ssb_period     at each start of the search, that is a rise of search_en or a restart of
                   the core datapath with search_en = 1
    pss_threshold  at each span end and each window decision
    lock_count,    at each window decision, against the hits and misses counted so far
    miss_limit
-   frame_offset   at each lock, and while locked 3 cycles after it reaches clk_core, when T
-                  moves by the change
-   tdd_period     at the start of each round of the TDD remainder, every 18 clk_core cycles
-   tdd_dl_len     at the end of each round of the TDD remainder
+   frame_offset   at each lock, and while locked 3 cycles after it reaches clk_core, or 4
+                  after a confirmed SSB (Section 6.3), when T moves by the change
+   tdd_period,    at the edge at which T moves by the frame_offset of the same update,
+   tdd_dl_len     or 3 cycles after it reaches clk_core without a move, and then at the
+                  start of each TDD round, together with T
    =============  ==========================================================================
 
 A return to the search state after a dropped candidate or a lost lock
@@ -455,22 +467,26 @@ cases that need more are the following.
 
 * quant_shift changes between two history samples and not inside one.
 
-* pss_nid2 in a PSS window. Each of the 8 segments of a window reads the
-  reference as it is formed, so a change within those 8 cycles gives one
-  output that mixes both references, and the span or window in progress
-  holds outputs of the old reference. To avoid this, an update that
-  changes pss_nid2 should set search_en = 0, and a second update set it
-  to 1 again.
+* pss_nid2 in a PSS window. The reference is chosen once for each window,
+  so a new pss_nid2 applies from the first window whose segments are formed
+  after it reaches clk_core, and every output uses one reference whole.
+  The span or window in progress holds outputs of the old reference
+  followed by outputs of the new one. For a search on the new reference
+  alone, an update that changes pss_nid2 should set search_en = 0, and a
+  second update set it to 1 again.
 
 * pss_threshold in a span or a window. The threshold is compared once,
   when the span ends or the window is decided, so the value in force at
   that cycle applies to the whole span or window.
 
-* tdd_period and tdd_dl_len while the TDD outputs are active. The round
-  of the TDD remainder that is running at the update compares T modulo the
-  old tdd_period with the new tdd_dl_len, so one sts_tdd_dl value, held for
-  18 cycles, can follow neither pattern and give two extra switch pulses.
-  The next round follows the new pattern.
+* tdd_period, tdd_dl_len and frame_offset while the TDD outputs are
+  active. Each TDD round takes T, tdd_period and tdd_dl_len together at
+  its start, and an update brings its pattern into use at the same edge at
+  which its frame offset moves T. Every sts_tdd_dl value thus follows
+  either the old or the new setting at one value of T. The change applies
+  from the first round that starts after that edge, sts_tdd_dl changes at
+  most once because of it, and sts_tdd_switch pulses once only if the
+  value changes.
 
 * lock_count and miss_limit act at the next window decision. A lock_count
   lowered below the hits already counted locks at the next hit, and a
@@ -500,12 +516,13 @@ runs gives its sts_ssb_event and sts_ssb_pos but starts no sweep, and the
 running sweep completes on its own reference.
 
 A new frame_offset while locked moves T by (new - old) mod 76,800, 3
-cycles after the update reaches clk_core. If the TDD outputs are active
-they follow within 40 cycles, sts_tdd_switch pulses if sts_tdd_dl changes,
-and sts_slot_start pulses if T lands on a multiple of 1,920. A drift
-correction in the same cycle is applied first and the offset move one
-cycle later, so T takes both. While not locked a new frame_offset is only
-recorded and is used at the next lock.
+cycles after the update reaches clk_core. When a confirmed SSB raises
+sts_ssb_event 2 cycles after the update reaches clk_core, its drift
+correction moves T first and the offset move follows one cycle later, so
+T takes both. If the TDD outputs are active they follow the moved T from
+the next round that starts, sts_tdd_switch pulses if sts_tdd_dl changes,
+and sts_slot_start pulses if T lands on a multiple of 1,920. While not
+locked a new frame_offset is only recorded and is used at the next lock.
 
 6.4 Ring commands and handshakes
 --------------------------------

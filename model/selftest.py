@@ -204,6 +204,49 @@ def test_estimator():
     check("search start", model.search_start(0) == 8 and model.search_start(1500) == 4 * (1500 - 1024 + 2))
 
 
+def test_window_at_span_end():
+    period = 1024
+    config = dict(model.default_config(), ssb_period=period, pss_threshold=500,
+                  lock_count=2, miss_limit=1)
+
+    # candidate at position 0, next SSB one sample early at position P - 1
+    mags = np.zeros(4 * period, dtype=np.int64)
+    mags[1024] = 900
+    mags[2047] = 900
+    mags[3070] = 900
+    events, _ = model.estimate(mags, config, 8, len(mags))
+    found = [(e.kind, e.position, e.h) for e in events]
+    expected = [("candidate", 2047, 1024), ("hit", 2050, 2047), ("lock", 2050, 2047),
+                ("confirm", 2050, 2047), ("confirm", 3073, 3070)]
+    check("window of a candidate at position 0", found == expected, f"{found[:8]}")
+
+    # first maximum on a tie between positions P - 2 and 0
+    mags[:] = 0
+    mags[1024] = 900
+    mags[2046] = 700
+    mags[2048] = 700
+    events, _ = model.estimate(mags, config, 8, 2100)
+    found = [(e.kind, e.position, e.h) for e in events]
+    check("window tie at the span end", found[1:3] == [("hit", 2050, 2046), ("lock", 2050, 2046)], f"{found[:8]}")
+
+    # candidate at position 1, whose window holds the last output of the span
+    mags[:] = 0
+    mags[1025] = 900
+    mags[2047] = 600
+    events, _ = model.estimate(mags, config, 8, len(mags))
+    found = [(e.kind, e.position, e.h) for e in events]
+    check("window of a candidate at position 1", found[:3] == [("candidate", 2047, 1025), ("hit", 2051, 2047),
+                                                               ("lock", 2051, 2047)], f"{found[:8]}")
+
+    # a window that the span's outputs cannot decide alone
+    mags[:] = 0
+    mags[1024] = 900
+    events, _ = model.estimate(mags, config, 8, len(mags))
+    found = [(e.kind, e.position) for e in events]
+    check("window after a lone candidate at position 0", found == [("candidate", 2047), ("miss", 2050),
+                                                                  ("drop", 2050)], f"{found[:8]}")
+
+
 def test_frame_timer():
     check("frame time at the SSB", model.frame_time(1000, 1000, 500) == 500)
     check("frame time wraps", model.frame_time(200, 1000, 500) == 76500)
@@ -257,6 +300,7 @@ def main():
     test_decimator()
     test_correlation()
     test_estimator()
+    test_window_at_span_end()
     test_frame_timer()
     test_ring()
     test_crc()

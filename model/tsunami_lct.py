@@ -345,6 +345,14 @@ def estimate(mags, config, first, last):
                     misses = 0
                     expected = best_h + period
                     events.append(Event("candidate", p, best_h, best))
+                    # A candidate at position 0 or 1 has its first window begin
+                    # inside this span, so the window starts from its last outputs.
+                    if expected - 2 <= p:
+                        best = -1
+                        for q in range(expected - 2, p + 1):
+                            if int(mags[q]) > best:
+                                best = int(mags[q])
+                                best_h = q
             continue
 
         if p < expected - 2:

@@ -85,6 +85,7 @@ module corr_engine (
 
   logic         pss_form_valid;
   logic [15:0]  pss_form_sample;
+  logic [1:0]   window_nid2;
   logic         xcorr_form_valid;
   logic [15:0]  xcorr_form_sample;
   logic [6:0]   xcorr_form_lag;
@@ -383,6 +384,7 @@ module corr_engine (
     if (!rst_n) begin
       pss_form_valid <= 1'b0;
       pss_form_sample <= 16'd0;
+      window_nid2 <= 2'd0;
       xcorr_form_valid <= 1'b0;
       xcorr_form_sample <= 16'd0;
       xcorr_form_lag <= 7'd0;
@@ -390,9 +392,11 @@ module corr_engine (
       pss_form_valid <= 1'b0;
       xcorr_form_valid <= 1'b0;
     end else begin
+      // one reference for all eight segments of a window
       if (slot_cycle == 4'd3) begin
         pss_form_valid <= pss_reading;
         pss_form_sample <= pss_window_sample;
+        window_nid2 <= pss_nid2;
       end
       if (sweep_stop) begin
         xcorr_form_valid <= 1'b0;
@@ -412,7 +416,7 @@ module corr_engine (
   assign form_valid = pss_cycle ? pss_form_valid : (xcorr_form_valid & ~sweep_stop);
 
   pss_rom u_rom (
-    .nid2    (pss_nid2),
+    .nid2    (window_nid2),
     .segment (segment),
     .neg_i   (rom_neg_i),
     .neg_q   (rom_neg_q)

@@ -13,6 +13,7 @@ module remainder #(
   input  logic                     start,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
+  output logic                     loading,
   output logic                     done,
   output logic [DIVISOR_BITS-1:0]  result
 );
@@ -24,6 +25,7 @@ module remainder #(
   logic [DIVISOR_BITS:0]    trial;
   logic [DIVISOR_BITS:0]    difference;
 
+  assign loading = ~busy & start & ~clear;
   assign trial = {result, shifter[DIVIDEND_BITS-1]};
   assign difference = trial - {1'b0, divisor_held};
 

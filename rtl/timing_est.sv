@@ -127,11 +127,16 @@ module timing_est (
   logic        adjust_valid;
   logic [16:0] adjust_value;
 
+  logic        update_delayed;
+  logic        pattern_hold;
+  logic [16:0] pattern_period;
+  logic [16:0] pattern_dl_len;
+  logic        round_loading;
+  logic [16:0] round_dl_len;
   logic        tdd_done;
   logic [16:0] tdd_phase;
   logic        tdd_active;
   logic [1:0]  tdd_arm;
-  logic [2:0]  tdd_settle;
   logic        tdd_fresh;
   logic        tdd_downlink;
   logic [5:0]  nibble_sum;
@@ -479,6 +484,25 @@ module timing_est (
   // TDD outputs
   // ===========================================================
 
+  // A new pattern waits the two cycles that the frame offset of the same
+  // update takes to move the timer, so that both land on one edge and no
+  // round pairs a new pattern with the old timing or the reverse.
+  assign pattern_hold = cfg_arrived | update_delayed | (offset_mod != offset_applied);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_delayed <= 1'b0;
+      pattern_period <= 17'd7680;
+      pattern_dl_len <= 17'd0;
+    end else begin
+      update_delayed <= cfg_arrived;
+      if (!pattern_hold) begin
+        pattern_period <= tdd_period;
+        pattern_dl_len <= tdd_dl_len;
+      end
+    end
+  end
+
   remainder #(
     .DIVIDEND_BITS (17),
     .DIVISOR_BITS  (17),
@@ -489,26 +513,34 @@ module timing_est (
     .clear    (dp_clear),
     .start    (1'b1),
     .dividend (timer),
-    .divisor  (tdd_period),
+    .divisor  (pattern_period),
+    .loading  (round_loading),
     .done     (tdd_done),
     .result   (tdd_phase)
   );
+
+  // downlink length taken with the timer and the period
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_dl_len <= 17'd0;
+    end else if (round_loading) begin
+      round_dl_len <= pattern_dl_len;
+    end
+  end
 
   // multiple of 1920 = 15 * 128, and 16 is 1 modulo 15
   assign nibble_sum = {2'b00, timer[10:7]} + {2'b00, timer[14:11]} + {4'b0000, timer[16:15]};
   assign slot_boundary = (timer[6:0] == 7'd0) & ((nibble_sum == 6'd0) | (nibble_sum == 6'd15) | (nibble_sum == 6'd30));
 
-  // After a configuration update the outputs wait for the new frame offset to reach
-  // the timer and for one remainder round started after it, to avoid a false switch.
+  // After a lock the outputs wait for the next update to land in the timer and
+  // the pattern, and then for a whole round started after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tdd_arm <= 2'd0;
-      tdd_settle <= 3'd0;
       tdd_fresh <= 1'b0;
       tdd_active <= 1'b0;
     end else if (clear | (decide & (lock_now | unlock_now)) | (state != STATE_LOCKED)) begin
       tdd_arm <= 2'd0;
-      tdd_settle <= 3'd0;
       tdd_fresh <= 1'b0;
       tdd_active <= 1'b0;
     end else if (!tdd_active) begin
@@ -516,12 +548,10 @@ module timing_est (
         2'd0: begin
           if (cfg_arrived & ~load_pending) begin
             tdd_arm <= 2'd1;
-            tdd_settle <= 3'd0;
           end
         end
         2'd1: begin
-          tdd_settle <= tdd_settle + 3'd1;
-          if ((tdd_settle == 3'd7) & ~load_pending & ~adjust_valid & (offset_mod == offset_applied)) begin
+          if (!pattern_hold) begin
             tdd_arm <= 2'd2;
           end
         end
@@ -537,7 +567,7 @@ module timing_est (
     end
   end
 
-  assign tdd_downlink = (tdd_phase < tdd_dl_len);
+  assign tdd_downlink = (tdd_phase < round_dl_len);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
