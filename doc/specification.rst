@@ -450,7 +450,7 @@ values of the outputs never depend on this timing.
 ---------------
 
 A reference holds 128 pairs of signs (a_k, b_k), each +1 or -1, for k = 0
-to 127. With x the 4-bit samples of a history, the correlation at p is
+to 127. With x the 4-bit samples of a history, the correlation at p is::
 
   C_i = sum over k of ( x_i[p+k] a_k + x_q[p+k] b_k )
   C_q = sum over k of ( x_q[p+k] a_k - x_i[p+k] b_k )
