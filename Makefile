@@ -167,11 +167,12 @@ CLOCK_CHECK_DEF ?= $(ECO_DEF)
 CLOCK_CHECK_DIR ?= $(ECO_DIR)
 
 # $(call clock_table,DEF,FOLDER) measures skew and insertion of every
-# domain in each mode and corner into FOLDER/clock_tree.txt, and fails when
-# a domain misses its target.
+# domain in each mode and corner into FOLDER/clock_tree.txt, as built and
+# with the late derate, and fails when a derated figure misses its target.
 define clock_table
 	rm -f $(2)/clock_tree.txt
-	printf '%-8s %-5s %-9s %-7s %6s %7s %7s %7s  %s\n' mode corner clock domain sinks min max skew verdict > $(2)/clock_tree.txt
+	printf '%-8s %-5s %-9s %-7s %6s %8s %7s %7s %7s %7s  %s\n' mode corner clock domain sinks \
+	    earliest latest derated skew derated verdict > $(2)/clock_tree.txt
 	status=0; \
 	for mode in $(MODE_NAMES); do \
 	    for corner in $(CORNERS); do \

@@ -41,9 +41,53 @@ if {[file exists $stage_spef]} {
   estimate_parasitics -placement
 }
 
-# The tree is measured as built, so the OCV derates are taken off here.
+# ------------------------------------------------------------
+# Latency of every sink
+# ------------------------------------------------------------
+
+set block [ord::get_db_block]
+set faults 0
+
+# Each sink is timed twice: with the specification's late derate on every
+# cell and net, which the targets apply to, and as built.
+proc sink_latencies {pins} {
+  set latencies [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    foreach clock [get_property $pin clocks] {
+      set period [get_property $clock period]
+      set source [lindex [get_property $clock sources] 0]
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+          dict set latencies $name [get_name $clock] $edge ""
+          continue
+        }
+        # Arrivals hold the source edge and the pin's own arrival, which
+        # are taken off here.
+        set source_edge [expr {$edge == "rise" ? 0.0 : $period / 2.0}]
+        set pin_arrival [get_property $source arrival_max_$edge]
+        if {![string is double -strict $pin_arrival] || abs($pin_arrival) > 1e6} {
+          set pin_arrival $source_edge
+        }
+        dict set latencies $name [get_name $clock] $edge [expr {$arrival - $pin_arrival}]
+      }
+    }
+  }
+  return $latencies
+}
+
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} {
+    lappend sink_pins $pin
+  }
+}
 set_timing_derate -early 1.0
+set_timing_derate -late $clock_derate
+set derated [sink_latencies $sink_pins]
 set_timing_derate -late 1.0
+set built [sink_latencies $sink_pins]
 
 # ------------------------------------------------------------
 # Sinks by domain
@@ -61,17 +105,13 @@ set domain_of_root {
   clk_cfg       cfg
 }
 
-set block [ord::get_db_block]
-set faults 0
-set rows {}
+# Skew is the spread of one edge over the whole domain, and insertion
+# the latest active edge: the rising one at registers and the falling one
+# at the SRAMs.
 set arrivals [dict create]
 set latest [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin $sink_pins {
   set name [get_full_name $pin]
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0} {
-    continue
-  }
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
@@ -82,30 +122,22 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set domain [dict get $domain_of_root $root]
-
-  # Skew is the spread of one edge over the whole domain, and insertion
-  # the latest active edge: the rising one at registers and the falling
-  # one at the SRAMs.
   set active [expr {[[$inst getMaster] isBlock] ? "fall" : "rise"}]
-  foreach clock $clocks {
-    set clock_name [get_name $clock]
-    set period [get_property $clock period]
+  dict for {clock edges} [dict get $built $name] {
+    set key [list $clock $domain]
     foreach edge {rise fall} {
-      set arrival [get_property $pin arrival_max_$edge]
-      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      set as_built [dict get $edges $edge]
+      set with_derate [dict get $derated $name $clock $edge]
+      if {$as_built eq "" || $with_derate eq ""} {
         puts "FAULT: no $edge arrival at $name"
         incr faults
         continue
       }
-      # Arrivals hold the source edge, which is taken off here.
-      set source_edge [expr {$edge == "rise" ? 0.0 : $period / 2.0}]
-      set latency [expr {$arrival - $source_edge}]
-      dict lappend arrivals [list $clock_name $domain] $edge $latency
+      dict lappend arrivals $key $edge [list $as_built $with_derate]
       if {$edge == $active} {
-        dict lappend arrivals [list $clock_name $domain] active $latency
-        set key [list $clock_name $domain]
-        if {![dict exists $latest $key] || [lindex [dict get $latest $key] 0] < $latency} {
-          dict set latest $key [list $latency $name]
+        dict lappend arrivals $key active [list $as_built $with_derate]
+        if {![dict exists $latest $key] || [lindex [dict get $latest $key] 0] < $with_derate} {
+          dict set latest $key [list $with_derate $name]
         }
       }
     }
@@ -116,33 +148,42 @@ foreach pin [all_registers -clock_pins] {
 # Table
 # ------------------------------------------------------------
 
+# Column 0 of each pair is the as-built latency, column 1 the derated one.
+proc spread {pairs column} {
+  set sorted [lsort -real [lmap pair $pairs {lindex $pair $column}]]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
 set report [open $table a]
 dict for {key values} $arrivals {
   lassign $key clock domain
   set times [dict create rise {} fall {} active {}]
-  foreach {edge latency} $values {
-    dict lappend times $edge $latency
+  foreach {edge pair} $values {
+    dict lappend times $edge $pair
   }
-  set skew 0.0
+  set skew {0.0 0.0}
   foreach edge {rise fall} {
-    set sorted [lsort -real [dict get $times $edge]]
-    set skew [expr {max($skew, [lindex $sorted end] - [lindex $sorted 0])}]
+    foreach column {0 1} {
+      lassign [spread [dict get $times $edge] $column] early late
+      lset skew $column [expr {max([lindex $skew $column], $late - $early)}]
+    }
   }
-  set sorted [lsort -real [dict get $times active]]
-  set early [lindex $sorted 0]
-  set late [lindex $sorted end]
-  set sinks [llength $sorted]
+  lassign [spread [dict get $times active] 0] early late
+  lassign [spread [dict get $times active] 1] -> late_derated
+  set sinks [llength [dict get $times active]]
+
   set misses {}
-  if {$skew > $skew_target + 1e-6} {
+  if {[lindex $skew 1] > $skew_target + 1e-6} {
     lappend misses "skew over $skew_target"
   }
-  if {[dict exists $insertion_target $clock] && $late > [dict get $insertion_target $clock] + 1e-6} {
+  if {[dict exists $insertion_target $clock] && $late_derated > [dict get $insertion_target $clock] + 1e-6} {
     lappend misses "insertion over [dict get $insertion_target $clock]"
   }
   set verdict [expr {[llength $misses] ? [join $misses ", "] : "ok"}]
   incr faults [llength $misses]
-  set line [format "%-8s %-5s %-9s %-7s %6d %7.3f %7.3f %7.3f  %s" \
-              $mode [lindex $corners 0] $clock $domain $sinks $early $late $skew $verdict]
+  set line [format "%-8s %-5s %-9s %-7s %6d %8.3f %7.3f %7.3f %7.3f %7.3f  %s" \
+              $mode [lindex $corners 0] $clock $domain $sinks $early $late $late_derated \
+              {*}$skew $verdict]
   puts $report $line
   puts "Clock tree: $line (latest [lindex [dict get $latest $key] 1])"
 }

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set cts_tool_args {}
+set cts_leaf_tool_args {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -48,25 +49,37 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
-# Tree cells
+# clk_core trunk
 # ------------------------------------------------------------
 
-# At ss a clkbuf cell spends 0.25 to 0.3 ns in its own two stages, and a buf
-# cell of the same drive about 0.05 ns less at the loads of this tree, with
-# the same output slew. The trees below the OCC muxes and the port buffers
-# take buf cells in the places that the tree builder chose, so every sink
-# gains about the same and the balance stays.
-proc swap_tree_cells {net} {
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {![$term isInputSignal] || ![dict exists $::tree_cell_swaps $master]} {
-      continue
+# The builder balances clk_core around one branching point near the middle
+# of the 2.1 mm channel, which took six stages below the mux, three of them
+# with a fanout of one or two only to cover the distance. Its cells below
+# the mux give way to a trunk along the channel: an inverter beside the
+# mux drives an inverter at the near end of each branch, and each branch
+# drives taps that serve a group of sinks each. The builder then only
+# clusters each tap's sinks into leaves. The inverters switch the long
+# trunk wires in one stage where a buffer takes two.
+proc tree_cell {inst} {
+  return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
     }
-    set output [[$inst findITerm X] getNet]
-    replace_cell [$inst getName] [dict get $::tree_cell_swaps $master]
-    swap_tree_cells $output
   }
+  return "NULL"
+}
+
+proc input_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return $term
+    }
+  }
+  return "NULL"
 }
 
 proc net_loads {net} {
@@ -79,8 +92,230 @@ proc net_loads {net} {
   return $loads
 }
 
+proc tree_cells_below {net} {
+  set cells {}
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    if {[tree_cell $inst]} {
+      lappend cells [$inst getName] {*}[tree_cells_below [output_net $inst]]
+    }
+  }
+  return $cells
+}
+
+# A new driver of the given loads, fed from input_net
+proc add_clock_driver {master input_net loads x y name} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  [input_term $inst] connect $input_net
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+if {[regexp {inv} $trunk_root_cell] != [regexp {inv} $trunk_branch_cell]} {
+  error "trunk root $trunk_root_cell and branch $trunk_branch_cell must both invert or both buffer"
+}
+
+set trunk_mux [$block findInst $trunk_mux_name]
+set mux_net [output_net $trunk_mux]
+set builder_cells [tree_cells_below $mux_net]
+if {[llength $builder_cells]} {
+  remove_buffers [get_cells $builder_cells]
+}
+
+# Sinks by x, cut into groups of at most tap_sinks within tap_span
+set placed {}
+foreach term [net_loads $mux_net] {
+  set box [$term getBBox]
+  lappend placed [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set groups {}
+set group {}
+foreach sink [lsort -real -index 1 $placed] {
+  if {[llength $group] && ([llength $group] >= $tap_sinks || [lindex $sink 1] - [lindex $group 0 1] > $tap_span)} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $sink
+}
+lappend groups $group
+
+# Taps at the centre of their groups
+set taps {}
+foreach group $groups {
+  set x 0.0
+  set y 0.0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+    set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+  }
+  set terms [lmap sink $group {lindex $sink 0}]
+  lappend taps [add_clock_driver $trunk_tap_cell $mux_net $terms $x $y clock_tap_[llength $taps]]
+}
+
+# Taps are divided among the branches in runs along x, so that the
+# heaviest branch net, wire and tap inputs counted, is as light as it can
+# be. A branch stands at the end of its run nearest the mux.
+lassign [$trunk_mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
+set tap_x [lmap tap $taps {expr {[lindex [$tap getLocation] 0] / double($dbu)}}]
+set tap_pin [[[input_term [lindex $taps 0]] getMTerm] getName]
+set tap_input [get_property [lindex [get_lib_pins */$trunk_tap_cell/$tap_pin] 0] capacitance]
+
+proc run_load {first last} {
+  set span [expr {abs([lindex $::tap_x $last] - [lindex $::tap_x $first])}]
+  return [expr {$span * $::trunk_wire_cap + ($last - $first + 1) * $::tap_input}]
+}
+
+# best(b,i) holds the lightest heaviest run and the run starts for the
+# first i taps in b runs.
+set count [llength $taps]
+set branch_count [expr {min($trunk_branches, $count)}]
+set best(0,0) [list 0.0 {}]
+for {set b 1} {$b <= $branch_count} {incr b} {
+  for {set i $b} {$i <= $count} {incr i} {
+    for {set j [expr {$b - 1}]} {$j < $i} {incr j} {
+      if {![info exists best([expr {$b - 1}],$j)]} {
+        continue
+      }
+      lassign $best([expr {$b - 1}],$j) heaviest starts
+      set heaviest [expr {max($heaviest, [run_load $j [expr {$i - 1}]])}]
+      if {![info exists best($b,$i)] || $heaviest < [lindex $best($b,$i) 0]} {
+        set best($b,$i) [list $heaviest [concat $starts $j]]
+      }
+    }
+  }
+}
+set starts [concat [lindex $best($branch_count,$count) 1] $count]
+
+set branch_drivers {}
+for {set k 0} {$k < $branch_count} {incr k} {
+  set run [lrange $taps [lindex $starts $k] [expr {[lindex $starts [expr {$k + 1}]] - 1}]]
+  set nearest ""
+  set y 0.0
+  foreach tap $run {
+    set x [expr {[lindex [$tap getLocation] 0] / double($dbu)}]
+    if {$nearest eq "" || abs($x - $mux_x) < abs($nearest - $mux_x)} {
+      set nearest $x
+    }
+    set y [expr {$y + [lindex [$tap getLocation] 1] / double($dbu) / [llength $run]}]
+  }
+  set inputs [lmap tap $run {input_term $tap}]
+  lappend branch_drivers [add_clock_driver $trunk_branch_cell $mux_net $inputs $nearest $y clock_trunk_branch_$k]
+  puts [format "Trunk: branch %d at x %.0f um drives %d taps, %.0f fF" $k $nearest [llength $run] \
+          [expr {1000.0 * [run_load [lindex $starts $k] [expr {[lindex $starts [expr {$k + 1}]] - 1}]]}]]
+}
+
+set mux_width [expr {[[$trunk_mux getMaster] getWidth] / double($dbu)}]
+set trunk_root [add_clock_driver $trunk_root_cell $mux_net [lmap branch $branch_drivers {input_term $branch}] \
+                  [expr {$mux_x + $mux_width}] $mux_y clock_trunk_root]
+
+# Leaves
+set tap_nets [lmap tap $taps {[output_net $tap] getName}]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
+  -apply_ndr none {*}$cts_leaf_tool_args
+set_propagated_clock [all_clocks]
+
+# The builder adds its own root, and for a tall group a level, between a
+# tap and the leaves. Those inner levels go where the tap then drives at
+# most tap_fanout loads.
+proc inner_cell {inst} {
+  if {![tree_cell $inst]} {
+    return 0
+  }
+  set below [net_loads [output_net $inst]]
+  foreach term $below {
+    if {![tree_cell [$term getInst]]} {
+      return 0
+    }
+  }
+  return [llength $below]
+}
+
+set removed 0
+foreach tap $taps {
+  while {1} {
+    set inner {}
+    set after 0
+    foreach term [net_loads [output_net $tap]] {
+      set inst [$term getInst]
+      set below [inner_cell $inst]
+      if {$below} {
+        lappend inner [$inst getName]
+        incr after $below
+      } else {
+        incr after
+      }
+    }
+    if {[llength $inner] == 0 || $after > $tap_fanout} {
+      break
+    }
+    remove_buffers [get_cells $inner]
+    incr removed [llength $inner]
+  }
+}
+
+set sink_counts [lmap group $groups {llength $group}]
+puts [format "Trunk: %d taps of %d to %d sinks, %d inner leaf levels taken out" \
+        [llength $taps] [tcl::mathfunc::min {*}$sink_counts] [tcl::mathfunc::max {*}$sink_counts] $removed]
+
+# The trunk, branch and tap nets get double spacing at the normal width.
+# At double width the router could not keep the trunk on met3 along the
+# channel and took 400 um of it down to met1, and sign-off's extraction
+# does not count the wider wire.
+create_ndr -name $trunk_rule -width *1 -spacing *2
+set trunk_nets [list $mux_net [output_net $trunk_root] {*}[lmap branch $branch_drivers {output_net $branch}] \
+                  {*}[lmap tap $taps {output_net $tap}]]
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+puts "Trunk: [llength $trunk_nets] clk_core nets on $trunk_rule"
+
+# ------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------
+
+# At ss a clkbuf cell spends 0.25 to 0.3 ns in its own two stages, and a buf
+# cell of the same drive about 0.05 ns less at the loads of this tree, with
+# the same output slew. The trees below the OCC muxes, clock gates in them
+# included, and the port buffers take buf cells in the places that the tree
+# builder chose, so every sink gains about the same and the balance stays.
+proc swap_tree_cells {net} {
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      swap_tree_cells [output_net $inst]
+      continue
+    }
+    if {![tree_cell $inst]} {
+      continue
+    }
+    set output [output_net $inst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::tree_cell_swaps $master]} {
+      replace_cell [$inst getName] [dict get $::tree_cell_swaps $master]
+    }
+    swap_tree_cells $output
+  }
+}
+
 foreach mux $occ_muxes {
-  swap_tree_cells [[[$block findInst $mux] findITerm X] getNet]
+  swap_tree_cells [output_net [$block findInst $mux]]
 }
 foreach port $swap_clock_ports {
   foreach term [net_loads [[$block findBTerm $port] getNet]] {
@@ -125,15 +360,15 @@ proc worst_slew {terms} {
 
 estimate_parasitics -placement
 foreach mux $occ_muxes {
-  set root [[lindex [net_loads [[[$block findInst $mux] findITerm X] getNet]] 0] getInst]
-  set loads [net_loads [[$root findITerm X] getNet]]
+  set root [[lindex [net_loads [output_net [$block findInst $mux]]] 0] getInst]
+  set loads [net_loads [output_net $root]]
   if {[llength $loads] != 1} {
     continue
   }
   set repeater [[lindex $loads 0] getInst]
   set master [[$repeater getMaster] getName]
   lassign [$repeater getLocation] x y
-  set branches [net_loads [[$repeater findITerm X] getNet]]
+  set branches [net_loads [output_net $repeater]]
   set branch_pins {}
   foreach term $branches {
     lappend branch_pins [pin_name $term]
@@ -218,54 +453,29 @@ foreach {unit clock} $occ_counter_clocks {
     estimate_parasitics -placement
     incr removed
   }
-  puts [format "OCC counters: %-10s %d chain buffers taken out, %.3f ns against %.3f ns at the registers" \
-          $unit $removed [mean_arrival $counter_pins] $registers]
-}
 
-# ------------------------------------------------------------
-# clk_core trunk
-# ------------------------------------------------------------
-
-# The first levels below the clk_core mux run east along the channel
-# between the SRAM rows, so they get double width and double spacing.
-create_ndr -name $trunk_rule -width *2 -spacing *2
-
-proc clock_buffer_loads {net} {
-  set outputs {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set master [[$term getInst] getMaster]
-    if {[regexp {__(clk)?buf_} [$master getName]]} {
-      foreach output [[$term getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          lappend outputs [$output getNet]
-        }
+  # Each chain buffer is worth 0.2 to 0.3 ns, so the counters can end that
+  # much ahead of the registers. The last buffer of the chain takes the
+  # size that brings them nearest the registers' mean.
+  set chain [counter_chain [lindex $counter_pins 0]]
+  set trim {none none}
+  if {[llength $chain]} {
+    set last [[lindex $chain 0] getName]
+    set trim [list [expr {abs([mean_arrival $counter_pins] - $registers)}] [[[lindex $chain 0] getMaster] getName]]
+    foreach cell $counter_trim_cells {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set offset [expr {abs([mean_arrival $counter_pins] - $registers)}]
+      if {$offset < [lindex $trim 0]} {
+        set trim [list $offset $cell]
       }
     }
+    replace_cell $last [lindex $trim 1]
+    estimate_parasitics -placement
   }
-  return $outputs
+  puts [format "OCC counters: %-10s %d chain buffers taken out, last one %s, %.3f ns against %.3f ns at the registers" \
+          $unit $removed [lindex $trim 1] [mean_arrival $counter_pins] $registers]
 }
-
-set trunk_root [[$block findInst u_occ_core.u_mux.u_cell] findITerm X]
-set level_nets [list [$trunk_root getNet]]
-set trunk_nets {}
-for {set level 0} {$level < $trunk_levels && [llength $level_nets]} {incr level} {
-  set next_nets {}
-  foreach net $level_nets {
-    set below [clock_buffer_loads $net]
-    if {[llength $below]} {
-      lappend trunk_nets $net
-      lappend next_nets {*}$below
-    }
-  }
-  set level_nets $next_nets
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr $trunk_rule -net [$net getName]
-}
-puts "Trunk: [llength $trunk_nets] clk_core nets on $trunk_rule"
 
 # ------------------------------------------------------------
 # scan_clk
@@ -296,8 +506,10 @@ proc scan_leg_buffers {net} {
 }
 
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
+set scan_cells {}
 foreach inst [scan_leg_buffers $scan_net] {
   replace_cell [$inst getName] $cts_root_buffer
+  lappend scan_cells [$inst getName]
 }
 
 create_clock -name scan_clk -period 50.0 [get_ports $scan_clock_port]
@@ -347,6 +559,7 @@ foreach {mux clock} $scan_mux_clocks {
         estimate_parasitics -placement
         break
       }
+      lappend scan_cells [get_name $delay]
       incr count
     }
   }
@@ -354,6 +567,12 @@ foreach {mux clock} $scan_mux_clocks {
           $mux $count [scan_arrival $mux $clock] $latest]
 }
 delete_clock [get_clocks scan_clk]
+
+# func mode does not time the scan_clk leg, so setup repair may take its
+# buffers and delay cells for spare ones and remove them. They are held.
+if {[llength $scan_cells]} {
+  set_dont_touch [get_cells $scan_cells]
+}
 
 # ------------------------------------------------------------
 # Repair after the tree

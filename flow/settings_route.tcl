@@ -38,9 +38,22 @@ set occ_mux_cell        sky130_fd_sc_hd__mux2_8
 set branch_slew_limit   0.40
 set occ_counter_clocks  {u_occ_core clk_core u_occ_smp clk_smp}
 set counter_balance_tolerance 0.10
+set counter_trim_cells  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+                         sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+
+# clk_core trunk. A tap group spans at most tap_span um of the channel, so
+# that the builder can serve it with one level of leaves. Branch runs are
+# weighed with the clock wire capacitance of setRC.tcl (met3, pF per um).
+set trunk_mux_name      u_occ_core.u_mux.u_cell
+set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
+set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
+set trunk_tap_cell      sky130_fd_sc_hd__buf_16
+set trunk_branches      3
+set trunk_wire_cap      0.000215
+set tap_sinks           150
+set tap_span            160
+set tap_fanout          14
 set trunk_rule          clock_trunk
-set trunk_clock         clk_core
-set trunk_levels        3
 
 # scan_clk balance across the three muxes
 set scan_clock_port     scan_clk
@@ -49,9 +62,11 @@ set scan_delay_cells    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdl
 set scan_delay_limit    12
 set scan_balance_tolerance 0.15
 
-# Targets, per domain, SRAM clock pins and controllers included
+# Targets, per domain, SRAM clock pins and controllers included, from the
+# clock pin and with the late derate on every cell and net
 set skew_target         0.60
 set insertion_target    {clk_core 3.5 clk_smp 3.0}
+set clock_derate        1.05
 
 # Ports held by func mode's case analysis, freed while slew is repaired
 set test_ports          {test_mode scan_en scan_in*}

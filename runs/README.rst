@@ -21,4 +21,7 @@ them with the stage they reached and their figures at ss (setup) and ff
    clock_tree_second    clock tree   +0.427 ns    0       +0.109 ns    -         -      48.7%
    clock_tree_second    routed, ECO  +0.853 ns    0       +0.151 ns    0         0      49%, 2.25 mm2
    signoff_first        sign-off     +1.037 ns    0       +0.148 ns    0         0      48.7%
+   clock_tree_third     clock tree   +0.507 ns    0       +0.109 ns    -         -      48.5%
+   clock_tree_third     routed, ECO  +0.101 ns    0       +0.147 ns    0         0      49%, 2.24 mm2
+   clock_tree_third     slack check  +0.373 ns    0       +0.138 ns    -         -      48.8%
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
