@@ -4,165 +4,167 @@
 
 [power]
 sources.vccd1 = [
-  ["met4", 113.160, 1.000],
-  ["met4", 113.160, 1073.060],
-  ["met4", 1253.040, 1.000],
-  ["met4", 1253.040, 1073.060],
-  ["met4", 1280.180, 1.000],
-  ["met4", 1280.180, 1073.060],
-  ["met4", 140.300, 1.000],
-  ["met4", 140.300, 1073.060],
-  ["met4", 167.440, 1.000],
-  ["met4", 167.440, 1073.060],
-  ["met4", 1795.840, 1.000],
-  ["met4", 1795.840, 1073.060],
-  ["met4", 1822.980, 1.000],
-  ["met4", 1822.980, 1073.060],
-  ["met4", 194.580, 1.000],
-  ["met4", 194.580, 1073.060],
-  ["met4", 2338.640, 1.000],
-  ["met4", 2338.640, 1073.060],
-  ["met4", 2365.780, 1.000],
-  ["met4", 2365.780, 1073.060],
-  ["met4", 2392.920, 1.000],
-  ["met4", 2392.920, 1073.060],
-  ["met4", 2420.060, 1.000],
-  ["met4", 2420.060, 1073.060],
-  ["met4", 2447.200, 1.000],
-  ["met4", 2447.200, 1073.060],
-  ["met4", 2474.340, 1.000],
-  ["met4", 2474.340, 1073.060],
-  ["met4", 2501.480, 1.000],
-  ["met4", 2501.480, 1073.060],
-  ["met4", 2528.620, 1.000],
-  ["met4", 2528.620, 1073.060],
-  ["met4", 2555.760, 1.000],
-  ["met4", 2555.760, 1073.060],
-  ["met4", 2582.900, 1.000],
-  ["met4", 2582.900, 1073.060],
-  ["met4", 2610.040, 1.000],
-  ["met4", 2610.040, 1073.060],
-  ["met4", 2637.180, 1.000],
-  ["met4", 2637.180, 1073.060],
-  ["met4", 2664.320, 1.000],
-  ["met4", 2664.320, 1073.060],
-  ["met4", 2691.460, 1.000],
-  ["met4", 2691.460, 1073.060],
-  ["met4", 2718.600, 1.000],
-  ["met4", 2718.600, 1073.060],
-  ["met4", 2745.740, 1.000],
-  ["met4", 2745.740, 1073.060],
-  ["met4", 2772.880, 1.000],
-  ["met4", 2772.880, 1073.060],
-  ["met4", 2800.020, 1.000],
-  ["met4", 2800.020, 1073.060],
-  ["met4", 2827.160, 1.000],
-  ["met4", 2827.160, 1073.060],
-  ["met4", 2854.300, 1.000],
-  ["met4", 2854.300, 1073.060],
-  ["met4", 2881.440, 1.000],
-  ["met4", 2881.440, 1073.060],
-  ["met4", 2908.580, 1.000],
-  ["met4", 2908.580, 1073.060],
-  ["met4", 2935.720, 1.000],
-  ["met4", 2935.720, 1073.060],
-  ["met4", 2962.860, 1.000],
-  ["met4", 2962.860, 1073.060],
-  ["met4", 2990.000, 1.000],
-  ["met4", 2990.000, 1073.060],
-  ["met4", 3017.140, 1.000],
-  ["met4", 3017.140, 1073.060],
-  ["met4", 3044.280, 1.000],
-  ["met4", 3044.280, 1073.060],
-  ["met4", 3071.420, 1.000],
-  ["met4", 3071.420, 1073.060],
-  ["met4", 3098.560, 1.000],
-  ["met4", 3098.560, 1073.060],
-  ["met4", 3125.700, 1.000],
-  ["met4", 3125.700, 1073.060],
-  ["met4", 3152.840, 1.000],
-  ["met4", 3152.840, 1073.060],
-  ["met4", 31.740, 1.000],
-  ["met4", 31.740, 1073.060],
-  ["met4", 3179.980, 1.000],
-  ["met4", 3179.980, 1073.060],
-  ["met4", 3207.120, 1.000],
-  ["met4", 3207.120, 1073.060],
-  ["met4", 3234.260, 1.000],
-  ["met4", 3234.260, 1073.060],
-  ["met4", 3261.400, 1.000],
-  ["met4", 3261.400, 1073.060],
-  ["met4", 3288.540, 1.000],
-  ["met4", 3288.540, 1073.060],
-  ["met4", 3315.680, 1.000],
-  ["met4", 3315.680, 1073.060],
-  ["met4", 3342.820, 1.000],
-  ["met4", 3342.820, 1073.060],
-  ["met4", 3369.960, 1.000],
-  ["met4", 3369.960, 1073.060],
-  ["met4", 3397.100, 1.000],
-  ["met4", 3397.100, 1073.060],
-  ["met4", 3424.240, 1.000],
-  ["met4", 3424.240, 1073.060],
-  ["met4", 3451.380, 1.000],
-  ["met4", 3451.380, 1073.060],
-  ["met4", 3478.520, 1.000],
-  ["met4", 3478.520, 1073.060],
-  ["met4", 3505.660, 1.000],
-  ["met4", 3505.660, 1073.060],
-  ["met4", 3532.800, 1.000],
-  ["met4", 3532.800, 1073.060],
-  ["met4", 3559.940, 1.000],
-  ["met4", 3559.940, 1073.060],
-  ["met4", 3587.080, 1.000],
-  ["met4", 3587.080, 1073.060],
-  ["met4", 3614.220, 1.000],
-  ["met4", 3614.220, 1073.060],
-  ["met4", 3641.360, 1.000],
-  ["met4", 3641.360, 1073.060],
-  ["met4", 3668.500, 1.000],
-  ["met4", 3668.500, 1073.060],
-  ["met4", 3695.640, 1.000],
-  ["met4", 3695.640, 1073.060],
-  ["met4", 3722.780, 1.000],
-  ["met4", 3722.780, 1073.060],
-  ["met4", 3749.920, 1.000],
-  ["met4", 3749.920, 1073.060],
-  ["met4", 3777.060, 1.000],
-  ["met4", 3777.060, 1073.060],
-  ["met4", 3804.200, 1.000],
-  ["met4", 3804.200, 1073.060],
-  ["met4", 3831.340, 1.000],
-  ["met4", 3831.340, 1073.060],
-  ["met4", 3858.480, 1.000],
-  ["met4", 3858.480, 1073.060],
-  ["met4", 3885.620, 1.000],
-  ["met4", 3885.620, 1073.060],
-  ["met4", 3912.760, 1.000],
-  ["met4", 3939.900, 1.000],
-  ["met4", 3967.040, 1.000],
-  ["met4", 3994.180, 1.000],
-  ["met4", 4021.320, 1.000],
-  ["met4", 4048.460, 1.000],
-  ["met4", 4075.600, 1.000],
-  ["met4", 4102.740, 1.000],
-  ["met4", 4129.880, 1.000],
-  ["met4", 4157.020, 1.000],
-  ["met4", 4184.160, 1.000],
-  ["met4", 4211.300, 1.000],
-  ["met4", 4238.440, 1.000],
-  ["met4", 4265.580, 1.000],
-  ["met4", 4292.720, 1.000],
-  ["met4", 4319.860, 1.000],
-  ["met4", 4347.000, 1.000],
-  ["met4", 58.880, 1.000],
-  ["met4", 58.880, 1073.060],
-  ["met4", 710.240, 1.000],
-  ["met4", 710.240, 1073.060],
-  ["met4", 737.380, 1.000],
-  ["met4", 737.380, 1073.060],
-  ["met4", 86.020, 1.000],
-  ["met4", 86.020, 1073.060],
+  ["met4", 114.080, 1.000],
+  ["met4", 114.080, 1073.060],
+  ["met4", 1253.960, 1.000],
+  ["met4", 1253.960, 1073.060],
+  ["met4", 1281.100, 1.000],
+  ["met4", 1281.100, 1073.060],
+  ["met4", 141.220, 1.000],
+  ["met4", 141.220, 1073.060],
+  ["met4", 168.360, 1.000],
+  ["met4", 168.360, 1073.060],
+  ["met4", 1796.760, 1.000],
+  ["met4", 1796.760, 1073.060],
+  ["met4", 1823.900, 1.000],
+  ["met4", 1823.900, 1073.060],
+  ["met4", 195.500, 1.000],
+  ["met4", 195.500, 1073.060],
+  ["met4", 2312.420, 1.000],
+  ["met4", 2312.420, 1073.060],
+  ["met4", 2339.560, 1.000],
+  ["met4", 2339.560, 1073.060],
+  ["met4", 2366.700, 1.000],
+  ["met4", 2366.700, 1073.060],
+  ["met4", 2393.840, 1.000],
+  ["met4", 2393.840, 1073.060],
+  ["met4", 2420.980, 1.000],
+  ["met4", 2420.980, 1073.060],
+  ["met4", 2448.120, 1.000],
+  ["met4", 2448.120, 1073.060],
+  ["met4", 2475.260, 1.000],
+  ["met4", 2475.260, 1073.060],
+  ["met4", 2502.400, 1.000],
+  ["met4", 2502.400, 1073.060],
+  ["met4", 2529.540, 1.000],
+  ["met4", 2529.540, 1073.060],
+  ["met4", 2556.680, 1.000],
+  ["met4", 2556.680, 1073.060],
+  ["met4", 2583.820, 1.000],
+  ["met4", 2583.820, 1073.060],
+  ["met4", 2610.960, 1.000],
+  ["met4", 2610.960, 1073.060],
+  ["met4", 2638.100, 1.000],
+  ["met4", 2638.100, 1073.060],
+  ["met4", 2665.240, 1.000],
+  ["met4", 2665.240, 1073.060],
+  ["met4", 2692.380, 1.000],
+  ["met4", 2692.380, 1073.060],
+  ["met4", 2719.520, 1.000],
+  ["met4", 2719.520, 1073.060],
+  ["met4", 2746.660, 1.000],
+  ["met4", 2746.660, 1073.060],
+  ["met4", 2773.800, 1.000],
+  ["met4", 2773.800, 1073.060],
+  ["met4", 2800.940, 1.000],
+  ["met4", 2800.940, 1073.060],
+  ["met4", 2828.080, 1.000],
+  ["met4", 2828.080, 1073.060],
+  ["met4", 2855.220, 1.000],
+  ["met4", 2855.220, 1073.060],
+  ["met4", 2882.360, 1.000],
+  ["met4", 2882.360, 1073.060],
+  ["met4", 2909.500, 1.000],
+  ["met4", 2909.500, 1073.060],
+  ["met4", 2936.640, 1.000],
+  ["met4", 2936.640, 1073.060],
+  ["met4", 2963.780, 1.000],
+  ["met4", 2963.780, 1073.060],
+  ["met4", 2990.920, 1.000],
+  ["met4", 2990.920, 1073.060],
+  ["met4", 3018.060, 1.000],
+  ["met4", 3018.060, 1073.060],
+  ["met4", 3045.200, 1.000],
+  ["met4", 3045.200, 1073.060],
+  ["met4", 3072.340, 1.000],
+  ["met4", 3072.340, 1073.060],
+  ["met4", 3099.480, 1.000],
+  ["met4", 3099.480, 1073.060],
+  ["met4", 3126.620, 1.000],
+  ["met4", 3126.620, 1073.060],
+  ["met4", 3153.760, 1.000],
+  ["met4", 3153.760, 1073.060],
+  ["met4", 3180.900, 1.000],
+  ["met4", 3180.900, 1073.060],
+  ["met4", 3208.040, 1.000],
+  ["met4", 3208.040, 1073.060],
+  ["met4", 3235.180, 1.000],
+  ["met4", 3235.180, 1073.060],
+  ["met4", 3262.320, 1.000],
+  ["met4", 3262.320, 1073.060],
+  ["met4", 32.660, 1.000],
+  ["met4", 32.660, 1073.060],
+  ["met4", 3289.460, 1.000],
+  ["met4", 3289.460, 1073.060],
+  ["met4", 3316.600, 1.000],
+  ["met4", 3316.600, 1073.060],
+  ["met4", 3343.740, 1.000],
+  ["met4", 3343.740, 1073.060],
+  ["met4", 3370.880, 1.000],
+  ["met4", 3370.880, 1073.060],
+  ["met4", 3398.020, 1.000],
+  ["met4", 3398.020, 1073.060],
+  ["met4", 3425.160, 1.000],
+  ["met4", 3425.160, 1073.060],
+  ["met4", 3452.300, 1.000],
+  ["met4", 3452.300, 1073.060],
+  ["met4", 3479.440, 1.000],
+  ["met4", 3479.440, 1073.060],
+  ["met4", 3506.580, 1.000],
+  ["met4", 3506.580, 1073.060],
+  ["met4", 3533.720, 1.000],
+  ["met4", 3533.720, 1073.060],
+  ["met4", 3560.860, 1.000],
+  ["met4", 3560.860, 1073.060],
+  ["met4", 3588.000, 1.000],
+  ["met4", 3588.000, 1073.060],
+  ["met4", 3615.140, 1.000],
+  ["met4", 3615.140, 1073.060],
+  ["met4", 3642.280, 1.000],
+  ["met4", 3642.280, 1073.060],
+  ["met4", 3669.420, 1.000],
+  ["met4", 3669.420, 1073.060],
+  ["met4", 3696.560, 1.000],
+  ["met4", 3696.560, 1073.060],
+  ["met4", 3723.700, 1.000],
+  ["met4", 3723.700, 1073.060],
+  ["met4", 3750.840, 1.000],
+  ["met4", 3750.840, 1073.060],
+  ["met4", 3777.980, 1.000],
+  ["met4", 3777.980, 1073.060],
+  ["met4", 3805.120, 1.000],
+  ["met4", 3805.120, 1073.060],
+  ["met4", 3832.260, 1.000],
+  ["met4", 3832.260, 1073.060],
+  ["met4", 3859.400, 1.000],
+  ["met4", 3859.400, 1073.060],
+  ["met4", 3886.540, 1.000],
+  ["met4", 3886.540, 1073.060],
+  ["met4", 3913.680, 1.000],
+  ["met4", 3940.820, 1.000],
+  ["met4", 3967.960, 1.000],
+  ["met4", 3995.100, 1.000],
+  ["met4", 4022.240, 1.000],
+  ["met4", 4049.380, 1.000],
+  ["met4", 4076.520, 1.000],
+  ["met4", 4103.660, 1.000],
+  ["met4", 4130.800, 1.000],
+  ["met4", 4157.940, 1.000],
+  ["met4", 4185.080, 1.000],
+  ["met4", 4212.220, 1.000],
+  ["met4", 4239.360, 1.000],
+  ["met4", 4266.500, 1.000],
+  ["met4", 4293.640, 1.000],
+  ["met4", 4320.780, 1.000],
+  ["met4", 4347.920, 1.000],
+  ["met4", 59.800, 1.000],
+  ["met4", 59.800, 1073.060],
+  ["met4", 711.160, 1.000],
+  ["met4", 711.160, 1073.060],
+  ["met4", 738.300, 1.000],
+  ["met4", 738.300, 1073.060],
+  ["met4", 86.940, 1.000],
+  ["met4", 86.940, 1073.060],
   ["met5", 1.000, 1014.560],
   ["met5", 1.000, 1041.760],
   ["met5", 1.000, 116.960],
@@ -201,207 +203,206 @@ sources.vccd1 = [
   ["met5", 1.000, 932.960],
   ["met5", 1.000, 960.160],
   ["met5", 1.000, 987.360],
-  ["met5", 4377.740, 1014.560],
-  ["met5", 4377.740, 1041.760],
-  ["met5", 4377.740, 116.960],
-  ["met5", 4377.740, 144.160],
-  ["met5", 4377.740, 171.360],
-  ["met5", 4377.740, 198.560],
-  ["met5", 4377.740, 225.760],
-  ["met5", 4377.740, 252.960],
-  ["met5", 4377.740, 280.160],
-  ["met5", 4377.740, 307.360],
-  ["met5", 4377.740, 334.560],
-  ["met5", 4377.740, 35.360],
-  ["met5", 4377.740, 361.760],
-  ["met5", 4377.740, 388.960],
-  ["met5", 4377.740, 416.160],
-  ["met5", 4377.740, 443.360],
-  ["met5", 4377.740, 470.560],
-  ["met5", 4377.740, 497.760],
-  ["met5", 4377.740, 524.960],
-  ["met5", 4377.740, 552.160],
-  ["met5", 4377.740, 579.360],
-  ["met5", 4377.740, 606.560],
-  ["met5", 4377.740, 62.560],
-  ["met5", 4377.740, 633.760],
-  ["met5", 4377.740, 660.960],
-  ["met5", 4377.740, 688.160],
-  ["met5", 4377.740, 715.360],
-  ["met5", 4377.740, 742.560],
-  ["met5", 4377.740, 769.760],
-  ["met5", 4377.740, 796.960],
-  ["met5", 4377.740, 824.160],
-  ["met5", 4377.740, 851.360],
-  ["met5", 4377.740, 878.560],
-  ["met5", 4377.740, 89.760],
-  ["met5", 4377.740, 905.760],
-  ["met5", 4377.740, 932.960],
-  ["met5", 4377.740, 960.160],
-  ["met5", 4377.740, 987.360]
+  ["met5", 4379.580, 1014.560],
+  ["met5", 4379.580, 1041.760],
+  ["met5", 4379.580, 116.960],
+  ["met5", 4379.580, 144.160],
+  ["met5", 4379.580, 171.360],
+  ["met5", 4379.580, 198.560],
+  ["met5", 4379.580, 225.760],
+  ["met5", 4379.580, 252.960],
+  ["met5", 4379.580, 280.160],
+  ["met5", 4379.580, 307.360],
+  ["met5", 4379.580, 334.560],
+  ["met5", 4379.580, 35.360],
+  ["met5", 4379.580, 361.760],
+  ["met5", 4379.580, 388.960],
+  ["met5", 4379.580, 416.160],
+  ["met5", 4379.580, 443.360],
+  ["met5", 4379.580, 470.560],
+  ["met5", 4379.580, 497.760],
+  ["met5", 4379.580, 524.960],
+  ["met5", 4379.580, 552.160],
+  ["met5", 4379.580, 579.360],
+  ["met5", 4379.580, 606.560],
+  ["met5", 4379.580, 62.560],
+  ["met5", 4379.580, 633.760],
+  ["met5", 4379.580, 660.960],
+  ["met5", 4379.580, 688.160],
+  ["met5", 4379.580, 715.360],
+  ["met5", 4379.580, 742.560],
+  ["met5", 4379.580, 769.760],
+  ["met5", 4379.580, 796.960],
+  ["met5", 4379.580, 824.160],
+  ["met5", 4379.580, 851.360],
+  ["met5", 4379.580, 878.560],
+  ["met5", 4379.580, 89.760],
+  ["met5", 4379.580, 905.760],
+  ["met5", 4379.580, 932.960],
+  ["met5", 4379.580, 960.160],
+  ["met5", 4379.580, 987.360]
 ]
 sources.vssd1 = [
-  ["met4", 1239.470, 1.000],
-  ["met4", 1239.470, 1073.060],
-  ["met4", 1266.610, 1.000],
-  ["met4", 1266.610, 1073.060],
-  ["met4", 126.730, 1.000],
-  ["met4", 126.730, 1073.060],
-  ["met4", 153.870, 1.000],
-  ["met4", 153.870, 1073.060],
-  ["met4", 1782.270, 1.000],
-  ["met4", 1782.270, 1073.060],
-  ["met4", 1809.410, 1.000],
-  ["met4", 1809.410, 1073.060],
-  ["met4", 181.010, 1.000],
-  ["met4", 181.010, 1073.060],
-  ["met4", 18.170, 1.000],
-  ["met4", 18.170, 1073.060],
-  ["met4", 208.150, 1073.060],
-  ["met4", 2325.070, 1.000],
-  ["met4", 2325.070, 1073.060],
-  ["met4", 2352.210, 1.000],
-  ["met4", 2352.210, 1073.060],
-  ["met4", 2379.350, 1.000],
-  ["met4", 2379.350, 1073.060],
-  ["met4", 2406.490, 1.000],
-  ["met4", 2406.490, 1073.060],
-  ["met4", 2433.630, 1.000],
-  ["met4", 2433.630, 1073.060],
-  ["met4", 2460.770, 1.000],
-  ["met4", 2460.770, 1073.060],
-  ["met4", 2487.910, 1.000],
-  ["met4", 2487.910, 1073.060],
-  ["met4", 2515.050, 1.000],
-  ["met4", 2515.050, 1073.060],
-  ["met4", 2542.190, 1.000],
-  ["met4", 2542.190, 1073.060],
-  ["met4", 2569.330, 1.000],
-  ["met4", 2569.330, 1073.060],
-  ["met4", 2596.470, 1.000],
-  ["met4", 2596.470, 1073.060],
-  ["met4", 2623.610, 1.000],
-  ["met4", 2623.610, 1073.060],
-  ["met4", 2650.750, 1.000],
-  ["met4", 2650.750, 1073.060],
-  ["met4", 2677.890, 1.000],
-  ["met4", 2677.890, 1073.060],
-  ["met4", 2705.030, 1.000],
-  ["met4", 2705.030, 1073.060],
-  ["met4", 2732.170, 1.000],
-  ["met4", 2732.170, 1073.060],
-  ["met4", 2759.310, 1.000],
-  ["met4", 2759.310, 1073.060],
-  ["met4", 2786.450, 1.000],
-  ["met4", 2786.450, 1073.060],
-  ["met4", 2813.590, 1.000],
-  ["met4", 2813.590, 1073.060],
-  ["met4", 2840.730, 1.000],
-  ["met4", 2840.730, 1073.060],
-  ["met4", 2867.870, 1.000],
-  ["met4", 2867.870, 1073.060],
-  ["met4", 2895.010, 1.000],
-  ["met4", 2895.010, 1073.060],
-  ["met4", 2922.150, 1.000],
-  ["met4", 2922.150, 1073.060],
-  ["met4", 2949.290, 1.000],
-  ["met4", 2949.290, 1073.060],
-  ["met4", 2976.430, 1.000],
-  ["met4", 2976.430, 1073.060],
-  ["met4", 3003.570, 1.000],
-  ["met4", 3003.570, 1073.060],
-  ["met4", 3030.710, 1.000],
-  ["met4", 3030.710, 1073.060],
-  ["met4", 3057.850, 1.000],
-  ["met4", 3057.850, 1073.060],
-  ["met4", 3084.990, 1.000],
-  ["met4", 3084.990, 1073.060],
-  ["met4", 3112.130, 1.000],
-  ["met4", 3112.130, 1073.060],
-  ["met4", 3139.270, 1.000],
-  ["met4", 3139.270, 1073.060],
-  ["met4", 3166.410, 1.000],
-  ["met4", 3166.410, 1073.060],
-  ["met4", 3193.550, 1.000],
-  ["met4", 3193.550, 1073.060],
-  ["met4", 3220.690, 1.000],
-  ["met4", 3220.690, 1073.060],
-  ["met4", 3247.830, 1.000],
-  ["met4", 3247.830, 1073.060],
-  ["met4", 3274.970, 1.000],
-  ["met4", 3274.970, 1073.060],
-  ["met4", 3302.110, 1.000],
-  ["met4", 3302.110, 1073.060],
-  ["met4", 3329.250, 1.000],
-  ["met4", 3329.250, 1073.060],
-  ["met4", 3356.390, 1.000],
-  ["met4", 3356.390, 1073.060],
-  ["met4", 3383.530, 1.000],
-  ["met4", 3383.530, 1073.060],
-  ["met4", 3410.670, 1.000],
-  ["met4", 3410.670, 1073.060],
-  ["met4", 3437.810, 1.000],
-  ["met4", 3437.810, 1073.060],
-  ["met4", 3464.950, 1.000],
-  ["met4", 3464.950, 1073.060],
-  ["met4", 3492.090, 1.000],
-  ["met4", 3492.090, 1073.060],
-  ["met4", 3519.230, 1.000],
-  ["met4", 3519.230, 1073.060],
-  ["met4", 3546.370, 1.000],
-  ["met4", 3546.370, 1073.060],
-  ["met4", 3573.510, 1.000],
-  ["met4", 3573.510, 1073.060],
-  ["met4", 3600.650, 1.000],
-  ["met4", 3600.650, 1073.060],
-  ["met4", 3627.790, 1.000],
-  ["met4", 3627.790, 1073.060],
-  ["met4", 3654.930, 1.000],
-  ["met4", 3654.930, 1073.060],
-  ["met4", 3682.070, 1.000],
-  ["met4", 3682.070, 1073.060],
-  ["met4", 3709.210, 1.000],
-  ["met4", 3709.210, 1073.060],
-  ["met4", 3736.350, 1.000],
-  ["met4", 3736.350, 1073.060],
-  ["met4", 3763.490, 1.000],
-  ["met4", 3763.490, 1073.060],
-  ["met4", 3790.630, 1.000],
-  ["met4", 3790.630, 1073.060],
-  ["met4", 3817.770, 1.000],
-  ["met4", 3817.770, 1073.060],
-  ["met4", 3844.910, 1.000],
-  ["met4", 3844.910, 1073.060],
-  ["met4", 3872.050, 1.000],
-  ["met4", 3872.050, 1073.060],
-  ["met4", 3899.190, 1.000],
-  ["met4", 3926.330, 1.000],
-  ["met4", 3953.470, 1.000],
-  ["met4", 3980.610, 1.000],
-  ["met4", 4007.750, 1.000],
-  ["met4", 4034.890, 1.000],
-  ["met4", 4062.030, 1.000],
-  ["met4", 4089.170, 1.000],
-  ["met4", 4116.310, 1.000],
-  ["met4", 4143.450, 1.000],
-  ["met4", 4170.590, 1.000],
-  ["met4", 4197.730, 1.000],
-  ["met4", 4224.870, 1.000],
-  ["met4", 4252.010, 1.000],
-  ["met4", 4279.150, 1.000],
-  ["met4", 4306.290, 1.000],
-  ["met4", 4333.430, 1.000],
-  ["met4", 4360.570, 1.000],
-  ["met4", 45.310, 1.000],
-  ["met4", 45.310, 1073.060],
-  ["met4", 696.670, 1.000],
-  ["met4", 696.670, 1073.060],
-  ["met4", 723.810, 1.000],
-  ["met4", 723.810, 1073.060],
-  ["met4", 72.450, 1.000],
-  ["met4", 72.450, 1073.060],
-  ["met4", 99.590, 1.000],
-  ["met4", 99.590, 1073.060],
+  ["met4", 100.510, 1.000],
+  ["met4", 100.510, 1073.060],
+  ["met4", 1240.390, 1.000],
+  ["met4", 1240.390, 1073.060],
+  ["met4", 1267.530, 1.000],
+  ["met4", 1267.530, 1073.060],
+  ["met4", 127.650, 1.000],
+  ["met4", 127.650, 1073.060],
+  ["met4", 154.790, 1.000],
+  ["met4", 154.790, 1073.060],
+  ["met4", 1783.190, 1.000],
+  ["met4", 1783.190, 1073.060],
+  ["met4", 1810.330, 1.000],
+  ["met4", 1810.330, 1073.060],
+  ["met4", 181.930, 1.000],
+  ["met4", 181.930, 1073.060],
+  ["met4", 19.090, 1.000],
+  ["met4", 19.090, 1073.060],
+  ["met4", 2325.990, 1.000],
+  ["met4", 2325.990, 1073.060],
+  ["met4", 2353.130, 1.000],
+  ["met4", 2353.130, 1073.060],
+  ["met4", 2380.270, 1.000],
+  ["met4", 2380.270, 1073.060],
+  ["met4", 2407.410, 1.000],
+  ["met4", 2407.410, 1073.060],
+  ["met4", 2434.550, 1.000],
+  ["met4", 2434.550, 1073.060],
+  ["met4", 2461.690, 1.000],
+  ["met4", 2461.690, 1073.060],
+  ["met4", 2488.830, 1.000],
+  ["met4", 2488.830, 1073.060],
+  ["met4", 2515.970, 1.000],
+  ["met4", 2515.970, 1073.060],
+  ["met4", 2543.110, 1.000],
+  ["met4", 2543.110, 1073.060],
+  ["met4", 2570.250, 1.000],
+  ["met4", 2570.250, 1073.060],
+  ["met4", 2597.390, 1.000],
+  ["met4", 2597.390, 1073.060],
+  ["met4", 2624.530, 1.000],
+  ["met4", 2624.530, 1073.060],
+  ["met4", 2651.670, 1.000],
+  ["met4", 2651.670, 1073.060],
+  ["met4", 2678.810, 1.000],
+  ["met4", 2678.810, 1073.060],
+  ["met4", 2705.950, 1.000],
+  ["met4", 2705.950, 1073.060],
+  ["met4", 2733.090, 1.000],
+  ["met4", 2733.090, 1073.060],
+  ["met4", 2760.230, 1.000],
+  ["met4", 2760.230, 1073.060],
+  ["met4", 2787.370, 1.000],
+  ["met4", 2787.370, 1073.060],
+  ["met4", 2814.510, 1.000],
+  ["met4", 2814.510, 1073.060],
+  ["met4", 2841.650, 1.000],
+  ["met4", 2841.650, 1073.060],
+  ["met4", 2868.790, 1.000],
+  ["met4", 2868.790, 1073.060],
+  ["met4", 2895.930, 1.000],
+  ["met4", 2895.930, 1073.060],
+  ["met4", 2923.070, 1.000],
+  ["met4", 2923.070, 1073.060],
+  ["met4", 2950.210, 1.000],
+  ["met4", 2950.210, 1073.060],
+  ["met4", 2977.350, 1.000],
+  ["met4", 2977.350, 1073.060],
+  ["met4", 3004.490, 1.000],
+  ["met4", 3004.490, 1073.060],
+  ["met4", 3031.630, 1.000],
+  ["met4", 3031.630, 1073.060],
+  ["met4", 3058.770, 1.000],
+  ["met4", 3058.770, 1073.060],
+  ["met4", 3085.910, 1.000],
+  ["met4", 3085.910, 1073.060],
+  ["met4", 3113.050, 1.000],
+  ["met4", 3113.050, 1073.060],
+  ["met4", 3140.190, 1.000],
+  ["met4", 3140.190, 1073.060],
+  ["met4", 3167.330, 1.000],
+  ["met4", 3167.330, 1073.060],
+  ["met4", 3194.470, 1.000],
+  ["met4", 3194.470, 1073.060],
+  ["met4", 3221.610, 1.000],
+  ["met4", 3221.610, 1073.060],
+  ["met4", 3248.750, 1.000],
+  ["met4", 3248.750, 1073.060],
+  ["met4", 3275.890, 1.000],
+  ["met4", 3275.890, 1073.060],
+  ["met4", 3303.030, 1.000],
+  ["met4", 3303.030, 1073.060],
+  ["met4", 3330.170, 1.000],
+  ["met4", 3330.170, 1073.060],
+  ["met4", 3357.310, 1.000],
+  ["met4", 3357.310, 1073.060],
+  ["met4", 3384.450, 1.000],
+  ["met4", 3384.450, 1073.060],
+  ["met4", 3411.590, 1.000],
+  ["met4", 3411.590, 1073.060],
+  ["met4", 3438.730, 1.000],
+  ["met4", 3438.730, 1073.060],
+  ["met4", 3465.870, 1.000],
+  ["met4", 3465.870, 1073.060],
+  ["met4", 3493.010, 1.000],
+  ["met4", 3493.010, 1073.060],
+  ["met4", 3520.150, 1.000],
+  ["met4", 3520.150, 1073.060],
+  ["met4", 3547.290, 1.000],
+  ["met4", 3547.290, 1073.060],
+  ["met4", 3574.430, 1.000],
+  ["met4", 3574.430, 1073.060],
+  ["met4", 3601.570, 1.000],
+  ["met4", 3601.570, 1073.060],
+  ["met4", 3628.710, 1.000],
+  ["met4", 3628.710, 1073.060],
+  ["met4", 3655.850, 1.000],
+  ["met4", 3655.850, 1073.060],
+  ["met4", 3682.990, 1.000],
+  ["met4", 3682.990, 1073.060],
+  ["met4", 3710.130, 1.000],
+  ["met4", 3710.130, 1073.060],
+  ["met4", 3737.270, 1.000],
+  ["met4", 3737.270, 1073.060],
+  ["met4", 3764.410, 1.000],
+  ["met4", 3764.410, 1073.060],
+  ["met4", 3791.550, 1.000],
+  ["met4", 3791.550, 1073.060],
+  ["met4", 3818.690, 1.000],
+  ["met4", 3818.690, 1073.060],
+  ["met4", 3845.830, 1.000],
+  ["met4", 3845.830, 1073.060],
+  ["met4", 3872.970, 1.000],
+  ["met4", 3872.970, 1073.060],
+  ["met4", 3900.110, 1.000],
+  ["met4", 3927.250, 1.000],
+  ["met4", 3954.390, 1.000],
+  ["met4", 3981.530, 1.000],
+  ["met4", 4008.670, 1.000],
+  ["met4", 4035.810, 1.000],
+  ["met4", 4062.950, 1.000],
+  ["met4", 4090.090, 1.000],
+  ["met4", 4117.230, 1.000],
+  ["met4", 4144.370, 1.000],
+  ["met4", 4171.510, 1.000],
+  ["met4", 4198.650, 1.000],
+  ["met4", 4225.790, 1.000],
+  ["met4", 4252.930, 1.000],
+  ["met4", 4280.070, 1.000],
+  ["met4", 4307.210, 1.000],
+  ["met4", 4334.350, 1.000],
+  ["met4", 4361.490, 1.000],
+  ["met4", 46.230, 1.000],
+  ["met4", 46.230, 1073.060],
+  ["met4", 697.590, 1.000],
+  ["met4", 697.590, 1073.060],
+  ["met4", 724.730, 1.000],
+  ["met4", 724.730, 1073.060],
+  ["met4", 73.370, 1.000],
+  ["met4", 73.370, 1073.060],
   ["met5", 1.000, 1000.960],
   ["met5", 1.000, 1028.160],
   ["met5", 1.000, 103.360],
@@ -441,43 +442,43 @@ sources.vssd1 = [
   ["met5", 1.000, 919.360],
   ["met5", 1.000, 946.560],
   ["met5", 1.000, 973.760],
-  ["met5", 4377.740, 1000.960],
-  ["met5", 4377.740, 1028.160],
-  ["met5", 4377.740, 103.360],
-  ["met5", 4377.740, 1055.360],
-  ["met5", 4377.740, 130.560],
-  ["met5", 4377.740, 157.760],
-  ["met5", 4377.740, 184.960],
-  ["met5", 4377.740, 212.160],
-  ["met5", 4377.740, 21.760],
-  ["met5", 4377.740, 239.360],
-  ["met5", 4377.740, 266.560],
-  ["met5", 4377.740, 293.760],
-  ["met5", 4377.740, 320.960],
-  ["met5", 4377.740, 348.160],
-  ["met5", 4377.740, 375.360],
-  ["met5", 4377.740, 402.560],
-  ["met5", 4377.740, 429.760],
-  ["met5", 4377.740, 456.960],
-  ["met5", 4377.740, 484.160],
-  ["met5", 4377.740, 48.960],
-  ["met5", 4377.740, 511.360],
-  ["met5", 4377.740, 538.560],
-  ["met5", 4377.740, 565.760],
-  ["met5", 4377.740, 592.960],
-  ["met5", 4377.740, 620.160],
-  ["met5", 4377.740, 647.360],
-  ["met5", 4377.740, 674.560],
-  ["met5", 4377.740, 701.760],
-  ["met5", 4377.740, 728.960],
-  ["met5", 4377.740, 756.160],
-  ["met5", 4377.740, 76.160],
-  ["met5", 4377.740, 783.360],
-  ["met5", 4377.740, 810.560],
-  ["met5", 4377.740, 837.760],
-  ["met5", 4377.740, 864.960],
-  ["met5", 4377.740, 892.160],
-  ["met5", 4377.740, 919.360],
-  ["met5", 4377.740, 946.560],
-  ["met5", 4377.740, 973.760]
+  ["met5", 4379.580, 1000.960],
+  ["met5", 4379.580, 1028.160],
+  ["met5", 4379.580, 103.360],
+  ["met5", 4379.580, 1055.360],
+  ["met5", 4379.580, 130.560],
+  ["met5", 4379.580, 157.760],
+  ["met5", 4379.580, 184.960],
+  ["met5", 4379.580, 212.160],
+  ["met5", 4379.580, 21.760],
+  ["met5", 4379.580, 239.360],
+  ["met5", 4379.580, 266.560],
+  ["met5", 4379.580, 293.760],
+  ["met5", 4379.580, 320.960],
+  ["met5", 4379.580, 348.160],
+  ["met5", 4379.580, 375.360],
+  ["met5", 4379.580, 402.560],
+  ["met5", 4379.580, 429.760],
+  ["met5", 4379.580, 456.960],
+  ["met5", 4379.580, 484.160],
+  ["met5", 4379.580, 48.960],
+  ["met5", 4379.580, 511.360],
+  ["met5", 4379.580, 538.560],
+  ["met5", 4379.580, 565.760],
+  ["met5", 4379.580, 592.960],
+  ["met5", 4379.580, 620.160],
+  ["met5", 4379.580, 647.360],
+  ["met5", 4379.580, 674.560],
+  ["met5", 4379.580, 701.760],
+  ["met5", 4379.580, 728.960],
+  ["met5", 4379.580, 756.160],
+  ["met5", 4379.580, 76.160],
+  ["met5", 4379.580, 783.360],
+  ["met5", 4379.580, 810.560],
+  ["met5", 4379.580, 837.760],
+  ["met5", 4379.580, 864.960],
+  ["met5", 4379.580, 892.160],
+  ["met5", 4379.580, 919.360],
+  ["met5", 4379.580, 946.560],
+  ["met5", 4379.580, 973.760]
 ]
