@@ -13,9 +13,10 @@ The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second reading of the plan
-added the cases of Section 3. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that
-covers it. Test names are the testbench runs (``+test=NAME``) of
+added the cases of Section 3, and a reading of the first routed design and
+its sign-off run added those of Section 4. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Test names are the testbench runs (``+test=NAME``) of
 ``design.json``, except ``tdd_full``, whose 20 ms of simulated time does
 not fit the sign-off run list and which ``make bench-long`` runs in CI.
 Flow runs are the make targets of the repository.
@@ -163,3 +164,69 @@ as it then stood.
      - two SSBs of equal strength alternating as the strongest never give two consistent bursts, so the block never locks
      - a candidate confirmed by hits within 2 samples, replaced only after misses
      - run ``swap``
+
+4 Closure review
+================
+
+Table 3 lists the cases found by reading the first routed design, its
+constraints, clock records and sign-off run, before the closure runs. No
+flow was run for the reading itself.
+
+.. list-table:: Table 3. Closure review
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - the scan port budgets could only be read against the mean clock arrival, and no limit held the outline
+     - the specification's limits give scan_in and scan_out pin-referred budgets and a die area goal of 4,710,000 um2
+     - sdc and goals checks (runs/limits_second.rst and the closure sign-off run)
+   * - C2
+     - high
+     - insertion was measured without the 5% OCV derate of the targets, so clk_core at 3.400 ns was 3.57 ns against 3.5 ns
+     - the clock check measures with the late derate and fails above a target; a designed clk_core trunk along the channel with the tree builder left the leaves
+     - make clock_check (runs/clock_tree_third.rst, runs/clock_tree_fourth.rst)
+   * - C3
+     - medium
+     - the mutation bar held only with the test-mode bench, which a release run leaves out
+     - better tests on the main bench, survivors listed with their reasons
+     - mutants check with and without the extra bench
+   * - C4
+     - high
+     - a TDD pattern change could give an sts_tdd_dl value of neither pattern and a stray sts_tdd_switch pulse, which turns the repeater the wrong way
+     - each remainder round takes the frame timer and the pattern together, and an update's pattern comes into use with its frame offset (Section 7.5)
+     - run ``tdd``, every cycle checked across changes in downlink, uplink and at switch points
+   * - C5
+     - medium
+     - a pss_nid2 change inside a window gave one output that mixed two references
+     - the reference is taken once a window (Section 6.3)
+     - run ``search``, a change in each slot phase
+   * - C6
+     - low
+     - model and specification disagreed on the first window after a candidate at position 0 or 1
+     - the window starts with the span's last outputs, judged again (Section 7.3), in model and specification
+     - model self-test and a generated case
+   * - C7
+     - medium
+     - the floorplan, grid, clock and port budgets were scattered over notes and run records
+     - Sections 11 to 14 of the specification derive them
+     - review of the figures against the runs named there
+   * - C8
+     - high
+     - the controller benches had zero-delay gates and could not show a runt or a glitch
+     - netlist simulations with SDF delays of the routed design at ss and ff
+     - make occ-sim-timed and occ-sim-timed-mutant
+   * - C9
+     - medium
+     - the scan netlist went out without a chain map or a test protocol
+     - a chain map traced from the netlist, the scan shift simulation reading it, the protocol in the integration notes
+     - make chains_mutant, scan-sim and scan-sim-mutant
+   * - C10
+     - medium
+     - the timing models were not compared with flat timing, and what they leave out was not stated
+     - models in func and shift at ss and ff, each mode and corner in a session of its own, their arcs compared with flat timing
+     - make model_compare and model_compare_mutant (runs/views_first.rst)
