@@ -13,6 +13,14 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# Trunk polarity
+if {[regexp {inv} $trunk_root_cell] != [regexp {inv} $trunk_branch_cell]} {
+  error "trunk root $trunk_root_cell and branch $trunk_branch_cell must both invert or both buffer"
+}
+if {[regexp {inv} $trunk_direct_root_cell]} {
+  error "trunk root $trunk_direct_root_cell drives the taps alone and must not invert"
+}
+
 read_def [file join $place_dir $design.def]
 read_sdc $func_sdc
 source [file join $platform_dir setRC.tcl]
@@ -49,17 +57,18 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
-# clk_core trunk
+# Clock trunks
 # ------------------------------------------------------------
 
-# The builder balances clk_core around one branching point near the middle
-# of the 2.1 mm channel, which took six stages below the mux, three of them
-# with a fanout of one or two only to cover the distance. Its cells below
-# the mux give way to a trunk along the channel: an inverter beside the
-# mux drives an inverter at the near end of each branch, and each branch
-# drives taps that serve a group of sinks each. The builder then only
-# clusters each tap's sinks into leaves. The inverters switch the long
-# trunk wires in one stage where a buffer takes two.
+# The builder balances a domain around one branching point, which on
+# clk_core took six stages below the mux, three of them with a fanout of
+# one or two only to cover the 2.1 mm channel, and on clk_smp a lone
+# stage that carries the south-edge root into the canceller. Its cells
+# below each trunk source give way to a trunk: an inverter beside the
+# source drives an inverter at the near end of each branch, and each
+# branch drives taps that serve a group of sinks each. The builder then
+# only clusters each tap's sinks into leaves. The inverters switch the
+# long trunk wires in one stage where a buffer takes two.
 proc tree_cell {inst} {
   return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -76,6 +85,15 @@ proc output_net {inst} {
 proc input_term {inst} {
   foreach term [$inst getITerms] {
     if {[$term isInputSignal]} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+
+proc clock_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
       return $term
     }
   }
@@ -123,105 +141,182 @@ proc add_clock_driver {master input_net loads x y name} {
   return $inst
 }
 
-if {[regexp {inv} $trunk_root_cell] != [regexp {inv} $trunk_branch_cell]} {
-  error "trunk root $trunk_root_cell and branch $trunk_branch_cell must both invert or both buffer"
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-set trunk_mux [$block findInst $trunk_mux_name]
-set mux_net [output_net $trunk_mux]
-set builder_cells [tree_cells_below $mux_net]
-if {[llength $builder_cells]} {
-  remove_buffers [get_cells $builder_cells]
+# Load of a branch over taps first to last, its wire taken as the half
+# perimeter of their box
+proc run_load {tap_xy tap_input first last} {
+  set run [lrange $tap_xy $first $last]
+  set xs [lmap xy $run {lindex $xy 0}]
+  set ys [lmap xy $run {lindex $xy 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span * $::trunk_wire_cap + ($last - $first + 1) * $tap_input}]
 }
 
-# Sinks by x, cut into groups of at most tap_sinks within tap_span
-set placed {}
-foreach term [net_loads $mux_net] {
-  set box [$term getBBox]
-  lappend placed [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-set groups {}
-set group {}
-foreach sink [lsort -real -index 1 $placed] {
-  if {[llength $group] && ([llength $group] >= $tap_sinks || [lindex $sink 1] - [lindex $group 0 1] > $tap_span)} {
-    lappend groups $group
-    set group {}
+# Builds the trunk below source with the given number of branches and
+# returns its taps and its nets. Loads that are themselves trunk sources
+# stay on the source net.
+proc build_trunk {source_name branch_count tap_width tap_height} {
+  set source [$::block findInst $source_name]
+  set source_net [output_net $source]
+  set builder_cells [tree_cells_below $source_net]
+  if {[llength $builder_cells]} {
+    remove_buffers [get_cells $builder_cells]
   }
-  lappend group $sink
-}
-lappend groups $group
+  set label [lindex [split $source_name .] 0]
 
-# Taps at the centre of their groups
+  # Sinks by x, cut into strips tap_width wide. Without a tap height a
+  # strip also ends at tap_sinks and is a group. With one, each strip is
+  # cut along y into groups of at most tap_sinks within that height, which
+  # suits a domain as tall as the die.
+  set placed {}
+  foreach term [net_loads $source_net] {
+    if {[dict exists $::trunk_sources [[$term getInst] getName]]} {
+      continue
+    }
+    set box [$term getBBox]
+    lappend placed [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  set strip_sinks [expr {$tap_height > 0 ? [llength $placed] : $::tap_sinks}]
+  set strips {}
+  set strip {}
+  foreach sink [lsort -real -index 1 $placed] {
+    if {[llength $strip] && ([llength $strip] >= $strip_sinks || [lindex $sink 1] - [lindex $strip 0 1] > $tap_width)} {
+      lappend strips $strip
+      set strip {}
+    }
+    lappend strip $sink
+  }
+  lappend strips $strip
+  if {$tap_height == 0} {
+    set groups $strips
+  } else {
+    set groups {}
+    foreach strip $strips {
+      set group {}
+      foreach sink [lsort -real -index 2 $strip] {
+        if {[llength $group] && ([llength $group] >= $::tap_sinks || [lindex $sink 2] - [lindex $group 0 2] > $tap_height)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $sink
+      }
+      lappend groups $group
+    }
+  }
+
+  # Taps at the centre of their groups
+  set taps {}
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+    }
+    set terms [lmap sink $group {lindex $sink 0}]
+    lappend taps [add_clock_driver $::trunk_tap_cell $source_net $terms $x $y \
+                    clock_tap_${label}_[llength $taps]]
+  }
+  set sink_counts [lmap group $groups {llength $group}]
+  puts [format "Trunk: %-26s %d taps of %d to %d sinks" $source_name [llength $taps] \
+          [tcl::mathfunc::min {*}$sink_counts] [tcl::mathfunc::max {*}$sink_counts]]
+
+  lassign [location $source] source_x source_y
+  set source_width [expr {[[$source getMaster] getWidth] / double($::dbu)}]
+  set tap_inputs [lmap tap $taps {input_term $tap}]
+
+  # With no branches, a buffer beside the source drives the taps.
+  if {$branch_count == 0} {
+    set root [add_clock_driver $::trunk_direct_root_cell $source_net $tap_inputs \
+                [expr {$source_x + $source_width}] $source_y clock_trunk_${label}_root]
+    return [list $taps [list $source_net [output_net $root] {*}[lmap tap $taps {output_net $tap}]]]
+  }
+
+  # Taps are divided among the branches in runs along x, so that the
+  # heaviest branch net, wire and tap inputs counted, is as light as it
+  # can be. A branch stands at the end of its run nearest the source.
+  set tap_xy [lmap tap $taps {location $tap}]
+  set tap_pin [[[input_term [lindex $taps 0]] getMTerm] getName]
+  set tap_input [get_property [lindex [get_lib_pins */$::trunk_tap_cell/$tap_pin] 0] capacitance]
+
+  # best(b,i) holds the lightest heaviest run and the run starts for the
+  # first i taps in b runs.
+  set count [llength $taps]
+  set branch_count [expr {min($branch_count, $count)}]
+  set best(0,0) [list 0.0 {}]
+  for {set b 1} {$b <= $branch_count} {incr b} {
+    for {set i $b} {$i <= $count} {incr i} {
+      for {set j [expr {$b - 1}]} {$j < $i} {incr j} {
+        if {![info exists best([expr {$b - 1}],$j)]} {
+          continue
+        }
+        lassign $best([expr {$b - 1}],$j) heaviest starts
+        set heaviest [expr {max($heaviest, [run_load $tap_xy $tap_input $j [expr {$i - 1}]])}]
+        if {![info exists best($b,$i)] || $heaviest < [lindex $best($b,$i) 0]} {
+          set best($b,$i) [list $heaviest [concat $starts $j]]
+        }
+      }
+    }
+  }
+  set starts [concat [lindex $best($branch_count,$count) 1] $count]
+
+  set branch_drivers {}
+  for {set k 0} {$k < $branch_count} {incr k} {
+    set first [lindex $starts $k]
+    set last [expr {[lindex $starts [expr {$k + 1}]] - 1}]
+    set run [lrange $taps $first $last]
+    set nearest ""
+    set y 0.0
+    foreach tap $run {
+      lassign [location $tap] x tap_y
+      if {$nearest eq "" || abs($x - $source_x) < abs($nearest - $source_x)} {
+        set nearest $x
+      }
+      set y [expr {$y + $tap_y / [llength $run]}]
+    }
+    set inputs [lmap tap $run {input_term $tap}]
+    lappend branch_drivers [add_clock_driver $::trunk_branch_cell $source_net $inputs $nearest $y \
+                              clock_trunk_${label}_branch_$k]
+    puts [format "Trunk: %-26s branch %d at x %.0f um drives %d taps, %.0f fF" $source_name $k \
+            $nearest [llength $run] [expr {1000.0 * [run_load $tap_xy $tap_input $first $last]}]]
+  }
+
+  set root [add_clock_driver $::trunk_root_cell $source_net [lmap branch $branch_drivers {input_term $branch}] \
+              [expr {$source_x + $source_width}] $source_y clock_trunk_${label}_root]
+  return [list $taps [list $source_net [output_net $root] {*}[lmap branch $branch_drivers {output_net $branch}] \
+                        {*}[lmap tap $taps {output_net $tap}]]]
+}
+
+# The coefficient gate of u_canc stands beside the clk_smp mux, fed by the
+# mux itself, and gets a trunk of its own with one stage fewer than the
+# mux trunk, which the gate makes up. Left in the canceller below a tap,
+# the gate put its 384 registers a gate and a level behind the others.
+foreach {gate_name beside_name} $trunk_hung_gates {
+  set gate [$block findInst $gate_name]
+  set beside [$block findInst $beside_name]
+  set beside_net [output_net $beside]
+  set gate_clock [clock_term $gate]
+  $gate_clock disconnect
+  $gate_clock connect $beside_net
+  lassign [location $beside] x y
+  set width [expr {[[$beside getMaster] getWidth] / double($dbu)}]
+  $gate setLocation [expr {round(($x + $width + $trunk_gate_offset) * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
+
 set taps {}
-foreach group $groups {
-  set x 0.0
-  set y 0.0
-  foreach sink $group {
-    set x [expr {$x + [lindex $sink 1] / [llength $group]}]
-    set y [expr {$y + [lindex $sink 2] / [llength $group]}]
-  }
-  set terms [lmap sink $group {lindex $sink 0}]
-  lappend taps [add_clock_driver $trunk_tap_cell $mux_net $terms $x $y clock_tap_[llength $taps]]
+set trunk_nets {}
+foreach {source_name shape} $trunk_sources {
+  lassign [build_trunk $source_name {*}$shape] source_taps source_nets
+  lappend taps {*}$source_taps
+  lappend trunk_nets {*}$source_nets
 }
-
-# Taps are divided among the branches in runs along x, so that the
-# heaviest branch net, wire and tap inputs counted, is as light as it can
-# be. A branch stands at the end of its run nearest the mux.
-lassign [$trunk_mux getLocation] mux_x mux_y
-set mux_x [expr {$mux_x / double($dbu)}]
-set mux_y [expr {$mux_y / double($dbu)}]
-set tap_x [lmap tap $taps {expr {[lindex [$tap getLocation] 0] / double($dbu)}}]
-set tap_pin [[[input_term [lindex $taps 0]] getMTerm] getName]
-set tap_input [get_property [lindex [get_lib_pins */$trunk_tap_cell/$tap_pin] 0] capacitance]
-
-proc run_load {first last} {
-  set span [expr {abs([lindex $::tap_x $last] - [lindex $::tap_x $first])}]
-  return [expr {$span * $::trunk_wire_cap + ($last - $first + 1) * $::tap_input}]
-}
-
-# best(b,i) holds the lightest heaviest run and the run starts for the
-# first i taps in b runs.
-set count [llength $taps]
-set branch_count [expr {min($trunk_branches, $count)}]
-set best(0,0) [list 0.0 {}]
-for {set b 1} {$b <= $branch_count} {incr b} {
-  for {set i $b} {$i <= $count} {incr i} {
-    for {set j [expr {$b - 1}]} {$j < $i} {incr j} {
-      if {![info exists best([expr {$b - 1}],$j)]} {
-        continue
-      }
-      lassign $best([expr {$b - 1}],$j) heaviest starts
-      set heaviest [expr {max($heaviest, [run_load $j [expr {$i - 1}]])}]
-      if {![info exists best($b,$i)] || $heaviest < [lindex $best($b,$i) 0]} {
-        set best($b,$i) [list $heaviest [concat $starts $j]]
-      }
-    }
-  }
-}
-set starts [concat [lindex $best($branch_count,$count) 1] $count]
-
-set branch_drivers {}
-for {set k 0} {$k < $branch_count} {incr k} {
-  set run [lrange $taps [lindex $starts $k] [expr {[lindex $starts [expr {$k + 1}]] - 1}]]
-  set nearest ""
-  set y 0.0
-  foreach tap $run {
-    set x [expr {[lindex [$tap getLocation] 0] / double($dbu)}]
-    if {$nearest eq "" || abs($x - $mux_x) < abs($nearest - $mux_x)} {
-      set nearest $x
-    }
-    set y [expr {$y + [lindex [$tap getLocation] 1] / double($dbu) / [llength $run]}]
-  }
-  set inputs [lmap tap $run {input_term $tap}]
-  lappend branch_drivers [add_clock_driver $trunk_branch_cell $mux_net $inputs $nearest $y clock_trunk_branch_$k]
-  puts [format "Trunk: branch %d at x %.0f um drives %d taps, %.0f fF" $k $nearest [llength $run] \
-          [expr {1000.0 * [run_load [lindex $starts $k] [expr {[lindex $starts [expr {$k + 1}]] - 1}]]}]]
-}
-
-set mux_width [expr {[[$trunk_mux getMaster] getWidth] / double($dbu)}]
-set trunk_root [add_clock_driver $trunk_root_cell $mux_net [lmap branch $branch_drivers {input_term $branch}] \
-                  [expr {$mux_x + $mux_width}] $mux_y clock_trunk_root]
 
 # Leaves
 set tap_nets [lmap tap $taps {[output_net $tap] getName}]
@@ -269,22 +364,17 @@ foreach tap $taps {
     incr removed [llength $inner]
   }
 }
-
-set sink_counts [lmap group $groups {llength $group}]
-puts [format "Trunk: %d taps of %d to %d sinks, %d inner leaf levels taken out" \
-        [llength $taps] [tcl::mathfunc::min {*}$sink_counts] [tcl::mathfunc::max {*}$sink_counts] $removed]
+puts "Trunk: [llength $taps] taps, $removed inner leaf levels taken out"
 
 # The trunk, branch and tap nets get double spacing at the normal width.
 # At double width the router could not keep the trunk on met3 along the
 # channel and took 400 um of it down to met1, and sign-off's extraction
 # does not count the wider wire.
 create_ndr -name $trunk_rule -width *1 -spacing *2
-set trunk_nets [list $mux_net [output_net $trunk_root] {*}[lmap branch $branch_drivers {output_net $branch}] \
-                  {*}[lmap tap $taps {output_net $tap}]]
 foreach net $trunk_nets {
   assign_ndr -ndr $trunk_rule -net [$net getName]
 }
-puts "Trunk: [llength $trunk_nets] clk_core nets on $trunk_rule"
+puts "Trunk: [llength $trunk_nets] nets on $trunk_rule"
 
 # ------------------------------------------------------------
 # Tree cells
@@ -340,10 +430,10 @@ foreach mux $occ_muxes {
 # Root branch
 # ------------------------------------------------------------
 
-# Where the root buffer drives one lone buffer at the first branching point,
-# as on clk_smp, whose root stands at the south edge, the root buffer takes
-# over the branch net. The lone buffer goes back where that leaves the
-# branch buffers with a slew over the limit.
+# Where the root buffer of a mux without a trunk drives one lone buffer at
+# the first branching point, the root buffer takes over the branch net. The
+# lone buffer goes back where that leaves the branch buffers with a slew
+# over the limit.
 proc pin_name {term} {
   return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
@@ -360,6 +450,9 @@ proc worst_slew {terms} {
 
 estimate_parasitics -placement
 foreach mux $occ_muxes {
+  if {[dict exists $trunk_sources $mux]} {
+    continue
+  }
   set root [[lindex [net_loads [output_net [$block findInst $mux]]] 0] getInst]
   set loads [net_loads [output_net $root]]
   if {[llength $loads] != 1} {

@@ -41,17 +41,27 @@ set counter_balance_tolerance 0.10
 set counter_trim_cells  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
                          sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
-# clk_core trunk. A tap group spans at most tap_span um of the channel, so
-# that the builder can serve it with one level of leaves. Branch runs are
-# weighed with the clock wire capacitance of setRC.tcl (met3, pF per um).
-set trunk_mux_name      u_occ_core.u_mux.u_cell
+# Clock trunks, each source with its branch count and the width and height
+# of its tap groups in um. Without a height, groups are cut along x alone,
+# narrow enough for the builder to serve each with one level of leaves. A
+# source with no branches drives its taps through one buffer. Branch runs
+# are weighed with the clock wire capacitance of setRC.tcl (met3, pF per
+# um).
+set trunk_sources       {u_occ_core.u_mux.u_cell   {3 160 0}
+                         u_occ_smp.u_mux.u_cell    {3 300 300}
+                         u_canc.u_coef_gate.u_cell {0 300 300}}
+
+# Clock gates hung at the root, each placed trunk_gate_offset um east of
+# the mux that then drives it
+set trunk_hung_gates    {u_canc.u_coef_gate.u_cell u_occ_smp.u_mux.u_cell}
+set trunk_gate_offset   10
+
 set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
+set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
 set trunk_tap_cell      sky130_fd_sc_hd__buf_16
-set trunk_branches      3
 set trunk_wire_cap      0.000215
 set tap_sinks           150
-set tap_span            160
 set tap_fanout          14
 set trunk_rule          clock_trunk
 
