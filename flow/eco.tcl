@@ -66,6 +66,12 @@ if {$eco_mode == "func"} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
 } else {
+  # The func pass repairs slew on the router's extraction of its own input,
+  # and its new wires can leave a slew a little over again. Shift mode also
+  # bounds the reset and held inputs, whose long test-mode paths the func
+  # pass never sees.
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 }
 
