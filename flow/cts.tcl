@@ -287,9 +287,15 @@ proc build_trunk {source_name branch_count tap_width tap_height} {
             $nearest [llength $run] [expr {1000.0 * [run_load $tap_xy $tap_input $first $last]}]]
   }
 
-  set root [add_clock_driver $::trunk_root_cell $source_net [lmap branch $branch_drivers {input_term $branch}] \
-              [expr {$source_x + $source_width}] $source_y clock_trunk_${label}_root]
-  return [list $taps [list $source_net [output_net $root] {*}[lmap branch $branch_drivers {output_net $branch}] \
+  # One root a branch. A root shared by all branches drove 2.2 mm of
+  # trunk, and the far branch saw a slew just over 0.5 ns at ss.
+  set root_nets {}
+  foreach branch $branch_drivers {
+    set root [add_clock_driver $::trunk_root_cell $source_net [list [input_term $branch]] \
+                [expr {$source_x + $source_width}] $source_y [$branch getName]_root]
+    lappend root_nets [output_net $root]
+  }
+  return [list $taps [list $source_net {*}$root_nets {*}[lmap branch $branch_drivers {output_net $branch}] \
                         {*}[lmap tap $taps {output_net $tap}]]]
 }
 
