@@ -1065,15 +1065,16 @@ of average current that the PDK allows on a 1.6 um met5 strap at 90 C.
 13.1 Structure
 --------------
 
-Each fast clock enters at its pin, meets a port buffer, passes the gate and
-mux of its on-chip clock controller (Section 2.3) and a root buffer, and
-fans out from there to its registers and SRAM clock pins. clk_cfg passes
-u_cfg_clk_mux in place of a controller. The controller cells and
-u_cfg_clk_mux are held beside their pins at their placed size, because the
-tree builder would otherwise pull them into the middle of the domain and
-put a long wire ahead of the gate (runs/clock_tree_first.rst, Section 2).
-The counters and synchronizers of each controller are sinks of the same
-tree, so that they count in its skew. Table 17 gives the trees.
+Each fast clock enters at its pin, meets a port buffer and passes the gate
+and mux of its on-chip clock controller (Section 2.3). Below the mux a
+designed trunk carries it to taps placed among the sinks, and the tree
+builder adds only the leaves under each tap. clk_cfg passes u_cfg_clk_mux
+in place of a controller and keeps the tree builder's tree. The controller
+cells and u_cfg_clk_mux are held beside their pins at their placed size,
+because the tree builder would otherwise pull them into the middle of the
+domain and put a long wire ahead of the gate (runs/clock_tree_first.rst,
+Section 2). The counters and synchronizers of each controller are sinks of
+the same tree, so that they count in its skew. Table 17 gives the trees.
 
 .. list-table:: Table 17. Clock trees
    :header-rows: 1
@@ -1082,35 +1083,42 @@ tree, so that they count in its skew. Table 17 gives the trees.
      - Pin
      - Port buffer
      - Controller
-     - Root and trunk
-     - Leaves
+     - Trunk
+     - Taps and leaves
      - Sinks
    * - clk_core
      - west edge, mid-height
      - buf_16
      - u_occ_core, dlclkp_4 and mux2_8
-     - root buffer at the west end of the channel, and a designed trunk along the channel on met3 and met4 at double width and double spacing
-     - buf_8, up to 32 sinks within 150 um
-     - 2,886
+     - three branches along the channel, each a clkinv_16 root beside the mux and a clkinv_16 at the branch's near end
+     - 22 buf_16 taps over strips of at most 160 um, leaves of buf_4 to buf_8
+     - 2,937
    * - clk_smp
      - south edge, x 3,189.20 um
      - buf_16
      - u_occ_smp, dlclkp_4 and mux2_8
-     - root buffer at the south edge, driving the first branch net directly
-     - buf_8 and buf_16, up to 32 sinks within 150 um
+     - three branches as on clk_core over the sample region, and the coefficient gate u_canc.u_coef_gate beside the mux with a buf_16 root
+     - 24 taps over groups of 300 by 300 um, 3 taps under the coefficient gate, leaves of buf_4 to buf_8
      - 2,777
    * - clk_cfg
      - west edge
      - clkbuf_16
      - u_cfg_clk_mux, mux2_4
-     - tree in the west column
-     - clkbuf cells, up to 32 sinks within 150 um
+     - none
+     - tree builder's tree in the west column
      - 458
 
-The sink counts are those of runs/clock_tree_second.rst, including the
-controllers and the SRAM clock pins. The port buffer of each clock is the
-root buffer that the tree builder puts on the port net, because sign-off
-asks for a buffer at each port that switches.
+Each trunk stage drives long wires, so the trunk switches them with
+inverters, and a pair of them keeps the polarity. Each branch has a root
+inverter of its own, because a root shared by three branches drove 2.2 mm
+of wire and left the far branch just over the 0.5 ns slew limit at ss
+(runs/route_second.rst). The trunk nets run at normal width and double
+spacing, which keeps them on met3 and met4 (runs/clock_tree_third.rst).
+The only functional clock gate, u_canc.u_coef_gate, stands beside the
+clk_smp mux and drives a trunk of its own with one stage fewer than the
+mux trunk, so that its 384 registers arrive with the others
+(runs/clock_tree_fourth.rst). The sink counts include the controllers and
+the SRAM clock pins.
 
 13.2 Insertion
 --------------
@@ -1123,166 +1131,121 @@ the whole path, so the tree as built may take at most
 
   clk_core: 3.5 / 1.05 = 3.333 ns      clk_smp: 3.0 / 1.05 = 2.857 ns
 
-The trees of runs/clock_tree_second.rst take 3.400 ns and 2.817 ns as
-built, 3.570 ns and 2.958 ns with the derate. clk_core thus exceeds its cap
-by 0.070 ns, while clk_smp meets its cap by 0.042 ns. That run compared the
-as-built figures with the caps.
-
-At ss a clock buffer spends most of its delay in its own two stages, 0.40
-to 0.52 ns for a clkbuf_16 at the loads of these trees and about 0.05 ns
-less for a buf cell of the same drive, while the wires add little
-(runs/clock_tree_second.rst, Section 2). The insertion is therefore set by
-the number of stages. The clk_core tree of that run has six buffer levels
-below the mux, because the tree builder balances it around a point near the
-middle of the domain, so that even a sink near the root sees a path out and
-back. clk_core is given a designed trunk instead, from the root at the
-west end of the channel, with two strong trunk stages on a wide, spaced
-route, and only the branches and leaves are left to the tree builder.
-Tables 18 and 19 give the budget of each stage as built and the cumulative
-arrival with the derate. Each budget rests on the stage delay of the first
-routed tree (runs/clock_tree_second.rst, Table 1), with buf cells in place
-of the clkbuf cells.
+At ss a clock buffer spends most of its delay in its own stages, 0.40 to
+0.52 ns for a buf_16 or clkbuf_16 at the loads of these trees, while the
+wires add little, so the insertion is set by the number of stages. The
+first routed trees had six buffer levels below the clk_core mux, because
+the tree builder balanced the domain around one point near the middle of
+the channel, and clk_core took 3.570 ns with the derate
+(runs/clock_tree_second.rst). The trunks leave four stages below each mux.
+Tables 18 and 19 give the budget of each stage and the stages of the latest
+sink of the final trees at ss as built. The latest clk_core sink is the
+clock pin of an SRAM on the falling edge, which the mux2_8 passes slowest.
 
 .. list-table:: Table 18. clk_core insertion budget at ss
    :header-rows: 1
 
    * - Stage
      - Cell
-     - First routed tree
      - Budget
      - Cumulative, derated
      - Measured
-   * - port buffer
+   * - pin and port buffer
      - buf_16
-     - 0.215 ns (clkbuf_16)
-     - 0.20 ns
-     - 0.21 ns
-     - to be filled from run X
+     - 0.30 ns
+     - 0.32 ns
+     - 0.274 ns
    * - controller gate
      - dlclkp_4
-     - 0.290 ns
      - 0.30 ns
-     - 0.53 ns
-     - to be filled from run X
-   * - controller mux
+     - 0.63 ns
+     - 0.294 ns
+   * - controller mux, falling edge
      - mux2_8
-     - 0.382 ns (mux2_4)
-     - 0.35 ns
-     - 0.89 ns
-     - to be filled from run X
-   * - root buffer
-     - buf_16
-     - 0.480 ns
-     - 0.45 ns
-     - 1.37 ns
-     - to be filled from run X
-   * - first trunk stage
-     - buf_16
-     - 0.516 ns (first branch)
-     - 0.45 ns
+     - 0.75 ns
+     - 1.42 ns
+     - 0.741 ns
+   * - trunk root
+     - clkinv_16
+     - 0.40 ns
      - 1.84 ns
-     - to be filled from run X
-   * - second trunk stage
-     - buf_16
-     - 0.414 ns (second branch)
+     - 0.325 ns
+   * - trunk branch
+     - clkinv_16
      - 0.45 ns
      - 2.31 ns
-     - to be filled from run X
-   * - branch
+     - 0.396 ns
+   * - tap
      - buf_16
-     - 0.397 and 0.441 ns (third and fourth branch)
-     - 0.40 ns
-     - 2.73 ns
-     - to be filled from run X
-   * - leaf
-     - buf_8
-     - 0.443 ns (clkbuf_8)
      - 0.45 ns
-     - 3.20 ns
-     - to be filled from run X
-   * - wires and sink pin
-     -
-     - 0.087 ns
-     - 0.15 ns
-     - 3.36 ns
-     - to be filled from run X
+     - 2.78 ns
+     - 0.422 ns
+   * - leaf and wire to the sink
+     - buf_4
+     - 0.35 ns
+     - 3.15 ns
+     - 0.305 ns
    * - total
      -
-     - 3.665 ns
-     - 3.20 ns
-     - 3.36 ns against 3.5 ns
-     - to be filled from run X
+     - 3.00 ns
+     - 3.15 ns against 3.5 ns
+     - 2.757 ns, 2.896 ns derated
 
 .. list-table:: Table 19. clk_smp insertion budget at ss
    :header-rows: 1
 
    * - Stage
      - Cell
-     - First routed tree
      - Budget
      - Cumulative, derated
      - Measured
-   * - port buffer
+   * - pin and port buffer
      - buf_16
-     - 0.215 ns (clkbuf_16)
-     - 0.20 ns
-     - 0.21 ns
-     - to be filled from run X
+     - 0.25 ns
+     - 0.26 ns
+     - 0.245 ns
    * - controller gate
      - dlclkp_4
-     - 0.289 ns
-     - 0.30 ns
-     - 0.53 ns
-     - to be filled from run X
+     - 0.31 ns
+     - 0.59 ns
+     - 0.305 ns
    * - controller mux
      - mux2_8
-     - 0.303 ns (mux2_4)
-     - 0.30 ns
-     - 0.84 ns
-     - to be filled from run X
-   * - root buffer
-     - buf_16
-     - 0.313 ns, driving one buffer 534 um away
+     - 0.55 ns
+     - 1.16 ns
+     - 0.529 ns
+   * - coefficient gate
+     - sdlclkp_4
      - 0.45 ns
-     - 1.31 ns
-     - to be filled from run X
-   * - first branch
+     - 1.64 ns
+     - 0.435 ns
+   * - trunk root of the gate
      - buf_16
-     - 0.521 ns (second branch)
-     - 0.50 ns
-     - 1.84 ns
-     - to be filled from run X
-   * - second branch
-     - buf_16
-     - 0.534 ns (third branch)
-     - 0.50 ns
-     - 2.36 ns
-     - to be filled from run X
-   * - leaf
-     - buf_16
-     - 0.431 ns (clkbuf_16)
      - 0.40 ns
-     - 2.78 ns
-     - to be filled from run X
-   * - wires and sink pin
-     -
-     - 0.087 ns
-     - 0.15 ns
+     - 2.06 ns
+     - 0.378 ns
+   * - tap
+     - buf_16
+     - 0.48 ns
+     - 2.56 ns
+     - 0.478 ns
+   * - leaf and wire to the sink
+     - buf_8
+     - 0.36 ns
      - 2.94 ns
-     - to be filled from run X
+     - 0.355 ns
    * - total
      -
-     - 3.082 ns
      - 2.80 ns
      - 2.94 ns against 3.0 ns
-     - to be filled from run X
+     - 2.725 ns, 2.861 ns derated
 
-The clk_core budget has eight stages from the pin against nine in the tree
-of runs/clock_tree_second.rst, and keeps 0.14 ns of its cap in reserve. The
-clk_smp budget follows the present tree, whose root buffer already drives
-the first branch net, and keeps 0.06 ns in reserve. The present clk_smp
-tree, at 2.958 ns with the derate, uses 0.018 ns of that reserve. clk_cfg
-and scan_clk have no insertion cap.
+The latest clk_smp sink is a coefficient register behind the gate. The
+ungated registers take the mux trunk, a clkinv_16 root and branch in place
+of the gate and its root, and arrive by 2.55 ns. The clk_core budget keeps
+0.35 ns of its cap in reserve and the clk_smp budget 0.06 ns. clk_cfg and
+scan_clk have no insertion cap. The measured figures come from the layout
+of runs/route_second.rst, which the sign-off run of the release repeats.
 
 13.3 Skew and slew
 ------------------
@@ -1296,60 +1259,56 @@ estimate of the tree and the routed extraction, which was 0.10 to 0.12 ns
 and output margins of Section 14.
 
 The clock slew at the clock pins of the registers and SRAMs is at most
-150 ps at the typical corner. The present trees show a worst clock pin slew
-of 0.229 ns at ss (runs/clock_tree_second.rst) and of 145 ps at the typical
-corner (runs/signoff_first.rst), a ratio of 1.58, so the budget corresponds
-to about 0.24 ns at ss. Inside the tree the branch buffers may see up to
-0.40 ns at ss where the root buffer drives the first branch net directly.
+150 ps at the typical corner, which corresponds to about 0.24 ns at ss.
+Inside the trunks the inverters may see up to 0.5 ns at ss, the limit of
+every pin.
 
-Table 20 sets the budgets against the present trees and leaves room for the
-trees of the designed trunk. The derated insertion of the present trees is
-the as-built figure times 1.05.
+Table 20 sets the budgets against the first routed trees and the final
+trees. The derated figures carry the 5% late derate on every cell and
+wire.
 
 .. list-table:: Table 20. Clock figures
    :header-rows: 1
 
    * - Figure
      - Budget
-     - Present trees
-     - Run
-     - Final trees
-   * - clk_core insertion, ss, derated
-     - 3.5 ns
-     - 3.570 ns (3.400 ns as built)
-     - runs/clock_tree_second.rst
-     - to be filled from run X
-   * - clk_smp insertion, ss, derated
-     - 3.0 ns
-     - 2.958 ns (2.817 ns as built)
-     - runs/clock_tree_second.rst
-     - to be filled from run X
-   * - clk_core skew
+     - First routed trees
+     - Final trees, as built
+     - Final trees, derated
+   * - clk_core insertion, ss
+     - 3.5 ns derated
+     - 3.400 ns
+     - 2.758 ns
+     - 2.896 ns
+   * - clk_smp insertion, ss
+     - 3.0 ns derated
+     - 2.817 ns
+     - 2.725 ns
+     - 2.861 ns
+   * - clk_core skew, ss
      - 0.6 ns
      - 0.327 ns
-     - runs/clock_tree_second.rst
-     - to be filled from run X
-   * - clk_smp skew
+     - 0.386 ns
+     - 0.405 ns
+   * - clk_smp skew, ss
      - 0.6 ns
      - 0.447 ns
-     - runs/clock_tree_second.rst
-     - to be filled from run X
-   * - clk_cfg skew
+     - 0.490 ns
+     - 0.515 ns
+   * - clk_cfg skew, ss
      - 0.6 ns
      - 0.040 ns
-     - runs/clock_tree_second.rst
-     - to be filled from run X
+     - 0.082 ns
+     - 0.086 ns
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps
-     - runs/signoff_first.rst
-     - to be filled from run X
+     - 146 ps
+     -
 
-Sign-off reports a worst domain skew of 0.332 ns on the same layout
-(runs/signoff_first.rst). The project's clock check also counts the SRAM
-clock pins at the falling edge and the controllers, and the larger clk_smp
-skew lies between the delay RAM and the counters
-(runs/clock_tree_second.rst, Section 4).
+The first routed trees are those of runs/clock_tree_second.rst. The final
+figures come from the project's clock check and the sign-off's clocks
+check on the layout of runs/route_second.rst.
 
 13.4 scan_clk
 -------------
@@ -1359,8 +1318,11 @@ the functional trees below them. Its leg from the west edge to the clk_smp
 mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
 clk_cfg muxes bring the three domains within 0.15 ns of each other at the
 tree stage, so that the paths between domains meet hold in shift mode. The
-routed trees deliver scan_clk between 4.949 and 5.438 ns at ss, with a skew
-of at most 0.371 ns in a domain (runs/clock_tree_second.rst).
+routed trees deliver scan_clk between 4.613 and 5.267 ns at ss as built,
+with a skew of at most 0.490 ns in a domain (runs/route_second.rst). The
+scan_clk leg and its delay cells are held through the tree stage, because
+setup repair once removed five of them and put scan_clk on the clk_core
+registers 2.7 ns ahead of the clk_smp ones (runs/clock_tree_third.rst).
 
 14 Port budgets
 ===============
