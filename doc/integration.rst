@@ -47,23 +47,27 @@ and mux.
                                                                                       u_cfg_clk_mux
    ========  =========  ===============================  ===========================  =============  =========
 
-The skew within each domain, SRAM clock pins included, is at most 0.6 ns.
-Table 2 gives the clock arrival at the registers of the present routed
-design in func mode, from the pin to the earliest and the latest sink.
+The skew within each domain, SRAM clock pins included, is at most 0.6 ns,
+and the insertion caps hold at ss with a 5% late derate on every cell and
+wire. Table 2 gives the clock arrival at the sinks of the present routed
+design in func mode, from the pin to the earliest and the latest sink, as
+built and with the derate (runs/route_second.rst).
 
 .. table:: Table 2. Clock arrival in the routed design
 
-   ========  ==================  ==================  =======
-   Clock     ss, 1.60 V, 100 C   ff, 1.95 V, -40 C   Skew
-   ========  ==================  ==================  =======
-   clk_core  3.07 to 3.40 ns     1.14 to 1.25 ns     0.33 ns
-   clk_smp   2.59 to 2.82 ns     0.92 to 1.02 ns     0.45 ns
-   clk_cfg   1.87 to 1.90 ns     0.67 to 0.69 ns     0.04 ns
-   ========  ==================  ==================  =======
+   ========  ==================  ================  ==================  ===================
+   Clock     ss, as built        ss latest,        ff, 1.95 V, -40 C   Skew at ss, as
+                                 derated                               built and derated
+   ========  ==================  ================  ==================  ===================
+   clk_core  2.25 to 2.76 ns     2.90 ns           0.82 to 1.01 ns     0.39 and 0.41 ns
+   clk_smp   2.24 to 2.73 ns     2.86 ns           0.82 to 0.96 ns     0.49 and 0.52 ns
+   clk_cfg   2.03 to 2.11 ns     2.21 ns           0.73 to 0.78 ns     0.08 and 0.09 ns
+   ========  ==================  ================  ==================  ===================
 
 The latest arrival at ss lies within the insertion caps of Table 1, and
 the mean arrival that the chip must match for the output budgets of
-Section 5 lies within these ranges.
+Section 5 lies within these ranges (clk_core 2.41 ns, clk_smp 2.52 ns and
+clk_cfg 2.09 ns at ss, as the sign-off's clocks check reads them).
 
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
