@@ -84,6 +84,7 @@
       "+test=ring +seed=1",
       "+test=raster +seed=1",
       "+test=tdd +seed=1",
+      "+test=tdd_changes +seed=1",
       "+test=lags +seed=1",
       "+test=search +seed=1",
       "+test=swap +seed=1",

@@ -197,22 +197,34 @@ module tsunami_lct_tb;
     end
   end
 
+  // the tester gives clk_cfg no pulse in shift and capture
+  bit cfg_clock_held = 1'b0;
+
   initial begin : cfg_clock
     wait (clocks_ready);
     #(cfg_phase);
     forever begin
-      clk_cfg = 1'b1;
+      clk_cfg = !cfg_clock_held;
       #(PERIOD_CFG_NS / 2.0);
       clk_cfg = 1'b0;
       #(PERIOD_CFG_NS / 2.0);
     end
   end
 
-  // scan_clk runs at its shift rate but reaches no register in func mode
+  // scan_clk runs at its shift rate in the runs of resets and crossings,
+  // where it must reach no register in func mode. It costs simulation
+  // time in every run, so the others hold it low, and the process sleeps
+  // on an event rather than a wait, which would be evaluated at every
+  // step. In test mode the patterns drive it.
+  bit   scan_clock_free = 1'b1;
+  event scan_clock_start;
+
   initial begin : scan_clock
     wait (clocks_ready);
     #(scan_phase);
     forever begin
+      if (!scan_clock_free)
+        @(scan_clock_start);
       scan_clk = 1'b1;
       #(PERIOD_SCAN_NS / 2.0);
       scan_clk = 1'b0;
@@ -406,6 +418,7 @@ module tsunami_lct_tb;
   // Every cycle that carries no sample gets random data, which the
   // block must ignore.
   bit      stream_on = 1'b0;
+  bit      test_phase = 1'b0;
   int      stream_first_edge = 0;
   bit      stream_gap_next = 1'b0;
   bit      drive_valid[256];
@@ -427,6 +440,14 @@ module tsunami_lct_tb;
     int v_cp_q;
     edge_next = smp_edge + 1;
     slot = edge_next & 255;
+    if (test_phase) begin
+      smp_valid = 1'b1;
+      rx_i = 12'(rng.next());
+      rx_q = 12'(rng.next());
+      cp_i = 12'(rng.next());
+      cp_q = 12'(rng.next());
+      return;
+    end
     sample_cycle = stream_on && edge_next >= stream_first_edge &&
                    ((edge_next - stream_first_edge) % 2 == 0);
     take = 1'b0;
@@ -514,48 +535,50 @@ module tsunami_lct_tb;
     int slot;
     int value_i;
     int value_q;
-    e_edge = smp_edge;
-    value_i = int'($signed(res_i));
-    value_q = int'($signed(res_q));
+    if (!test_phase) begin
+      e_edge = smp_edge;
+      value_i = int'($signed(res_i));
+      value_q = int'($signed(res_q));
 
-    if (smp_reset_seen && $isunknown(res_valid))
-      fail("res_valid unknown after rst_smp_n");
-    if (res_valid === 1'b1 && $isunknown({res_i, res_q}))
-      fail("res_i or res_q unknown with res_valid");
+      if (smp_reset_seen && $isunknown(res_valid))
+        fail("res_valid unknown after rst_smp_n");
+      if (res_valid === 1'b1 && $isunknown({res_i, res_q}))
+        fail("res_i or res_q unknown with res_valid");
 
-    // outputs before the first reset are not judged
-    if (!smp_reset_seen) begin
-    end else if (!rst_smp_n || smp_reset_edges < 3) begin
-      if (res_valid !== 1'b0 && smp_reset_seen && $realtime > smp_assert_time)
-        fail($sformatf("res_valid high while clk_smp domain is in reset (%0d edges after release)",
-                       smp_reset_edges));
-    end else if (!smp_started) begin
-      if (res_valid === 1'b1)
-        start_residues(e_edge, value_i, value_q);
-    end else begin
-      in_edge = e_edge - residue_lag;
-      slot = in_edge & 255;
-      if ((in_edge & 1) == residue_parity) begin
-        sample_number++;
-        if (res_valid !== drive_valid[slot])
-          fail($sformatf("res_valid %0b for sample %0d, smp_valid was %0b", res_valid,
-                         sample_number, drive_valid[slot]));
-        queue_residue(sample_number, drive_valid[slot], slot, value_i, value_q);
-        if (res_valid === 1'b1) begin
-          residues_seen++;
-          segment_residues++;
-          last_residue_time = $realtime;
-          case_residue_check(value_i, value_q);
-        end
+      // outputs before the first reset are not judged
+      if (!smp_reset_seen) begin
+      end else if (!rst_smp_n || smp_reset_edges < 3) begin
+        if (res_valid !== 1'b0 && smp_reset_seen && $realtime > smp_assert_time)
+          fail($sformatf("res_valid high while clk_smp domain is in reset (%0d edges after release)",
+                         smp_reset_edges));
+      end else if (!smp_started) begin
+        if (res_valid === 1'b1)
+          start_residues(e_edge, value_i, value_q);
       end else begin
-        if (res_valid !== 1'b0)
-          fail("res_valid in two consecutive cycles");
-        if (value_i != last_res_i || value_q != last_res_q)
-          fail("res_i or res_q changed one cycle after res_valid");
+        in_edge = e_edge - residue_lag;
+        slot = in_edge & 255;
+        if ((in_edge & 1) == residue_parity) begin
+          sample_number++;
+          if (res_valid !== drive_valid[slot])
+            fail($sformatf("res_valid %0b for sample %0d, smp_valid was %0b", res_valid,
+                           sample_number, drive_valid[slot]));
+          queue_residue(sample_number, drive_valid[slot], slot, value_i, value_q);
+          if (res_valid === 1'b1) begin
+            residues_seen++;
+            segment_residues++;
+            last_residue_time = $realtime;
+            case_residue_check(value_i, value_q);
+          end
+        end else begin
+          if (res_valid !== 1'b0)
+            fail("res_valid in two consecutive cycles");
+          if (value_i != last_res_i || value_q != last_res_q)
+            fail("res_i or res_q changed one cycle after res_valid");
+        end
       end
+      last_res_i = value_i;
+      last_res_q = value_q;
     end
-    last_res_i = value_i;
-    last_res_q = value_q;
   end
 
   // First residue after rst_smp_n. The coefficients start at zero,
@@ -657,6 +680,7 @@ module tsunami_lct_tb;
                              config_sent_value[j]);
     decimator.restart(start.freq_k, start.quant_shift);
     history_count = 0;
+    replay_sample = -1;
     history_known_until = HISTORY_MAX;
     if (start.freq_k != staged.freq_k || start.quant_shift != staged.quant_shift)
       history_known_until = 0;
@@ -787,7 +811,8 @@ module tsunami_lct_tb;
   int         core_offset_high = 0;
   realtime    core_hold_until = 0.0;
   realtime    core_ignore_until = 0.0;
-  int         mixed_allowance = 0;
+  realtime    nid2_old_until = 0.0;
+  realtime    nid2_new_from = 0.0;
 
   // search
   bit      search_on = 1'b0;
@@ -847,6 +872,77 @@ module tsunami_lct_tb;
   event_matcher ssb_events;
   event_matcher loop_events;
 
+  // T counts a history sample 300 to 350 ns after the pins take its last
+  // input sample, through the decimator, the FIFO and its synchronizer.
+  localparam realtime TIMER_LAG_LOW_NS   = 300.0;
+  localparam realtime TIMER_LAG_HIGH_NS  = 350.0;
+  localparam int      ROUND_CYCLES       = 18;
+  localparam realtime TDD_JUDGE_DELAY_NS = 5000.0;
+  localparam int      RISES_KEPT         = 8192;
+
+  localparam int TDD_LOCK     = 0;
+  localparam int TDD_ACTIVATE = 1;
+  localparam int TDD_SETTING  = 2;
+  localparam int TDD_MOVE     = 3;
+  localparam int TDD_STOP     = 4;
+  localparam int TDD_TRUST    = 5;
+
+  // request is the clk_cfg edge that raises the request of a ring
+  // update, or 0 when only the window from earliest to latest is known
+  typedef struct {
+    int      kind;
+    realtime earliest;
+    realtime latest;
+    realtime request;
+    int      value;
+    int      frame_offset;
+    int      period;
+    int      dl_len;
+  } tdd_record;
+
+  // what the estimator model did, in time order
+  tdd_record tdd_timeline[$];
+
+  // clk_core rising edges, and the edge X from which the rounds start
+  int      core_rise = 0;
+  realtime core_rise_time[RISES_KEPT];
+  int      restart_rise = -1;
+  int      round_origin = -1;
+
+  // outputs of every clk_core cycle, judged once the bench history has their T
+  realtime tdd_seen_time[$];
+  int      tdd_seen_rise[$];
+  bit      tdd_seen_dl[$];
+  bit      tdd_seen_lock[$];
+  int      judged_rise = -1;
+  bit      judged_dl = 1'b0;
+  bit      judged_lock = 1'b0;
+
+  // the timeline replayed up to the start of the round being judged;
+  // T = base + frame_offset + written
+  bit      replay_locked = 1'b0;
+  bit      replay_trusted = 1'b1;
+  int      replay_active = 0;
+  int      activation_low = 0;
+  int      activation_high = 0;
+  int      guard_until = -1;
+  int      replay_base = 0;
+  int      replay_frame_offset = 0;
+  int      replay_period = 7680;
+  int      replay_dl_len = 0;
+  bit      replay_pending = 1'b0;
+  int      pending_frame_offset = 0;
+  int      pending_period = 0;
+  int      pending_dl_len = 0;
+  int      pending_low = 0;
+  int      pending_high = 0;
+  bit      pending_seen = 1'b0;
+  int      replay_sample = -1;
+  int      tdd_cycles_judged = 0;
+  int      tdd_settings_seen = 0;
+  int      tdd_activations_seen = 0;
+  int      tdd_stray_values = 0;
+
   // frame timer: T = offset + samples written
   bit      tdd_locked = 1'b0;
   bit      tdd_enabled = 1'b0;
@@ -855,51 +951,31 @@ module tsunami_lct_tb;
   bit      tdd_enable_pending = 1'b0;
   int      tdd_offset = 0;
   realtime tdd_stable_from = 0.0;
-  realtime tdd_off_time = 0.0;
   int      tdd_checked = 0;
   int      tdd_edges = 0;
   int      slot_edges = 0;
-  real     tdd_latency_low = 1.0e9;
-  real     tdd_latency_high = -1.0e9;
 
-  event_matcher tdd_events;
   event_matcher slot_events;
-  bit           tdd_phase_level = 1'b0;
-  bit           tdd_out_level = 1'b0;
 
   // Outputs go inactive at a lock loss or a reset of the core.
   function automatic void tdd_stop(realtime at, bit optional);
-    if (tdd_out_level)
-      tdd_events.predict_within(at, 0, optional || !tdd_enabled, tdd_events.early, tdd_events.late,
-                                1'b0);
-    tdd_out_level = 1'b0;
+    tdd_record_add(TDD_STOP, at - period_core_ns, at + 4.0 * period_core_ns);
     tdd_locked = 1'b0;
     tdd_enabled = 1'b0;
     tdd_enable_pending = 1'b0;
   endfunction
 
-  // TDD outputs from the frame timer once history sample m is written
+  // Slot starts from the frame timer once history sample m is written.
+  // sts_tdd_dl is judged in every cycle instead (tdd_judge).
   function automatic void tdd_predict(int m);
     int written;
     int frame_time;
-    bit level;
     bit optional;
-    ring_config active;
     if (!tdd_locked || !(tdd_enabled || tdd_enable_pending))
       return;
     written = m - core_offset + 1;
-    active = (core_change_open && history_time[m] >= core_change_earliest) ? core_next_config : core_config;
     frame_time = ((tdd_offset + written) % FRAME + FRAME) % FRAME;
-    level = (active.tdd_period > 0) && ((frame_time % active.tdd_period) < active.tdd_dl_len);
     optional = !tdd_enabled || history_time[m] < tdd_stable_from;
-    if (level != tdd_phase_level || (!optional && level != tdd_out_level)) begin
-      tdd_events.predict(history_time[m], level, optional);
-      tdd_phase_level = level;
-      if (!optional)
-        tdd_out_level = level;
-      else if (level)
-        tdd_out_level = 1'b1;
-    end
     if (frame_time % 1920 == 0)
       slot_events.predict(history_time[m], 1, optional);
     tdd_checked++;
@@ -926,8 +1002,17 @@ module tsunami_lct_tb;
     return ((value % period) + period) % period;
   endfunction
 
+  int previous_pss_p = -1;
+  int previous_pss_mag = 0;
+
   // One PSS output at p, already checked, taken at time 'at'.
   function automatic void estimator_step(int p, int mag, realtime at);
+    estimator_take(p, mag, at);
+    previous_pss_p = p;
+    previous_pss_mag = mag;
+  endfunction
+
+  function automatic void estimator_take(int p, int mag, realtime at);
     int position;
     int period;
     period = core_config.ssb_period;
@@ -955,6 +1040,16 @@ module tsunami_lct_tb;
           miss_count = 0;
           window_best = -1;
           estimator_changed = at;
+          // a candidate at position 0 or 1 has its first window begin with
+          // the last outputs of this span
+          if (last_hit_p + period - 2 <= p - 1 && previous_pss_p == p - 1) begin
+            window_best = previous_pss_mag;
+            window_best_p = p - 1;
+          end
+          if (last_hit_p + period - 2 <= p && mag > window_best) begin
+            window_best = mag;
+            window_best_p = p;
+          end
           if (hit_count >= core_config.lock_hits())
             lock_on(span_best_p, at);
         end
@@ -991,6 +1086,8 @@ module tsunami_lct_tb;
           lock_on(window_best_p, at);
       end else begin
         tdd_offset = tdd_offset - delta;
+        if (delta != 0)
+          tdd_record_add(TDD_MOVE, at, at + 4.0 * period_core_ns, -delta);
         confirm(window_best_p, at);
       end
     end else begin
@@ -1025,10 +1122,15 @@ module tsunami_lct_tb;
     lock_events.predict(at, 1);
     // T loaded so that the SSB lies at frame_offset
     tdd_offset = core_config.frame_offset - h;
+    tdd_record_add(TDD_LOCK, at - period_core_ns, at + 4.0 * period_core_ns, -h, core_config);
+    // an update sent just before the model saw the lock may or may not count
+    if (config_sent_time.size() > 0 && config_sent_time[$] > at - 3000.0)
+      tdd_record_add(TDD_TRUST, at, at, 0);
+    else
+      tdd_record_add(TDD_TRUST, at, at, 1);
     tdd_locked = 1'b1;
     tdd_enabled = 1'b0;
     tdd_enable_pending = 1'b0;
-    tdd_phase_level = 1'b0;
     confirm(h, at);
   endfunction
 
@@ -1056,6 +1158,9 @@ module tsunami_lct_tb;
   bit      last_event = 1'b0;
   bit      last_loop_valid = 1'b0;
   int      last_loop_delay_seen = 0;
+  logic [13:0] last_corr_mag = '0;
+  logic        last_corr_xcorr = 1'b0;
+  logic [19:0] last_ssb_pos = '0;
   bit      last_dl = 1'b0;
   bit      last_switch = 1'b0;
   bit      last_slot = 1'b0;
@@ -1066,93 +1171,121 @@ module tsunami_lct_tb;
   bit      dl_change_value[$];
   realtime slot_start_time[$];
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     core_reset_edges = rst_core_n ? core_reset_edges + 1 : 0;
+    core_rise++;
+    core_rise_time[core_rise % RISES_KEPT] = $realtime;
+  end
 
   always @(negedge clk_core) begin : status_monitor
     logic [47:0] all_status;
     core_edge++;
-    all_status = {sts_ssb_lock, sts_ssb_event, sts_ssb_pos, sts_loop_valid, sts_loop_delay,
-                  sts_tdd_dl, sts_tdd_switch, sts_slot_start, sts_corr_valid, sts_corr_xcorr};
-    if (core_reset_seen && $isunknown(all_status))
-      fail($sformatf("status output unknown after rst_core_n: %b", all_status));
-    // the history word that a pause loses is never written, and reads
-    // of it are unknown in four states
-    if (core_reset_seen && sts_corr_valid === 1'b1 && $isunknown(sts_corr_mag) && !after_core_pause())
-      fail("sts_corr_mag unknown with sts_corr_valid");
+    if (!test_phase) begin
+      all_status = {sts_ssb_lock, sts_ssb_event, sts_ssb_pos, sts_loop_valid, sts_loop_delay,
+                    sts_tdd_dl, sts_tdd_switch, sts_slot_start, sts_corr_valid, sts_corr_xcorr};
+      if (core_reset_seen && $isunknown(all_status))
+        fail($sformatf("status output unknown after rst_core_n: %b", all_status));
+      // the history word that a pause loses is never written, and reads
+      // of it are unknown in four states
+      if (core_reset_seen && sts_corr_valid === 1'b1 && $isunknown(sts_corr_mag) && !after_core_pause())
+        fail("sts_corr_mag unknown with sts_corr_valid");
 
-    if (!rst_core_n || (core_held && $realtime > core_hold_until)) begin
-      if (core_reset_seen && ({all_status, sts_corr_mag} !== '0) && !rst_core_n &&
-          $realtime > core_assert_time)
-        fail($sformatf("status outputs not at reset value while rst_core_n is low: %b", all_status));
-      if (core_reset_seen && core_held && rst_core_n && ({all_status, sts_corr_mag} !== '0))
-        fail("status outputs not at 0 while rst_smp_n holds the core datapath");
-    end
+      if (!rst_core_n || (core_held && $realtime > core_hold_until)) begin
+        if (core_reset_seen && ({all_status, sts_corr_mag} !== '0) && !rst_core_n &&
+            $realtime > core_assert_time)
+          fail($sformatf("status outputs not at reset value while rst_core_n is low: %b", all_status));
+        if (core_reset_seen && core_held && rst_core_n && ({all_status, sts_corr_mag} !== '0))
+          fail("status outputs not at 0 while rst_smp_n holds the core datapath");
+      end
 
-    // pulses
-    if (core_reset_seen) begin
-      if (sts_ssb_event === 1'b1 && last_event)
-        fail("sts_ssb_event high for two cycles");
-      if (sts_tdd_switch === 1'b1 && last_switch)
-        fail("sts_tdd_switch high for two cycles");
-      if (sts_slot_start === 1'b1 && last_slot)
-        fail("sts_slot_start high for two cycles");
-      // Every change pulses, the fall at a lost lock too, but not a fall
-      // to the reset values at a reset, a restart or a stop of the search.
-      if (sts_tdd_switch === 1'b1 && sts_tdd_dl === last_dl)
-        fail($sformatf("sts_tdd_switch without a change of sts_tdd_dl (%0b)", last_dl));
-      if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && last_lock && rst_core_n && !core_held &&
-          $realtime > core_ignore_until && !(core_change_open && !core_next_config.search_en))
-        fail($sformatf("sts_tdd_dl goes %0b to %0b while locked without sts_tdd_switch", last_dl,
-                       sts_tdd_dl));
-    end
+      // pulses, and the values that hold between them unless a clear
+      // takes every status output to 0
+      if (core_reset_seen) begin
+        if (sts_ssb_event === 1'b1 && last_event)
+          fail("sts_ssb_event high for two cycles");
+        if (sts_corr_valid !== 1'b1 && {sts_corr_xcorr, sts_corr_mag} !== {last_corr_xcorr, last_corr_mag} &&
+            {sts_corr_xcorr, sts_corr_mag} !== '0)
+          fail($sformatf("sts_corr_mag or sts_corr_xcorr changes to %0d, %0b without sts_corr_valid",
+                         sts_corr_mag, sts_corr_xcorr));
+        if (sts_ssb_event !== 1'b1 && sts_ssb_pos !== last_ssb_pos && (sts_ssb_pos !== '0 || sts_ssb_lock !== 1'b0))
+          fail($sformatf("sts_ssb_pos changes to %0d without sts_ssb_event", sts_ssb_pos));
+        if (sts_tdd_switch === 1'b1 && last_switch)
+          fail("sts_tdd_switch high for two cycles");
+        if (sts_slot_start === 1'b1 && last_slot)
+          fail("sts_slot_start high for two cycles");
+        // Every change pulses, the fall at a lost lock too, but not a fall
+        // to the reset values at a reset, a restart or a stop of the search.
+        if (sts_tdd_switch === 1'b1 && sts_tdd_dl === last_dl)
+          fail($sformatf("sts_tdd_switch without a change of sts_tdd_dl (%0b)", last_dl));
+        if (sts_tdd_switch !== 1'b1 && sts_tdd_dl !== last_dl && last_lock && rst_core_n && !core_held &&
+            $realtime > core_ignore_until && !(core_change_open && !core_next_config.search_en))
+          fail($sformatf("sts_tdd_dl goes %0b to %0b while locked without sts_tdd_switch", last_dl,
+                         sts_tdd_dl));
+      end
 
-    if (core_reset_seen && rst_core_n && core_reset_edges >= 3) begin
-      if (sts_ssb_lock !== last_lock)
-        lock_events.observe($realtime, sts_ssb_lock);
-      if (sts_ssb_event === 1'b1) begin
-        ssb_events.observe($realtime, sts_ssb_pos);
-        case_confirm_check(int'(sts_ssb_pos));
-      end
-      if (sts_loop_valid !== last_loop_valid || (sts_loop_valid && sts_loop_delay != last_loop_delay_seen))
-        loop_events.observe($realtime, sts_loop_valid ? longint'(sts_loop_delay) : -1);
-      if (sts_tdd_dl !== last_dl) begin
-        tdd_change(sts_tdd_dl);
-        tdd_events.observe($realtime, sts_tdd_dl);
-        tdd_edges++;
-      end
-      if (sts_slot_start === 1'b1) begin
-        slot_events.observe($realtime, 1);
-        slot_edges++;
-      end
-      if (sts_corr_valid === 1'b1) begin
-        if (sts_corr_xcorr === 1'b0) begin
-          if ($realtime - last_pss_time < 16.0 * period_core_ns - 1.0)
-            fail("two PSS outputs less than one slot apart");
-          last_pss_time = $realtime;
-        end else begin
-          if ($realtime - last_xcorr_time < 16.0 * period_core_ns - 1.0)
-            fail("two cross-correlation outputs less than one slot apart");
-          last_xcorr_time = $realtime;
+      if (core_reset_seen && rst_core_n && core_reset_edges >= 3) begin
+        if (sts_ssb_lock !== last_lock)
+          lock_events.observe($realtime, sts_ssb_lock);
+        if (sts_ssb_event === 1'b1) begin
+          ssb_events.observe($realtime, sts_ssb_pos);
+          case_confirm_check(int'(sts_ssb_pos));
         end
-        corr_time.push_back($realtime);
-        corr_xcorr.push_back(sts_corr_xcorr);
-        corr_mag.push_back(int'(sts_corr_mag));
-      end
-    end else if (core_reset_seen && rst_core_n && sts_corr_valid === 1'b1)
-      fail("sts_corr_valid before the clk_core domain left reset");
+        if (sts_loop_valid !== last_loop_valid || (sts_loop_valid && sts_loop_delay != last_loop_delay_seen))
+          loop_events.observe($realtime, sts_loop_valid ? longint'(sts_loop_delay) : -1);
+        if (!core_held && (sts_ssb_lock === 1'b1 || sts_tdd_dl === 1'b1 || last_lock)) begin
+          tdd_seen_time.push_back($realtime);
+          tdd_seen_rise.push_back(core_rise);
+          tdd_seen_dl.push_back(sts_tdd_dl === 1'b1);
+          tdd_seen_lock.push_back(sts_ssb_lock === 1'b1);
+        end
+        if (sts_tdd_dl !== last_dl) begin
+          tdd_change(sts_tdd_dl);
+          tdd_edges++;
+        end
+        if (sts_slot_start === 1'b1) begin
+          slot_events.observe($realtime, 1);
+          slot_edges++;
+        end
+        if (sts_corr_valid === 1'b1) begin
+          if (sts_corr_xcorr === 1'b0) begin
+            if ($realtime - last_pss_time < 16.0 * period_core_ns - 1.0)
+              fail("two PSS outputs less than one slot apart");
+            last_pss_time = $realtime;
+            // PSS outputs rise at the edges X + 16m + 1, and X lies within
+            // a few edges of the restart
+            if (round_origin < 0 && restart_rise >= 0)
+              round_origin = restart_rise + 1 + ((core_rise - restart_rise - 2) % 16 + 16) % 16;
+            else if (round_origin >= 0 && (core_rise - 1 - round_origin) % 16 != 0)
+              fail($sformatf("PSS output at edge %0d after the restart, not 1 after a slot start",
+                             core_rise - round_origin));
+          end else begin
+            if ($realtime - last_xcorr_time < 16.0 * period_core_ns - 1.0)
+              fail("two cross-correlation outputs less than one slot apart");
+            last_xcorr_time = $realtime;
+          end
+          corr_time.push_back($realtime);
+          corr_xcorr.push_back(sts_corr_xcorr);
+          corr_mag.push_back(int'(sts_corr_mag));
+        end
+      end else if (core_reset_seen && rst_core_n && sts_corr_valid === 1'b1)
+        fail("sts_corr_valid before the clk_core domain left reset");
 
-    last_lock = (sts_ssb_lock === 1'b1);
-    last_event = (sts_ssb_event === 1'b1);
-    last_loop_valid = (sts_loop_valid === 1'b1);
-    last_loop_delay_seen = int'(sts_loop_delay);
-    last_switch = (sts_tdd_switch === 1'b1);
-    last_slot = (sts_slot_start === 1'b1);
-    last_dl = (sts_tdd_dl === 1'b1);
+      last_lock = (sts_ssb_lock === 1'b1);
+      last_event = (sts_ssb_event === 1'b1);
+      last_loop_valid = (sts_loop_valid === 1'b1);
+      last_loop_delay_seen = int'(sts_loop_delay);
+      last_corr_mag = sts_corr_mag;
+      last_corr_xcorr = sts_corr_xcorr;
+      last_ssb_pos = sts_ssb_pos;
+      last_switch = (sts_tdd_switch === 1'b1);
+      last_slot = (sts_slot_start === 1'b1);
+      last_dl = (sts_tdd_dl === 1'b1);
 
-    if (core_change_open && $realtime > core_change_latest)
-      settle_core_change();
-    check_correlations();
+      if (core_change_open && $realtime > core_change_latest)
+        settle_core_change();
+      check_correlations();
+      tdd_judge_ready();
+    end
   end
 
   // The downlink state reaches the canceller through a synchronizer,
@@ -1161,6 +1294,264 @@ module tsunami_lct_tb;
     canceller.add_gate($realtime - 100.0, $realtime + 150.0, value);
     dl_change_time.push_back($realtime);
     dl_change_value.push_back(value);
+  endfunction
+
+  // ===========================================================
+  // TDD outputs in every cycle
+  // ===========================================================
+
+  function automatic void tdd_record_add(int kind, realtime earliest, realtime latest, int value = 0,
+                                         ring_config setting = null, realtime request = 0.0);
+    tdd_record r;
+    int at;
+    r.kind = kind;
+    r.earliest = earliest;
+    r.latest = latest;
+    r.request = request;
+    r.value = value;
+    r.frame_offset = (setting != null) ? setting.frame_offset % FRAME : 0;
+    r.period = (setting != null) ? setting.tdd_period : 0;
+    r.dl_len = (setting != null) ? setting.tdd_dl_len : 0;
+    at = tdd_timeline.size();
+    while (at > 0 && tdd_timeline[at - 1].earliest > earliest)
+      at--;
+    tdd_timeline.insert(at, r);
+  endfunction
+
+  // the n-th rising edge of clk_core after a time that has passed
+  function automatic int rise_after(realtime at, int n);
+    int e;
+    e = core_rise + 1;
+    while (e > 1 && e > core_rise - RISES_KEPT + 2 && core_rise_time[(e - 1) % RISES_KEPT] > at)
+      e--;
+    return e + n - 1;
+  endfunction
+
+  // first round that starts at edge 'e' or later
+  function automatic int round_from(int e);
+    return round_origin + ROUND_CYCLES * ((e - round_origin + ROUND_CYCLES - 1) / ROUND_CYCLES);
+  endfunction
+
+  // An update reaches clk_core at the edge E that copies it, the 2nd to
+  // 4th edge after its request, and its pattern and frame offset come
+  // into use at E + 3, or E + 4 behind a confirmed SSB.
+  function automatic void use_edges(tdd_record r, output int low, output int high);
+    if (r.request > 0.0) begin
+      low = rise_after(r.request, 2) + 3;
+      high = rise_after(r.request, 4) + 4;
+    end else begin
+      low = rise_after(r.earliest, 1) + 3;
+      high = rise_after(r.latest, 1) + 4;
+    end
+  endfunction
+
+  function automatic void replay_settle();
+    if (!replay_pending)
+      return;
+    replay_frame_offset = pending_frame_offset;
+    replay_period = pending_period;
+    replay_dl_len = pending_dl_len;
+    replay_pending = 1'b0;
+    tdd_settings_seen++;
+  endfunction
+
+  function automatic void replay_guard(realtime latest);
+    int e;
+    e = rise_after(latest, 1) + 1;
+    if (e > guard_until)
+      guard_until = e;
+  endfunction
+
+  function automatic void replay_until(int start, realtime start_time);
+    while (tdd_timeline.size() > 0 && tdd_timeline[0].earliest <= start_time) begin
+      tdd_record r;
+      int low;
+      int high;
+      r = tdd_timeline.pop_front();
+      case (r.kind)
+        TDD_LOCK: begin
+          replay_settle();
+          replay_locked = 1'b1;
+          replay_active = 0;
+          replay_base = r.value;
+          replay_frame_offset = r.frame_offset;
+          replay_guard(r.latest);
+        end
+        TDD_ACTIVATE:
+          if (replay_locked && replay_active == 0) begin
+            use_edges(r, low, high);
+            activation_low = round_from(low + 1);
+            activation_high = round_from(high + 1);
+            replay_active = 1;
+          end
+        TDD_SETTING: begin
+          replay_settle();
+          if (r.frame_offset != replay_frame_offset || r.period != replay_period ||
+              r.dl_len != replay_dl_len) begin
+            replay_pending = 1'b1;
+            pending_frame_offset = r.frame_offset;
+            pending_period = r.period;
+            pending_dl_len = r.dl_len;
+            use_edges(r, pending_low, pending_high);
+            pending_seen = 1'b0;
+          end
+        end
+        TDD_MOVE: begin
+          replay_base += r.value;
+          replay_guard(r.latest);
+        end
+        TDD_STOP: begin
+          replay_locked = 1'b0;
+          replay_active = 0;
+          replay_guard(r.latest);
+        end
+        default: begin
+          replay_trusted = (r.value != 0);
+          replay_guard(r.latest);
+        end
+      endcase
+    end
+    if (replay_pending && start - 1 >= pending_high)
+      replay_settle();
+    if (replay_active == 1 && start >= activation_high) begin
+      replay_active = 2;
+      tdd_activations_seen++;
+    end
+  endfunction
+
+  // history samples that T may have counted in the cycle before a round start
+  function automatic bit round_samples(realtime start_time, output int low, output int high);
+    low = 0;
+    high = 0;
+    if (history_count == 0 || history_time[history_count - 1] < start_time - TIMER_LAG_LOW_NS)
+      return 1'b0;
+    while (replay_sample + 1 < history_count &&
+           history_time[replay_sample + 1] < start_time - TIMER_LAG_HIGH_NS)
+      replay_sample++;
+    low = replay_sample;
+    high = low;
+    while (high + 1 < history_count && history_time[high + 1] < start_time - TIMER_LAG_LOW_NS)
+      high++;
+    return 1'b1;
+  endfunction
+
+  function automatic int frame_time_of(int frame_offset, int m);
+    return ((replay_base + frame_offset + m - core_offset + 1) % FRAME + FRAME) % FRAME;
+  endfunction
+
+  // which levels a setting gives over the samples
+  function automatic void tdd_levels(int frame_offset, int period, int dl_len, int low, int high,
+                                     output bit can_low, output bit can_high);
+    can_low = 1'b0;
+    can_high = 1'b0;
+    for (int m = low; m <= high; m++) begin
+      int t;
+      t = frame_time_of(frame_offset, m);
+      if (period > 0 && (t % period) < dl_len)
+        can_high = 1'b1;
+      else
+        can_low = 1'b1;
+    end
+  endfunction
+
+  function automatic string tdd_setting_text(int frame_offset, int period, int dl_len, int low, int high);
+    return $sformatf("%0d of %0d at T %0d to %0d", dl_len, period, frame_time_of(frame_offset, low),
+                     frame_time_of(frame_offset, high));
+  endfunction
+
+  // The value seen after edge e comes from the round that ended at the
+  // last round end, and that round took T and the pattern in the cycle
+  // before its start.
+  function automatic void tdd_judge(realtime t, int e, bit dl, bit lock);
+    int start;
+    realtime start_time;
+    int low;
+    int high;
+    bit old_low;
+    bit old_high;
+    bit new_low;
+    bit new_high;
+    bit ok;
+
+    if (dl && !lock)
+      fail($sformatf("sts_tdd_dl high at %0.1f ns while sts_ssb_lock is low", t));
+    if (round_origin >= 0 && judged_rise == e - 1 && judged_lock && lock && dl != judged_dl &&
+        (e - round_origin) % ROUND_CYCLES != 0)
+      fail($sformatf("sts_tdd_dl changes at %0.1f ns, %0d edges after a round end", t,
+                     ((e - round_origin) % ROUND_CYCLES + ROUND_CYCLES) % ROUND_CYCLES));
+    judged_rise = e;
+    judged_dl = dl;
+    judged_lock = lock;
+    if (round_origin < 0 || e < round_origin + 2 * ROUND_CYCLES)
+      return;
+
+    start = round_origin + ROUND_CYCLES * ((e - round_origin) / ROUND_CYCLES) - ROUND_CYCLES;
+    start_time = core_rise_time[start % RISES_KEPT];
+    replay_until(start, start_time);
+    if (!lock || !replay_locked || !replay_trusted || start <= guard_until)
+      return;
+    if (replay_active == 0 || (replay_active == 1 && start < activation_low)) begin
+      if (dl)
+        fail($sformatf("sts_tdd_dl 1 at %0.1f ns from a round that starts before the TDD outputs are active", t));
+      return;
+    end
+    if (!round_samples(start_time, low, high))
+      return;
+    tdd_cycles_judged++;
+
+    old_low = 1'b0;
+    old_high = 1'b0;
+    if (!replay_pending || (start - 1 < pending_high && !pending_seen))
+      tdd_levels(replay_frame_offset, replay_period, replay_dl_len, low, high, old_low, old_high);
+    new_low = 1'b0;
+    new_high = 1'b0;
+    if (replay_pending && start - 1 >= pending_low)
+      tdd_levels(pending_frame_offset, pending_period, pending_dl_len, low, high, new_low, new_high);
+    // the activating round may still be inactive
+    if (replay_active == 1)
+      old_low = 1'b1;
+
+    ok = dl ? (old_high || new_high) : (old_low || new_low);
+    if (!ok) begin
+      string old_text;
+      string new_text;
+      old_text = tdd_setting_text(replay_frame_offset, replay_period, replay_dl_len, low, high);
+      if (replay_pending && (pending_seen || start - 1 >= pending_high))
+        old_text = {old_text, ", no longer in use"};
+      new_text = "none";
+      if (replay_pending)
+        new_text = tdd_setting_text(pending_frame_offset, pending_period, pending_dl_len, low, high);
+      if (replay_pending && start - 1 < pending_low)
+        new_text = {new_text, ", not yet in use"};
+      tdd_stray_values++;
+      if (tdd_stray_values <= 4)
+        fail($sformatf("sts_tdd_dl %0b at %0.1f ns from the round that starts at %0.1f ns follows neither the old setting (%s) nor the new one (%s)",
+                       dl, t, start_time, old_text, new_text));
+    end else if (replay_pending && (dl ? (new_high && !old_high) : (new_low && !old_low)))
+      pending_seen = 1'b1;
+  endfunction
+
+  function automatic void tdd_judge_ready();
+    while (tdd_seen_time.size() > 0 && tdd_seen_time[0] < $realtime - TDD_JUDGE_DELAY_NS) begin
+      tdd_judge(tdd_seen_time[0], tdd_seen_rise[0], tdd_seen_dl[0], tdd_seen_lock[0]);
+      void'(tdd_seen_time.pop_front());
+      void'(tdd_seen_rise.pop_front());
+      void'(tdd_seen_dl.pop_front());
+      void'(tdd_seen_lock.pop_front());
+    end
+  endfunction
+
+  // Cycles not yet judged at a reset or a restart are dropped, since the
+  // bench history that gives their T starts again.
+  function automatic void tdd_judge_drop();
+    tdd_seen_time.delete();
+    tdd_seen_rise.delete();
+    tdd_seen_dl.delete();
+    tdd_seen_lock.delete();
+    replay_sample = -1;
+    judged_rise = -1;
+    round_origin = -1;
+    restart_rise = -1;
   endfunction
 
   // ===========================================================
@@ -1219,17 +1610,16 @@ module tsunami_lct_tb;
       end
       if (!history_ready(m + 4 * (search_next >> 2) - search_next + 131))
         return 0;
+      // one reference for a whole window, the new one from a window that
+      // may follow the update and surely from one that must, never back
+      if (search_nid2 != search_nid2_next && at > nid2_new_from)
+        search_nid2 = search_nid2_next;
       expected = pss_magnitude(search_nid2, m);
-      if (expected != mag && search_nid2_next != search_nid2) begin
+      if (expected != mag && search_nid2_next != search_nid2 && at >= nid2_old_until) begin
         expected_next = pss_magnitude(search_nid2_next, m);
         if (expected_next == mag)
           search_nid2 = search_nid2_next;
         expected = expected_next;
-      end
-      // a window that the change of reference meets in its middle
-      if (expected != mag && mixed_allowance > 0 && core_change_open && at >= core_change_earliest) begin
-        mixed_allowance--;
-        expected = mag;
       end
       if (expected != mag && near_core_pause(m)) begin
         pause_windows++;
@@ -1468,7 +1858,7 @@ module tsunami_lct_tb;
     canceller.add_config(now - PERIOD_CFG_NS, now + SETTLE_NS, value);
     if (value.freq_k != decimator.freq_k || value.quant_shift != decimator.quant_shift)
       history_known_until = history_count;
-    core_change(now - PERIOD_CFG_NS, now + SETTLE_NS, value);
+    core_change(now - PERIOD_CFG_NS, now + SETTLE_NS, value, 1'b0, now + 1.5 * PERIOD_CFG_NS);
   endfunction
 
   task automatic serve_ring_write(input ring_config value, output bit [127:0] previous);
@@ -1578,31 +1968,45 @@ module tsunami_lct_tb;
   // Core configuration changes
   // ===========================================================
 
+  // An update of the ring raises its request to clk_core at the clk_cfg
+  // edge 'request', when known. The bench model takes it at 'latest'.
   function automatic void core_change(realtime earliest, realtime latest, ring_config value,
-                                      bit reload = 1'b0);
+                                      bit reload = 1'b0, realtime request = 0.0);
     if (core_change_open)
       settle_core_change();
+    tdd_record_add(TDD_SETTING, earliest, latest, 0, value, request);
     core_next_config = value.copy();
     core_change_earliest = earliest;
     core_change_latest = latest;
     core_change_open = 1'b1;
     search_nid2_next = value.nid2_reference();
-    mixed_allowance = (search_nid2_next != core_config.nid2_reference()) ? 1 : 0;
+    // A window takes pss_nid2 14 cycles before its output, so an update
+    // that reaches clk_core at edge E acts on the outputs from edge E + 15.
+    // E is one of the 4 edges after the request, and a reload lands
+    // anywhere in its window.
+    if (request > 0.0) begin
+      nid2_old_until = request + 15.5 * period_core_ns;
+      nid2_new_from = request + 19.5 * period_core_ns;
+    end else begin
+      nid2_old_until = earliest;
+      nid2_new_from = latest + 19.5 * period_core_ns;
+    end
     if (value.frame_offset != core_config.frame_offset && tdd_locked)
       tdd_offset += value.frame_offset - core_config.frame_offset;
     if (tdd_locked && !tdd_enabled && !tdd_enable_pending) begin
+      tdd_record_add(TDD_ACTIVATE, earliest, latest, 0, null, request);
       tdd_enable_pending = 1'b1;
       tdd_enable_earliest = earliest;
       tdd_enable_latest = latest;
-      if (tdd_phase_level)
-        tdd_events.predict(earliest, 1, 1'b1);
     end
     if (value.frame_offset != core_config.frame_offset || value.tdd_period != core_config.tdd_period ||
         value.tdd_dl_len != core_config.tdd_dl_len)
       tdd_stable_from = latest;
     if (value.ssb_period != core_config.ssb_period || value.pss_threshold != core_config.pss_threshold ||
-        value.lock_count != core_config.lock_count || value.miss_limit != core_config.miss_limit)
+        value.lock_count != core_config.lock_count || value.miss_limit != core_config.miss_limit) begin
       search_estimator_trusted = 1'b0;
+      tdd_record_add(TDD_TRUST, earliest, latest, 0);
+    end
     if (value.search_en && !core_config.search_en && !core_held && rst_core_n && !reload) begin
       // the rise lands somewhere in the window
       search_words_low = (history_count - core_offset) / 4 - 2;
@@ -1620,14 +2024,13 @@ module tsunami_lct_tb;
       search_rise_pending = 1'b1;
     end
     if (!value.search_en && core_config.search_en) begin
+      tdd_record_add(TDD_STOP, earliest, latest + 4.0 * period_core_ns);
       search_stop_latest = latest;
       lock_events.predict_within(latest, 0, 1'b1, latest - earliest + 4.0 * period_core_ns,
                                  120.0 * period_core_ns);
       if (last_loop_valid_predicted)
         loop_events.predict_within(latest, -1, 1'b1, latest - earliest + 4.0 * period_core_ns,
                                    120.0 * period_core_ns);
-      if (tdd_out_level)
-        tdd_events.predict_within(latest, 0, 1'b1, latest - earliest + 100.0, 4000.0);
     end
   endfunction
 
@@ -1674,6 +2077,8 @@ module tsunami_lct_tb;
 
   task automatic serve_release_smp_reset();
     rst_smp_n = 1'b1;
+    if (rst_core_n)
+      restart_rise = core_rise;
     smp_release_time = $realtime;
     smp_release_edge = smp_edge;
     core_held = 1'b0;
@@ -1689,6 +2094,8 @@ module tsunami_lct_tb;
 
   task automatic serve_release_core_reset();
     rst_core_n = 1'b1;
+    if (rst_smp_n)
+      restart_rise = core_rise;
     // the core takes the FIFO's next word as sample 0
     core_offset_known = 1'b0;
     core_offset_low = history_count + pending_time.size() / 8 - 2;
@@ -1719,6 +2126,7 @@ module tsunami_lct_tb;
   // bench can still check are checked.
   function automatic void core_stop(bit from_smp);
     drain_residues();
+    tdd_judge_drop();
     corr_time.delete();
     corr_xcorr.delete();
     corr_mag.delete();
@@ -1770,9 +2178,203 @@ module tsunami_lct_tb;
     search_on = core_config.search_en || (core_change_open && core_next_config.search_en);
     search_aligned = 1'b0;
     search_estimator_trusted = 1'b1;
+    tdd_record_add(TDD_TRUST, $realtime, $realtime, 1);
     estimator_reset();
     search_starts++;
   endfunction
+
+  // ===========================================================
+  // Test mode
+  // ===========================================================
+
+  // Domain cycles are the functional edges in func mode, the scan_clk
+  // edges in shift, and in capture the 3rd and 4th edges of the selected
+  // domain's clock after scan_en falls. The search and the residues step
+  // with them, so PSS outputs stay a multiple of a slot apart and
+  // residues two domain cycles apart.
+  int test_core_cycles = 0;
+  int test_smp_cycles = 0;
+  int test_core_capture = 0;
+  int test_smp_capture = 0;
+  bit test_capture_open = 1'b0;
+  int test_last_pss = -1;
+  int test_pss_outputs = 0;
+  int test_last_residue = -1;
+  int test_residues = 0;
+  int test_intervals = 0;
+
+  task automatic test_sample_core();
+    #(2.0);
+    if (sts_corr_valid === 1'b1 && sts_corr_xcorr === 1'b0) begin
+      if (test_last_pss >= 0 && (test_core_cycles - test_last_pss) % 16 != 0)
+        fail($sformatf("PSS outputs %0d clk_core domain cycles apart in a test pattern set, not a multiple of the slot",
+                       test_core_cycles - test_last_pss));
+      else if (test_last_pss >= 0)
+        test_intervals++;
+      test_last_pss = test_core_cycles;
+      test_pss_outputs++;
+    end
+  endtask
+
+  task automatic test_sample_smp();
+    #(2.0);
+    if (res_valid === 1'b1) begin
+      if (test_last_residue >= 0 && test_smp_cycles - test_last_residue != 2)
+        fail($sformatf("residues %0d clk_smp domain cycles apart in a test pattern set, expected 2",
+                       test_smp_cycles - test_last_residue));
+      test_last_residue = test_smp_cycles;
+      test_residues++;
+    end
+  endtask
+
+  // These wake on the clocks only in the test phase, which an event
+  // starts. A wait on test_phase would cost time in every run.
+  event test_start;
+
+  always begin : test_core_edges
+    bit counted;
+    @(test_start);
+    while (test_phase) begin
+      @(posedge clk_core);
+      if (!test_phase)
+        break;
+      counted = !test_mode;
+      if (test_mode && test_capture_open) begin
+        test_core_capture++;
+        counted = (test_dom_sel == 2'b01) && (test_core_capture == 3 || test_core_capture == 4);
+      end
+      if (counted) begin
+        test_core_cycles++;
+        test_sample_core();
+      end
+    end
+  end
+
+  always begin : test_smp_edges
+    bit counted;
+    @(test_start);
+    while (test_phase) begin
+      @(posedge clk_smp);
+      if (!test_phase)
+        break;
+      counted = !test_mode;
+      if (test_mode && test_capture_open) begin
+        test_smp_capture++;
+        counted = (test_dom_sel == 2'b10) && (test_smp_capture == 3 || test_smp_capture == 4);
+      end
+      if (counted) begin
+        test_smp_cycles++;
+        test_sample_smp();
+      end
+    end
+  end
+
+  // Mode pins change 1 ns after a falling edge of clk_core, away from
+  // any clk_smp edge.
+  task automatic test_at_core_low();
+    realtime into;
+    forever begin
+      @(negedge clk_core);
+      #(1.0);
+      into = $realtime - edge_time[smp_edge & 255];
+      if (into > 1.5 && into < PERIOD_SMP_NS - 1.5)
+        break;
+    end
+  endtask
+
+  task automatic test_shift(input int pulses);
+    test_at_core_low();
+    scan_en = 1'b1;
+    #(PERIOD_SMP_NS + 4.0);
+    // every scan flop of both domains takes each shift pulse
+    repeat (pulses) begin
+      scan_clk = 1'b1;
+      test_core_cycles++;
+      test_smp_cycles++;
+      fork
+        test_sample_core();
+        test_sample_smp();
+      join
+      #(PERIOD_SCAN_NS / 2.0 - 2.0);
+      scan_clk = 1'b0;
+      #(PERIOD_SCAN_NS / 2.0);
+    end
+    #(PERIOD_SMP_NS + 4.0);
+  endtask
+
+  task automatic test_capture(input bit [1:0] domain);
+    test_dom_sel = domain;
+    test_at_core_low();
+    test_core_capture = 0;
+    test_smp_capture = 0;
+    test_capture_open = 1'b1;
+    scan_en = 1'b0;
+    repeat (12)
+      @(posedge clk_smp);
+    test_at_core_low();
+    test_capture_open = 1'b0;
+  endtask
+
+  // one pattern set from func mode back to func mode, with outputs on
+  // both sides of it
+  task automatic test_patterns(input bit [1:0] domain[], input int pulses[]);
+    int pss_before;
+    pss_before = test_pss_outputs;
+    test_dom_sel = 2'b00;
+    test_at_core_low();
+    test_mode = 1'b1;
+    foreach (domain[j]) begin
+      test_shift(pulses[j]);
+      test_capture(domain[j]);
+    end
+    test_shift(pulses[domain.size()]);
+    test_dom_sel = 2'b00;
+    test_at_core_low();
+    scan_en = 1'b0;
+    #(PERIOD_SMP_NS + 4.0);
+    test_at_core_low();
+    test_mode = 1'b0;
+    wait_core_cycles(8 * 16);
+    if (test_pss_outputs < pss_before + 2)
+      fail("no PSS output after a test pattern set");
+  endtask
+
+  // The tester stops clk_cfg and drives scan_clk itself. The block is
+  // restarted from its resets afterwards, since the patterns leave the
+  // bench models behind.
+  task automatic run_test_mode(input ring_config value);
+    realtime limit;
+    drain_residues();
+    wait_smp_cycles(4);
+    cfg_clock_held = 1'b1;
+    scan_clock_free = 1'b0;
+    scan_clk = 1'b0;
+    test_phase = 1'b1;
+    -> test_start;
+    limit = $realtime + 20000.0;
+    while (test_pss_outputs < 4 && $realtime < limit)
+      wait_core_cycles(16);
+    if (test_pss_outputs < 4)
+      fail("no PSS outputs before the test patterns");
+
+    test_patterns('{2'b01}, '{5, 0});
+    test_patterns('{2'b10}, '{3, 0});
+    test_patterns('{2'b00}, '{7, 0});
+    test_patterns('{2'b11}, '{6, 0});
+    test_patterns('{2'b01, 2'b01, 2'b10}, '{4, 9, 2, 1});
+    test_patterns('{2'b01}, '{0, 0});
+    wait_core_cycles(4 * 16);
+    if (test_intervals < 20 || test_residues < 200)
+      fail($sformatf("test mode: only %0d PSS intervals and %0d residues", test_intervals, test_residues));
+    note($sformatf("test mode: %0d PSS intervals and %0d residues in domain cycles", test_intervals,
+                   test_residues));
+
+    test_phase = 1'b0;
+    scan_clock_free = 1'b1;
+    -> scan_clock_start;
+    cfg_clock_held = 1'b0;
+    power_up(value);
+  endtask
 
   // ===========================================================
   // Model cases
@@ -2106,9 +2708,6 @@ module tsunami_lct_tb;
       fail(message);
       note(loop_events.listing());
     end
-    message = tdd_events.check($realtime - 5000.0);
-    if (message != "")
-      fail(message);
     message = slot_events.check($realtime - 5000.0);
     if (message != "")
       fail(message);
@@ -2120,13 +2719,6 @@ module tsunami_lct_tb;
       fail($sformatf("sts_slot_start follows its history sample from %0.1f to %0.1f ns after the sample pins, more than 6 cycles apart",
                      slot_events.lag_low, slot_events.lag_high));
     end
-    if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns) begin
-      note(tdd_events.listing());
-      note(tdd_events.lag_text);
-    end
-    if (tdd_events.lag_high - tdd_events.lag_low > 42.0 * period_core_ns)
-      fail($sformatf("sts_tdd_dl follows the frame timer from %0.1f to %0.1f ns after the sample pins, more than 40 cycles apart",
-                     tdd_events.lag_low, tdd_events.lag_high));
     if (!stopped_early) begin
       if (canceller.checked < 1000)
         fail($sformatf("only %0d residues checked", canceller.checked));
@@ -2135,6 +2727,8 @@ module tsunami_lct_tb;
       if (status_checks == 0 && test_name inside {"workload", "resets", "ring"})
         fail("no status snapshot checked");
     end
+    note($sformatf("TDD outputs judged in %0d clk_core cycles, %0d activations and %0d settings taken over",
+                   tdd_cycles_judged, tdd_activations_seen, tdd_settings_seen));
     note($sformatf("%0d residues, %0d PSS and %0d cross-correlation outputs checked, %0d locks, %0d confirmed SSBs",
                    canceller.checked, pss_checked, xcorr_checked, locks_seen, confirmed_seen));
     if (error_count == 0)
@@ -2307,6 +2901,115 @@ module tsunami_lct_tb;
     wait_ns(40000.0);
   endtask
 
+  // T that the bench model gives history sample m
+  function automatic int model_frame_time(int m);
+    return ((tdd_offset + m - core_offset + 1) % FRAME + FRAME) % FRAME;
+  endfunction
+
+  // An update reaches clk_core about 230 ns after the clk_cfg edge that
+  // takes cfg_update, and T follows the sample pins by about 325 ns, so
+  // the edge is placed 95 ns after the pins of the sample that brings T
+  // to the chosen phase.
+  task automatic update_at_phase(input ring_config value, input int period, input int target);
+    bit [127:0] previous;
+    int last;
+    int m;
+    realtime edge_time;
+    staged = value.copy();
+    ring_exchange(value.pack(), previous);
+    last = history_count - 1;
+    m = last + int'(($realtime + 400.0 - history_time[last]) / WORD_NS) + 1;
+    while (model_frame_time(m) % period != target)
+      m++;
+    edge_time = history_time[last] + real'(m - last) * WORD_NS + 95.0;
+    while ($realtime + 1.5 * PERIOD_CFG_NS < edge_time - 0.5 * PERIOD_CFG_NS)
+      @(negedge clk_cfg);
+    ring_update();
+  endtask
+
+  // PSS outputs rise at the edges X + 16m + 1. The update is aimed so
+  // that its request edge, 2 clk_cfg cycles after cfg_update, lies 2.5
+  // cycles before the edge of the chosen slot cycle, which puts the edge
+  // that takes it near that cycle.
+  task automatic update_at_slot_phase(input ring_config value, input int slot_phase);
+    bit [127:0] previous;
+    realtime slot_zero;
+    real cycles;
+    staged = value.copy();
+    ring_exchange(value.pack(), previous);
+    if (last_pss_time < 0.0)
+      fail("no PSS output to align a pss_nid2 update to");
+    slot_zero = last_pss_time - core_high - period_core_ns;
+    forever begin
+      @(negedge clk_cfg);
+      cycles = ($realtime + 1.5 * PERIOD_CFG_NS + 2.0 * PERIOD_CFG_NS + 2.5 * period_core_ns - slot_zero) /
+               period_core_ns;
+      if (int'($floor(cycles)) % 16 == slot_phase)
+        break;
+    end
+    ring_update();
+  endtask
+
+  // moved between two bursts, away from any window
+  task automatic move_ssb(input int delta);
+    while ((source_index / 8) % source_period < source_ssb_offset[0] + 300 ||
+           (source_index / 8) % source_period > source_ssb_offset[0] + 600)
+      wait_ns(1000.0);
+    source_ssb_offset[0] += delta;
+  endtask
+
+  // tdd_period, tdd_dl_len, frame_offset and both pattern fields changed
+  // in downlink, in uplink and around both switch points
+  task automatic run_tdd_changes();
+    ring_config value;
+    ring_config next;
+    int phases[8];
+    // an SSB early in the period locks at the first window after the first span
+    base_scene();
+    source_ssb_offset[0] = 4;
+    value = base_config();
+    value.tdd_period = 32;
+    value.tdd_dl_len = 16;
+    power_up(value);
+    wait_lock(900000.0);
+    wait_ns(10000.0);
+    value.frame_offset = 500;
+    write_config(value);
+    wait_ns(20000.0);
+
+    for (int target = 0; target < 8; target++)
+      for (int kind = 0; kind < 5; kind++) begin
+        int period;
+        int length;
+        // the SSB moves a sample later and back, so that confirmed SSBs
+        // move T while the patterns change
+        if (kind == 0 && (target == 2 || target == 6))
+          move_ssb((target == 2) ? 1 : -1);
+        next = value.copy();
+        case (kind)
+          0: next.tdd_period = 40;
+          1: next.tdd_dl_len = 24;
+          2: next.frame_offset = value.frame_offset + 37;
+          3: begin
+            next.tdd_period = 64;
+            next.tdd_dl_len = 48;
+          end
+          default: begin
+            next.tdd_period = 32;
+            next.tdd_dl_len = 16;
+          end
+        endcase
+        period = value.tdd_period;
+        length = value.tdd_dl_len;
+        phases = '{3 * length / 4, length - 1, length, length + 1, (length + period) / 2, period - 1, 0, 1};
+        phase($sformatf("TDD change %0d at T mod %0d = %0d: %s", kind, period, phases[target],
+                        next.describe()));
+        update_at_phase(next, period, phases[target]);
+        value = next;
+      end
+    wait_ns(10000.0);
+  endtask
+
   task automatic run_resets();
     ring_config value;
     ring_config other;
@@ -2379,6 +3082,10 @@ module tsunami_lct_tb;
     pulse_core_reset(400.0 + real'(rng.range(0, 800)));
     wait_ns(42000.0);
     check_status();
+
+    phase("test mode");
+    run_test_mode(value);
+    wait_ns(45000.0);
   endtask
 
   // rst_core_n released in each clk_smp cycle of the 16 that carry one
@@ -2464,6 +3171,14 @@ module tsunami_lct_tb;
       value.pss_nid2 = (j % 2) ? 2 : 1;
       write_config(value);
       wait_ns(15000.0);
+    end
+    check_status();
+
+    // pss_nid2 reaching clk_core in each cycle of the slot
+    phase("pss_nid2 at each slot phase");
+    for (int slot_phase = 0; slot_phase < 16; slot_phase++) begin
+      value.pss_nid2 = (value.pss_nid2 + 1) % 3;
+      update_at_slot_phase(value, slot_phase);
     end
     check_status();
 
@@ -2843,6 +3558,7 @@ module tsunami_lct_tb;
     void'($value$plusargs("period_ns=%f", period_core_ns));
     rng = new(seed);
     pss = new();
+    scan_clock_free = (test_name inside {"resets", "crossings"});
     canceller = new(PERIOD_SMP_NS);
     decimator = new();
     staged = new();
@@ -2852,7 +3568,6 @@ module tsunami_lct_tb;
     lock_events = new("sts_ssb_lock", 4.0 * period_core_ns, 120.0 * period_core_ns);
     ssb_events = new("sts_ssb_event", 4.0 * period_core_ns, 120.0 * period_core_ns);
     loop_events = new("sts_loop_delay", 4.0 * period_core_ns, 120.0 * period_core_ns);
-    tdd_events = new("sts_tdd_dl", 100.0, 4000.0);
     slot_events = new("sts_slot_start", 100.0, 4000.0);
     canceller_loops = {3};
     quiet_scene();
@@ -2886,6 +3601,8 @@ module tsunami_lct_tb;
       // the 2.5 ms pattern's fall, rise and fall are in the first 141,736 samples
       "tdd":
         run_case("tdd_short", 141736);
+      "tdd_changes":
+        run_tdd_changes();
       "tdd_full":
         run_case("tdd", 616000);
       "lags": begin
@@ -2894,8 +3611,10 @@ module tsunami_lct_tb;
       end
       "search":
         run_case("search", -1);
-      "swap":
+      "swap": begin
         run_case("swap", -1);
+        run_case("span_wrap", -1);
+      end
       "relock":
         run_case("relock", -1);
       "saturation": begin

@@ -282,6 +282,26 @@ def case_relock():
     }
 
 
+def case_span_wrap():
+    period = 1024
+    start = config(adapt_en=1, adapt_force=1, lms_mu=9, cp_delay=14, freq_k=0,
+                   quant_shift=14, search_en=1, pss_nid2=0, ssb_period=period,
+                   pss_threshold=400, lock_count=2, miss_limit=2)
+    donor_i, donor_q = st.qpsk(111, 8 * (2 * period + 400), 30)
+    # The strongest burst of the first span lies at its position 0, and the
+    # SSB that follows sits two samples before the next period, so the first
+    # window takes its hit from the last outputs of that span.
+    st.place_pss(donor_i, donor_q, 8 * period, 0, 260, 0)
+    st.place_pss(donor_i, donor_q, 8 * (2 * period - 2), 0, 200, 0)
+    return {
+        "about": "candidate at position 0, first window hit at position P - 2 of the same span",
+        "config": start,
+        "segments": [(repeater(donor_i, donor_q, loop_delay=8 * 33, cp_delay=14), 1)],
+        "expect": {"locks": [period - 2], "lag": 33, "candidates": [0]},
+        "actions": [],
+    }
+
+
 CASES = {
     "workload": case_workload,
     "raster": case_raster,
@@ -294,6 +314,7 @@ CASES = {
     "saturation": case_saturation,
     "no_force": case_no_force,
     "relock": case_relock,
+    "span_wrap": case_span_wrap,
 }
 
 
@@ -609,6 +630,10 @@ def check_expectations(name, spec, run):
     """Stop when a case no longer shows what it was built for."""
     expect = spec["expect"]
     period = spec["config"]["ssb_period"]
+    if "candidates" in expect:
+        candidates = [e.h % period for e in run["events"] if e.kind == "candidate"]
+        if candidates != expect["candidates"]:
+            raise ValueError(f"{name}: candidates at {candidates}, built for {expect['candidates']}")
     locks = [e.h % period for e in run["events"] if e.kind == "lock"]
     if locks != expect["locks"]:
         raise ValueError(f"{name}: locks at {locks}, built for {expect['locks']}")
