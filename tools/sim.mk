@@ -19,7 +19,7 @@ CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SIM_THREADS  ?= 2
 
 # run list, as the sign-off configuration lists it
-BENCH_RUNS   := workload resets crossings ring raster tdd lags search swap relock saturation
+BENCH_RUNS   := workload resets crossings ring raster tdd tdd_changes lags search swap relock saturation
 SEED         ?= 1
 PERIOD_NS    ?= 12.195
 
