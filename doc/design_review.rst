@@ -193,23 +193,23 @@ flow was run for the reading itself.
    * - C3
      - medium
      - the mutation bar held only with the test-mode bench, which a release run leaves out
-     - better tests on the main bench, survivors listed with their reasons
-     - mutants check with and without the extra bench
+     - better tests on the main bench (the controllers in test mode in run ``resets``, every TDD and correlation output held or checked in every cycle); 25 of 30 caught with and without the extra bench, the five survivors listed with the reason that no port shows them
+     - mutants check, open at 25 against 26
    * - C4
      - high
      - a TDD pattern change could give an sts_tdd_dl value of neither pattern and a stray sts_tdd_switch pulse, which turns the repeater the wrong way
      - each remainder round takes the frame timer and the pattern together, and an update's pattern comes into use with its frame offset (Section 7.5)
-     - run ``tdd``, every cycle checked across changes in downlink, uplink and at switch points
+     - runs ``tdd`` and ``tdd_changes``, every cycle checked across 40 changes in downlink, uplink and at switch points
    * - C5
      - medium
      - a pss_nid2 change inside a window gave one output that mixed two references
      - the reference is taken once a window (Section 6.3)
-     - run ``search``, a change in each slot phase
+     - run ``ring``, a change reaching clk_core in each of the 16 slot cycles
    * - C6
      - low
      - model and specification disagreed on the first window after a candidate at position 0 or 1
      - the window starts with the span's last outputs, judged again (Section 7.3), in model and specification
-     - model self-test and a generated case
+     - model self-test and the generated case ``span_wrap`` in run ``swap``
    * - C7
      - medium
      - the floorplan, grid, clock and port budgets were scattered over notes and run records
