@@ -492,28 +492,29 @@ under build/.
 
 The target views builds every view of Table 14 into build/final/ from the
 design after the ECO. The table gives the target of each view and the run
-that last built it. The views run is the one of the record First hand-off
-views of tsunami_lct, Section 1, which built every view of the table anew.
+that last built it. The release run is the ``make signoff`` of the record
+Sign-off of release 1.0, Section 1, which built every view of the table
+anew from a clean checkout.
 
 .. table:: Table 14. Hand-off views
 
-   ====================  =============================================  =======  =========
+   ====================  =============================================  =======  ===========
    View                  File in build/final/                           Target   Last run
-   ====================  =============================================  =======  =========
-   Layout                tsunami_lct.gds, with the cell and SRAM        gds      views run
+   ====================  =============================================  =======  ===========
+   Layout                tsunami_lct.gds, with the cell and SRAM        gds      release run
                          layouts
-   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views    views run
-   Abstract              tsunami_lct.lef                                lef      views run
-   Timing models, func   tsunami_lct_func_slow.lib,                     liberty  views run
+   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views    release run
+   Abstract              tsunami_lct.lef                                lef      release run
+   Timing models, func   tsunami_lct_func_slow.lib,                     liberty  release run
                          tsunami_lct_func_fast.lib
-   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty  views run
+   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty  release run
                          tsunami_lct_shift_fast.lib
-   Netlist with scan     tsunami_lct.v                                  netlist  views run
-   Chain map             tsunami_lct.chains                             chains   views run
-   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef     views run
-   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc      views run
+   Netlist with scan     tsunami_lct.v                                  netlist  release run
+   Chain map             tsunami_lct.chains                             chains   release run
+   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef     release run
+   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc      release run
                          with sdc/common.sdc and sdc/crossings.sdc
-   ====================  =============================================  =======  =========
+   ====================  =============================================  =======  ===========
 
 The slow files are at ss, 1.60 V, 100 C with maximum RC, and the fast files
 at ff, 1.95 V, -40 C with minimum RC.
