@@ -2202,9 +2202,12 @@ module tsunami_lct_tb;
   int test_last_residue = -1;
   int test_residues = 0;
   int test_intervals = 0;
+  bit chains_seen = 1'b0;
 
   task automatic test_sample_core();
     #(2.0);
+    if (chains_seen)
+      return;
     if (sts_corr_valid === 1'b1 && sts_corr_xcorr === 1'b0) begin
       if (test_last_pss >= 0 && (test_core_cycles - test_last_pss) % 16 != 0)
         fail($sformatf("PSS outputs %0d clk_core domain cycles apart in a test pattern set, not a multiple of the slot",
@@ -2218,6 +2221,8 @@ module tsunami_lct_tb;
 
   task automatic test_sample_smp();
     #(2.0);
+    if (chains_seen)
+      return;
     if (res_valid === 1'b1) begin
       if (test_last_residue >= 0 && test_smp_cycles - test_last_residue != 2)
         fail($sformatf("residues %0d clk_smp domain cycles apart in a test pattern set, expected 2",
@@ -2315,6 +2320,52 @@ module tsunami_lct_tb;
     test_capture_open = 1'b0;
   endtask
 
+  // scan_out is tied low in the RTL and ends the chains in the scan
+  // netlist. Ones and then zeros are shifted in for longer than the
+  // longest chain, so every scan_out follows them in the netlist and stays
+  // low in the RTL. Where the chains show, each shift pulse moves them, and
+  // the checks of the pattern sets, which take a shift pulse as a
+  // functional cycle, are left out.
+  localparam int FLUSH_PULSES = 1000;
+
+  task automatic test_flush();
+    bit [7:0] after_ones;
+    bit [7:0] after_zeros;
+    test_dom_sel = 2'b00;
+    test_at_core_low();
+    test_mode = 1'b1;
+    test_at_core_low();
+    scan_en = 1'b1;
+    #(PERIOD_SMP_NS + 4.0);
+    for (int value = 1; value >= 0; value--) begin
+      scan_in = {8{value[0]}};
+      repeat (FLUSH_PULSES) begin
+        #(PERIOD_SCAN_NS / 2.0);
+        scan_clk = 1'b1;
+        #(PERIOD_SCAN_NS / 2.0);
+        scan_clk = 1'b0;
+      end
+      #(PERIOD_SCAN_NS / 2.0 - 5.0);
+      if (value == 1)
+        after_ones = scan_out;
+      else
+        after_zeros = scan_out;
+      #(5.0);
+    end
+    scan_in = 8'h00;
+    test_at_core_low();
+    scan_en = 1'b0;
+    #(PERIOD_SMP_NS + 4.0);
+    test_at_core_low();
+    test_mode = 1'b0;
+    if (after_ones === 8'hff && after_zeros === 8'h00) begin
+      chains_seen = 1'b1;
+      note("test mode: every scan_out follows the ones and zeros shifted in, so the pattern sets run unchecked");
+    end else if (after_ones !== 8'h00 || after_zeros !== 8'h00) begin
+      fail($sformatf("scan_out %h after shifting in ones and %h after zeros", after_ones, after_zeros));
+    end
+  endtask
+
   // one pattern set from func mode back to func mode, with outputs on
   // both sides of it
   task automatic test_patterns(input bit [1:0] domain[], input int pulses[]);
@@ -2335,7 +2386,7 @@ module tsunami_lct_tb;
     test_at_core_low();
     test_mode = 1'b0;
     wait_core_cycles(8 * 16);
-    if (test_pss_outputs < pss_before + 2)
+    if (!chains_seen && test_pss_outputs < pss_before + 2)
       fail("no PSS output after a test pattern set");
   endtask
 
@@ -2350,11 +2401,12 @@ module tsunami_lct_tb;
     scan_clock_free = 1'b0;
     scan_clk = 1'b0;
     test_phase = 1'b1;
+    test_flush();
     -> test_start;
     limit = $realtime + 20000.0;
-    while (test_pss_outputs < 4 && $realtime < limit)
+    while (!chains_seen && test_pss_outputs < 4 && $realtime < limit)
       wait_core_cycles(16);
-    if (test_pss_outputs < 4)
+    if (!chains_seen && test_pss_outputs < 4)
       fail("no PSS outputs before the test patterns");
 
     test_patterns('{2'b01}, '{5, 0});
@@ -2364,10 +2416,12 @@ module tsunami_lct_tb;
     test_patterns('{2'b01, 2'b01, 2'b10}, '{4, 9, 2, 1});
     test_patterns('{2'b01}, '{0, 0});
     wait_core_cycles(4 * 16);
-    if (test_intervals < 20 || test_residues < 200)
-      fail($sformatf("test mode: only %0d PSS intervals and %0d residues", test_intervals, test_residues));
-    note($sformatf("test mode: %0d PSS intervals and %0d residues in domain cycles", test_intervals,
-                   test_residues));
+    if (!chains_seen) begin
+      if (test_intervals < 20 || test_residues < 200)
+        fail($sformatf("test mode: only %0d PSS intervals and %0d residues", test_intervals, test_residues));
+      note($sformatf("test mode: %0d PSS intervals and %0d residues in domain cycles", test_intervals,
+                     test_residues));
+    end
 
     test_phase = 1'b0;
     scan_clock_free = 1'b1;
