@@ -224,7 +224,7 @@ flow was run for the reading itself.
      - medium
      - the scan netlist went out without a chain map or a test protocol
      - a chain map traced from the netlist, the scan shift simulation reading it, the protocol in the integration notes
-     - make chains_mutant, scan-sim and scan-sim-mutant
+     - make chains_mutant, scan-sim and scan-sim-mutant, and the chain flush of run ``resets`` on the netlist in gatesim
    * - C10
      - medium
      - the timing models were not compared with flat timing, and what they leave out was not stated

@@ -27,4 +27,5 @@ them with the stage they reached and their figures at ss (setup) and ff
    clock_tree_fourth    clock tree   +0.460 ns    0       +0.116 ns    -         -      48%
    clock_tree_fourth    routed, ECO  +0.823 ns    0       +0.149 ns    0         0      49%, 2.25 mm2
    route_second         slack check  +0.225 ns    0       +0.143 ns    0         0      49%, 2.24 mm2
+   signoff_release      sign-off     +0.225 ns    0       +0.143 ns    0         0      47.6%
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
