@@ -504,3 +504,32 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench
+
+# -------------------------------------------------------------
+# Formal search of the surviving mutants
+# -------------------------------------------------------------
+
+# Each survivor's copy of its unit against the RTL from reset, with the
+# top's reset cells; a control that the testbench catches must differ.
+# It runs outside make signoff, for about an hour.
+.PHONY: formal_mutants clock_skew_pairs
+
+formal_mutants:
+	python3 tests/formal/mutant_proofs.py --out $(BUILD)/formal
+
+# Worst sink-pair skew with the OCV derates, in each mode at ss, from the
+# sign-off's database and extraction of the routed layout
+SKEW_PAIRS_DIR := $(BUILD)/skew_pairs
+SKEW_RUN       ?= $(BUILD)/signoff/tsunami_lct
+SKEW_LIBS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+clock_skew_pairs:
+	@mkdir -p $(SKEW_PAIRS_DIR)
+	@for mode in $(MODE_NAMES); do \
+	    SKEW_LIBS="$(SKEW_LIBS)" SKEW_ODB=$(SKEW_RUN)/layout/final.odb \
+	    SKEW_SPEF=$(SKEW_RUN)/parasitics/ss_100C_1v60.spef SKEW_SDC=constraints/$$mode.sdc \
+	    SKEW_TABLE=$(SKEW_PAIRS_DIR)/$$mode.ss.tsv \
+	        openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(SKEW_PAIRS_DIR)/$$mode.ss.log 2>&1 || exit 1; \
+	    python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.ss.tsv "$$mode ss" || exit 1; \
+	done
