@@ -171,6 +171,8 @@ as it then stood.
 Table 3 lists the cases found by reading the first routed design, its
 constraints, clock records and sign-off run, before the closure runs. No
 flow was run for the reading itself.
+C11 to C14 come from a later reading of release 1.0 at commit 065e14a and
+from a clean sign-off of that commit.
 
 .. list-table:: Table 3. Closure review
    :header-rows: 1
@@ -193,7 +195,7 @@ flow was run for the reading itself.
    * - C3
      - medium
      - the mutation bar held only with the test-mode bench, which a release run leaves out
-     - better tests on the main bench (the controllers in test mode in run ``resets``, every TDD and correlation output held or checked in every cycle); 25 of 30 caught with and without the extra bench, the five survivors listed with the reason that no port shows them
+     - better tests on the main bench (the controllers in test mode in run ``resets``, every TDD and correlation output held or checked in every cycle); 25 of 30 caught with and without the extra bench, the five survivors listed as undecided (C11)
      - mutants check, open at 25 against 26
    * - C4
      - high
@@ -230,3 +232,23 @@ flow was run for the reading itself.
      - the timing models were not compared with flat timing, and what they leave out was not stated
      - models in func and shift at ss and ff, each mode and corner in a session of its own, their arcs compared with flat timing
      - make model_compare and model_compare_mutant (runs/views_first.rst)
+   * - C11
+     - medium
+     - the five surviving mutants were said to change no port value under any input, while every proof of them had stopped at its CPU limit with an empty log
+     - a time-out multiplier of 15 in the sign-off configuration, which left the proofs' 20 s CPU limit as it was; the project's formal search of each survivor against the RTL from reset (tests/formal), which proved 24 equal at the ports of its unit and left the others undecided; every document now calls the five undecided
+     - runs/mutants_second.rst; mutants check, open at 25 against 26
+   * - C12
+     - medium
+     - the twelve bench runs took 38.3 s of CPU against 40 s, so a loaded release run could fail on time alone
+     - not mended yet
+     - open
+   * - C13
+     - medium
+     - sign-off reported clock_skew_ns 0.622 ns, the spread of scan_clk over all three trees in shift, and the project's derated skew only scaled each tree's spread by 1.05
+     - the worst sink-pair skew with the 5% OCV and the common-path credit is measured per domain and stated in the specification (Section 13.3); clk_core 0.702 ns, clk_smp 0.636 ns and scan_clk over the trees 1.128 ns miss 0.6 ns, and the tree is not mended yet
+     - runs/clock_skew_second.rst; clock_skew_ocv in signoff/pending
+   * - C14
+     - low
+     - the README gave 33,670 cells against the 33,661 synthesized cells of the run it cites
+     - the README gives the synthesized count of that run and says which count it is
+     - README, Table 1

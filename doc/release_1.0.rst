@@ -63,10 +63,11 @@ Table 2 gives the runs behind the release. Each has its record in runs/.
 ==============
 
 The design is not signed off. The mutation bar of the sign-off is 26 of 30
-mutants caught, and the testbench catches 25. The five survivors change no
-port value under any input, as signoff/pending and the design review
-(Table 3, C3) state, but the bar counts them, so the sign-off ends in
-SIGNOFF OPEN and the release run fails. Every other check passes.
+mutants caught, and the testbench catches 25. The five survivors are
+undecided: the sign-off's proofs of them ended at their CPU limit with no
+answer, and the reasons once given here for why no port shows them were
+arguments, not a proof (the design review, Table 3, C11). The bar counts
+them, so the sign-off ends in SIGNOFF OPEN and the release run fails. Every other check passes.
 
 The other limits are those of the integration notes, Section 9. The main
 ones are these. The SRAM has a typical timing view only, so every figure

@@ -1258,6 +1258,21 @@ estimate of the tree and the routed extraction, which was 0.10 to 0.12 ns
 (runs/clock_tree_first.rst, Section 5). The skew also enters the SRAM read
 and output margins of Section 14.
 
+A timing path from sink A to sink B sees the late arrival at A less the
+early arrival at B, with the derates of 1.05 and 0.95 on every cell and
+net, and the timer gives back the late-early difference on the part of the
+two clock paths that they share. The skew that a path between two sinks of
+one domain sees is therefore the worst such difference over every ordered
+pair of its sinks, and that is the figure held to 0.6 ns. The project
+measures it with flow/clock_skew_pairs.tcl and flow/clock_skew_pairs.py
+from the routed layout and the SDC of each mode. On the layout of
+runs/route_second.rst it reads 0.702 ns for clk_core, 0.636 ns for clk_smp
+and 0.159 ns for clk_cfg in func at ss, and 1.128 ns for scan_clk over the
+three trees in shift (runs/clock_skew_second.rst), so clk_core, clk_smp
+and scan_clk miss the budget. The worst pairs part at the roots, where
+5% of each branch adds about 0.22 ns to the spread as built. The derated
+skew column of Table 20 scales the spread by 1.05 and understates it.
+
 The clock slew at the clock pins of the registers and SRAMs is at most
 150 ps at the typical corner, which corresponds to about 0.24 ns at ss.
 Inside the trunks the inverters may see up to 0.5 ns at ss, the limit of
@@ -1300,6 +1315,21 @@ wire.
      - 0.040 ns
      - 0.082 ns
      - 0.086 ns
+   * - clk_core worst pair with OCV, ss
+     - 0.6 ns
+     -
+     -
+     - 0.702 ns
+   * - clk_smp worst pair with OCV, ss
+     - 0.6 ns
+     -
+     -
+     - 0.636 ns
+   * - clk_cfg worst pair with OCV, ss
+     - 0.6 ns
+     -
+     -
+     - 0.159 ns
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps

@@ -42,8 +42,9 @@ The one open item in both is the mutation bar::
    fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved
    equivalent, 2 set aside)
 
-The five survivors change no port value under any input, and
-signoff/pending gives the reason of each. The design is therefore not
+The five survivors are undecided. Each proof log of the sign-off
+is empty because the proof stopped at its CPU limit, so no run showed that
+they change no port value (runs/mutants_second.rst). The design is therefore not
 signed off. The record check passed 21 of 21 items against runs/signoff.csv.
 
 3 Figures
