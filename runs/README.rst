@@ -29,3 +29,9 @@ them with the stage they reached and their figures at ss (setup) and ff
    route_second         slack check  +0.225 ns    0       +0.143 ns    0         0      49%, 2.24 mm2
    signoff_release      sign-off     +0.225 ns    0       +0.143 ns    0         0      47.6%
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
+
+Two records judge the release layout of b72b0b7 and its mutants without a
+new layout. mutants_second.rst covers the sign-off's mutant proofs with a
+time-out multiplier and the project's formal search of the five survivors.
+clock_skew_second.rst finds the sinks behind the sign-off's skew figure and
+measures the worst sink-pair skew of each domain with the OCV derates.

@@ -7,6 +7,14 @@
 include = ["signoff/tsunami_lct.limits.toml", "signoff/tsunami_lct.power.toml"]
 design  = "design.json"
 
+# Every tool's time-out is multiplied by 15. The proofs that decide whether
+# a mutant changes any output stopped with empty logs for all five
+# survivors of release 1.0. They work on a miter of two copies of a proof
+# netlist of 6,163 registers and 92,612 gates, so a sequential proof needs
+# minutes of CPU, not seconds, and 15 gives about five. The run of
+# runs/mutants_second.rst shows the proofs' own CPU limit unchanged at 20 s.
+patience = 15
+
 [files]
 synth = "build/synth/tsunami_lct.v"
 def   = "build/final/tsunami_lct.def"
