@@ -48,9 +48,17 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     reg    [7:0]  addr0_held;
     reg    [31:0] din0_held;
     reg    [31:0] dout0;
+    reg    [31:0] read0;
     reg           csb1_held;
     reg    [7:0]  addr1_held;
     reg    [31:0] dout1;
+    reg    [31:0] read1;
+
+    // Every delay is a time step of the whole design in simulation, so
+    // dout is made unknown only when a read has left data on it. An
+    // unknown dout would take the same unknown value again.
+    reg           dout0_data = 1'b1;
+    reg           dout1_data = 1'b1;
 
     // Port 0 inputs
     always @(posedge clk0) begin
@@ -59,10 +67,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         wmask0_held = wmask0;
         addr0_held = addr0;
         din0_held = din0;
-        #1 dout0 = 32'bx;
+        if (dout0_data) begin
+            #1 dout0 = 32'bx;
+            dout0_data = 1'b0;
+        end
     end
 
-    // Port 0 write
+    // Port 0 write and read. The read waits in this process, which no
+    // falling edge can reach again within 3 time units, rather than in a
+    // new process for each access.
     always @(negedge clk0) begin
         if (!csb0_held && !web0_held) begin
             if (wmask0_held[0])
@@ -74,25 +87,30 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
             if (wmask0_held[3])
                 memory[addr0_held][31:24] = din0_held[31:24];
         end
-    end
-
-    // Port 0 read
-    always @(negedge clk0) begin
-        if (!csb0_held && web0_held)
-            dout0 <= #3 memory[addr0_held];
+        if (!csb0_held && web0_held) begin
+            read0 = memory[addr0_held];
+            #3 dout0 <= read0;
+            dout0_data = 1'b1;
+        end
     end
 
     // Port 1 inputs
     always @(posedge clk1) begin
         csb1_held = csb1;
         addr1_held = addr1;
-        #1 dout1 = 32'bx;
+        if (dout1_data) begin
+            #1 dout1 = 32'bx;
+            dout1_data = 1'b0;
+        end
     end
 
     // Port 1 read
     always @(negedge clk1) begin
-        if (!csb1_held)
-            dout1 <= #3 memory[addr1_held];
+        if (!csb1_held) begin
+            read1 = memory[addr1_held];
+            #3 dout1 <= read1;
+            dout1_data = 1'b1;
+        end
     end
 
 endmodule
