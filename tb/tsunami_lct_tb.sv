@@ -110,6 +110,11 @@ module tsunami_lct_tb;
   bit           clocks_ready = 1'b0;
   realtime      watchdog_ns = 2.0e6;
 
+  // Processes that sleep until a flag of the bench changes share this
+  // event and test their flag again whenever it fires. The simulator
+  // pays for each event and each waited expression at every time step.
+  event         bench_wake;
+
   bench_random  rng;
   pss_reference pss;
 
@@ -163,11 +168,12 @@ module tsunami_lct_tb;
   bit core_clock_held = 1'b0;
 
   initial begin : core_clock
-    wait (clocks_ready);
+    while (!clocks_ready)
+      @(bench_wake);
     #(core_phase);
     forever begin
-      if (core_clock_held)
-        wait (!core_clock_held);
+      while (core_clock_held)
+        @(bench_wake);
       clk_core = 1'b1;
       #(core_high);
       clk_core = 1'b0;
@@ -182,7 +188,8 @@ module tsunami_lct_tb;
   // The sample pins change 1.0 ns after each rising edge, inside
   // their hold and setup budget, from this same process.
   initial begin : smp_clock
-    wait (clocks_ready);
+    while (!clocks_ready)
+      @(bench_wake);
     #(smp_phase);
     forever begin
       clk_smp = 1'b1;
@@ -201,7 +208,8 @@ module tsunami_lct_tb;
   bit cfg_clock_held = 1'b0;
 
   initial begin : cfg_clock
-    wait (clocks_ready);
+    while (!clocks_ready)
+      @(bench_wake);
     #(cfg_phase);
     forever begin
       clk_cfg = !cfg_clock_held;
@@ -213,18 +221,17 @@ module tsunami_lct_tb;
 
   // scan_clk runs at its shift rate in the runs of resets and crossings,
   // where it must reach no register in func mode. It costs simulation
-  // time in every run, so the others hold it low, and the process sleeps
-  // on an event rather than a wait, which would be evaluated at every
-  // step. In test mode the patterns drive it.
+  // time in every run, so the others hold it low. In test mode the
+  // patterns drive it.
   bit   scan_clock_free = 1'b1;
-  event scan_clock_start;
 
   initial begin : scan_clock
-    wait (clocks_ready);
+    while (!clocks_ready)
+      @(bench_wake);
     #(scan_phase);
     forever begin
-      if (!scan_clock_free)
-        @(scan_clock_start);
+      while (!scan_clock_free)
+        @(bench_wake);
       scan_clk = 1'b1;
       #(PERIOD_SCAN_NS / 2.0);
       scan_clk = 1'b0;
@@ -1875,7 +1882,8 @@ module tsunami_lct_tb;
   endtask
 
   task automatic serve_wait_ring_ready();
-    wait (rst_cfg_n === 1'b1);
+    while (rst_cfg_n !== 1'b1)
+      @(bench_wake);
     while (cfg_reset_edges < 2)
       @(posedge clk_cfg);
   endtask
@@ -2113,6 +2121,7 @@ module tsunami_lct_tb;
   task automatic serve_release_cfg_reset();
     ring_config defaults;
     rst_cfg_n = 1'b1;
+    -> bench_wake;
     cfg_release_time = $realtime;
     defaults = new();
     staged = defaults.copy();
@@ -2232,13 +2241,13 @@ module tsunami_lct_tb;
     end
   endtask
 
-  // These wake on the clocks only in the test phase, which an event
-  // starts. A wait on test_phase would cost time in every run.
-  event test_start;
+  // These wake on the clocks only while test_counting is set.
+  bit test_counting = 1'b0;
 
   always begin : test_core_edges
     bit counted;
-    @(test_start);
+    while (!test_counting)
+      @(bench_wake);
     while (test_phase) begin
       @(posedge clk_core);
       if (!test_phase)
@@ -2257,7 +2266,8 @@ module tsunami_lct_tb;
 
   always begin : test_smp_edges
     bit counted;
-    @(test_start);
+    while (!test_counting)
+      @(bench_wake);
     while (test_phase) begin
       @(posedge clk_smp);
       if (!test_phase)
@@ -2402,7 +2412,8 @@ module tsunami_lct_tb;
     scan_clk = 1'b0;
     test_phase = 1'b1;
     test_flush();
-    -> test_start;
+    test_counting = 1'b1;
+    -> bench_wake;
     limit = $realtime + 20000.0;
     while (!chains_seen && test_pss_outputs < 4 && $realtime < limit)
       wait_core_cycles(16);
@@ -2424,8 +2435,9 @@ module tsunami_lct_tb;
     end
 
     test_phase = 1'b0;
+    test_counting = 1'b0;
     scan_clock_free = 1'b1;
-    -> scan_clock_start;
+    -> bench_wake;
     cfg_clock_held = 1'b0;
     power_up(value);
   endtask
@@ -3094,6 +3106,7 @@ module tsunami_lct_tb;
       core_clock_held = 1'b1;
       wait_ns(6.5 * WORD_NS);
       core_clock_held = 1'b0;
+      -> bench_wake;
       core_pause_end.push_back($realtime);
       wait_ns(10.5 * WORD_NS);
     end
@@ -3490,12 +3503,15 @@ module tsunami_lct_tb;
   task automatic request(input int kind);
     serve_kind = kind;
     serve_busy = 1'b1;
-    wait (serve_busy == 1'b0);
+    -> bench_wake;
+    while (serve_busy)
+      @(bench_wake);
   endtask
 
   initial begin : bench_server
     forever begin
-      wait (serve_busy == 1'b1);
+      while (!serve_busy)
+        @(bench_wake);
       case (serve_kind)
         SERVE_EXCHANGE:   serve_ring_exchange(serve_bits, serve_result);
         SERVE_UPDATE:     serve_ring_update();
@@ -3517,6 +3533,7 @@ module tsunami_lct_tb;
         default:          fail($sformatf("bench server: request %0d", serve_kind));
       endcase
       serve_busy = 1'b0;
+      -> bench_wake;
     end
   end
 
@@ -3633,6 +3650,7 @@ module tsunami_lct_tb;
     cfg_phase = real'(rng.range(0, 99000)) / 1000.0;
     scan_phase = real'(rng.range(0, 49000)) / 1000.0;
     clocks_ready = 1'b1;
+    -> bench_wake;
     note($sformatf("test %s seed %0d, clk_core %0.3f ns", test_name, seed, period_core_ns));
 
     fork
