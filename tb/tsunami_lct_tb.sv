@@ -759,6 +759,19 @@ module tsunami_lct_tb;
     return m_last < history_count;
   endfunction
 
+  // Reference signs as plain arrays. The simulator counts a reference to
+  // the class object at every access of a member, 256 times an output.
+  int pss_sign_i[3][128];
+  int pss_sign_q[3][128];
+
+  function automatic void copy_pss_signs();
+    for (int nid2 = 0; nid2 < 3; nid2++)
+      for (int k = 0; k < 128; k++) begin
+        pss_sign_i[nid2][k] = pss.negative_i[nid2][k] ? -1 : 1;
+        pss_sign_q[nid2][k] = pss.negative_q[nid2][k] ? -1 : 1;
+      end
+  endfunction
+
   function automatic int pss_magnitude(int nid2, int m);
     int c_i;
     int c_q;
@@ -771,8 +784,8 @@ module tsunami_lct_tb;
       int b;
       x_i = history_res_i[m + k];
       x_q = history_res_q[m + k];
-      a = pss.negative_i[nid2][k] ? -1 : 1;
-      b = pss.negative_q[nid2][k] ? -1 : 1;
+      a = pss_sign_i[nid2][k];
+      b = pss_sign_q[nid2][k];
       c_i += x_i * a + x_q * b;
       c_q += x_q * a - x_i * b;
     end
@@ -3629,6 +3642,7 @@ module tsunami_lct_tb;
     void'($value$plusargs("period_ns=%f", period_core_ns));
     rng = new(seed);
     pss = new();
+    copy_pss_signs();
     scan_clock_free = (test_name inside {"resets", "crossings"});
     canceller = new(PERIOD_SMP_NS);
     decimator = new();
