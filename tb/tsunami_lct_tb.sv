@@ -1186,10 +1186,6 @@ module tsunami_lct_tb;
   bit      last_slot = 1'b0;
   realtime last_pss_time = -1.0e9;
   realtime last_xcorr_time = -1.0e9;
-  int      dl_rise_edges[$];
-  realtime dl_change_time[$];
-  bit      dl_change_value[$];
-  realtime slot_start_time[$];
 
   always @(posedge clk_core) begin
     core_reset_edges = rst_core_n ? core_reset_edges + 1 : 0;
@@ -1312,8 +1308,6 @@ module tsunami_lct_tb;
   // so updates near a change of sts_tdd_dl may see either value.
   function automatic void tdd_change(bit value);
     canceller.add_gate($realtime - 100.0, $realtime + 150.0, value);
-    dl_change_time.push_back($realtime);
-    dl_change_value.push_back(value);
   endfunction
 
   // ===========================================================
