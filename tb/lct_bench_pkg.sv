@@ -644,13 +644,6 @@ package lct_bench_pkg;
     // A hidden sample (smp_valid low) steps every hypothesis unchecked.
     function bit observe(int n, realtime at, bit visible, int rx_i, int rx_q, int cp_i, int cp_q,
                          int res_i, int res_q, output int e_i, output int e_q);
-      canceller_state candidates[$];
-      canceller_state kept[$];
-      canceller_state by_signature[int];
-      int first_i;
-      int first_q;
-      string first_state;
-
       copy_i[n & 511] = cp_i;
       copy_q[n & 511] = cp_q;
 
@@ -684,6 +677,20 @@ package lct_bench_pkg;
           saturated++;
         return 1;
       end
+      return observe_all(n, at, visible, rx_i, rx_q, res_i, res_q, e_i, e_q);
+    endfunction
+
+    // Every hypothesis through the changes in reach. Its queues stand in
+    // a function of their own, since the simulator builds a function's
+    // queues at every call, and most residues take the path above.
+    function bit observe_all(int n, realtime at, bit visible, int rx_i, int rx_q, int res_i, int res_q,
+                             output int e_i, output int e_q);
+      canceller_state candidates[$];
+      canceller_state kept[$];
+      canceller_state by_signature[int];
+      int first_i;
+      int first_q;
+      string first_state;
 
       foreach (states[j])
         expand(states[j], n, at, candidates);
