@@ -240,8 +240,8 @@ from a clean sign-off of that commit.
    * - C12
      - medium
      - the twelve bench runs took 38.3 s of CPU against 40 s, so a loaded release run could fail on time alone
-     - not mended yet
-     - open
+     - the SRAM model and the bench's waits, queues and scoreboards take fewer time steps and processes, with the same lines printed by every run; 22.1 s of CPU against 34.2 s in the same hour, coverage and every mutant verdict unchanged
+     - runs/bench_time.rst
    * - C13
      - medium
      - sign-off reported clock_skew_ns 0.622 ns, the spread of scan_clk over all three trees in shift, and the project's derated skew only scaled each tree's spread by 1.05

@@ -35,3 +35,5 @@ new layout. mutants_second.rst covers the sign-off's mutant proofs with a
 time-out multiplier and the project's formal search of the five survivors.
 clock_skew_second.rst finds the sinks behind the sign-off's skew figure and
 measures the worst sink-pair skew of each domain with the OCV derates.
+bench_time.rst records where the testbench's time went and the run time of
+the twelve runs before and after the changes to the bench and SRAM model.
