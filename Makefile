@@ -49,7 +49,7 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 # Scripts of the stages after placement, which the earlier stages never read
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
                    route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
-                   write_sdf.tcl)
+                   write_sdf.tcl clock_skew_pairs.tcl clock_balance.py)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
@@ -214,15 +214,38 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha256
 
 eco: $(ECO_DEF)
 
+# The clock balance takes its arrivals from the sign-off's timer, which
+# reads scan_clk's leg in shift mode up to 2.3 ns later than the router's,
+# and aims 0.08 ns under the specification's 0.6 ns of sink-pair skew, for
+# the difference between the router's extraction and the sign-off's (up to
+# 0.04 ns a sink). A second round, ahead of the shift pass, serves leaves
+# where the first delay buffer fell short.
+CLOCK_BALANCE_TARGET := 0.52
+
+# $(call clock_balance,INPUT_DIR,NAME) writes the edits $(ECO_DIR)/NAME.tcl
+define clock_balance
+	for mode in func shift; do \
+	    SKEW_LIBS="$(SKEW_LIBS)" SKEW_LEFS="$(SKEW_LEFS)" SKEW_DEF=$(1)/$(TOP).def \
+	    SKEW_SPEF=$(1)/$(TOP).slow.spef SKEW_SDC=constraints/$$mode.sdc \
+	    SKEW_TABLE=$(ECO_DIR)/$(2).$$mode.tsv \
+	        openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(ECO_DIR)/$(2).$$mode.log 2>&1 || exit 1; \
+	done
+	python3 flow/clock_balance.py $(ECO_DIR)/$(2).tcl $(ECO_DIR)/$(2).func.tsv $(ECO_DIR)/$(2).shift.tsv \
+	    --target $(CLOCK_BALANCE_TARGET) > $(ECO_DIR)/$(2).log
+	tail -1 $(ECO_DIR)/$(2).log
+endef
+
 # The func pass repairs slew, setup and hold from the routed design, and
 # the shift pass then repairs hold in shift mode on its result.
 $(ECO_DEF): $(ECO_DIR)/inputs.sha256
 	rm -f $@
 	mkdir -p $(ECO_DIR)/func
-	ECO_MODE=func ECO_INPUT=$(ROUTE_DIR) ECO_OUTPUT=$(ECO_DIR)/func \
+	$(call clock_balance,$(ROUTE_DIR),clock_first)
+	ECO_CLOCK_EDITS=$(ECO_DIR)/clock_first.tcl ECO_MODE=func ECO_INPUT=$(ROUTE_DIR) ECO_OUTPUT=$(ECO_DIR)/func \
 	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_func.log) > /dev/null
 	sh tools/check_log.sh layout $(ECO_DIR)/eco_func.log
-	ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/func ECO_OUTPUT=$(ECO_DIR) \
+	$(call clock_balance,$(ECO_DIR)/func,clock_second)
+	ECO_CLOCK_EDITS=$(ECO_DIR)/clock_second.tcl ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/func ECO_OUTPUT=$(ECO_DIR) \
 	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_shift.log) > /dev/null
 	sh tools/check_log.sh layout $(ECO_DIR)/eco_shift.log
 	grep -h -E '^(Before|After) the|^ECO:|^Antennas' $(ECO_DIR)/eco_func.log $(ECO_DIR)/eco_shift.log
@@ -517,19 +540,26 @@ clean:
 formal_mutants:
 	python3 tests/formal/mutant_proofs.py --out $(BUILD)/formal
 
-# Worst sink-pair skew with the OCV derates, in each mode at ss, from the
-# sign-off's database and extraction of the routed layout
+# Worst sink-pair skew with the OCV derates, in each mode at ss and ff,
+# from the sign-off's database and extraction of the routed layout
 SKEW_PAIRS_DIR := $(BUILD)/skew_pairs
 SKEW_RUN       ?= $(BUILD)/signoff/tsunami_lct
-SKEW_LIBS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SKEW_CORNERS   := ss_100C_1v60 ff_n40C_1v95
+SKEW_CELL_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+SKEW_SRAM_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SKEW_LIBS      := $(SKEW_CELL_LIB)ss_100C_1v60.lib $(SKEW_SRAM_LIB)
+SKEW_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                  $(BUILD)/layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 clock_skew_pairs:
 	@mkdir -p $(SKEW_PAIRS_DIR)
-	@for mode in $(MODE_NAMES); do \
-	    SKEW_LIBS="$(SKEW_LIBS)" SKEW_ODB=$(SKEW_RUN)/layout/final.odb \
-	    SKEW_SPEF=$(SKEW_RUN)/parasitics/ss_100C_1v60.spef SKEW_SDC=constraints/$$mode.sdc \
-	    SKEW_TABLE=$(SKEW_PAIRS_DIR)/$$mode.ss.tsv \
-	        openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(SKEW_PAIRS_DIR)/$$mode.ss.log 2>&1 || exit 1; \
-	    python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.ss.tsv "$$mode ss" || exit 1; \
+	@for corner in $(SKEW_CORNERS); do \
+	    for mode in $(MODE_NAMES); do \
+	        SKEW_LIBS="$(SKEW_CELL_LIB)$$corner.lib $(SKEW_SRAM_LIB)" SKEW_ODB=$(SKEW_RUN)/layout/final.odb \
+	        SKEW_SPEF=$(SKEW_RUN)/parasitics/$$corner.spef SKEW_SDC=constraints/$$mode.sdc \
+	        SKEW_TABLE=$(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv \
+	            openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(SKEW_PAIRS_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
+	        python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
+	    done; \
 	done

@@ -5,7 +5,14 @@
 foreach lib $::env(SKEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(SKEW_ODB)
+if {[info exists ::env(SKEW_DEF)]} {
+  foreach lef $::env(SKEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(SKEW_DEF)
+} else {
+  read_db $::env(SKEW_ODB)
+}
 read_spef $::env(SKEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)

@@ -54,6 +54,22 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock edits of flow/clock_balance.py, ahead of the repair, which then
+# times the new tree
+proc clock_delay {leaf_name} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $leaf_name] findITerm X] getNet]
+  insert_buffer -buffer_cell $::clock_delay_cell -net [get_nets [$net getName]] \
+    -buffer_name clock_delay -net_name clock_delay_net
+}
+
+set clock_edits [env_or ECO_CLOCK_EDITS ""]
+if {$clock_edits ne ""} {
+  source $clock_edits
+  puts "ECO: clock edits of [file tail $clock_edits] applied"
+}
+
 if {$eco_mode == "func"} {
   # Test ports freed for slew repair, as in routing
   unset_case_analysis [get_ports $test_ports]
