@@ -56,11 +56,13 @@ remove_fillers
 global_route -start_incremental
 
 # Clock edits of flow/clock_balance.py, ahead of the repair, which then
-# times the new tree
+# times the new tree. Each delay buffer is a copy of its leaf buffer, so
+# that the sinks keep the slew that the leaf gave them.
 proc clock_delay {leaf_name} {
   set block [ord::get_db_block]
-  set net [[[$block findInst $leaf_name] findITerm X] getNet]
-  insert_buffer -buffer_cell $::clock_delay_cell -net [get_nets [$net getName]] \
+  set leaf [$block findInst $leaf_name]
+  set net [[$leaf findITerm X] getNet]
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [get_nets [$net getName]] \
     -buffer_name clock_delay -net_name clock_delay_net
 }
 

@@ -78,9 +78,6 @@ set skew_target         0.60
 set insertion_target    {clk_core 3.5 clk_smp 3.0}
 set clock_derate        1.05
 
-# Delay cell of the ECO's clock balance, about 0.25 ns at ss on a leaf
-set clock_delay_cell    sky130_fd_sc_hd__buf_4
-
 # Ports held by func mode's case analysis, freed while slew is repaired
 set test_ports          {test_mode scan_en scan_in*}
 set clock_ports         {clk_core clk_smp clk_cfg scan_clk}
