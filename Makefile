@@ -512,10 +512,14 @@ clean:
 # Each survivor's copy of its unit against the RTL from reset, with the
 # top's reset cells; a control that the testbench catches must differ.
 # It runs outside make signoff, for about an hour.
-.PHONY: formal_mutants clock_skew_pairs
+.PHONY: formal_mutants formal_proofs clock_skew_pairs
 
 formal_mutants:
 	python3 tests/formal/mutant_proofs.py --out $(BUILD)/formal
+
+# k-induction of the paired miters, two solver processes at a time
+formal_proofs:
+	python3 tests/formal/mutant_proofs.py --paired --out $(BUILD)/formal
 
 # Worst sink-pair skew with the OCV derates, in each mode at ss, from the
 # sign-off's database and extraction of the routed layout

@@ -18,12 +18,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # Each entry rewrites one spot of a copy of its unit. The number is the
 # sign-off draw's own; the control is a mutant the testbench catches, so a
-# search that misses it is broken.
+# search that misses it is broken. An entry with "paired" also gets a
+# k-induction proof against the original with every register pair held
+# equal, and "expect" gives the outcome that such a proof has to show.
 MUTANTS = [
     dict(number=23, unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
          change="best_magnitude[0] stuck at 1 in the compare of best_take",
          old="(magnitude > best_magnitude)",
-         new="(magnitude > {best_magnitude[12:1], 1'b1})"),
+         new="(magnitude > {best_magnitude[12:1], 1'b1})",
+         paired=dict(lemmas=["corr_parity.sv"])),
     dict(number=24, unit="remainder", file="rtl/remainder.sv", miter="tdd_miter",
          change="busy is never reset",
          old="""      busy <= 1'b0;
@@ -81,12 +84,61 @@ MUTANTS = [
       search_start <= 1'b0;
     end else begin
       search_start <= ~search_started;""", """      search_running <= 1'b0;
-    end else begin""")),
+    end else begin"""),
+         paired=dict(free_start=["search_start"], held_in_reset=["search_start"],
+                     harnesses=["stepped", "free_clock", "free_clock_func"],
+                     harness_lemmas={"free_clock_func": ["corr_release.sv"]})),
     dict(number=33, unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter", control=True,
          change="bit 2 of 'reference_read_word + 10'd4' inverted",
          old="reference_read_word <= reference_read_word + 10'd4;",
-         new="reference_read_word <= (reference_read_word + 10'd4) ^ 10'd4;"),
+         new="reference_read_word <= (reference_read_word + 10'd4) ^ 10'd4;",
+         paired=dict(induction=14), expect={"stepped": "differs"}),
+
+    # Variants outside the draw that check the paired proof itself. 23b sticks
+    # bit 1, which the parity lemmas do not cover, 23n takes the one's
+    # complement for absolute_q, which breaks the parity, 23u is mutant 23
+    # without its lemmas, and 32s also keeps search_start out of the clear.
+    dict(number="23b", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
+         change="best_magnitude[1] stuck at 1 in the compare of best_take",
+         old="(magnitude > best_magnitude)",
+         new="(magnitude > {best_magnitude[12:2], 1'b1, best_magnitude[0]})",
+         paired=dict(lemmas=["corr_parity.sv"]), paired_only=True, expect={"stepped": "not proved"}),
+    dict(number="23n", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
+         change="absolute_q of a negative sum taken as the one's complement",
+         old="absolute_q <= accumulator_q[12] ? 12'(-accumulator_q) : accumulator_q[11:0];",
+         new="absolute_q <= accumulator_q[12] ? 12'(~accumulator_q) : accumulator_q[11:0];",
+         paired=dict(lemmas=["corr_parity.sv"]), paired_only=True, expect={"stepped": "differs"}),
+    dict(number="23u", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
+         change="mutant 23 without the parity lemmas",
+         old="(magnitude > best_magnitude)",
+         new="(magnitude > {best_magnitude[12:1], 1'b1})",
+         paired=dict(), paired_only=True, expect={"stepped": "not proved"}),
+    dict(number="32s", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
+         change="search_start neither reset nor cleared by stop",
+         old="""      search_running <= 1'b0;
+      search_start <= 1'b0;
+      search_origin <= 48'd0;""",
+         new="""      search_running <= 1'b0;
+      search_origin <= 48'd0;""",
+         extra="""
+  always_ff @(posedge clk) begin
+    search_start <= ~search_started;
+  end
+""",
+         strip_in_block=("""      search_running <= 1'b0;
+      search_start <= 1'b0;
+    end else begin
+      search_start <= ~search_started;""", """      search_running <= 1'b0;
+    end else begin"""),
+         paired=dict(free_start=["search_start"], held_in_reset=["search_start"]),
+         paired_only=True, expect={"stepped": "differs"}),
 ]
+
+# instance pairs of each miter whose registers a paired proof holds equal
+PAIRED_INSTANCES = {
+    "corr_miter": [("u_original", "u_mutated", "rtl/corr_engine.sv"),
+                   ("u_original_origin", "u_mutated_origin", "rtl/remainder.sv")],
+}
 
 UNIT_FILES = {
     "corr_engine": ["rtl/reset_sync.sv", "rtl/sync_cell.sv", "rtl/pss_rom.sv", "rtl/remainder.sv",
@@ -146,11 +198,162 @@ def run_job(folder, name, text, seconds):
     job = folder / f"{name}.sby"
     job.write_text(text)
     start = time.time()
-    result = subprocess.run(["sby", "-f", "-d", str(folder / name), str(job)],
-                            capture_output=True, text=True, timeout=seconds + 300)
+    # basecase and induction run side by side, so two solver processes
+    result = subprocess.run(["sby", "-f", "-j", "2", "-d", str(folder / name), str(job)],
+                            capture_output=True, text=True, timeout=seconds + 120)
     (folder / f"{name}.log").write_text(result.stdout + result.stderr)
     status = re.findall(r"DONE \((PASS|FAIL|TIMEOUT|UNKNOWN|ERROR)", result.stdout)
     return (status[-1] if status else "ERROR"), time.time() - start, result.stdout
+
+# -------------------------------------------------------------
+# Paired proofs
+# -------------------------------------------------------------
+
+REGISTER = re.compile(r"^\s*(?:[\w']+:\s*)?(\w+)(?:\s*\[[^\]]*\])*\s*<=", re.M)
+
+
+def registers(path):
+    names = []
+    for match in REGISTER.finditer((ROOT / path).read_text()):
+        if match.group(1) not in names:
+            names.append(match.group(1))
+    return names
+
+
+# Harness kinds of a paired proof. In "stepped" every step is an edge of
+# clk. With a free clock, steps without an edge let a reset pulse go by
+# unseen by the plain registers, as the occ can do in test mode. A register
+# held in reset is judged there by its loads alone, as in the plain miter,
+# so that a trace runs on to the first load that differs.
+HARNESSES = {
+    "stepped":          dict(multiclock=False, functional=False, loads_only=False),
+    "free_clock":       dict(multiclock=True,  functional=False, loads_only=True),
+    "free_clock_func":  dict(multiclock=True,  functional=True,  loads_only=False),
+}
+
+
+def pairs_text(mutant, harness, path):
+    paired = mutant["paired"]
+    free = set(paired.get("free_start", []))
+    held = set(paired.get("held_in_reset", []))
+    name = f"{mutant['miter']}_pairs"
+    ties = []
+    checks = []
+    for original, mutated, unit_file in PAIRED_INSTANCES[mutant["miter"]]:
+        for register in registers(unit_file):
+            same = f"{original}.{register} == {mutated}.{register}"
+            if not (original == "u_original" and register in free):
+                ties.append(f"      assume ({same});")
+            if original == "u_original" and register in held:
+                if not HARNESSES[harness]["loads_only"]:
+                    checks.append(f"    if (rst_core_sn) assert ({same});")
+            else:
+                checks.append(f"    assert ({same});")
+    lines = ["// " + "=" * 61,
+             f"// {path.name}  Register pairs of {mutant['miter']}, mutant {mutant['number']}",
+             "// " + "=" * 61, "",
+             f"module {name} (",
+             "  input logic clk,",
+             "  input logic test_mode,",
+             "  input logic rst_core_n,",
+             "  input logic rst_core_sn",
+             ");", "",
+             "  logic initial_step = 1'b1;", "",
+             "  always_ff @(posedge clk) begin",
+             "    initial_step <= 1'b0;",
+             "  end", "",
+             "  // power up in reset, both copies in one state",
+             "  always_comb begin",
+             "    if (initial_step) begin",
+             "      assume (!rst_core_n);"]
+    lines += ties
+    lines += ["    end"]
+    if HARNESSES[harness]["functional"]:
+        lines += ["    assume (!test_mode);"]
+    lines += ["  end", "",
+              "  // every register pair equal",
+              "  always_comb begin"]
+    lines += checks
+    lines += ["  end", "", "endmodule", "",
+              f"bind {mutant['miter']} {name} u_pairs (.*);", ""]
+    return "\n".join(lines)
+
+
+def paired_job_text(mutant, harness, copy, pairs, depth, seconds):
+    files = [str(ROOT / name) for name in UNIT_FILES[mutant["unit"]]]
+    files += [str(copy), str(ROOT / "tests/formal" / f"{mutant['miter']}.sv")]
+    lemmas = mutant["paired"].get("lemmas", []) + mutant["paired"].get("harness_lemmas", {}).get(harness, [])
+    files += [str(ROOT / "tests/formal" / name) for name in lemmas]
+    files.append(str(pairs))
+    # No setundef here: every register starts free, and the pairs module
+    # ties the two copies to one start. The PSS ROM is mapped to logic,
+    # because the induction step takes a memory's contents as free state.
+    lines = ["[options]", "mode prove", f"depth {depth}", f"timeout {seconds}"]
+    if HARNESSES[harness]["multiclock"]:
+        lines.append("multiclock on")
+    lines += ["", "[engines]", "smtbmc yices", "", "[script]",
+              f"read_slang {' '.join(files)} --top {mutant['miter']}",
+              f"prep -top {mutant['miter']}", "memory_map", "opt_clean", ""]
+    return "\n".join(lines)
+
+
+def process_seconds(text):
+    found = re.search(r"Elapsed process time \[H:MM:SS \(secs\)\]: \S+ \((\d+)\)", text)
+    return int(found.group(1)) if found else -1
+
+
+def failed_assertions(text, model):
+    found = []
+    for path, line in re.findall(r"failed assertion \S+ at (\S+?):(\d+)\.\S+ step \d+", text):
+        source = (model / path).resolve()
+        if source.exists():
+            found.append(source.read_text().splitlines()[int(line) - 1].strip())
+    return found
+
+
+def paired_proof(mutant, harness, folder, depth, seconds):
+    copy = mutated_copy(mutant, folder)
+    pairs = folder / f"{mutant['miter']}_pairs_{harness}.sv"
+    pairs.write_text(pairs_text(mutant, harness, pairs))
+    name = f"{harness}_k{depth}"
+    verdict, wall, text = run_job(folder, name,
+                                  paired_job_text(mutant, harness, copy, pairs, depth, seconds), seconds)
+    cpu = process_seconds(text)
+    basecase = re.search(r"returned (\w+) for basecase", text)
+    induction = re.search(r"returned (\w+) for induction", text)
+    detail = (f"{harness}, induction length {depth}: basecase {basecase.group(1) if basecase else '-'}, "
+              f"induction {induction.group(1) if induction else '-'}, "
+              f"{wall:.0f} s wall, {cpu} s CPU")
+    if verdict == "PASS":
+        return "proved equal", detail, False
+    if verdict == "FAIL":
+        step = re.search(r"failed assertion .* step (\d+)", text)
+        trace = re.search(r"counterexample trace \[basecase\]: (\S+)", text)
+        detail += f", step {step.group(1) if step else '?'}"
+        for assertion in failed_assertions(text, folder / name / "model"):
+            detail += f", {assertion}"
+        detail += f", trace {trace.group(1) if trace else 'missing'}"
+        return "differs", detail, not trace
+    return "undecided", detail, verdict == "ERROR"
+
+
+def paired_proofs(mutant, folder, args):
+    rows = []
+    faults = 0
+    for harness in mutant["paired"].get("harnesses", ["stepped"]):
+        if args.harness and harness not in args.harness:
+            continue
+        depth = args.clock_induction if HARNESSES[harness]["multiclock"] else args.induction
+        depth = mutant["paired"].get("induction", depth)
+        result, detail, fault = paired_proof(mutant, harness, folder, depth, args.paired_seconds)
+        faults += fault
+        expect = mutant.get("expect", {}).get(harness)
+        if expect and (result == "proved equal" or (expect == "differs" and result != "differs")):
+            print(f"FAIL: mutant {mutant['number']} gave '{result}', not '{expect}'")
+            faults += 1
+        rows.append((mutant["number"], mutant["unit"], mutant["change"], result, detail))
+        print(f"mutant {str(mutant['number']):>3s} {mutant['unit']:12s} {result:14s} {detail}", flush=True)
+    return rows, faults
 
 # -------------------------------------------------------------
 # Main
@@ -162,7 +365,12 @@ def main():
     parser.add_argument("--prove-seconds", type=int, default=900)
     parser.add_argument("--depth", type=int, default=160)
     parser.add_argument("--bmc-seconds", type=int, default=1800)
-    parser.add_argument("--only", type=int, nargs="*")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--paired", action="store_true")
+    parser.add_argument("--induction", type=int, default=3)
+    parser.add_argument("--clock-induction", type=int, default=16)
+    parser.add_argument("--harness", nargs="*", choices=sorted(HARNESSES))
+    parser.add_argument("--paired-seconds", type=int, default=2400)
     args = parser.parse_args()
 
     out = (ROOT / args.out)
@@ -170,10 +378,17 @@ def main():
     rows = []
     faults = 0
     for mutant in MUTANTS:
-        if args.only and mutant["number"] not in args.only:
+        if args.only and str(mutant["number"]) not in args.only:
+            continue
+        if ("paired" not in mutant) if args.paired else mutant.get("paired_only"):
             continue
         folder = out / f"m{mutant['number']}"
         folder.mkdir(parents=True, exist_ok=True)
+        if args.paired:
+            found, fault = paired_proofs(mutant, folder, args)
+            rows += found
+            faults += fault
+            continue
         copy = mutated_copy(mutant, folder)
 
         verdict, seconds, text = run_job(folder, "prove",
@@ -213,12 +428,15 @@ def main():
             print(f"FAIL: control mutant {mutant['number']} was not found to differ")
             faults += 1
         rows.append((mutant["number"], mutant["unit"], mutant["change"], result, detail))
-        print(f"mutant {mutant['number']:3d} {mutant['unit']:12s} {result:22s} {detail}", flush=True)
+        print(f"mutant {str(mutant['number']):>3s} {mutant['unit']:12s} {result:22s} {detail}", flush=True)
 
-    with open(out / "summary.txt", "w") as summary:
+    with open(out / ("paired.txt" if args.paired else "summary.txt"), "w") as summary:
         for row in rows:
             summary.write("\t".join(str(item) for item in row) + "\n")
-    print(f"formal mutant search: {len(rows)} mutants, {faults} faults")
+    if args.paired:
+        print(f"paired proofs: {len(rows)} runs, {faults} faults")
+    else:
+        print(f"formal mutant search: {len(rows)} mutants, {faults} faults")
     return 1 if faults else 0
 
 
