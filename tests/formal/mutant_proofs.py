@@ -226,9 +226,9 @@ def registers(path):
 # held in reset is judged there by its loads alone, as in the plain miter,
 # so that a trace runs on to the first load that differs.
 HARNESSES = {
-    "stepped":          dict(multiclock=False, functional=False, loads_only=False),
-    "free_clock":       dict(multiclock=True,  functional=False, loads_only=True),
-    "free_clock_func":  dict(multiclock=True,  functional=True,  loads_only=False),
+    "stepped":          dict(multiclock=False, functional=False, loads_only=False, length=3),
+    "free_clock":       dict(multiclock=True,  functional=False, loads_only=True,  length=16),
+    "free_clock_func":  dict(multiclock=True,  functional=True,  loads_only=False, length=4),
 }
 
 
@@ -343,8 +343,7 @@ def paired_proofs(mutant, folder, args):
     for harness in mutant["paired"].get("harnesses", ["stepped"]):
         if args.harness and harness not in args.harness:
             continue
-        depth = args.clock_induction if HARNESSES[harness]["multiclock"] else args.induction
-        depth = mutant["paired"].get("induction", depth)
+        depth = mutant["paired"].get("induction", args.induction or HARNESSES[harness]["length"])
         result, detail, fault = paired_proof(mutant, harness, folder, depth, args.paired_seconds)
         faults += fault
         expect = mutant.get("expect", {}).get(harness)
@@ -367,8 +366,7 @@ def main():
     parser.add_argument("--bmc-seconds", type=int, default=1800)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--paired", action="store_true")
-    parser.add_argument("--induction", type=int, default=3)
-    parser.add_argument("--clock-induction", type=int, default=16)
+    parser.add_argument("--induction", type=int)
     parser.add_argument("--harness", nargs="*", choices=sorted(HARNESSES))
     parser.add_argument("--paired-seconds", type=int, default=2400)
     args = parser.parse_args()
