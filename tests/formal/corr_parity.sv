@@ -2,11 +2,12 @@
 // corr_parity.sv  Parity lemmas of the correlation adder tree
 // =============================================================
 
-// Lane i and lane q of a sample have equal parity, so every sum of a window
-// is even in magnitude. The pair, part and magnitude registers have no
-// reset, so the lemmas on them wait for the registers to be loaded once
-// from data (steps), and the accumulator lemma holds only inside a window
-// that was restarted at its first segment.
+// Lane i and lane q of a sample have equal parity, so the magnitude of
+// every window is even. The adder tree has no reset, so the lemmas on pair
+// and part wait until the registers have been loaded once (steps). Reset
+// does not restart the accumulators either, as part_tag is held at zero,
+// so their lemma holds only inside a window that began at its first
+// segment.
 module corr_parity (
   input logic                clk,
   input logic                rst_n,
