@@ -57,12 +57,16 @@ global_route -start_incremental
 
 # Clock edits of flow/clock_balance.py, ahead of the repair, which then
 # times the new tree. Each delay buffer is a copy of its leaf buffer, so
-# that the sinks keep the slew that the leaf gave them.
+# that the sinks keep the slew that the leaf gave them, and at least of
+# drive 2, since a clkbuf_1 copy left the four OCC counter flops 0.2 ps
+# over the 150 ps clock slew limit at tt.
 proc clock_delay {leaf_name} {
   set block [ord::get_db_block]
   set leaf [$block findInst $leaf_name]
   set net [[$leaf findITerm X] getNet]
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [get_nets [$net getName]] \
+  set master [[$leaf getMaster] getName]
+  regsub {_1$} $master {_2} master
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
     -buffer_name clock_delay -net_name clock_delay_net
 }
 
