@@ -28,6 +28,8 @@ them with the stage they reached and their figures at ss (setup) and ff
    clock_tree_fourth    routed, ECO  +0.823 ns    0       +0.149 ns    0         0      49%, 2.25 mm2
    route_second         slack check  +0.225 ns    0       +0.143 ns    0         0      49%, 2.24 mm2
    signoff_release      sign-off     +0.225 ns    0       +0.143 ns    0         0      47.6%
+   clock_skew_third     routed, ECO  +1.064 ns    0       +0.148 ns    0         0      49%, 2.25 mm2
+   signoff_release_1_1  sign-off     +0.224 ns    0       +0.143 ns    0         0      48.7%
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
 Two records judge the release layout of b72b0b7 and its mutants without a
@@ -37,3 +39,9 @@ clock_skew_second.rst finds the sinks behind the sign-off's skew figure and
 measures the worst sink-pair skew of each domain with the OCV derates.
 bench_time.rst records where the testbench's time went and the run time of
 the twelve runs before and after the changes to the bench and SRAM model.
+
+mutants_third.rst proves mutants 23 and 32 equal with paired k-induction
+and records a test-mode trace of 32. clock_skew_third.rst balances the
+clock trees in the ECO, with the attempts that failed, and
+signoff_release_1_1.rst records the clean sign-off and release run of
+release 1.1 on that layout.
