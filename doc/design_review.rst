@@ -195,7 +195,7 @@ from a clean sign-off of that commit.
    * - C3
      - medium
      - the mutation bar held only with the test-mode bench, which a release run leaves out
-     - better tests on the main bench (the controllers in test mode in run ``resets``, every TDD and correlation output held or checked in every cycle); 25 of 30 caught with and without the extra bench, the five survivors listed as undecided (C11)
+     - better tests on the main bench (the controllers in test mode in run ``resets``, every TDD and correlation output held or checked in every cycle); 25 of 30 caught with and without the extra bench; of the five survivors the project's proofs show 23, 24 and 32 equal (32 in functional mode) and 28 and 31 stay undecided (C11)
      - mutants check, open at 25 against 26
    * - C4
      - high
@@ -235,8 +235,8 @@ from a clean sign-off of that commit.
    * - C11
      - medium
      - the five surviving mutants were said to change no port value under any input, while every proof of them had stopped at its CPU limit with an empty log
-     - a time-out multiplier of 15 in the sign-off configuration, which left the proofs' 20 s CPU limit as it was; the project's formal search of each survivor against the RTL from reset (tests/formal), which proved 24 equal at the ports of its unit and left the others undecided; every document now calls the five undecided
-     - runs/mutants_second.rst; mutants check, open at 25 against 26
+     - a time-out multiplier of 15 in the sign-off configuration, which left the proofs' 20 s CPU limit as it was; the project's formal search of each survivor against the RTL from reset (tests/formal), which proved 24 equal at the ports of its unit, and paired k-induction proofs, which proved 23 equal and 32 equal in functional mode (in test mode 32 differs at the estimator's period register, not followed to a port); 28 and 31 stay undecided, and every document says so
+     - runs/mutants_second.rst, runs/mutants_third.rst; mutants check, open at 25 against 26
    * - C12
      - medium
      - the twelve bench runs took 38.3 s of CPU against 40 s, so a loaded release run could fail on time alone
@@ -245,8 +245,8 @@ from a clean sign-off of that commit.
    * - C13
      - medium
      - sign-off reported clock_skew_ns 0.622 ns, the spread of scan_clk over all three trees in shift, and the project's derated skew only scaled each tree's spread by 1.05
-     - the worst sink-pair skew with the 5% OCV and the common-path credit is measured per domain and stated in the specification (Section 13.3); clk_core 0.702 ns, clk_smp 0.636 ns and scan_clk over the trees 1.128 ns miss 0.6 ns, and the tree is not mended yet
-     - runs/clock_skew_second.rst; clock_skew_ocv in signoff/pending
+     - the worst sink-pair skew with the 5% OCV and the common-path credit is measured per domain and stated in the specification (Section 13.3); it read 0.702 ns on clk_core and 0.636 ns on clk_smp, and the ECO now puts a delay buffer on each leaf whose earliest sink pairs above 0.52 ns, which gives 0.541 and 0.517 ns at ss; scan_clk across the three trees stays at 1.123 ns
+     - runs/clock_skew_second.rst, runs/clock_skew_third.rst; make clock_skew_pairs at ss and ff; clock_skew_ocv in signoff/pending for scan_clk across the trees
    * - C14
      - low
      - the README gave 33,670 cells against the 33,661 synthesized cells of the run it cites

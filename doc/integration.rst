@@ -49,9 +49,12 @@ and mux.
 
 The skew within each domain, SRAM clock pins included, is at most 0.6 ns,
 and the insertion caps hold at ss with a 5% late derate on every cell and
-wire. Table 2 gives the clock arrival at the sinks of the present routed
-design in func mode, from the pin to the earliest and the latest sink, as
-built and with the derate (runs/route_second.rst).
+wire. Table 2 gives the clock arrival at the sinks of the release 1.1
+routed design in func mode, from the pin to the earliest and the latest
+sink, as built and with the derate (runs/signoff_release_1_1.rst). With
+the 5% OCV and the common-path credit, the worst pair of sinks reads
+0.541 ns on clk_core, 0.517 ns on clk_smp and 0.159 ns on clk_cfg at ss
+(runs/clock_skew_third.rst).
 
 .. table:: Table 2. Clock arrival in the routed design
 
@@ -59,14 +62,14 @@ built and with the derate (runs/route_second.rst).
    Clock     ss, as built        ss latest,        ff, 1.95 V, -40 C   Skew at ss, as
                                  derated                               built and derated
    ========  ==================  ================  ==================  ===================
-   clk_core  2.25 to 2.76 ns     2.90 ns           0.82 to 1.01 ns     0.39 and 0.41 ns
-   clk_smp   2.24 to 2.73 ns     2.86 ns           0.82 to 0.96 ns     0.49 and 0.52 ns
+   clk_core  2.40 to 2.76 ns     2.90 ns           0.88 to 1.01 ns     0.34 and 0.35 ns
+   clk_smp   2.36 to 2.73 ns     2.86 ns           0.86 to 0.96 ns     0.40 and 0.43 ns
    clk_cfg   2.03 to 2.11 ns     2.21 ns           0.73 to 0.78 ns     0.08 and 0.09 ns
    ========  ==================  ================  ==================  ===================
 
 The latest arrival at ss lies within the insertion caps of Table 1, and
 the mean arrival that the chip must match for the output budgets of
-Section 5 lies within these ranges (clk_core 2.41 ns, clk_smp 2.52 ns and
+Section 5 lies within these ranges (clk_core 2.48 ns, clk_smp 2.53 ns and
 clk_cfg 2.09 ns at ss, as the sign-off's clocks check reads them).
 
 Setup checks carry an uncertainty of 3% of the period and hold checks

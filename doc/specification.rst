@@ -1265,13 +1265,28 @@ two clock paths that they share. The skew that a path between two sinks of
 one domain sees is therefore the worst such difference over every ordered
 pair of its sinks, and that is the figure held to 0.6 ns. The project
 measures it with flow/clock_skew_pairs.tcl and flow/clock_skew_pairs.py
-from the routed layout and the SDC of each mode. On the layout of
-runs/route_second.rst it reads 0.702 ns for clk_core, 0.636 ns for clk_smp
-and 0.159 ns for clk_cfg in func at ss, and 1.128 ns for scan_clk over the
-three trees in shift (runs/clock_skew_second.rst), so clk_core, clk_smp
-and scan_clk miss the budget. The worst pairs part at the roots, where
-5% of each branch adds about 0.22 ns to the spread as built. The derated
-skew column of Table 20 scales the spread by 1.05 and understates it.
+from the routed layout and the SDC of each mode, at ss and ff. scan_clk in
+shift mode counts within each domain's tree, below its mux.
+
+The tree builder's trees part close to their roots, so that 5% of each of
+two branches of 2 to 2.5 ns comes on top of the spread as built. On the
+release 1.0 layout this gave 0.702 ns for clk_core and 0.636 ns for
+clk_smp at ss (runs/clock_skew_second.rst). The ECO therefore balances the
+routed trees before its repair. Each leaf whose earliest sink pairs above
+0.52 ns with the latest sink of another branch, in func or shift mode at
+ss, gets a delay buffer between the leaf buffer and its sinks, a copy of
+the leaf buffer of at least drive 2, and a second round follows the func
+pass. The 0.08 ns under the budget covers the difference between the
+router's extraction and the sign-off's. On the release 1.1 layout the
+worst pair reads 0.541 ns for clk_core, 0.517 ns for clk_smp and 0.159 ns
+for clk_cfg in func at ss, and at most 0.517 ns in any domain tree in
+shift (runs/clock_skew_third.rst). Across the three trees scan_clk reads
+1.123 ns in shift at ss, because the trees part at the scan_clk leg ahead
+of the muxes and each branch is about 4.5 ns long. That figure misses the
+budget and stands in signoff/pending. The sign-off times the shift paths
+between the trees with the same derates and credit, and they meet hold.
+The derated skew column of Table 20 scales the spread by 1.05 and
+understates the pair skew.
 
 The clock slew at the clock pins of the registers and SRAMs is at most
 150 ps at the typical corner, which corresponds to about 0.24 ns at ss.
@@ -1293,8 +1308,8 @@ wire.
    * - clk_core insertion, ss
      - 3.5 ns derated
      - 3.400 ns
-     - 2.758 ns
-     - 2.896 ns
+     - 2.757 ns
+     - 2.895 ns
    * - clk_smp insertion, ss
      - 3.0 ns derated
      - 2.817 ns
@@ -1303,13 +1318,13 @@ wire.
    * - clk_core skew, ss
      - 0.6 ns
      - 0.327 ns
-     - 0.386 ns
-     - 0.405 ns
+     - 0.337 ns
+     - 0.354 ns
    * - clk_smp skew, ss
      - 0.6 ns
      - 0.447 ns
-     - 0.490 ns
-     - 0.515 ns
+     - 0.404 ns
+     - 0.425 ns
    * - clk_cfg skew, ss
      - 0.6 ns
      - 0.040 ns
@@ -1319,12 +1334,12 @@ wire.
      - 0.6 ns
      -
      -
-     - 0.702 ns
+     - 0.541 ns
    * - clk_smp worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.636 ns
+     - 0.517 ns
    * - clk_cfg worst pair with OCV, ss
      - 0.6 ns
      -
@@ -1333,12 +1348,13 @@ wire.
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps
-     - 146 ps
+     - 126 ps
      -
 
 The first routed trees are those of runs/clock_tree_second.rst. The final
-figures come from the project's clock check and the sign-off's clocks
-check on the layout of runs/route_second.rst.
+figures come from the project's clock check, the sign-off's clocks check
+and make clock_skew_pairs on the layout of release 1.1, after the ECO's
+clock balance (runs/signoff_release_1_1.rst).
 
 13.4 scan_clk
 -------------
@@ -1348,8 +1364,9 @@ the functional trees below them. Its leg from the west edge to the clk_smp
 mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
 clk_cfg muxes bring the three domains within 0.15 ns of each other at the
 tree stage, so that the paths between domains meet hold in shift mode. The
-routed trees deliver scan_clk between 4.613 and 5.267 ns at ss as built,
-with a skew of at most 0.490 ns in a domain (runs/route_second.rst). The
+routed trees deliver scan_clk between 4.687 and 5.267 ns at ss as built,
+with a spread of at most 0.404 ns in a domain on the release 1.1 layout
+(runs/signoff_release_1_1.rst). The
 scan_clk leg and its delay cells are held through the tree stage, because
 setup repair once removed five of them and put scan_clk on the clk_core
 registers 2.7 ns ahead of the clk_smp ones (runs/clock_tree_third.rst).
