@@ -393,8 +393,8 @@ $(BUILD)/%.chains: $(BUILD)/%.v flow/chain_map.py
 	python3 flow/chain_map.py $< --top $(TOP) --output $@
 
 # The chain map must fail on copies of the netlist in which chain 3 is cut,
-# skips a flop or closes on itself.
-CHAIN_FAULTS     := cut:stops skip:forks loop:loop
+# skips a flop, closes on itself or inverts.
+CHAIN_FAULTS     := cut:stops skip:forks loop:loop invert:inverts
 CHAIN_MUTANT_DIR := $(BUILD)/chain_mutants
 
 chains_mutant: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).chains

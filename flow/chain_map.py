@@ -188,29 +188,32 @@ class Netlist:
         count = 0
         while len(self.drivers.get(net, [])) == 1:
             name, pin = self.drivers[net][0]
-            if name == "PORT" or not BUFFER.match(self.masters[name]):
+            if name == "PORT" or not (BUFFER.match(self.masters[name]) or INVERTER.match(self.masters[name])):
                 break
             count += 1
             net = self.net(name, "A")
         return count
 
     def sinks(self, net):
-        """Scan inputs and output ports that NET reaches through buffers."""
+        """Scan inputs and output ports that NET reaches through buffers and
+        inverters, each with the number of inverters on the way."""
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         seen = set()
         while pending:
-            net = pending.pop()
+            net, inversions = pending.pop()
             if net is None or net in seen:
                 continue
             seen.add(net)
             for name, pin in self.loads.get(net, []):
                 if name == "PORT":
-                    found.append((name, pin))
+                    found.append((name, pin, inversions))
                 elif pin == "SCD":
-                    found.append((name, pin))
+                    found.append((name, pin, inversions))
                 elif pin == "A" and BUFFER.match(self.masters[name]):
-                    pending.append(self.net(name, "X"))
+                    pending.append((self.net(name, "X"), inversions))
+                elif pin == "A" and INVERTER.match(self.masters[name]):
+                    pending.append((self.net(name, "Y"), inversions + 1))
         return found
 
 
@@ -248,8 +251,12 @@ def trace(netlist, scan_in, scan_out, faults):
         previous = port
         while True:
             found = netlist.sinks(net)
-            following = [name for name, pin in found if pin == "SCD"]
-            ends = [pin for name, pin in found if name == "PORT" and pin.startswith(scan_out + "[")]
+            following = [name for name, pin, _ in found if pin == "SCD"]
+            ends = [pin for name, pin, _ in found if name == "PORT" and pin.startswith(scan_out + "[")]
+            inverted = [name if pin == "SCD" else pin for name, pin, inversions in found
+                        if inversions % 2 and (pin == "SCD" or pin.startswith(scan_out + "["))]
+            if inverted:
+                faults.append(f"chain {index} inverts between {previous} and {inverted[0]}")
             if len(following) > 1:
                 faults.append(f"chain {index} forks after {previous} into {len(following)} scan inputs, "
                               f"{', '.join(sorted(following)[:3])}")
@@ -307,7 +314,7 @@ def trace(netlist, scan_in, scan_out, faults):
     successor = {}
     for name in unchained:
         found = netlist.sinks(netlist.net(name, "Q"))
-        following = [cell for cell, pin in found if pin == "SCD"]
+        following = [cell for cell, pin, _ in found if pin == "SCD"]
         if len(following) == 1:
             successor[name] = following[0]
     reported = set()

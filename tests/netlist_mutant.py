@@ -54,7 +54,7 @@ def chain_flops(path, index):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutation", choices=["occ-gate-open", "occ-latch-bypass", "chain-skip", "chain-cut",
-                                             "chain-loop", "map-swap"])
+                                             "chain-loop", "chain-invert", "map-swap"])
     parser.add_argument("netlist", help="netlist, or the chain map for map-swap")
     parser.add_argument("output")
     parser.add_argument("--chains")
@@ -132,6 +132,20 @@ def main():
         text = reconnect(text, flops[last + 1], "SCD", entry)
         print(f"chain {args.chain} flops {first + 1} to {last + 1} of {len(flops)} form a loop, "
               f"flop {last + 2} takes {entry}")
+
+    # An inverter ahead of the scan input of the middle flop, so that the
+    # chain shifts the complement from there on.
+    if args.mutation == "chain-invert":
+        middle = len(flops) // 2
+        start, end = instance_span(text, flops[middle])
+        scan_input = pin_net(text[start:end], "SCD").group(1)
+        text = reconnect(text, flops[middle], "SCD", "chain_invert_out")
+        start, _ = instance_span(text, flops[middle])
+        inverter = (f"wire chain_invert_out;\n sky130_fd_sc_hd__inv_1 chain_invert (.A({scan_input}"
+                    f"{' ' if scan_input.startswith(chr(92)) else ''}), .Y(chain_invert_out));\n ")
+        text = text[:start] + inverter + text[start:]
+        print(f"chain {args.chain} flop {middle + 1} of {len(flops)} ({flops[middle]}) takes "
+              f"{scan_input} through an inverter")
 
     with open(args.output, "w") as result:
         result.write(text)
