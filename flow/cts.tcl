@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 set cts_tool_args {}
 set cts_leaf_tool_args {}
@@ -22,6 +23,7 @@ if {[regexp {inv} $trunk_direct_root_cell]} {
 }
 
 read_def [file join $place_dir $design.def]
+set spare_count [hold_spare_cells]
 read_sdc $func_sdc
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -698,6 +700,7 @@ check_placement
 # Checkpoint
 # ------------------------------------------------------------
 
+check_spare_cells $spare_count
 write_db  [file join $cts_dir $design.odb]
 write_def [file join $cts_dir $design.def]
 write_verilog -remove_cells [list $tap_master $endcap_master] [file join $cts_dir $design.v]

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 # A pass repairs one mode: func first, from the routed design, then shift
 # from the func pass, for hold between the domains that scan_clk reaches
@@ -15,6 +16,7 @@ set eco_input [env_or ECO_INPUT $route_dir]
 set eco_dir [env_or ECO_OUTPUT $eco_dir]
 
 read_def [file join $eco_input $design.def]
+set spare_count [hold_spare_cells]
 set ::clock_tree_built 1
 read_sdc [file join $mode_sdc_dir $eco_mode.sdc]
 set_propagated_clock [all_clocks]
@@ -158,6 +160,7 @@ check_placement
 # Checkpoint
 # ------------------------------------------------------------
 
+check_spare_cells $spare_count
 write_db  [file join $eco_dir $design.odb]
 write_def [file join $eco_dir $design.def]
 write_verilog -remove_cells [concat $tap_master $endcap_master $fill_masters] [file join $eco_dir $design.v]

@@ -171,6 +171,54 @@ puts "Capture registers: $captured registers and $capture_cells cells ahead of t
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------
+# Reset bypass copies
+# ------------------------------------------------------------
+
+# In test mode rst_smp_n runs from its west pin to the bypass mux among the
+# clk_smp registers and back to the ring's synchronizer in the west
+# column, which left 0.22 ns of the 10 ns bound on the reset pins. A copy
+# of the mux beside the synchronizer serves it alone.
+foreach {pattern copy_name} $bypass_copies {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend loads $inst
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "bypass copy: $pattern matches [llength $loads] cells"
+  }
+  set load [lindex $loads 0]
+  set load_term [$load findITerm D]
+  set mux [net_driver [$load_term getNet]]
+  if {$mux == "NULL" || [$mux findITerm S] == "NULL"} {
+    error "bypass copy: [$load getName]/D is not driven by a mux"
+  }
+  set copy [odb::dbInst_create $block [$mux getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block ${copy_name}_n]
+  foreach term [$mux getITerms] {
+    set copy_term [$copy findITerm [[$term getMTerm] getName]]
+    if {[$term isInputSignal]} {
+      $copy_term connect [$term getNet]
+    } elseif {[$term isOutputSignal]} {
+      $copy_term connect $copy_net
+    }
+  }
+  $load_term disconnect
+  $load_term connect $copy_net
+  lassign [$load getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts "Bypass copy: $copy_name beside [$load getName]"
+}
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# ------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------
 
@@ -184,6 +232,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 global_connect
+
+# Spares stay where they were legalized from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ------------------------------------------------------------
 # Checkpoint

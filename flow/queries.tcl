@@ -62,3 +62,41 @@ proc net_driver {net} {
   }
   return "NULL"
 }
+
+# Spare gates, their tie cells and tie nets are kept from repair. Spare
+# flops stay free, because the tree builder stops on a dont_touch sink.
+proc hold_spare_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr count
+    if {![[$inst getMaster] isSequential]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_.*_(lo|hi)$} [$net getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  return $count
+}
+
+proc check_spare_cells {expected} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "spare cell [$inst getName] is no longer fixed"
+      }
+      incr count
+    }
+  }
+  if {$count != $expected} {
+    error "spare cells: $count left of $expected"
+  }
+  puts "Spare cells: $count kept"
+}

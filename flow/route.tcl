@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 read_def [file join $cts_dir $design.def]
+set spare_count [hold_spare_cells]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -136,6 +138,7 @@ check_placement
 # Checkpoint
 # ------------------------------------------------------------
 
+check_spare_cells $spare_count
 write_db  [file join $route_dir $design.odb]
 write_def [file join $route_dir $design.def]
 write_verilog -remove_cells [concat $tap_master $endcap_master $fill_masters] [file join $route_dir $design.v]

@@ -111,3 +111,31 @@ set clock_roots         {u_occ_core clk_core u_occ_smp clk_smp u_cfg_clk_mux clk
 set hold_spacing        12.0
 set capture_macros      {u_hist.*u_(res|cp)_bank|u_front.*u_delay_ram}
 set capture_units       {u_hist|u_front}
+
+# Reset bypass copies, by register and name of the copy
+set bypass_copies {
+  {^u_ring\.u_smp_alive_sync\.stage\[0\]}  u_ring.u_smp_alive_sync.reset_bypass
+}
+
+# Spare cells, about 1% of the logic cells in clusters of 13
+set spare_ratio         0.01
+set spare_cluster       {inv 2 nand2 2 nor2 2 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 1 dfrtp 2}
+set spare_masters {
+  inv   sky130_fd_sc_hd__inv_2
+  nand2 sky130_fd_sc_hd__nand2_2
+  nor2  sky130_fd_sc_hd__nor2_2
+  a21oi sky130_fd_sc_hd__a21oi_2
+  o21ai sky130_fd_sc_hd__o21ai_2
+  mux2  sky130_fd_sc_hd__mux2_2
+  xor2  sky130_fd_sc_hd__xor2_2
+  buf   sky130_fd_sc_hd__buf_2
+  dfrtp sky130_fd_sc_hd__dfrtp_1
+}
+set spare_tie_master    sky130_fd_sc_hd__conb_1
+
+# Clusters by region, each with its domain's clock
+set spare_clock_cells {
+  core u_occ_core.u_mux.u_cell
+  smp  u_occ_smp.u_mux.u_cell
+  cfg  u_cfg_clk_mux.u_cell
+}
