@@ -442,6 +442,9 @@ for the ties of their second port.
 7 Power
 =======
 
+7.1 Supply and grid
+-------------------
+
 The block has one supply pair, vccd1 and vssd1, named as the SRAM names its
 supply pins. The cell pins VPWR and VPB connect to vccd1, and VGND and VNB
 to vssd1. There is no separate well bias.
@@ -457,10 +460,85 @@ grid stage writes these points to signoff/tsunami_lct.power.toml, and the
 drop analysis takes them as ideal sources, so the chip must connect each
 strap end.
 
-The power estimate assumes 4 mW for each SRAM, 36 mW for the nine, and 30
-to 50 mW for the logic, about 37 to 48 mA at 1.8 V. The block holds its
-static drop within 3% of the supply on each rail. That is the block's
-share, and the drop of the chip grid up to the feed points adds to it.
+7.2 Power at the workload
+-------------------------
+
+The sign-off computes the power of the final netlist with its extracted
+parasitics in func mode at tt, 1.80 V, 25 C. The activity of every pin
+comes from the testbench run ``workload`` (seed 1) on the final netlist,
+simulated without cell delays for 2.573 ms with clk_core at 82 MHz, clk_smp
+at 61.44 MHz and clk_cfg at 10 MHz. The run powers the block up, programs
+the ring, runs for 140 us with search off, then searches and locks, resets
+the sample domain alone for 100 us while locked and locks again. The toggle
+counts are averaged over the whole run, power-up and that reset included,
+and cover every one of the 158,992 pins.
+
+Table 13 gives the power and the supply current from the whole sign-off of
+release 1.1 (commit a3f257a), as the record Sign-off of release 1.1,
+Section 4, lists them. The current is the power at the 1.80 V of that
+corner, and it flows in vccd1 and out of vssd1.
+
+.. table:: Table 13. Power, current and drop at the workload
+
+   ===========================  ==================  ===============
+   Figure                       Value               Current
+   ===========================  ==================  ===============
+   SRAMs, all nine              49.9 mW             27.7 mA
+   Delay RAM                    5.19 mW             2.88 mA
+   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA
+   Clock network                13.2 mW             7.4 mA
+   Registers                    21.6 mW             12.0 mA
+   Combinational logic          17.1 mW             9.5 mA
+   Block                        101.8 mW            56.6 mA
+   Static drop, vccd1           5.12 mV, 0.28%
+   Static drop, vssd1           5.09 mV, 0.28%
+   Drop limit reached at        about 10 times the
+                                workload current,
+                                scaled, not run
+   ===========================  ==================  ===============
+
+The clock network holds the tree buffers and inverters, the clock gates,
+and the OCC gates and muxes. The logic without the SRAMs takes 51.9 mW
+(28.8 mA). Leakage at this corner is 0.09 mW, nearly all of it in the
+SRAMs. The sign-off splits the power by these groups only, not by clock
+domain, so no domain figure is given here.
+
+The SRAM figure is not a measurement of the macro. The SRAM Liberty gives
+1.19 mW for the delay RAM and 1.58 to 1.59 mW for each history bank at the
+workload's activity, 13.9 mW in all. The block limits add 4.0 mW to each
+SRAM, the allowance of the specification, which makes 36.0 mW of the
+49.9 mW. The 5.5 mW per SRAM is therefore the allowance plus the
+Liberty's own figure, and both are estimates (Section 9).
+
+The figure leaves out what the workload does not exercise. Glitches are not
+counted, because the simulation has no cell delays. test_mode, scan_en and
+scan_clk stay low, so the power of scan shift and capture is not known.
+The corner is tt only, so there is no figure at ss or ff and no leakage at
+100 C. The input samples and the ring traffic are those of the testbench,
+and other signals give other activity.
+
+7.3 Static drop
+---------------
+
+The block holds its static drop within 3% of the supply, 54 mV, on each
+rail. That is the block's share, and the drop of the chip grid up to the
+feed points adds to it.
+
+The drop check of the sign-off takes every instance at its power of
+Table 13, each SRAM at its Liberty figure plus the 4.0 mW allowance, and
+the feed points as ideal sources at 1.80 V. Its drop of release 1.1
+therefore rests on the whole 101.8 mW and needs no scaling from the
+4 mW per SRAM of the plan. The worst point on both rails is a clk_core
+tree buffer (clock_tap_u_occ_core_12) at x 1,109 um, y 541 um, in the
+channel between the history banks.
+
+The static drop of a resistive grid is linear in the load currents, and
+each load current only adds to the drop at every node. Currents at most k
+times those of the workload therefore give at most k times the drop, and
+the 3% limit would be reached at about 10 times the workload current
+(54 mV against 5.12 mV). That factor is scaled from the release 1.1 run
+and was not run itself. The estimate of the drop in the Tsunami-LCT block
+specification, Section 12.2, takes the same currents and gives 5.3 mV.
 
 8 Hand-off views
 ================
@@ -468,11 +546,11 @@ share, and the drop of the chip grid up to the feed points adds to it.
 8.1 Stages and views
 --------------------
 
-The Makefile builds the stages of Table 13 and the views of Table 14. Each
+The Makefile builds the stages of Table 14 and the views of Table 15. Each
 stage is redone when the content of its inputs changes, and its results go
 under build/.
 
-.. table:: Table 13. Stages
+.. table:: Table 14. Stages
 
    ==============  ================================================  ============================================
    Target          Writes                                            Contents
@@ -493,13 +571,13 @@ under build/.
    routed_picture  doc/routed.png                                    picture of the routed design
    ==============  ================================================  ============================================
 
-The target views builds every view of Table 14 into build/final/ from the
+The target views builds every view of Table 15 into build/final/ from the
 design after the ECO. The table gives the target of each view and the run
 that last built it. The release run is the ``make signoff`` of the record
 Sign-off of release 1.0, Section 1, which built every view of the table
 anew from a clean checkout.
 
-.. table:: Table 14. Hand-off views
+.. table:: Table 15. Hand-off views
 
    ====================  =============================================  =======  ===========
    View                  File in build/final/                           Target   Last run
@@ -555,10 +633,10 @@ held inputs and for scan_en.
 A Liberty model holds no path exception. The router keeps an exception
 that names only its start point (-from) in that it leaves out the hold
 arcs that the exception cuts. It leaves out every exception with -through
-or -to, and notes this in the log of each model. Table 15 lists the
+or -to, and notes this in the log of each model. Table 16 lists the
 exceptions of each mode by kind and what the models make of them.
 
-.. table:: Table 15. Path exceptions in the models
+.. table:: Table 16. Path exceptions in the models
 
    ======  ==================================================  ======================================================
    Model   Exceptions                                          In the model
@@ -606,11 +684,11 @@ the clock pin, or the delay from that edge to an output. A model arc is
 optimistic where it is smaller than the flat one for setup, hold and the
 latest output, and larger for the earliest output. The comparison fails
 where a model arc is optimistic by more than 10 ps, or where flat timing
-checks an arc that the model lacks. Table 16 gives the largest differences
+checks an arc that the model lacks. Table 17 gives the largest differences
 from the comparison run of the record First hand-off views of tsunami_lct,
 Section 3.
 
-.. table:: Table 16. Model arcs against flat timing
+.. table:: Table 17. Model arcs against flat timing
 
    ==========  ===============  ====  ==========  =========================  ===========  ======================
    Model       Arc              Arcs  Optimistic  At                         Pessimistic  At
@@ -641,15 +719,15 @@ of the comparison, but a chip that closes hold at these outputs with less
 than 5 ps to spare can miss where the model shows none. No model lacks an
 arc that flat timing checks. The models alone have the earliest output
 arcs of scan_out in func and of the functional outputs in shift, as
-Table 15 explains.
+Table 16 explains.
 
 8.5 Checks of the views
 -----------------------
 
 Each check of the views has a target that shows it failing on a faulty
-input, as Table 17 gives.
+input, as Table 18 gives.
 
-.. table:: Table 17. Checks of the views
+.. table:: Table 18. Checks of the views
 
    =============  ====================  =====================================================
    Check          Shown failing by      Faulty input
@@ -676,7 +754,7 @@ write reports.
   derates the SRAM delays by 10% both ways at every corner. Every figure
   that rests on that view is an estimate: the SRAM read and capture paths
   of the histories and the delay RAM, the hold at ff on those paths, the
-  4 mW per SRAM and the static drop.
+  SRAM power and with it the static drop.
 * The Liberty limits the SRAM address and write mask inputs to a
   transition of 0.04 ns, which no kit cell meets. The design holds them to
   0.5 ns, and the sign-off configuration lists these pins.
@@ -685,8 +763,10 @@ write reports.
   flat timing (Section 8.4).
 * The entry and exit sequences of Section 3.3 follow from the RTL of the
   OCCs and were not simulated.
-* The logic power of 30 to 50 mW is an estimate, not an analysis with
-  activity.
+* The power of Section 7.2 rests on one workload in func mode at tt,
+  simulated without cell delays. It holds no glitches, no scan shift or
+  capture and no figure at ss or ff, and its SRAM part is the 4.0 mW
+  allowance plus the Liberty's figure.
 * Table 2 holds for the present routed design only. The clock_tree.txt
   table of each layout stage gives the skew and insertion in each mode and
   corner.

@@ -966,7 +966,7 @@ in index order. Pins stand at least 2 um apart and 20 um from each corner.
 ---------
 
 The block has one supply pair, vccd1 and vssd1 (Tsunami-LCT integration
-notes, Section 7). Table 15 gives the layers of the grid.
+notes, Section 7.1). Table 15 gives the layers of the grid.
 
 .. table:: Table 15. Grid layers
 
@@ -1000,15 +1000,16 @@ mainly along met5, from the west column and from the FIFO region.
 12.2 Static IR drop
 -------------------
 
-The specification allows 4 mW for each SRAM, and the logic is estimated at
-30 to 50 mW (Tsunami-LCT integration notes, Section 7). At the upper end
-and 1.8 V each SRAM draws 2.22 mA and the logic 27.8 mA, 47.8 mA in all on
-each rail. The logic current is shared by cell count, 65% in the sample
-domain (u_canc, u_front, u_shift, u_dec and u_cfg_smp) and 30% in the core
-domain (u_hist, u_corr, u_est and u_cfg_core), after the cells per unit of
-runs/synth_first.rst, Table 2. The limit is 3% of 1.8 V, 54 mV on each
-rail, and the drop of the chip grid up to the feed points comes on top of
-it.
+The static drop is estimated from the currents of the release 1.1 sign-off
+at the workload, at tt and 1.8 V (Tsunami-LCT integration notes, Section
+7.2). Each history bank draws 3.10 mA and the delay RAM 2.88 mA, both with
+the 4 mW for each SRAM that the specification allows, and the logic draws
+28.8 mA, 56.6 mA in all on each rail. The logic current is shared by cell
+count, 65% in the sample domain (u_canc, u_front, u_shift, u_dec and
+u_cfg_smp) and 30% in the core domain (u_hist, u_corr, u_est and
+u_cfg_core), after the cells per unit of runs/synth_first.rst, Table 2. The
+limit is 3% of 1.8 V, 54 mV on each rail, and the drop of the chip grid up
+to the feed points comes on top of it.
 
 The estimate treats each strap layer of one net as a sheet. The PDK gives
 met4 0.047 Ohm/sq and met5 0.0285 Ohm/sq, so across the met4 straps the
@@ -1021,43 +1022,45 @@ and along the 38 met5 straps the block has
   r5 = 0.0285 Ohm/sq / (38 x 1.6 um) = 0.47 mOhm per um of length
 
 In the sample region the met4 straps run from edge to edge between feed
-points a height H of 1,072 um apart. 65% of the logic current, 18.2 mA, over the
-1.82 mm2 of the region that the delay RAM leaves free is a density J of
-10.0 mA/mm2, which gives at the centre line
+points a height H of 1,072 um apart. 65% of the logic current, 18.7 mA,
+over the 1.82 mm2 of the region that the delay RAM leaves free is a
+density J of 10.3 mA/mm2, which gives at the centre line
 
-  dV1 = R4 J H^2 / 8 = 0.80 x 10.0e-9 A/um2 x (1,072 um)^2 / 8 = 1.1 mV
+  dV1 = R4 J H^2 / 8 = 0.80 x 10.3e-9 A/um2 x (1,072 um)^2 / 8 = 1.2 mV
 
 Along the history rows the eight banks and 30% of the logic current, a
-current I of 26.1 mA, are spread over the length L of 2,100 um between the
-west column and the FIFO region and carried along met5 to both ends. With the met4
-straps of the bank gaps left out, the middle lies
+current I of 33.5 mA, are spread over the length L of 2,100 um between the
+west column and the FIFO region and carried along met5 to both ends. With
+the met4 straps of the bank gaps left out, the middle lies
 
-  dV2 = I r5 L / 8 = 26.1 mA x 0.47 mOhm/um x 2,100 um / 8 = 3.2 mV
+  dV2 = I r5 L / 8 = 33.5 mA x 0.47 mOhm/um x 2,100 um / 8 = 4.1 mV
 
 above the ends, which are taken to lie at dV1. Table 16 sums the estimate
 and sets the measured drop beside it.
 
 .. table:: Table 16. Static IR drop per rail
 
-   ==============================  =========  ==========  ============================
+   ==============================  =========  ==========  =============================
    Part                            Current    Drop        Source
-   ==============================  =========  ==========  ============================
-   sample region, met4 sheet       18.2 mA    1.1 mV      estimate
-   history rows, met5 straps       26.1 mA    3.2 mV      estimate
-   worst point, middle of the      47.8 mA    4.3 mV,     estimate
-   channel                         in all     0.24%
-   routed design                              4.9 mV,     runs/signoff_first.rst
-                                              0.27%
+   ==============================  =========  ==========  =============================
+   sample region, met4 sheet       18.7 mA    1.2 mV      estimate
+   history rows, met5 straps       33.5 mA    4.1 mV      estimate
+   worst point, middle of the      56.6 mA    5.3 mV,     estimate
+   channel                         in all     0.29%
+   routed design, release 1.1      56.6 mA    5.1 mV,     whole sign-off of release 1.1
+                                   in all     0.28%
    limit                                      54 mV, 3%   the specification's limit
-   ==============================  =========  ==========  ============================
+   ==============================  =========  ==========  =============================
 
 The estimate leaves out the vias, the met1 rails and the current that the
-history rows draw through the sample region, and lies 0.6 mV below the
-measured drop. Both are about a tenth of the limit. The same run measured
-99.2 mW at the workload, 49.9 mW of it in the SRAMs, which is 15% above the
-86 mW taken here, and the drop grows in proportion to the current. Each
-met5 strap carries at most 0.34 mA into the history rows, against the 16 mA
-of average current that the PDK allows on a 1.6 um met5 strap at 90 C.
+history rows draw through the sample region, which make it low, and the
+met4 straps of the bank gaps, which make it high. It lies 0.2 mV above the
+measured drop, and both are about a tenth of the limit. The sign-off's drop
+check takes each instance at its power at the workload, so the measured
+drop already holds the SRAMs at their full figure of about 5.5 mW. The drop
+grows in proportion to the current. Each met5 strap carries at most 0.44 mA
+into the history rows, against the 16 mA of average current that the PDK
+allows on a 1.6 um met5 strap at 90 C.
 
 13 Clock trees
 ==============

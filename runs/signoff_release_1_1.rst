@@ -113,3 +113,63 @@ simulations of the final netlist and their bad inputs, the chain map and
 its bad copies, the timing model comparison and its bad copy, and the
 timed OCC simulations at ss and ff and their bad input. Each passed, and
 each bad input failed as it must.
+
+4 Power and drop
+================
+
+The power and drop figures of the integration notes, Section 7, were read
+from the report and the per-instance table of the whole sign-off. Nothing
+was run for them. The release run gave the same figures. The power check
+read::
+
+   annotated  100 % (at least 95), of 158992 pins
+   total      101.8 mW on the run test=workload,seed=1, mode func, corner tt_025C_1v80
+   note       activity comes from a run without cell delays, so glitch power is left out
+
+and the drop check, on the same power::
+
+   drop/vccd1  0.28428 % (at most 3), 5.12 mV at clock_tap_u_occ_core_12 (1109.06, 541.28)
+   drop/vssd1  0.28294 % (at most 3), 5.09 mV at clock_tap_u_occ_core_12 (1109.06, 544)
+   Total power      : 1.02e-01 W
+   Supply voltage   : 1.80e+00 V
+
+Table 2 gives the power figures of the report. The four groups add up to
+the total. The internal, switching and leakage parts add up to 65.8 mW,
+the total less the 36.0 mW that the block limits add for the nine SRAMs
+(4.0 mW each).
+
+.. table:: Table 2. Power figures of release 1.1
+
+   ======================  ===========
+   Figure                  Value
+   ======================  ===========
+   power_mw                101.795 mW
+   macro_power_mw          49.878 mW
+   clock_power_mw          13.238 mW
+   sequential_power_mw     21.622 mW
+   combinational_power_mw  17.058 mW
+   pad_power_mw            0
+   internal_power_mw       45.947 mW
+   switching_power_mw      19.763 mW
+   leakage_power_mw        0.086 mW
+   workload_ns             2,573,105 ns
+   ir_drop_mv              5.117 mV
+   ir_drop_pct             0.284%
+   ======================  ===========
+
+The per-instance table gives each SRAM its Liberty power at the workload
+(total_w), to which the drop check adds the 4.0 mW, as its list of
+instance powers shows. Table 3 gives them.
+
+.. table:: Table 3. SRAM power of release 1.1
+
+   =========================  ========  ===============
+   Instance                   Liberty   With the 4.0 mW
+   =========================  ========  ===============
+   u_front.u_delay_ram        1.191 mW  5.191 mW
+   u_hist.u_cp_bank0 to 3     1.582 mW  5.582 mW
+   u_hist.u_res_bank0 to 3    1.589 mW  5.589 mW
+   =========================  ========  ===============
+
+The report gives no split by clock domain and no power at ss or ff, and
+no run of scan shift or capture was made for power.
