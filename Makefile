@@ -50,7 +50,9 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
                    route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
                    write_sdf.tcl clock_skew_pairs.tcl clock_balance.py)
-PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+# Scripts of the hand-off views alone, which no stage reads
+VIEW_SCRIPTS  := flow/handoff_arrivals.tcl
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
 CTS_DIR     := $(BUILD)/cts
@@ -159,7 +161,8 @@ SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc)
 # Clock tree, routing and ECO
 # -------------------------------------------------------------
 
-.PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc
+.PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc \
+        handoff_sdc handoff_update
 
 MODE_NAMES := func shift capture
 CORNERS    := slow fast
@@ -293,7 +296,7 @@ routed_picture: $(ECO_DEF)
 
 .PHONY: chains chains_mutant model_compare model_compare_mutant
 
-views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc
+views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc handoff_sdc
 
 lef: $(FINAL_DIR)/$(TOP).lef
 
@@ -429,6 +432,43 @@ sdc: $(addprefix $(FINAL_DIR)/sdc/,$(notdir $(SDC_INPUTS)))
 $(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Stand-alone hand-off constraints, with the helper's results of the mean
+# clock arrival written out. Each mode and corner is evaluated in a session
+# of its own on the final layout, and a mode whose results differ between
+# the corners gets a file per corner.
+HANDOFF_WORK    := $(BUILD)/handoff
+HANDOFF_DIR     := $(FINAL_DIR)/sdc/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_TABLES  := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).tsv))
+
+handoff_sdc: $(HANDOFF_DIR)/files.txt
+
+$(HANDOFF_WORK)/%.tsv: $(FINAL_DEF) $(SPEF_VIEWS) $(SDC_INPUTS) flow/handoff_arrivals.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_TABLE=$@.new \
+	    openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_arrivals.tcl \
+	    > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	sh tools/check_log.sh layout $(@D)/$*.log
+	grep '^handoff_arrivals:' $(@D)/$*.log
+	mv $@.new $@
+
+$(HANDOFF_DIR)/files.txt: $(HANDOFF_TABLES) flow/handoff_sdc.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for mode in $(MODE_NAMES); do \
+	    python3 flow/handoff_sdc.py --mode $$mode --constraints constraints --layout $(FINAL_DEF) \
+	        --spef $(SPEF_VIEWS) --output $(@D) $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$${mode}_$(corner).tsv) || exit 1; \
+	done
+	cd $(@D) && ls *.sdc > files.txt
+
+# Renews the committed copies from the present build, for a new layout
+handoff_update: $(HANDOFF_DIR)/files.txt
+	rm -f constraints/handoff/*.sdc
+	mkdir -p constraints/handoff
+	cp $(HANDOFF_DIR)/*.sdc constraints/handoff/
+	ls constraints/handoff
 
 # -------------------------------------------------------------
 # Equivalence check
