@@ -162,7 +162,7 @@ SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc)
 # -------------------------------------------------------------
 
 .PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc \
-        handoff_sdc handoff_update
+        handoff_sdc handoff_update handoff_compare
 
 MODE_NAMES := func shift capture
 CORNERS    := slow fast
@@ -469,6 +469,66 @@ handoff_update: $(HANDOFF_DIR)/files.txt
 	mkdir -p constraints/handoff
 	cp $(HANDOFF_DIR)/*.sdc constraints/handoff/
 	ls constraints/handoff
+
+# Flat timing of the final layout in each mode and corner, once under the
+# project's SDC and once under the hand-off SDC. Every endpoint must keep
+# its setup and hold slack, and the committed copies must be those of the
+# build. The comparison must then fail on a copy of the func hand-off file
+# at ss whose first reference pin is moved to the latest register of its
+# clock. Each session takes HANDOFF_COMPARE_THREADS threads, so
+# make -j4 HANDOFF_COMPARE_THREADS=1 runs four at a time.
+HANDOFF_COMPARE_DIR     := $(BUILD)/handoff_compare
+HANDOFF_FAULT_DIR       := $(HANDOFF_COMPARE_DIR)/fault
+HANDOFF_COMPARE_THREADS ?= 4
+HANDOFF_TIMINGS := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(foreach set,project handoff,\
+                     $(HANDOFF_COMPARE_DIR)/$(mode)_$(corner)_$(set).tsv)))
+
+# $(call handoff_timing,SDC,TABLE,LOG,CORNER,SET)
+handoff_timing = TIMING_SDC=$(1) TIMING_TABLE=$(2).new TIMING_CORNER=$(4) TIMING_SET=$(5) \
+    openroad -no_init -no_splash -exit -threads $(HANDOFF_COMPARE_THREADS) tests/timing/handoff_timing.tcl \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+    sh tools/check_log.sh layout $(3) && mv $(2).new $(2)
+
+# The hand-off file of a mode and corner, MODE_CORNER.sdc or MODE.sdc
+handoff_file = $$(f=$(HANDOFF_DIR)/$(1)_$(2).sdc; [ -e $$f ] || f=$(HANDOFF_DIR)/$(1).sdc; echo $$f)
+
+$(HANDOFF_COMPARE_DIR)/%.tsv: $(FINAL_DEF) $(SPEF_VIEWS) $(SDC_INPUTS) $(HANDOFF_DIR)/files.txt tests/timing/handoff_timing.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	@set -- $(subst _, ,$*); \
+	if [ $$3 = project ]; then sdc=constraints/$$1.sdc; else sdc=$(call handoff_file,$$1,$$2); fi; \
+	echo "$* from $$sdc"; \
+	$(call handoff_timing,$$sdc,$@,$(@D)/$*.log,$$2,$$3)
+
+$(HANDOFF_FAULT_DIR)/func_slow_handoff.tsv: $(HANDOFF_COMPARE_DIR)/func_slow_handoff.tsv tests/timing/handoff_compare.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 tests/timing/handoff_compare.py fault --sdc $(call handoff_file,func,slow) \
+	    --table $(HANDOFF_WORK)/func_slow.tsv --output $(@D)/func_slow.sdc
+	$(call handoff_timing,$(@D)/func_slow.sdc,$@,$(@D)/func_slow_handoff.log,slow,handoff)
+
+handoff_compare: $(HANDOFF_TIMINGS) $(HANDOFF_FAULT_DIR)/func_slow_handoff.tsv tests/timing/handoff_compare.py
+	@status=0; \
+	python3 tests/timing/handoff_compare.py compare --folder $(HANDOFF_COMPARE_DIR) --modes $(MODE_NAMES) \
+	    --corners $(CORNERS) --output $(HANDOFF_COMPARE_DIR)/compare.txt || status=1; \
+	if diff -r -q $(HANDOFF_DIR) constraints/handoff --exclude=files.txt; then \
+	    echo "committed hand-off files are those of the build"; \
+	else \
+	    echo "committed hand-off files differ from the build's: make handoff_update"; status=1; \
+	fi; \
+	cp $(filter-out %/func_slow_handoff.tsv,$(HANDOFF_TIMINGS)) $(HANDOFF_FAULT_DIR)/; \
+	if python3 tests/timing/handoff_compare.py compare --folder $(HANDOFF_FAULT_DIR) --modes $(MODE_NAMES) \
+	    --corners $(CORNERS) --output $(HANDOFF_FAULT_DIR)/compare.txt > /dev/null; then \
+	    echo "handoff compare did not fail on the faulty copy"; status=1; \
+	elif grep -q '^FAULT func ss_100C_1v60: [0-9]* differences' $(HANDOFF_FAULT_DIR)/compare.txt && \
+	    [ $$(grep -c '^FAULT' $(HANDOFF_FAULT_DIR)/compare.txt) -eq 1 ]; then \
+	    grep -E '^FAULT|^handoff compare' $(HANDOFF_FAULT_DIR)/compare.txt; \
+	    echo "handoff compare fails on the faulty copy"; \
+	else \
+	    grep -E '^FAULT|^handoff compare' $(HANDOFF_FAULT_DIR)/compare.txt; \
+	    echo "handoff compare failed on the faulty copy, but not on func at ss alone"; status=1; \
+	fi; \
+	exit $$status
 
 # -------------------------------------------------------------
 # Equivalence check

@@ -45,3 +45,8 @@ and records a test-mode trace of 32. clock_skew_third.rst balances the
 clock trees in the ECO, with the attempts that failed, and
 signoff_release_1_1.rst records the clean sign-off and release run of
 release 1.1 on that layout.
+
+handoff_constraints.rst writes the stand-alone hand-off constraints from
+the release 1.1 layout and compares their flat timing with that of the
+project's SDC in every mode at ss and ff, with the faulty copy that the
+comparison must reject.
