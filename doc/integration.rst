@@ -401,10 +401,11 @@ hold against the clock tree inside.
 
 The residue, status and ring budgets count from the mean arrival, so the
 chip must clock the registers on the other side with the same latency as
-the block's mean arrival. The block keeps 16.276 - 6.5 - 0.488 = 9.29 ns
-for clock-to-output and the route to a residue pin, and 12.195 - 5.5 -
-0.366 = 6.33 ns to a status pin. The chip has the 6.5 ns and 5.5 ns for
-its route and setup.
+the block's mean arrival. The hand-off constraints give it as the clock
+pin of the register nearest the mean (Section 8.2). The block keeps
+16.276 - 6.5 - 0.488 = 9.29 ns for clock-to-output and the route to a
+residue pin, and 12.195 - 5.5 - 0.366 = 6.33 ns to a status pin. The chip
+has the 6.5 ns and 5.5 ns for its route and setup.
 
 Every output comes from a register, and no path runs through the block
 from an input to an output. The constraints assume that each input is
@@ -497,27 +498,33 @@ The target views builds every view of Table 14 into build/final/ from the
 design after the ECO. The table gives the target of each view and the run
 that last built it. The release run is the ``make signoff`` of the record
 Sign-off of release 1.0, Section 1, which built every view of the table
-anew from a clean checkout.
+anew from a clean checkout. The hand-off run is that of the record
+Stand-alone hand-off constraints of tsunami_lct, Section 1, on the
+release 1.1 layout.
 
 .. table:: Table 14. Hand-off views
 
-   ====================  =============================================  =======  ===========
-   View                  File in build/final/                           Target   Last run
-   ====================  =============================================  =======  ===========
-   Layout                tsunami_lct.gds, with the cell and SRAM        gds      release run
+   ====================  =============================================  ===========  ===========
+   View                  File in build/final/                           Target       Last run
+   ====================  =============================================  ===========  ===========
+   Layout                tsunami_lct.gds, with the cell and SRAM        gds          release run
                          layouts
-   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views    release run
-   Abstract              tsunami_lct.lef                                lef      release run
-   Timing models, func   tsunami_lct_func_slow.lib,                     liberty  release run
+   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views        release run
+   Abstract              tsunami_lct.lef                                lef          release run
+   Timing models, func   tsunami_lct_func_slow.lib,                     liberty      release run
                          tsunami_lct_func_fast.lib
-   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty  release run
+   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty      release run
                          tsunami_lct_shift_fast.lib
-   Netlist with scan     tsunami_lct.v                                  netlist  release run
-   Chain map             tsunami_lct.chains                             chains   release run
-   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef     release run
-   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc      release run
+   Netlist with scan     tsunami_lct.v                                  netlist      release run
+   Chain map             tsunami_lct.chains                             chains       release run
+   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef         release run
+   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc          release run
                          with sdc/common.sdc and sdc/crossings.sdc
-   ====================  =============================================  =======  ===========
+   Hand-off constraints  sdc/handoff/func_slow.sdc,                     handoff_sdc  hand-off run
+                         sdc/handoff/func_fast.sdc,
+                         sdc/handoff/shift.sdc,
+                         sdc/handoff/capture.sdc
+   ====================  =============================================  ===========  ===========
 
 The slow files are at ss, 1.60 V, 100 C with maximum RC, and the fast files
 at ff, 1.95 V, -40 C with minimum RC.
@@ -531,6 +538,30 @@ crossings.sdc, so the five files travel together. Each path exception
 stands in a paragraph whose comment gives its reason, 32 in the five
 files at this revision. The sign-off's exceptions check judges that every
 exception has its reason and matches real paths.
+
+func.sdc takes the mean clock arrival of clk_smp, clk_core and clk_cfg
+from a helper of the sign-off installation, which returns the clock pin of
+the register nearest the mean as a reference pin. The chip flow reads the
+hand-off constraints of Table 14 instead, which need no other file. Each
+holds its mode with common.sdc and crossings.sdc inlined and every helper
+call replaced by its result, and each names the layout and parasitics
+that it was evaluated on. The helper picks other registers at ss and ff,
+so func has a file for each corner, func_slow.sdc for ss and
+func_fast.sdc for ff. shift.sdc and capture.sdc call no helper and hold
+at both corners.
+
+The target handoff_sdc writes them into build/final/sdc/handoff/, one
+session a mode and corner on the final DEF and SPEF
+(flow/handoff_arrivals.tcl, flow/handoff_sdc.py). The committed copies
+in constraints/handoff/ are renewed from the build by
+``make handoff_update`` for each new layout. The target handoff_compare
+times the final layout flat in each mode at ss and ff, once under the
+project's SDC and once under the hand-off file, and fails unless every
+timed endpoint keeps its setup and hold slack and the committed copies
+equal the build's. It takes about 3 minutes with four sessions at a
+time and is not part of CI. On the release 1.1 layout all six pairs
+agree (the record Stand-alone hand-off constraints of tsunami_lct,
+Section 2).
 
 8.3 Timing models
 -----------------
@@ -651,17 +682,19 @@ input, as Table 17 gives.
 
 .. table:: Table 17. Checks of the views
 
-   =============  ====================  =====================================================
-   Check          Shown failing by      Faulty input
-   =============  ====================  =====================================================
-   chains         chains_mutant         netlist copies in which chain 3 is cut, skips a flop
-                                        or closes on itself
-   scan-sim       scan-sim-mutant       a netlist copy in which chain 3 skips a flop, and a
-                                        chain map that lists two flops of chain 3 swapped
-   model_compare  model_compare_mutant  func arcs at ss with one input 0.1 ns optimistic and
-                                        one hold arc missing
-   occ-sim        occ-sim-mutant        a netlist copy with the gate of u_occ_core open
-   =============  ====================  =====================================================
+   ===============  ====================  =====================================================
+   Check            Shown failing by      Faulty input
+   ===============  ====================  =====================================================
+   chains           chains_mutant         netlist copies in which chain 3 is cut, skips a flop
+                                          or closes on itself
+   scan-sim         scan-sim-mutant       a netlist copy in which chain 3 skips a flop, and a
+                                          chain map that lists two flops of chain 3 swapped
+   model_compare    model_compare_mutant  func arcs at ss with one input 0.1 ns optimistic and
+                                          one hold arc missing
+   occ-sim          occ-sim-mutant        a netlist copy with the gate of u_occ_core open
+   handoff_compare  handoff_compare       a copy of func_slow.sdc whose clk_smp reference pin
+                                          is moved to the latest clk_smp register
+   ===============  ====================  =====================================================
 
 occ-sim simulates the placed netlist. It takes each OCC through shift,
 capture and back to shift, with scan_en falling in both phases of the
@@ -690,9 +723,13 @@ write reports.
 * Table 2 holds for the present routed design only. The clock_tree.txt
   table of each layout stage gives the skew and insertion in each mode and
   corner.
-* func.sdc sources the helper of the sign-off installation
-  (/opt/signoff/sdc.tcl) for the mean clock arrival, so the SDC is not
-  yet self-contained for a chip flow.
+* The hand-off constraints hold the reference pins that the helper picks
+  on the router's extraction of the views. The sign-off extracts the
+  layout again and picks other registers, which moves the slacks at the
+  res_*, sts_* and cfg ports by up to 9.3 ps at ss (the record
+  Stand-alone hand-off constraints of tsunami_lct, Section 3). The
+  sign-off's tt corner has no hand-off file, and no timer other than
+  OpenROAD has read the files.
 * The RTL ties scan_out low. The equivalence check leaves scan_out out on
   both sides, and scan behaviour exists only in the placed netlist.
 * The FIFO storage and the SRAM contents have no reset. Words that are not
