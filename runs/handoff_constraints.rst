@@ -43,6 +43,12 @@ call no helper and have one file each.
 The files were copied to constraints/handoff/ by ``make handoff_update``:
 func_slow.sdc, func_fast.sdc, shift.sdc and capture.sdc.
 
+The same script was run once in the router, which reads the helper with
+its own timing commands and took 3 s a session. At ss it named the same
+three pins. At ff it named u_canc.coef_q[6][17] for clk_smp and
+u_corr.pss_result_sample[9] for clk_core, which are not the pins that the
+sign-off's timer takes, so both scripts run in OpenROAD.
+
 2 Comparison
 ============
 
