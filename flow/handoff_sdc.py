@@ -65,7 +65,7 @@ def under_title(out):
 
 def drop_comment_above(out):
     # The label right above a dropped helper source goes with it.
-    while out and out[-1].lstrip().startswith("#"):
+    while out and out[-1].lstrip().startswith("#") and out[-1] not in (RULE, TITLE_RULE):
         out.pop()
 
 
