@@ -100,6 +100,12 @@ the comparison of all endpoints is what finds a wrong arrival. The target
 also checks that the committed copies equal the build's, and printed
 ``committed hand-off files are those of the build``.
 
+On a copy of the tables in which the func hand-off table at ff named
+constraints/func.sdc and the shift hand-off table at ff was missing, the
+comparison printed ``FAULT func ff_n40C_1v95: 1 differences, first the
+hand-off file still has 'info script'`` and ``FAULT shift fast: no table
+...`` and failed with 4 of 6 pairs agreeing.
+
 The generator was given two bad inputs by hand. With the clk_cfg call
 taken out of the func table, it stopped with ``handoff_sdc: func.sdc: the
 session recorded no result of 'at_mean_arrival clk_cfg'``, and with
