@@ -50,7 +50,9 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
                    route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
                    write_sdf.tcl clock_skew_pairs.tcl clock_balance.py)
-PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+# Scripts of the hand-off views alone, which no stage reads
+VIEW_SCRIPTS  := flow/handoff_arrivals.tcl
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
 CTS_DIR     := $(BUILD)/cts
@@ -159,7 +161,8 @@ SDC_MODES := $(wildcard $(addprefix constraints/,func.sdc shift.sdc capture.sdc)
 # Clock tree, routing and ECO
 # -------------------------------------------------------------
 
-.PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc
+.PHONY: cts route eco clock_check gds routed_picture views lef liberty netlist spef sdc \
+        handoff_sdc handoff_update handoff_compare
 
 MODE_NAMES := func shift capture
 CORNERS    := slow fast
@@ -293,7 +296,7 @@ routed_picture: $(ECO_DEF)
 
 .PHONY: chains chains_mutant model_compare model_compare_mutant
 
-views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc
+views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc handoff_sdc
 
 lef: $(FINAL_DIR)/$(TOP).lef
 
@@ -429,6 +432,103 @@ sdc: $(addprefix $(FINAL_DIR)/sdc/,$(notdir $(SDC_INPUTS)))
 $(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Stand-alone hand-off constraints, with the helper's results of the mean
+# clock arrival written out. Each mode and corner is evaluated in a session
+# of its own on the final layout, and a mode whose results differ between
+# the corners gets a file per corner.
+HANDOFF_WORK    := $(BUILD)/handoff
+HANDOFF_DIR     := $(FINAL_DIR)/sdc/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_TABLES  := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).tsv))
+
+handoff_sdc: $(HANDOFF_DIR)/files.txt
+
+$(HANDOFF_WORK)/%.tsv: $(FINAL_DEF) $(SPEF_VIEWS) $(SDC_INPUTS) flow/handoff_arrivals.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_TABLE=$@.new \
+	    openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_arrivals.tcl \
+	    > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	sh tools/check_log.sh layout $(@D)/$*.log
+	grep '^handoff_arrivals:' $(@D)/$*.log
+	mv $@.new $@
+
+$(HANDOFF_DIR)/files.txt: $(HANDOFF_TABLES) flow/handoff_sdc.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for mode in $(MODE_NAMES); do \
+	    python3 flow/handoff_sdc.py --mode $$mode --constraints constraints --layout $(FINAL_DEF) \
+	        --spef $(SPEF_VIEWS) --output $(@D) $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$${mode}_$(corner).tsv) || exit 1; \
+	done
+	cd $(@D) && ls *.sdc > files.txt
+
+# Renews the committed copies from the present build, for a new layout
+handoff_update: $(HANDOFF_DIR)/files.txt
+	rm -f constraints/handoff/*.sdc
+	mkdir -p constraints/handoff
+	cp $(HANDOFF_DIR)/*.sdc constraints/handoff/
+	ls constraints/handoff
+
+# Flat timing of the final layout in each mode and corner, once under the
+# project's SDC and once under the hand-off SDC. Every endpoint must keep
+# its setup and hold slack, and the committed copies must be those of the
+# build. The comparison must then fail on a copy of the func hand-off file
+# at ss whose first reference pin is moved to the latest register of its
+# clock. Each session takes HANDOFF_COMPARE_THREADS threads, so
+# make -j4 HANDOFF_COMPARE_THREADS=1 runs four at a time.
+HANDOFF_COMPARE_DIR     := $(BUILD)/handoff_compare
+HANDOFF_FAULT_DIR       := $(HANDOFF_COMPARE_DIR)/fault
+HANDOFF_COMPARE_THREADS ?= 4
+HANDOFF_TIMINGS := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(foreach set,project handoff,\
+                     $(HANDOFF_COMPARE_DIR)/$(mode)_$(corner)_$(set).tsv)))
+
+# $(call handoff_timing,SDC,TABLE,LOG,CORNER,SET)
+handoff_timing = TIMING_SDC=$(1) TIMING_TABLE=$(2).new TIMING_CORNER=$(4) TIMING_SET=$(5) \
+    openroad -no_init -no_splash -exit -threads $(HANDOFF_COMPARE_THREADS) tests/timing/handoff_timing.tcl \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+    sh tools/check_log.sh layout $(3) && mv $(2).new $(2)
+
+# The hand-off file of a mode and corner, MODE_CORNER.sdc or MODE.sdc
+handoff_file = $$(f=$(HANDOFF_DIR)/$(1)_$(2).sdc; [ -e $$f ] || f=$(HANDOFF_DIR)/$(1).sdc; echo $$f)
+
+$(HANDOFF_COMPARE_DIR)/%.tsv: $(FINAL_DEF) $(SPEF_VIEWS) $(SDC_INPUTS) $(HANDOFF_DIR)/files.txt tests/timing/handoff_timing.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	@set -- $(subst _, ,$*); \
+	if [ $$3 = project ]; then sdc=constraints/$$1.sdc; else sdc=$(call handoff_file,$$1,$$2); fi; \
+	echo "$* from $$sdc"; \
+	$(call handoff_timing,$$sdc,$@,$(@D)/$*.log,$$2,$$3)
+
+$(HANDOFF_FAULT_DIR)/func_slow_handoff.tsv: $(HANDOFF_COMPARE_DIR)/func_slow_handoff.tsv tests/timing/handoff_compare.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 tests/timing/handoff_compare.py fault --sdc $(call handoff_file,func,slow) \
+	    --table $(HANDOFF_WORK)/func_slow.tsv --output $(@D)/func_slow.sdc
+	$(call handoff_timing,$(@D)/func_slow.sdc,$@,$(@D)/func_slow_handoff.log,slow,handoff)
+
+handoff_compare: $(HANDOFF_TIMINGS) $(HANDOFF_FAULT_DIR)/func_slow_handoff.tsv tests/timing/handoff_compare.py
+	@status=0; \
+	python3 tests/timing/handoff_compare.py compare --folder $(HANDOFF_COMPARE_DIR) --modes $(MODE_NAMES) \
+	    --corners $(CORNERS) --output $(HANDOFF_COMPARE_DIR)/compare.txt || status=1; \
+	if diff -r -q $(HANDOFF_DIR) constraints/handoff --exclude=files.txt; then \
+	    echo "committed hand-off files are those of the build"; \
+	else \
+	    echo "committed hand-off files differ from the build's: make handoff_update"; status=1; \
+	fi; \
+	cp $(filter-out %/func_slow_handoff.tsv,$(HANDOFF_TIMINGS)) $(HANDOFF_FAULT_DIR)/; \
+	if python3 tests/timing/handoff_compare.py compare --folder $(HANDOFF_FAULT_DIR) --modes $(MODE_NAMES) \
+	    --corners $(CORNERS) --output $(HANDOFF_FAULT_DIR)/compare.txt > /dev/null; then \
+	    echo "handoff compare did not fail on the faulty copy"; status=1; \
+	elif grep -q '^FAULT func ss_100C_1v60: [0-9]* differences' $(HANDOFF_FAULT_DIR)/compare.txt && \
+	    [ $$(grep -c '^FAULT' $(HANDOFF_FAULT_DIR)/compare.txt) -eq 1 ]; then \
+	    grep -E '^FAULT|^handoff compare' $(HANDOFF_FAULT_DIR)/compare.txt; \
+	    echo "handoff compare fails on the faulty copy"; \
+	else \
+	    grep -E '^FAULT|^handoff compare' $(HANDOFF_FAULT_DIR)/compare.txt; \
+	    echo "handoff compare failed on the faulty copy, but not on func at ss alone"; status=1; \
+	fi; \
+	exit $$status
 
 # -------------------------------------------------------------
 # Equivalence check
