@@ -620,7 +620,7 @@ exception has its reason and matches real paths.
 func.sdc takes the mean clock arrival of clk_smp, clk_core and clk_cfg
 from a helper of the sign-off installation, which returns the clock pin of
 the register nearest the mean as a reference pin. The chip flow reads the
-hand-off constraints of Table 14 instead, which need no other file. Each
+hand-off constraints of Table 15 instead, which need no other file. Each
 holds its mode with common.sdc and crossings.sdc inlined and every helper
 call replaced by its result, and each names the layout and parasitics
 that it was evaluated on. The helper picks other registers at ss and ff,
