@@ -47,13 +47,26 @@ def strip_comments(text):
     return "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
 
 
+# The timer keeps times in single precision, about 1e-6 ns at 14 ns, and the
+# order in which the two files set their constraints can move a slack by a
+# few of those steps.
+TOLERANCE_NS = 1e-5
+
+
+def same_slack(mine, other):
+    try:
+        return abs(float(mine) - float(other)) <= TOLERANCE_NS
+    except ValueError:
+        return mine == other
+
+
 def differences(project, handoff):
     found = []
     for pin in sorted(set(project["ends"]) | set(handoff["ends"])):
         ours = project["ends"].get(pin, ("none", "none"))
         theirs = handoff["ends"].get(pin, ("none", "none"))
         for kind, mine, other in zip(("setup", "hold"), ours, theirs):
-            if mine != other:
+            if not same_slack(mine, other):
                 found.append(f"{pin} {kind} {mine} against {other}")
     return found
 
@@ -78,7 +91,7 @@ def compare(arguments):
             if outside:
                 changed.insert(0, f"the hand-off file still has '{outside.group(0).strip()}'")
             for key in ("setup", "hold", "setup_ends", "hold_ends"):
-                if project[key] != handoff[key]:
+                if not same_slack(project[key], handoff[key]):
                     changed.insert(0, f"{key.replace('_', ' ')} {project[key]} against {handoff[key]}")
             verdict = "same" if not changed else "DIFFERENT"
             for name in SETS:
