@@ -923,6 +923,15 @@ no clk_smp register lies among the histories (R12 and R13 of the
 Tsunami-LCT design review, Section 2). The clock controllers and
 u_cfg_clk_mux are held within 46 um of their clock pins.
 
+In test mode the bypass mux of u_rst_smp passes rst_smp_n to every clk_smp
+register and to the ring's synchronizer of the clk_smp reset state
+(u_ring.u_smp_alive_sync) in the west column. A copy of the mux,
+u_ring.u_smp_alive_sync.reset_bypass, is placed beside that synchronizer
+and drives it alone, so that the path from the west pin no longer runs to
+the sample region and back. In shift mode at ss it takes 1.00 ns of the
+10 ns bound on the reset pins, where it took 9.08 ns through 29 buffers
+(runs/reset_bypass.rst).
+
 11.4 Pins
 ---------
 
@@ -958,6 +967,50 @@ which are its farthest sinks on either side:
 Each placed pin snaps to the nearest routing track. Within its span the pin
 placer orders the bits by wire length, so the bits of a bus need not stand
 in index order. Pins stand at least 2 um apart and 20 um from each corner.
+
+11.5 Spare cells
+----------------
+
+Spare cells let a late functional fix be made in metal alone. The
+placement stage adds 26 clusters of 13 cells, 338 cells in all, which is
+1.0% of the 33,662 cells of the placed netlist and 3,546 um2, 0.7% of the
+cell area. Each cluster holds the kinds that the fixes of the Tsunami-LCT
+design review took, inverted conditions, added enable terms, counters and
+resets in control logic:
+
+* two inverters (inv_2), two NAND2 (nand2_2) and two NOR2 (nor2_2)
+* one AND-OR-invert (a21oi_2) and one OR-AND-invert (o21ai_2)
+* one mux2 (mux2_2), one XOR2 (xor2_2) and one buffer (buf_2)
+* two flip-flops with asynchronous reset (dfrtp_1)
+
+The clusters follow the density of each domain's cells after global
+placement, in the regions of Table 13: 8 for clk_core in the channel
+between the history banks, 17 for clk_smp in the sample region, and one for
+clk_cfg in the west column, where the ring's handshakes hold the state
+machines that a fix there would extend. Each domain's cells are halved
+along the longer side at the count that gives each half its share of the
+clusters, until one cluster is left. The cluster then stands at the cell
+nearest the centroid of that part, so that it lies in the domain's rows
+and never on a macro. The cells are placed before repair and legalized
+with the rest, and from then on they are fixed. Every later stage keeps
+the spare gates, their tie cells and tie nets from repair, and fails if a
+spare cell is lost or moved.
+
+Every input is tied through one conb_1 a cluster, and every output is left
+open. The flip-flops take D from the LO output of the tie cell and RESET_B
+from its HI output. Their clock pins hang on the ungated tree of their
+domain, behind the OCC or clk_cfg mux, so that a flip-flop taken into use
+is already a balanced sink and the fix adds no clock wire. That costs 52
+sinks, 0.8% of the 6,166 registers, and 88 fF of clock pin load (1.69 fF
+each at ss). The cells are named spare_DOMAIN_CLUSTER_KINDn (for example
+spare_core_03_nand2_1), the tie cell spare_DOMAIN_CLUSTER_tie, and the tie
+nets spare_DOMAIN_CLUSTER_lo and spare_DOMAIN_CLUSTER_hi, so that one rule
+finds them all.
+
+The structure check of the sign-off reports no constant output for the
+spare cells, since their outputs drive nothing, and an allowance that
+named them failed as matching no finding (runs/spare_cells.rst). No entry
+is kept for them.
 
 12 Power grid
 =============

@@ -507,6 +507,12 @@ def check_chains(check, design, netlist, settings, clocks, chain_file):
     excluded = settings.get("scan_excluded_units", [])
     for name, comp in components.items():
         if FLOP.match(comp["master"]) and name not in scan_flops and not any(in_unit(name, unit) for unit in excluded):
+            # An unused spare flop stays off the chains, with D on its tie cell.
+            if name.startswith("spare_"):
+                source = netlist.through_buffers(name, "D")
+                if source is None or source[0] == "PIN" or "conb" not in components[source[0]]["master"]:
+                    check.fault(f"spare flop {name} is in use and is not a scan flop")
+                continue
             check.fault(f"flop {name} is not a scan flop")
         if name in scan_flops and any(in_unit(name, unit) for unit in excluded):
             check.fault(f"clock controller flop {name} is a scan flop")
