@@ -571,7 +571,7 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 # on the final netlist. Every step runs, also after a failure.
 SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
                  occ-sim scan-sim occ-sim-mutant scan-sim-mutant chains_mutant model_compare model_compare_mutant \
-                 occ-sim-timed occ-sim-timed-mutant
+                 occ-sim-timed occ-sim-timed-mutant handoff_compare
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 signoff_full: views
