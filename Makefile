@@ -50,7 +50,9 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
                    route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
                    write_sdf.tcl clock_skew_pairs.tcl clock_balance.py)
-PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+# The metal-only ECO runs on a finished layout, apart from the stages.
+METAL_SCRIPTS := flow/eco_metal.tcl
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(METAL_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
 CTS_DIR     := $(BUILD)/cts
@@ -567,3 +569,113 @@ clock_skew_pairs:
 	        python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
 	    done; \
 	done
+
+# -------------------------------------------------------------
+# Metal-only ECO
+# -------------------------------------------------------------
+
+# A functional change, given as a patch of rtl/, is synthesized from a copy
+# of rtl/ in a folder of its own and laid onto the free spare cells of the
+# start layout. No cell is added, removed or moved. The stage stays out of
+# make ci and make signoff:
+#   make metal_eco METAL_ECO_PATCH=tests/eco/loop_valid.patch METAL_ECO_DIR=build/drill
+.PHONY: metal_eco metal_eco_fail metal_eco_signoff
+
+METAL_ECO_PATCH ?=
+METAL_ECO_DIR   ?= $(BUILD)/metal_eco
+METAL_ECO_START ?= $(FINAL_DEF)
+METAL_ECO_START_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+METAL_ECO_REACH ?= 600
+METAL_ECO_CHECKS := frozen,equiv,slack,drc,lvs,antenna
+
+METAL_START_DEF := $(METAL_ECO_DIR)/start/$(TOP).def
+METAL_RTL_LIST  := $(METAL_ECO_DIR)/rtl/files.f
+METAL_NETLIST   := $(METAL_ECO_DIR)/synth/$(TOP).v
+METAL_EDITS     := $(METAL_ECO_DIR)/patch/edits.tcl
+METAL_DEF       := $(METAL_ECO_DIR)/metal/$(TOP).def
+METAL_GDS       := $(METAL_ECO_DIR)/final/$(TOP).gds
+
+metal_eco: $(METAL_GDS)
+
+# The start layout and the register record of its synthesis are copied, so
+# that the change is judged against the layout it started from.
+$(METAL_START_DEF): $(METAL_ECO_START)
+	@mkdir -p $(@D)
+	cp $(METAL_ECO_START_REGISTERS) $(@D)/registers.tsv
+	cp $< $@
+
+$(METAL_RTL_LIST): $(METAL_ECO_PATCH) $(RTL_INPUTS)
+	@test -n "$(METAL_ECO_PATCH)" || { echo "metal ECO: METAL_ECO_PATCH names no patch of rtl/"; exit 1; }
+	rm -rf $(METAL_ECO_DIR)/rtl
+	@mkdir -p $(METAL_ECO_DIR)
+	cp -r rtl $(METAL_ECO_DIR)/rtl
+	patch -p1 -s -d $(METAL_ECO_DIR) < $(METAL_ECO_PATCH)
+	sed 's|^rtl/|$(METAL_ECO_DIR)/rtl/|' $(METAL_RTL_SOURCE) > $@
+
+# The synthesis recipe of the flow, on the patched copy
+METAL_RTL_SOURCE := $(RTL_LIST)
+
+$(METAL_NETLIST): SYNTH_DIR     := $(METAL_ECO_DIR)/synth
+$(METAL_NETLIST): SYNTH_NETLIST := $(METAL_NETLIST)
+$(METAL_NETLIST): RTL_LIST      := $(METAL_RTL_LIST)
+$(METAL_NETLIST): SYNTH_THREADS := $(METAL_ECO_THREADS)
+
+$(METAL_NETLIST): $(METAL_RTL_LIST) $(SDC_INPUTS) $(SYNTH_TOOL_INPUTS)
+	@mkdir -p $(@D)
+	$(synth_recipe)
+
+$(METAL_EDITS): $(METAL_NETLIST) $(METAL_START_DEF) flow/eco_patch.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 flow/eco_patch.py --start $(METAL_START_DEF) --start-registers $(METAL_ECO_DIR)/start/registers.tsv \
+	    --netlist $(METAL_NETLIST) --registers $(METAL_ECO_DIR)/synth/registers.tsv \
+	    --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --reach $(METAL_ECO_REACH) --out $(@D) \
+	    > $(@D)/patch.log 2>&1 || { grep -E '^(registers|cut points|patch|free)' $(@D)/patch.log; tail -1 $(@D)/patch.log; exit 1; }
+	grep -E '^(registers|cut points|patch|free|spare|metal ECO)' $(@D)/patch.log
+	test -s $@
+
+$(METAL_DEF): $(METAL_EDITS) $(METAL_START_DEF) $(METAL_SCRIPTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	METAL_ECO_START=$(METAL_START_DEF) METAL_ECO_EDITS=$(METAL_EDITS) METAL_ECO_OUTPUT=$(@D) \
+	    $(call metal_run,flow/eco_metal.tcl,$(@D)/metal.log) > /dev/null
+	sh tools/check_log.sh layout $(@D)/metal.log
+	grep -E '^ECO:|^Antennas|^After the metal|Number of violations' $(@D)/metal.log | tail -12
+	test -s $@
+
+$(METAL_GDS): $(METAL_DEF) flow/stream_gds.py
+	@mkdir -p $(@D)
+	rm -f $@
+	cp $(METAL_DEF) $(@D)/$(TOP).def
+	python3 flow/stream_gds.py --def $(@D)/$(TOP).def --top $(TOP) --out $@ \
+	    --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM_MASTER).lef \
+	    --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --gds $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM_MASTER).gds \
+	    --macro $(SRAM_MASTER) > $(@D)/stream_gds.log 2>&1 || { tail -20 $(@D)/stream_gds.log; exit 1; }
+	tail -1 $(@D)/stream_gds.log
+
+# The drill's sign-off configuration names build/drill.
+metal_eco_signoff: $(METAL_GDS)
+	signoff run signoff/$(TOP)_drill.toml --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_DIR)/signoff \
+	    > $(METAL_ECO_DIR)/signoff.log 2>&1 || { tail -40 $(METAL_ECO_DIR)/signoff.log; exit 1; }
+	tail -1 $(METAL_ECO_DIR)/signoff.log
+
+# The stage must stop with one plain message on a change that needs a
+# flip-flop with an asynchronous set, a kind that no spare provides.
+METAL_FAIL_DIR := $(BUILD)/metal_eco_fail
+
+metal_eco_fail:
+	@rm -rf $(METAL_FAIL_DIR)
+	@mkdir -p $(METAL_FAIL_DIR)
+	@if $(MAKE) --no-print-directory metal_eco METAL_ECO_PATCH=tests/eco/loop_wait.patch \
+	    METAL_ECO_DIR=$(METAL_FAIL_DIR) > $(METAL_FAIL_DIR)/make.log 2>&1; then \
+	    echo "metal ECO did not fail on tests/eco/loop_wait.patch"; exit 1; \
+	fi; \
+	tail -1 $(METAL_FAIL_DIR)/patch/patch.log; \
+	if grep -q '^metal ECO failed: .*no spare kind provides it' $(METAL_FAIL_DIR)/patch/patch.log && \
+	    [ ! -e $(METAL_FAIL_DIR)/patch/edits.tcl ]; then \
+	    echo "metal ECO fails on a change beyond the spare kinds"; \
+	else \
+	    echo "metal ECO failed, but not on the missing spare kind"; exit 1; \
+	fi
