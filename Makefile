@@ -579,7 +579,7 @@ clock_skew_pairs:
 # start layout. No cell is added, removed or moved. The stage stays out of
 # make ci and make signoff:
 #   make metal_eco METAL_ECO_PATCH=tests/eco/loop_valid.patch METAL_ECO_DIR=build/drill
-.PHONY: metal_eco metal_eco_fail metal_eco_signoff
+.PHONY: metal_eco metal_eco_drill metal_eco_fail
 
 METAL_ECO_PATCH ?=
 METAL_ECO_DIR   ?= $(BUILD)/metal_eco
@@ -655,11 +655,15 @@ $(METAL_GDS): $(METAL_DEF) flow/stream_gds.py
 	    --macro $(SRAM_MASTER) > $(@D)/stream_gds.log 2>&1 || { tail -20 $(@D)/stream_gds.log; exit 1; }
 	tail -1 $(@D)/stream_gds.log
 
-# The drill's sign-off configuration names build/drill.
-metal_eco_signoff: $(METAL_GDS)
-	signoff run signoff/$(TOP)_drill.toml --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_DIR)/signoff \
-	    > $(METAL_ECO_DIR)/signoff.log 2>&1 || { tail -40 $(METAL_ECO_DIR)/signoff.log; exit 1; }
-	tail -1 $(METAL_ECO_DIR)/signoff.log
+# The drill lays tests/eco/loop_valid.patch onto the final layout, and its
+# own sign-off configuration, which names build/drill, judges the result.
+METAL_DRILL_DIR := $(BUILD)/drill
+
+metal_eco_drill:
+	$(MAKE) --no-print-directory metal_eco METAL_ECO_PATCH=tests/eco/loop_valid.patch METAL_ECO_DIR=$(METAL_DRILL_DIR)
+	signoff run signoff/$(TOP)_drill.toml --only $(METAL_ECO_CHECKS) --out $(METAL_DRILL_DIR)/signoff \
+	    > $(METAL_DRILL_DIR)/signoff.log 2>&1 || { tail -40 $(METAL_DRILL_DIR)/signoff.log; exit 1; }
+	tail -1 $(METAL_DRILL_DIR)/signoff.log
 
 # The stage must stop with one plain message on a change that needs a
 # flip-flop with an asynchronous set, a kind that no spare provides.

@@ -1052,8 +1052,9 @@ def run(args):
         if len(gates) > 400:
             raise EcoError('the patch exceeds 400 gates of the new netlist')
         queue.extend(nets)
-    print('cut points: %d nets of the start layout, %d gates of the new netlist above them, %d proofs'
-          % (len(equal), len(gates), matcher.proofs))
+    refuted = sum(1 for proven in matcher.proven.values() if not proven)
+    print('cut points: %d nets of the start layout, %d gates of the new netlist above them, '
+          '%d proofs of which %d refuted' % (len(equal), len(gates), matcher.proofs, refuted))
 
     for target in targets:
         if target.get('reset_net'):
