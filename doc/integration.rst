@@ -401,10 +401,11 @@ hold against the clock tree inside.
 
 The residue, status and ring budgets count from the mean arrival, so the
 chip must clock the registers on the other side with the same latency as
-the block's mean arrival. The block keeps 16.276 - 6.5 - 0.488 = 9.29 ns
-for clock-to-output and the route to a residue pin, and 12.195 - 5.5 -
-0.366 = 6.33 ns to a status pin. The chip has the 6.5 ns and 5.5 ns for
-its route and setup.
+the block's mean arrival. The hand-off constraints give it as the clock
+pin of the register nearest the mean (Section 8.2). The block keeps
+16.276 - 6.5 - 0.488 = 9.29 ns for clock-to-output and the route to a
+residue pin, and 12.195 - 5.5 - 0.366 = 6.33 ns to a status pin. The chip
+has the 6.5 ns and 5.5 ns for its route and setup.
 
 Every output comes from a register, and no path runs through the block
 from an input to an output. The constraints assume that each input is
@@ -442,6 +443,9 @@ for the ties of their second port.
 7 Power
 =======
 
+7.1 Supply and grid
+-------------------
+
 The block has one supply pair, vccd1 and vssd1, named as the SRAM names its
 supply pins. The cell pins VPWR and VPB connect to vccd1, and VGND and VNB
 to vssd1. There is no separate well bias.
@@ -457,10 +461,85 @@ grid stage writes these points to signoff/tsunami_lct.power.toml, and the
 drop analysis takes them as ideal sources, so the chip must connect each
 strap end.
 
-The power estimate assumes 4 mW for each SRAM, 36 mW for the nine, and 30
-to 50 mW for the logic, about 37 to 48 mA at 1.8 V. The block holds its
-static drop within 3% of the supply on each rail. That is the block's
-share, and the drop of the chip grid up to the feed points adds to it.
+7.2 Power at the workload
+-------------------------
+
+The sign-off computes the power of the final netlist with its extracted
+parasitics in func mode at tt, 1.80 V, 25 C. The activity of every pin
+comes from the testbench run ``workload`` (seed 1) on the final netlist,
+simulated without cell delays for 2.573 ms with clk_core at 82 MHz, clk_smp
+at 61.44 MHz and clk_cfg at 10 MHz. The run powers the block up, programs
+the ring, runs for 140 us with search off, then searches and locks, resets
+the sample domain alone for 100 us while locked and locks again. The toggle
+counts are averaged over the whole run, power-up and that reset included,
+and cover every one of the 158,992 pins.
+
+Table 13 gives the power and the supply current from the whole sign-off of
+release 1.1 (commit a3f257a), as the record Sign-off of release 1.1,
+Section 4, lists them. The current is the power at the 1.80 V of that
+corner, and it flows in vccd1 and out of vssd1.
+
+.. table:: Table 13. Power, current and drop at the workload
+
+   ===========================  ==================  ===============
+   Figure                       Value               Current
+   ===========================  ==================  ===============
+   SRAMs, all nine              49.9 mW             27.7 mA
+   Delay RAM                    5.19 mW             2.88 mA
+   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA
+   Clock network                13.2 mW             7.4 mA
+   Registers                    21.6 mW             12.0 mA
+   Combinational logic          17.1 mW             9.5 mA
+   Block                        101.8 mW            56.6 mA
+   Static drop, vccd1           5.12 mV, 0.28%
+   Static drop, vssd1           5.09 mV, 0.28%
+   Drop limit reached at        about 10 times the
+                                workload current,
+                                scaled, not run
+   ===========================  ==================  ===============
+
+The clock network holds the tree buffers and inverters, the clock gates,
+and the OCC gates and muxes. The logic without the SRAMs takes 51.9 mW
+(28.8 mA). Leakage at this corner is 0.09 mW, nearly all of it in the
+SRAMs. The sign-off splits the power by these groups only, not by clock
+domain, so no domain figure is given here.
+
+The SRAM figure is not a measurement of the macro. The SRAM Liberty gives
+1.19 mW for the delay RAM and 1.58 to 1.59 mW for each history bank at the
+workload's activity, 13.9 mW in all. The block limits add 4.0 mW to each
+SRAM, the allowance of the specification, which makes 36.0 mW of the
+49.9 mW. The 5.5 mW per SRAM is therefore the allowance plus the
+Liberty's own figure, and both are estimates (Section 9).
+
+The figure leaves out what the workload does not exercise. Glitches are not
+counted, because the simulation has no cell delays. test_mode, scan_en and
+scan_clk stay low, so the power of scan shift and capture is not known.
+The corner is tt only, so there is no figure at ss or ff and no leakage at
+100 C. The input samples and the ring traffic are those of the testbench,
+and other signals give other activity.
+
+7.3 Static drop
+---------------
+
+The block holds its static drop within 3% of the supply, 54 mV, on each
+rail. That is the block's share, and the drop of the chip grid up to the
+feed points adds to it.
+
+The drop check of the sign-off takes every instance at its power of
+Table 13, each SRAM at its Liberty figure plus the 4.0 mW allowance, and
+the feed points as ideal sources at 1.80 V. Its drop of release 1.1
+therefore rests on the whole 101.8 mW and needs no scaling from the
+4 mW per SRAM of the plan. The worst point on both rails is a clk_core
+tree buffer (clock_tap_u_occ_core_12) at x 1,109 um, y 541 um, in the
+channel between the history banks.
+
+The static drop of a resistive grid is linear in the load currents, and
+each load current only adds to the drop at every node. Currents at most k
+times those of the workload therefore give at most k times the drop, and
+the 3% limit would be reached at about 10 times the workload current
+(54 mV against 5.12 mV). That factor is scaled from the release 1.1 run
+and was not run itself. The estimate of the drop in the Tsunami-LCT block
+specification, Section 12.2, takes the same currents and gives 5.3 mV.
 
 8 Hand-off views
 ================
@@ -468,11 +547,11 @@ share, and the drop of the chip grid up to the feed points adds to it.
 8.1 Stages and views
 --------------------
 
-The Makefile builds the stages of Table 13 and the views of Table 14. Each
+The Makefile builds the stages of Table 14 and the views of Table 15. Each
 stage is redone when the content of its inputs changes, and its results go
 under build/.
 
-.. table:: Table 13. Stages
+.. table:: Table 14. Stages
 
    ==============  ================================================  ============================================
    Target          Writes                                            Contents
@@ -493,31 +572,37 @@ under build/.
    routed_picture  doc/routed.png                                    picture of the routed design
    ==============  ================================================  ============================================
 
-The target views builds every view of Table 14 into build/final/ from the
+The target views builds every view of Table 15 into build/final/ from the
 design after the ECO. The table gives the target of each view and the run
 that last built it. The release run is the ``make signoff`` of the record
 Sign-off of release 1.0, Section 1, which built every view of the table
-anew from a clean checkout.
+anew from a clean checkout. The hand-off run is that of the record
+Stand-alone hand-off constraints of tsunami_lct, Section 1, on the
+release 1.1 layout.
 
-.. table:: Table 14. Hand-off views
+.. table:: Table 15. Hand-off views
 
-   ====================  =============================================  =======  ===========
-   View                  File in build/final/                           Target   Last run
-   ====================  =============================================  =======  ===========
-   Layout                tsunami_lct.gds, with the cell and SRAM        gds      release run
+   ====================  =============================================  ===========  ===========
+   View                  File in build/final/                           Target       Last run
+   ====================  =============================================  ===========  ===========
+   Layout                tsunami_lct.gds, with the cell and SRAM        gds          release run
                          layouts
-   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views    release run
-   Abstract              tsunami_lct.lef                                lef      release run
-   Timing models, func   tsunami_lct_func_slow.lib,                     liberty  release run
+   Final DEF             tsunami_lct.def, a copy of the ECO DEF         views        release run
+   Abstract              tsunami_lct.lef                                lef          release run
+   Timing models, func   tsunami_lct_func_slow.lib,                     liberty      release run
                          tsunami_lct_func_fast.lib
-   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty  release run
+   Timing models, shift  tsunami_lct_shift_slow.lib,                    liberty      release run
                          tsunami_lct_shift_fast.lib
-   Netlist with scan     tsunami_lct.v                                  netlist  release run
-   Chain map             tsunami_lct.chains                             chains   release run
-   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef     release run
-   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc      release run
+   Netlist with scan     tsunami_lct.v                                  netlist      release run
+   Chain map             tsunami_lct.chains                             chains       release run
+   Parasitics            tsunami_lct.slow.spef, tsunami_lct.fast.spef   spef         release run
+   Mode constraints      sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc,  sdc          release run
                          with sdc/common.sdc and sdc/crossings.sdc
-   ====================  =============================================  =======  ===========
+   Hand-off constraints  sdc/handoff/func_slow.sdc,                     handoff_sdc  hand-off run
+                         sdc/handoff/func_fast.sdc,
+                         sdc/handoff/shift.sdc,
+                         sdc/handoff/capture.sdc
+   ====================  =============================================  ===========  ===========
 
 The slow files are at ss, 1.60 V, 100 C with maximum RC, and the fast files
 at ff, 1.95 V, -40 C with minimum RC.
@@ -531,6 +616,30 @@ crossings.sdc, so the five files travel together. Each path exception
 stands in a paragraph whose comment gives its reason, 32 in the five
 files at this revision. The sign-off's exceptions check judges that every
 exception has its reason and matches real paths.
+
+func.sdc takes the mean clock arrival of clk_smp, clk_core and clk_cfg
+from a helper of the sign-off installation, which returns the clock pin of
+the register nearest the mean as a reference pin. The chip flow reads the
+hand-off constraints of Table 15 instead, which need no other file. Each
+holds its mode with common.sdc and crossings.sdc inlined and every helper
+call replaced by its result, and each names the layout and parasitics
+that it was evaluated on. The helper picks other registers at ss and ff,
+so func has a file for each corner, func_slow.sdc for ss and
+func_fast.sdc for ff. shift.sdc and capture.sdc call no helper and hold
+at both corners.
+
+The target handoff_sdc writes them into build/final/sdc/handoff/, one
+session a mode and corner on the final DEF and SPEF
+(flow/handoff_arrivals.tcl, flow/handoff_sdc.py). The committed copies
+in constraints/handoff/ are renewed from the build by
+``make handoff_update`` for each new layout. The target handoff_compare
+times the final layout flat in each mode at ss and ff, once under the
+project's SDC and once under the hand-off file, and fails unless every
+timed endpoint keeps its setup and hold slack and the committed copies
+equal the build's. It takes about 3 minutes with four sessions at a
+time and is not part of CI. On the release 1.1 layout all six pairs
+agree (the record Stand-alone hand-off constraints of tsunami_lct,
+Section 2).
 
 8.3 Timing models
 -----------------
@@ -555,10 +664,10 @@ held inputs and for scan_en.
 A Liberty model holds no path exception. The router keeps an exception
 that names only its start point (-from) in that it leaves out the hold
 arcs that the exception cuts. It leaves out every exception with -through
-or -to, and notes this in the log of each model. Table 15 lists the
+or -to, and notes this in the log of each model. Table 16 lists the
 exceptions of each mode by kind and what the models make of them.
 
-.. table:: Table 15. Path exceptions in the models
+.. table:: Table 16. Path exceptions in the models
 
    ======  ==================================================  ======================================================
    Model   Exceptions                                          In the model
@@ -606,11 +715,11 @@ the clock pin, or the delay from that edge to an output. A model arc is
 optimistic where it is smaller than the flat one for setup, hold and the
 latest output, and larger for the earliest output. The comparison fails
 where a model arc is optimistic by more than 10 ps, or where flat timing
-checks an arc that the model lacks. Table 16 gives the largest differences
+checks an arc that the model lacks. Table 17 gives the largest differences
 from the comparison run of the record First hand-off views of tsunami_lct,
 Section 3.
 
-.. table:: Table 16. Model arcs against flat timing
+.. table:: Table 17. Model arcs against flat timing
 
    ==========  ===============  ====  ==========  =========================  ===========  ======================
    Model       Arc              Arcs  Optimistic  At                         Pessimistic  At
@@ -641,27 +750,29 @@ of the comparison, but a chip that closes hold at these outputs with less
 than 5 ps to spare can miss where the model shows none. No model lacks an
 arc that flat timing checks. The models alone have the earliest output
 arcs of scan_out in func and of the functional outputs in shift, as
-Table 15 explains.
+Table 16 explains.
 
 8.5 Checks of the views
 -----------------------
 
 Each check of the views has a target that shows it failing on a faulty
-input, as Table 17 gives.
+input, as Table 18 gives.
 
-.. table:: Table 17. Checks of the views
+.. table:: Table 18. Checks of the views
 
-   =============  ====================  =====================================================
-   Check          Shown failing by      Faulty input
-   =============  ====================  =====================================================
-   chains         chains_mutant         netlist copies in which chain 3 is cut, skips a flop
-                                        or closes on itself
-   scan-sim       scan-sim-mutant       a netlist copy in which chain 3 skips a flop, and a
-                                        chain map that lists two flops of chain 3 swapped
-   model_compare  model_compare_mutant  func arcs at ss with one input 0.1 ns optimistic and
-                                        one hold arc missing
-   occ-sim        occ-sim-mutant        a netlist copy with the gate of u_occ_core open
-   =============  ====================  =====================================================
+   ===============  ====================  =====================================================
+   Check            Shown failing by      Faulty input
+   ===============  ====================  =====================================================
+   chains           chains_mutant         netlist copies in which chain 3 is cut, skips a flop
+                                          or closes on itself
+   scan-sim         scan-sim-mutant       a netlist copy in which chain 3 skips a flop, and a
+                                          chain map that lists two flops of chain 3 swapped
+   model_compare    model_compare_mutant  func arcs at ss with one input 0.1 ns optimistic and
+                                          one hold arc missing
+   occ-sim          occ-sim-mutant        a netlist copy with the gate of u_occ_core open
+   handoff_compare  handoff_compare       a copy of func_slow.sdc whose clk_smp reference pin
+                                          is moved to the latest clk_smp register
+   ===============  ====================  =====================================================
 
 occ-sim simulates the placed netlist. It takes each OCC through shift,
 capture and back to shift, with scan_en falling in both phases of the
@@ -676,7 +787,7 @@ write reports.
   derates the SRAM delays by 10% both ways at every corner. Every figure
   that rests on that view is an estimate: the SRAM read and capture paths
   of the histories and the delay RAM, the hold at ff on those paths, the
-  4 mW per SRAM and the static drop.
+  SRAM power and with it the static drop.
 * The Liberty limits the SRAM address and write mask inputs to a
   transition of 0.04 ns, which no kit cell meets. The design holds them to
   0.5 ns, and the sign-off configuration lists these pins.
@@ -685,14 +796,20 @@ write reports.
   flat timing (Section 8.4).
 * The entry and exit sequences of Section 3.3 follow from the RTL of the
   OCCs and were not simulated.
-* The logic power of 30 to 50 mW is an estimate, not an analysis with
-  activity.
+* The power of Section 7.2 rests on one workload in func mode at tt,
+  simulated without cell delays. It holds no glitches, no scan shift or
+  capture and no figure at ss or ff, and its SRAM part is the 4.0 mW
+  allowance plus the Liberty's figure.
 * Table 2 holds for the present routed design only. The clock_tree.txt
   table of each layout stage gives the skew and insertion in each mode and
   corner.
-* func.sdc sources the helper of the sign-off installation
-  (/opt/signoff/sdc.tcl) for the mean clock arrival, so the SDC is not
-  yet self-contained for a chip flow.
+* The hand-off constraints hold the reference pins that the helper picks
+  on the router's extraction of the views. The sign-off extracts the
+  layout again and picks other registers, which moves the slacks at the
+  res_*, sts_* and cfg ports by up to 9.3 ps at ss (the record
+  Stand-alone hand-off constraints of tsunami_lct, Section 3). The
+  sign-off's tt corner has no hand-off file, and no timer other than
+  OpenROAD has read the files.
 * The RTL ties scan_out low. The equivalence check leaves scan_out out on
   both sides, and scan behaviour exists only in the placed netlist.
 * The FIFO storage and the SRAM contents have no reset. Words that are not
