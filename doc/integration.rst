@@ -568,6 +568,8 @@ under build/.
    eco             build/eco/tsunami_lct.def, tsunami_lct.v,         routed design after the scripted ECO, with
                    tsunami_lct.slow.spef, tsunami_lct.fast.spef      parasitics at both corners
    clock_check     clock_tree.txt beside the checked DEF             skew and insertion table of a finished DEF
+   metal_eco       build/NAME/final/tsunami_lct.def,                 a patch of the RTL laid onto free spare cells
+                   tsunami_lct.gds                                   of a finished layout (Section 8.6)
    picture         doc/placed.png                                    picture of the placed design
    routed_picture  doc/routed.png                                    picture of the routed design
    ==============  ================================================  ============================================
@@ -779,6 +781,104 @@ capture and back to shift, with scan_en falling in both phases of the
 functional clock, and checks for two full-width pulses per capture and no
 runt. The targets early, bench and signoff run the sign-off command and
 write reports.
+
+8.6 Metal-only changes
+----------------------
+
+A late functional fix can be laid onto the spare cells of a finished layout
+without touching the base layers. The fix is written as a patch of the RTL
+and given to the target metal_eco. It is synthesized from a copy of rtl/ in
+a build folder of its own, and only the changed logic is mapped onto free
+spare cells and routed. Every cell keeps its master and place, fill
+included, and only the changed nets are routed again. The router may move
+the wires of neighbouring nets. The released layout of release 1.1 has no
+spare cells, so the stage needs a layout built with the spare clusters of
+the placement stage.
+
+A chip team uses the stage as follows.
+
+1. The fix is written as a unified diff against rtl/ (paths a/rtl/FILE) and
+   kept with the project, as tests/eco/loop_valid.patch is.
+2. ``make metal_eco METAL_ECO_PATCH=PATCH METAL_ECO_DIR=build/NAME`` builds
+   it. METAL_ECO_START names the layout to change, build/final/tsunami_lct.def
+   by default, and METAL_ECO_START_REGISTERS the register record of its
+   synthesis.
+3. The result is judged by the sign-off with a configuration of its own,
+   as signoff/tsunami_lct_drill.toml does for the drill: frozen against the
+   start layout with base_layers, placement, pins, pin_order and outline
+   kept, equiv against the new synthesis, and slack, DRC, LVS and antennas
+   on the new layout.
+4. The new GDS changes the metal and via masks only, and the new netlist and
+   synthesis replace the old ones in the hand-off views.
+
+Table 19 gives the steps and what each writes under the build folder.
+
+.. table:: Table 19. Steps of the metal-only ECO
+
+   =========================  ==========================  ===================================================
+   Step                       Writes                      Contents
+   =========================  ==========================  ===================================================
+   Copy and patch             rtl/, rtl/files.f           a copy of rtl/ with the patch applied
+   Synthesis                  synth/                      the flow's synthesis of the copy
+   Difference and mapping     patch/edits.tcl,            changed and new registers, their cones cut at nets
+                              patch/patch.json,           of the start layout, the patch mapped onto spare
+                              patch/patch.log             kinds, the spares chosen and the pin edits
+   Reconnection and routing   metal/tsunami_lct.def,      spares reconnected and the touched nets routed
+                              tsunami_lct.v, SPEF         again with the cells checked unchanged
+   GDS                        final/tsunami_lct.def,      the layout for DRC and LVS
+                              final/tsunami_lct.gds
+   =========================  ==========================  ===================================================
+
+The difference step (flow/eco_patch.py) pairs registers by their RTL names
+in the two register records. It finds the registers that are new or whose
+next state has changed by simulating both netlists on 2,048 random
+patterns with scan_en held at 0. For each such register it walks the cone
+of its new next state back from the register until every branch reaches a
+net of the start layout that is equal to it. A candidate net must have the
+same simulated values and the same register and port support, and ABC's
+combinational check must prove it equal. The logic above these nets is
+mapped by Yosys and ABC onto the masters of the free spare gates. A new
+register takes a free spare flip-flop of its clock domain, with its reset
+pin moved from the cluster's tie net to the nearest net that is proved
+equal to the new register's reset. The spares nearest the changed
+registers are taken, within 600 um (METAL_ECO_REACH). The routing step
+(flow/eco_metal.tcl) moves the spare pins off their tie nets, removes the
+wires of every touched net and routes them again incrementally.
+
+The stage stops with one message and a non-zero exit, before the layout is
+changed, in the cases of Table 20. ``make metal_eco_fail`` shows the first
+of them on tests/eco/loop_wait.patch, a change that needs a flip-flop with
+an asynchronous set.
+
+.. table:: Table 20. Changes that the stage does not make
+
+   ===================================================  ===================================================
+   Change                                               Why
+   ===================================================  ===================================================
+   a new register that is not a rising-edge flop with   the spare flip-flop is dfrtp_1, with an
+   an active-low reset, or none (a set, a latch, a      asynchronous active-low reset only
+   falling edge)
+   a new register behind a clock gate, or on no domain  the spare flip-flops hang on the ungated leaves of
+   tree                                                 the three domain trees
+   a changed reset of an existing register              only next-state logic is patched
+   a change at an output port or an SRAM pin that does  only register inputs are patched
+   not pass through a register
+   a layout register whose next state does not come     the patch drives the D pin alone
+   from D alone, such as a flop with an enable pin
+   more spare gates of a kind than are free within      the spare mix of each cluster is fixed: two inv,
+   METAL_ECO_REACH, or a patch of over 400 gates        nand2, nor2 and dfrtp, one a21oi, o21ai, mux2, xor2
+                                                        and buf
+   ===================================================  ===================================================
+
+The stage does not repair timing. No cell can be resized or buffered and no
+diode added, so a fix whose new path misses setup or hold, or whose long
+new wires break the slew or antenna rules, cannot be closed by routing
+alone. The routing step reports slack, slew and antennas, and the sign-off
+judges them. A fix on a path with little slack, or one that needs more
+logic than the nearby clusters hold, must wait for a new placement. The
+equality proofs of the difference step cover the combinational logic
+between paired registers only. The sign-off's equivalence check of the
+whole netlist against the new synthesis is the judge of the change.
 
 9 Known limits
 ==============
