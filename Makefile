@@ -740,7 +740,7 @@ $(METAL_DEF): $(METAL_EDITS) $(METAL_START_DEF) $(METAL_SCRIPTS)
 	METAL_ECO_START=$(METAL_START_DEF) METAL_ECO_EDITS=$(METAL_EDITS) METAL_ECO_OUTPUT=$(@D) \
 	    $(call metal_run,flow/eco_metal.tcl,$(@D)/metal.log) > /dev/null
 	sh tools/check_log.sh layout $(@D)/metal.log
-	grep -E '^ECO:|^Antennas|^After the metal|Number of violations' $(@D)/metal.log | tail -12
+	grep -E '^ECO:|^Antennas|^After the metal|^Patched|Number of violations' $(@D)/metal.log | tail -14
 	test -s $@
 
 $(METAL_GDS): $(METAL_DEF) flow/stream_gds.py

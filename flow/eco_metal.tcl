@@ -137,3 +137,19 @@ foreach corner $corners {
 }
 report_clock_slack "After the metal ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Patched register inputs
+foreach connection $eco_connections {
+  lassign $connection inst_name pin
+  if {$pin ne "D"} {
+    continue
+  }
+  set endpoint [get_pins [string map {[ \\[ ] \\]} $inst_name]/D]
+  set line [format "Patched input %s/D:" $inst_name]
+  foreach {side corner label} {max slow setup min fast hold} {
+    set paths [find_timing_paths -to $endpoint -path_delay $side -corner $corner -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    append line [format "  %s %s %s" $label $corner $slack]
+  }
+  puts $line
+}
