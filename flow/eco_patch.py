@@ -692,11 +692,12 @@ class Matcher:
             if self.old_cones.support(net) != support:
                 continue
             invert = self.old_value(net) != signature
-            root = (self.representative.get(net, net), invert)
-            if root not in self.proven:
+            root = self.representative.get(net, net)
+            key = (new_net, root, invert)
+            if key not in self.proven:
                 self.proofs += 1
-                self.proven[root] = prove_equal(self.new_cones, new_net, self.old_cones, root[0], invert, self.work)
-            if self.proven[root]:
+                self.proven[key] = prove_equal(self.new_cones, new_net, self.old_cones, root, invert, self.work)
+            if self.proven[key]:
                 found.append((net, invert))
         return found
 
