@@ -850,6 +850,14 @@ changed, in the cases of Table 20. ``make metal_eco_fail`` shows the first
 of them on tests/eco/loop_wait.patch, a change that needs a flip-flop with
 an asynchronous set.
 
+The stage was exercised once, by ``make metal_eco_drill`` on a layout of the
+flow with spare clusters (the record Metal-only ECO drill of tsunami_lct).
+The drill, tests/eco/loop_valid.patch, makes sts_loop_valid wait for the
+second loop result after a lock. It took one spare flip-flop and seven
+spare gates from two clusters, routed 17 nets again, and passed the
+sign-off's frozen, equiv, slack, DRC, LVS and antenna checks. The stage
+took 94 s from the patch to the GDS.
+
 .. table:: Table 20. Changes that the stage does not make
 
    ===================================================  ===================================================
