@@ -30,6 +30,7 @@ them with the stage they reached and their figures at ss (setup) and ff
    signoff_release      sign-off     +0.225 ns    0       +0.143 ns    0         0      47.6%
    clock_skew_third     routed, ECO  +1.064 ns    0       +0.148 ns    0         0      49%, 2.25 mm2
    signoff_release_1_1  sign-off     +0.224 ns    0       +0.143 ns    0         0      48.7%
+   metal_eco_drill      metal ECO    +1.081 ns    0       +0.137 ns    -         0      -
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
 Two records judge the release layout of b72b0b7 and its mutants without a
@@ -50,3 +51,11 @@ handoff_constraints.rst writes the stand-alone hand-off constraints from
 the release 1.1 layout and compares their flat timing with that of the
 project's SDC in every mode at ss and ff, with the faulty copy that the
 comparison must reject.
+
+metal_eco_drill.rst lays a late fix of the estimator's control logic onto
+the spare cells of a layout of the flow with spare clusters, with the
+metal-only ECO stage (make metal_eco_drill), and judges it with the
+sign-off's frozen, equiv, slack, DRC, LVS and antenna checks. Its figures
+are those of the sign-off's slack check on the drill, which equal the start
+layout's. It also records the stage stopping on a change that needs a kind
+of cell that no spare provides.
