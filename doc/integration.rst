@@ -808,8 +808,9 @@ A chip team uses the stage as follows.
    start layout with base_layers, placement, pins, pin_order and outline
    kept, equiv against the new synthesis, and slack, DRC, LVS and antennas
    on the new layout.
-4. The new GDS changes the metal and via masks only, and the new netlist and
-   synthesis replace the old ones in the hand-off views.
+4. The new GDS changes the layers from the met1 contacts (mcon) upward
+   only, and the new netlist and synthesis replace the old ones in the
+   hand-off views.
 
 Table 19 gives the steps and what each writes under the build folder.
 
@@ -840,23 +841,16 @@ combinational check must prove it equal. The logic above these nets is
 mapped by Yosys and ABC onto the masters of the free spare gates. A new
 register takes a free spare flip-flop of its clock domain, with its reset
 pin moved from the cluster's tie net to the nearest net that is proved
-equal to the new register's reset. The spares nearest the changed
-registers are taken, within 600 um (METAL_ECO_REACH). The routing step
-(flow/eco_metal.tcl) moves the spare pins off their tie nets, removes the
-wires of every touched net and routes them again incrementally.
+equal to the new register's reset. The spare gates nearest the changed
+registers and the new flip-flops are taken, within 600 um
+(METAL_ECO_REACH). The routing step (flow/eco_metal.tcl) moves the spare
+pins off their tie nets, removes the wires of every touched net and routes
+them again incrementally.
 
 The stage stops with one message and a non-zero exit, before the layout is
 changed, in the cases of Table 20. ``make metal_eco_fail`` shows the first
 of them on tests/eco/loop_wait.patch, a change that needs a flip-flop with
 an asynchronous set.
-
-The stage was exercised once, by ``make metal_eco_drill`` on a layout of the
-flow with spare clusters (the record Metal-only ECO drill of tsunami_lct).
-The drill, tests/eco/loop_valid.patch, makes sts_loop_valid wait for the
-second loop result after a lock. It took one spare flip-flop and seven
-spare gates from two clusters, routed 17 nets again, and passed the
-sign-off's frozen, equiv, slack, DRC, LVS and antenna checks. The stage
-took 94 s from the patch to the GDS.
 
 .. table:: Table 20. Changes that the stage does not make
 
@@ -887,6 +881,14 @@ logic than the nearby clusters hold, must wait for a new placement. The
 equality proofs of the difference step cover the combinational logic
 between paired registers only. The sign-off's equivalence check of the
 whole netlist against the new synthesis is the judge of the change.
+
+The stage was exercised once, by ``make metal_eco_drill`` on a layout of the
+flow with spare clusters (the record Metal-only ECO drill of tsunami_lct).
+The drill, tests/eco/loop_valid.patch, makes sts_loop_valid wait for the
+second loop result after a lock. It took one spare flip-flop and seven
+spare gates from two clusters, routed 17 nets again, and passed the
+sign-off's frozen, equiv, slack, DRC, LVS and antenna checks. The stage
+took 94 s from the patch to the GDS.
 
 9 Known limits
 ==============
