@@ -882,8 +882,9 @@ equality proofs of the difference step cover the combinational logic
 between paired registers only. The sign-off's equivalence check of the
 whole netlist against the new synthesis is the judge of the change.
 
-The stage was exercised once, by ``make metal_eco_drill`` on a layout of the
-flow with spare clusters (the record Metal-only ECO drill of tsunami_lct).
+The stage was exercised on one drill, with ``make metal_eco_drill`` on a
+layout of the flow with spare clusters (the record Metal-only ECO drill of
+tsunami_lct, Sections 3 and 4).
 The drill, tests/eco/loop_valid.patch, makes sts_loop_valid wait for the
 second loop result after a lock. It took one spare flip-flop and seven
 spare gates from two clusters, routed 17 nets again, and passed the

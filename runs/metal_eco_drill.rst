@@ -121,6 +121,13 @@ rules with no marker, outside the SRAMs and without the density rules,
 which the check leaves out. The run took 42 minutes, nearly all of it in
 DRC (2,500 s).
 
+``make metal_eco_drill`` at commit 0f061de then ran the stage and the same
+sign-off again in one step, in 39 minutes, after the routing step had
+gained its report of the patched inputs and the proofs their new key. It
+gave the same pin edits, a DEF equal byte for byte, and the same six PASS
+lines and figures (equiv 96 s, antenna 214 s, slack 227 s, frozen 248 s,
+LVS 1172 s, DRC 2261 s).
+
 Table 2 gives the figures of the start layout and of the drill. The start
 figures come from ``signoff run signoff/tsunami_lct.toml --only slack``
 (``--out build/signoff/start_slack``) on the start layout, the same timer
