@@ -9,8 +9,8 @@ Metal-only ECO drill of tsunami_lct
 1 Change
 ========
 
-The drill is a late fix of the kind that the closure review records for
-the estimator's control logic, an added enable term with a new state bit.
+The drill is a late fix of the kind that the closure review of the
+Tsunami-LCT design review, Section 4, records for control logic, an added enable term with a new state bit.
 tests/eco/loop_valid.patch makes timing_est, in the clk_core domain, set
 sts_loop_valid on the second loop result after a lock instead of the
 first. A new flag, loop_seen, is set by the first result and cleared with
@@ -30,8 +30,8 @@ release 1.1 has no spares and does not contain the drill.
 METAL_ECO_DIR=build/drill`` built the start layout and then the four steps
 of the stage in 6 min 53 s. A second run of the stage alone, into its own
 folder, took 94 s: 18 s of synthesis, 31 s for the difference and the
-mapping, 45 s for the reconnection, routing and reports, and 22 s for the
-GDS. It gave the same pin edits and a DEF that is equal byte for byte.
+mapping, and 45 s for the reconnection and routing (13 s up to the DEF),
+the extraction and reports, and the GDS. It gave the same pin edits and a DEF that is equal byte for byte.
 
 The difference step reported::
 
