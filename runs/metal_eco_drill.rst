@@ -9,8 +9,8 @@ Metal-only ECO drill of tsunami_lct
 1 Change
 ========
 
-The drill is a late fix of the kind that the closure review records for
-the estimator's control logic, an added enable term with a new state bit.
+The drill is a late fix of the kind that the closure review of the
+Tsunami-LCT design review, Section 4, records for control logic, an added enable term with a new state bit.
 tests/eco/loop_valid.patch makes timing_est, in the clk_core domain, set
 sts_loop_valid on the second loop result after a lock instead of the
 first. A new flag, loop_seen, is set by the first result and cleared with
@@ -30,8 +30,8 @@ release 1.1 has no spares and does not contain the drill.
 METAL_ECO_DIR=build/drill`` built the start layout and then the four steps
 of the stage in 6 min 53 s. A second run of the stage alone, into its own
 folder, took 94 s: 18 s of synthesis, 31 s for the difference and the
-mapping, 45 s for the reconnection, routing and reports, and 22 s for the
-GDS. It gave the same pin edits and a DEF that is equal byte for byte.
+mapping, and 45 s for the reconnection and routing (13 s up to the DEF),
+the extraction and reports, and the GDS. It gave the same pin edits and a DEF that is equal byte for byte.
 
 The difference step reported::
 
@@ -120,6 +120,13 @@ compared 385,322 instances and 46,251 nets. DRC ran the kit's 236 KLayout
 rules with no marker, outside the SRAMs and without the density rules,
 which the check leaves out. The run took 42 minutes, nearly all of it in
 DRC (2,500 s).
+
+``make metal_eco_drill`` at commit 0f061de then ran the stage and the same
+sign-off again in one step, in 39 minutes, after the routing step had
+gained its report of the patched inputs and the proofs their new key. It
+gave the same pin edits, a DEF equal byte for byte, and the same six PASS
+lines and figures (equiv 96 s, antenna 214 s, slack 227 s, frozen 248 s,
+LVS 1172 s, DRC 2261 s).
 
 Table 2 gives the figures of the start layout and of the drill. The start
 figures come from ``signoff run signoff/tsunami_lct.toml --only slack``
