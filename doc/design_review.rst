@@ -173,6 +173,9 @@ constraints, clock records and sign-off run, before the closure runs. No
 flow was run for the reading itself.
 C11 to C14 come from a later reading of release 1.0 at commit 065e14a and
 from a clean sign-off of that commit.
+C15 to C19 come from a reading of release 1.1 at commit 69b682f (README,
+run records, constraints, integration notes and the routed picture), for
+which no flow was run.
 
 .. list-table:: Table 3. Closure review
    :header-rows: 1
@@ -252,3 +255,28 @@ from a clean sign-off of that commit.
      - the README gave 33,670 cells against the 33,661 synthesized cells of the run it cites
      - the README gives the synthesized count of that run and says which count it is
      - README, Table 1
+   * - C15
+     - medium
+     - the layout had no spare cells, so any functional fix after tape-out needed a new placement and new base layers
+     - 26 clusters of 13 spare cells (inverters, NAND2, NOR2, AND-OR-invert, OR-AND-invert, mux2, XOR2, buffer and two flip-flops with asynchronous reset), 338 cells or 1.0% of the logic, placed by each region's density before repair and fixed, inputs tied, flip-flops on their domain's tree (specification, Section 11.5)
+     - runs/spare_cells.rst; every layout stage fails on a lost or moved spare; make layout_check and chains_mutant
+   * - C16
+     - medium
+     - no scripted way existed to make a late fix in metal only
+     - a scripted metal-only ECO stage (make metal_eco): it synthesizes a patched copy of the RTL, cuts the cones of the changed and new registers at nets of the layout proved equal, maps them onto the nearest free spares and routes only the touched nets, with every cell in place; it stops with one message on a change beyond the spare mix (integration notes, Section 8.6)
+     - make metal_eco_drill on tests/eco/loop_valid.patch (one spare flip-flop and seven spare gates, 17 nets routed again): frozen with base_layers, placement, pins, pin_order and outline, equiv against its own synthesis, slack, DRC, LVS and antennas pass; make metal_eco_fail on a change that needs a flip-flop with asynchronous set (runs/metal_eco_drill.rst)
+   * - C17
+     - medium
+     - func.sdc sources the sign-off installation's helper for the mean clock arrival, so the delivered constraints did not run in a chip flow without it
+     - the views target writes stand-alone hand-off constraints of each mode with the helper's results written out, func at ss and ff apart (constraints/handoff/)
+     - make handoff_compare among the own checks of make signoff: the same worst slacks, endpoint counts and endpoint slacks in every mode and corner, and a copy with one wrong arrival fails (runs/handoff_constraints.rst)
+   * - C18
+     - medium
+     - the integration notes gave the planning power estimate while the sign-off had measured the power at the workload
+     - the integration notes give the sign-off's power by group, the supply current, the activity and what it leaves out, and how the static drop relates to the 4 mW per SRAM of the plan
+     - power and ir checks of the release 1.2 sign-off (integration notes, Section 7)
+   * - C19
+     - medium
+     - in test mode rst_smp_n ran to the bypass mux in the sample region and back to the ring's synchronizer in the west column, 9.08 ns of the 10 ns bound, the smallest setup margin of the design
+     - a copy of the bypass mux placed beside the synchronizer drives it alone (specification, Section 11.3)
+     - runs/reset_bypass.rst; slack check of the release 1.2 sign-off

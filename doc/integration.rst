@@ -49,12 +49,12 @@ and mux.
 
 The skew within each domain, SRAM clock pins included, is at most 0.6 ns,
 and the insertion caps hold at ss with a 5% late derate on every cell and
-wire. Table 2 gives the clock arrival at the sinks of the release 1.1
+wire. Table 2 gives the clock arrival at the sinks of the release 1.2
 routed design in func mode, from the pin to the earliest and the latest
-sink, as built and with the derate (runs/signoff_release_1_1.rst). With
+sink, as built and with the derate (runs/signoff_release_1_2.rst). With
 the 5% OCV and the common-path credit, the worst pair of sinks reads
-0.541 ns on clk_core, 0.517 ns on clk_smp and 0.159 ns on clk_cfg at ss
-(runs/clock_skew_third.rst).
+0.540 ns on clk_core, 0.500 ns on clk_smp and 0.113 ns on clk_cfg at ss
+(runs/signoff_release_1_2.rst).
 
 .. table:: Table 2. Clock arrival in the routed design
 
@@ -62,15 +62,15 @@ the 5% OCV and the common-path credit, the worst pair of sinks reads
    Clock     ss, as built        ss latest,        ff, 1.95 V, -40 C   Skew at ss, as
                                  derated                               built and derated
    ========  ==================  ================  ==================  ===================
-   clk_core  2.40 to 2.76 ns     2.90 ns           0.88 to 1.01 ns     0.34 and 0.35 ns
-   clk_smp   2.36 to 2.73 ns     2.86 ns           0.86 to 0.96 ns     0.40 and 0.43 ns
-   clk_cfg   2.03 to 2.11 ns     2.21 ns           0.73 to 0.78 ns     0.08 and 0.09 ns
+   clk_core  2.40 to 2.83 ns     2.97 ns           0.89 to 1.03 ns     0.44 and 0.46 ns
+   clk_smp   2.39 to 2.74 ns     2.87 ns           0.88 to 0.98 ns     0.37 and 0.39 ns
+   clk_cfg   1.89 to 1.93 ns     2.03 ns           0.70 to 0.71 ns     0.05 and 0.05 ns
    ========  ==================  ================  ==================  ===================
 
 The latest arrival at ss lies within the insertion caps of Table 1, and
 the mean arrival that the chip must match for the output budgets of
-Section 5 lies within these ranges (clk_core 2.48 ns, clk_smp 2.53 ns and
-clk_cfg 2.09 ns at ss, as the sign-off's clocks check reads them).
+Section 5 lies within these ranges (clk_core 2.52 ns, clk_smp 2.54 ns and
+clk_cfg 1.90 ns at ss, as the sign-off's clocks check reads them).
 
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
@@ -472,10 +472,10 @@ at 61.44 MHz and clk_cfg at 10 MHz. The run powers the block up, programs
 the ring, runs for 140 us with search off, then searches and locks, resets
 the sample domain alone for 100 us while locked and locks again. The toggle
 counts are averaged over the whole run, power-up and that reset included,
-and cover every one of the 158,992 pins.
+and cover every one of the 160,482 pins.
 
 Table 13 gives the power and the supply current from the whole sign-off of
-release 1.1 (commit a3f257a), as the record Sign-off of release 1.1,
+release 1.2 (commit fe42f12), as the record Sign-off of release 1.2,
 Section 4, lists them. The current is the power at the 1.80 V of that
 corner, and it flows in vccd1 and out of vssd1.
 
@@ -487,20 +487,22 @@ corner, and it flows in vccd1 and out of vssd1.
    SRAMs, all nine              49.9 mW             27.7 mA
    Delay RAM                    5.19 mW             2.88 mA
    History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA
-   Clock network                13.2 mW             7.4 mA
-   Registers                    21.6 mW             12.0 mA
-   Combinational logic          17.1 mW             9.5 mA
-   Block                        101.8 mW            56.6 mA
-   Static drop, vccd1           5.12 mV, 0.28%
-   Static drop, vssd1           5.09 mV, 0.28%
+   Clock network                15.3 mW             8.5 mA
+   Registers                    21.7 mW             12.1 mA
+   Combinational logic          16.8 mW             9.3 mA
+   Block                        103.7 mW            57.6 mA
+   Static drop, vccd1           5.25 mV, 0.29%
+   Static drop, vssd1           5.28 mV, 0.29%
    Drop limit reached at        about 10 times the
                                 workload current,
                                 scaled, not run
    ===========================  ==================  ===============
 
 The clock network holds the tree buffers and inverters, the clock gates,
-and the OCC gates and muxes. The logic without the SRAMs takes 51.9 mW
-(28.8 mA). Leakage at this corner is 0.09 mW, nearly all of it in the
+and the OCC gates and muxes, and the delay buffers of the clock balance
+(122 buffers, 3.5 mW). The logic without the SRAMs takes 53.8 mW
+(29.9 mA). The 52 spare flip-flops, whose clock pins hang on the trees,
+take 0.14 mW, and the spare gates, whose inputs are tied, none. Leakage at this corner is 0.09 mW, nearly all of it in the
 SRAMs. The sign-off splits the power by these groups only, not by clock
 domain, so no domain figure is given here.
 
@@ -527,19 +529,20 @@ feed points adds to it.
 
 The drop check of the sign-off takes every instance at its power of
 Table 13, each SRAM at its Liberty figure plus the 4.0 mW allowance, and
-the feed points as ideal sources at 1.80 V. Its drop of release 1.1
-therefore rests on the whole 101.8 mW and needs no scaling from the
-4 mW per SRAM of the plan. The worst point on both rails is a clk_core
-tree buffer (clock_tap_u_occ_core_12) at x 1,109 um, y 541 um, in the
-channel between the history banks.
+the feed points as ideal sources at 1.80 V. Its drop of release 1.2
+therefore rests on the whole 103.7 mW and needs no scaling from the
+4 mW per SRAM of the plan. The worst points lie in the channel between the
+history banks, on vccd1 at a cell at x 1,177 um, y 558 um, and on vssd1
+at a clk_core tree buffer (clock_tap_u_occ_core_12) at x 1,119 um,
+y 544 um.
 
 The static drop of a resistive grid is linear in the load currents, and
 each load current only adds to the drop at every node. Currents at most k
 times those of the workload therefore give at most k times the drop, and
 the 3% limit would be reached at about 10 times the workload current
-(54 mV against 5.12 mV). That factor is scaled from the release 1.1 run
+(54 mV against 5.28 mV). That factor is scaled from the release 1.2 run
 and was not run itself. The estimate of the drop in the Tsunami-LCT block
-specification, Section 12.2, takes the same currents and gives 5.3 mV.
+specification, Section 12.2, takes the same currents and gives 5.4 mV.
 
 8 Hand-off views
 ================
@@ -579,8 +582,8 @@ design after the ECO. The table gives the target of each view and the run
 that last built it. The release run is the ``make signoff`` of the record
 Sign-off of release 1.0, Section 1, which built every view of the table
 anew from a clean checkout. The hand-off run is that of the record
-Stand-alone hand-off constraints of tsunami_lct, Section 1, on the
-release 1.1 layout.
+Stand-alone hand-off constraints of tsunami_lct, Section 4, on the
+release 1.2 layout.
 
 .. table:: Table 15. Hand-off views
 
@@ -639,9 +642,9 @@ times the final layout flat in each mode at ss and ff, once under the
 project's SDC and once under the hand-off file, and fails unless every
 timed endpoint keeps its setup and hold slack and the committed copies
 equal the build's. It takes about 3 minutes with four sessions at a
-time and is not part of CI. On the release 1.1 layout all six pairs
-agree (the record Stand-alone hand-off constraints of tsunami_lct,
-Section 2).
+time and is not part of CI, and ``make signoff`` runs it among its own
+checks. On the release 1.2 layout all six pairs agree (the record
+Stand-alone hand-off constraints of tsunami_lct, Section 4).
 
 8.3 Timing models
 -----------------
@@ -791,9 +794,9 @@ and given to the target metal_eco. It is synthesized from a copy of rtl/ in
 a build folder of its own, and only the changed logic is mapped onto free
 spare cells and routed. Every cell keeps its master and place, fill
 included, and only the changed nets are routed again. The router may move
-the wires of neighbouring nets. The released layout of release 1.1 has no
-spare cells, so the stage needs a layout built with the spare clusters of
-the placement stage.
+the wires of neighbouring nets. The stage starts from a layout with the
+spare clusters of the placement stage, as release 1.2 is, and the released
+layout does not contain the drill of runs/metal_eco_drill.rst.
 
 A chip team uses the stage as follows.
 

@@ -1053,11 +1053,11 @@ mainly along met5, from the west column and from the FIFO region.
 12.2 Static IR drop
 -------------------
 
-The static drop is estimated from the currents of the release 1.1 sign-off
+The static drop is estimated from the currents of the release 1.2 sign-off
 at the workload, at tt and 1.8 V (Tsunami-LCT integration notes, Section
 7.2). Each history bank draws 3.10 mA and the delay RAM 2.88 mA, both with
 the 4 mW for each SRAM that the specification allows, and the logic draws
-28.8 mA, 56.6 mA in all on each rail. The logic current is shared by cell
+29.9 mA, 57.6 mA in all on each rail. The logic current is shared by cell
 count, 65% in the sample domain (u_canc, u_front, u_shift, u_dec and
 u_cfg_smp) and 30% in the core domain (u_hist, u_corr, u_est and
 u_cfg_core), after the cells per unit of runs/synth_first.rst, Table 2. The
@@ -1075,18 +1075,18 @@ and along the 38 met5 straps the block has
   r5 = 0.0285 Ohm/sq / (38 x 1.6 um) = 0.47 mOhm per um of length
 
 In the sample region the met4 straps run from edge to edge between feed
-points a height H of 1,072 um apart. 65% of the logic current, 18.7 mA,
+points a height H of 1,072 um apart. 65% of the logic current, 19.4 mA,
 over the 1.82 mm2 of the region that the delay RAM leaves free is a
-density J of 10.3 mA/mm2, which gives at the centre line
+density J of 10.7 mA/mm2, which gives at the centre line
 
-  dV1 = R4 J H^2 / 8 = 0.80 x 10.3e-9 A/um2 x (1,072 um)^2 / 8 = 1.2 mV
+  dV1 = R4 J H^2 / 8 = 0.80 x 10.7e-9 A/um2 x (1,072 um)^2 / 8 = 1.2 mV
 
 Along the history rows the eight banks and 30% of the logic current, a
-current I of 33.5 mA, are spread over the length L of 2,100 um between the
+current I of 33.8 mA, are spread over the length L of 2,100 um between the
 west column and the FIFO region and carried along met5 to both ends. With
 the met4 straps of the bank gaps left out, the middle lies
 
-  dV2 = I r5 L / 8 = 33.5 mA x 0.47 mOhm/um x 2,100 um / 8 = 4.1 mV
+  dV2 = I r5 L / 8 = 33.8 mA x 0.47 mOhm/um x 2,100 um / 8 = 4.2 mV
 
 above the ends, which are taken to lie at dV1. Table 16 sums the estimate
 and sets the measured drop beside it.
@@ -1096,18 +1096,18 @@ and sets the measured drop beside it.
    ==============================  =========  ==========  =============================
    Part                            Current    Drop        Source
    ==============================  =========  ==========  =============================
-   sample region, met4 sheet       18.7 mA    1.2 mV      estimate
-   history rows, met5 straps       33.5 mA    4.1 mV      estimate
-   worst point, middle of the      56.6 mA    5.3 mV,     estimate
-   channel                         in all     0.29%
-   routed design, release 1.1      56.6 mA    5.1 mV,     whole sign-off of release 1.1
-                                   in all     0.28%
+   sample region, met4 sheet       19.4 mA    1.2 mV      estimate
+   history rows, met5 straps       33.8 mA    4.2 mV      estimate
+   worst point, middle of the      57.6 mA    5.4 mV,     estimate
+   channel                         in all     0.30%
+   routed design, release 1.2      57.6 mA    5.3 mV,     whole sign-off of release 1.2
+                                   in all     0.29%
    limit                                      54 mV, 3%   the specification's limit
    ==============================  =========  ==========  =============================
 
 The estimate leaves out the vias, the met1 rails and the current that the
 history rows draw through the sample region, which make it low, and the
-met4 straps of the bank gaps, which make it high. It lies 0.2 mV above the
+met4 straps of the bank gaps, which make it high. It lies 0.1 mV above the
 measured drop, and both are about a tenth of the limit. The sign-off's drop
 check takes each instance at its power at the workload, so the measured
 drop already holds the SRAMs at their full figure of about 5.5 mW. The drop
@@ -1333,11 +1333,11 @@ routed trees before its repair. Each leaf whose earliest sink pairs above
 ss, gets a delay buffer between the leaf buffer and its sinks, a copy of
 the leaf buffer of at least drive 2, and a second round follows the func
 pass. The 0.08 ns under the budget covers the difference between the
-router's extraction and the sign-off's. On the release 1.1 layout the
-worst pair reads 0.541 ns for clk_core, 0.517 ns for clk_smp and 0.159 ns
-for clk_cfg in func at ss, and at most 0.517 ns in any domain tree in
-shift (runs/clock_skew_third.rst). Across the three trees scan_clk reads
-1.123 ns in shift at ss, because the trees part at the scan_clk leg ahead
+router's extraction and the sign-off's. On the release 1.2 layout the
+worst pair reads 0.540 ns for clk_core, 0.500 ns for clk_smp and 0.113 ns
+for clk_cfg in func at ss, and at most 0.542 ns in any domain tree in
+shift (runs/signoff_release_1_2.rst). Across the three trees scan_clk reads
+1.122 ns in shift at ss, because the trees part at the scan_clk leg ahead
 of the muxes and each branch is about 4.5 ns long. That figure misses the
 budget and stands in signoff/pending. The sign-off times the shift paths
 between the trees with the same derates and credit, and they meet hold.
@@ -1364,53 +1364,54 @@ wire.
    * - clk_core insertion, ss
      - 3.5 ns derated
      - 3.400 ns
-     - 2.757 ns
-     - 2.895 ns
+     - 2.825 ns
+     - 2.966 ns
    * - clk_smp insertion, ss
      - 3.0 ns derated
      - 2.817 ns
-     - 2.725 ns
-     - 2.861 ns
+     - 2.736 ns
+     - 2.872 ns
    * - clk_core skew, ss
      - 0.6 ns
      - 0.327 ns
-     - 0.337 ns
-     - 0.354 ns
+     - 0.439 ns
+     - 0.461 ns
    * - clk_smp skew, ss
      - 0.6 ns
      - 0.447 ns
-     - 0.404 ns
-     - 0.425 ns
+     - 0.368 ns
+     - 0.386 ns
    * - clk_cfg skew, ss
      - 0.6 ns
      - 0.040 ns
-     - 0.082 ns
-     - 0.086 ns
+     - 0.045 ns
+     - 0.047 ns
    * - clk_core worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.541 ns
+     - 0.540 ns
    * - clk_smp worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.517 ns
+     - 0.500 ns
    * - clk_cfg worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.159 ns
+     - 0.113 ns
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps
-     - 126 ps
+     - 129 ps
      -
 
 The first routed trees are those of runs/clock_tree_second.rst. The final
 figures come from the project's clock check, the sign-off's clocks check
-and make clock_skew_pairs on the layout of release 1.1, after the ECO's
-clock balance (runs/signoff_release_1_1.rst).
+and make clock_skew_pairs on the layout of release 1.2, after the ECO's
+clock balance and with the 52 spare flip-flops on the trees
+(runs/signoff_release_1_2.rst).
 
 13.4 scan_clk
 -------------
@@ -1420,9 +1421,9 @@ the functional trees below them. Its leg from the west edge to the clk_smp
 mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
 clk_cfg muxes bring the three domains within 0.15 ns of each other at the
 tree stage, so that the paths between domains meet hold in shift mode. The
-routed trees deliver scan_clk between 4.687 and 5.267 ns at ss as built,
-with a spread of at most 0.404 ns in a domain on the release 1.1 layout
-(runs/signoff_release_1_1.rst). The
+routed trees deliver scan_clk between 4.731 and 5.314 ns at ss as built,
+with a spread of at most 0.368 ns in a domain on the release 1.2 layout
+(runs/signoff_release_1_2.rst). The
 scan_clk leg and its delay cells are held through the tree stage, because
 setup repair once removed five of them and put scan_clk on the clk_core
 registers 2.7 ns ahead of the clk_smp ones (runs/clock_tree_third.rst).

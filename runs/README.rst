@@ -30,6 +30,9 @@ them with the stage they reached and their figures at ss (setup) and ff
    signoff_release      sign-off     +0.225 ns    0       +0.143 ns    0         0      47.6%
    clock_skew_third     routed, ECO  +1.064 ns    0       +0.148 ns    0         0      49%, 2.25 mm2
    signoff_release_1_1  sign-off     +0.224 ns    0       +0.143 ns    0         0      48.7%
+   spare_cells          slack check  +1.081 ns    0       +0.137 ns    -         -      -
+   reset_bypass         slack check  +1.081 ns    0       +0.137 ns    -         -      -
+   signoff_release_1_2  sign-off     +1.081 ns    0       +0.137 ns    0         0      48.8%
    metal_eco_drill      metal ECO    +1.081 ns    0       +0.137 ns    -         0      -
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
@@ -48,14 +51,20 @@ signoff_release_1_1.rst records the clean sign-off and release run of
 release 1.1 on that layout.
 
 handoff_constraints.rst writes the stand-alone hand-off constraints from
-the release 1.1 layout and compares their flat timing with that of the
+the release 1.1 layout and again from the release 1.2 layout, and compares their flat timing with that of the
 project's SDC in every mode at ss and ff, with the faulty copy that the
 comparison must reject.
 
 metal_eco_drill.rst lays a late fix of the estimator's control logic onto
-the spare cells of a layout of the flow with spare clusters, with the
+the spare cells of the release 1.2 layout, with the
 metal-only ECO stage (make metal_eco_drill), and judges it with the
 sign-off's frozen, equiv, slack, DRC, LVS and antenna checks. Its figures
 are those of the sign-off's slack check on the drill, which equal the start
 layout's. It also records the stage stopping on a change that needs a kind
 of cell that no spare provides.
+
+spare_cells.rst adds the spare cell clusters to the placement and records
+their effect on the scan check, the chain map and the clock trees.
+reset_bypass.rst moves the test-mode reset of the ring's synchronizer onto
+a copy of the bypass mux. signoff_release_1_2.rst records the clean
+sign-off and release run of release 1.2 on that layout.

@@ -131,7 +131,49 @@ The hand-off files therefore time exactly as the project's SDC on the
 hand-off SPEF, which a chip flow reads with them, and within 9.3 ps of it
 on the sign-off's extraction.
 
-4 Not checked
+4 Release 1.2 layout
+====================
+
+The release 1.2 layout, with the spare cells and the reset bypass copy,
+gives other reference pins (Table 3), and ``make handoff_update`` wrote the
+committed files from it (DEF sha256 dca8e6ef0e3a6063). The first
+comparison on it failed the good files at one endpoint in func and
+capture at ff::
+
+   FAULT func ff_n40C_1v95: 1 differences, first u_dec.back3_q[7]$_DFFE_PP0P_/D setup 14.163629 against 14.163623 (func_fast.sdc)
+
+The timer keeps times in single precision, about 1e-6 ns at 14 ns, and the
+order in which the two files set their constraints moved that sum by
+6 fs. The comparison now takes two slacks within 0.01 ps as equal. The
+faulty copy still differs by about 0.2 ns at the residue outputs and
+fails.
+
+.. table:: Table 3. Reference pins of func on the release 1.2 layout
+
+   ========  ====================================  ======================================
+   Clock     ss_100C_1v60                          ff_n40C_1v95
+   ========  ====================================  ======================================
+   clk_smp   u_dec.comb2_i[16]$_DFFE_PP0P_/CLK     u_fifo.storage[5][3]$_DFFE_PP_/CLK
+   clk_core  u_rst_core.stage[0]$_DFF_PN0_/CLK     u_corr.pss_magnitude[7]$_DFFE_PP0P_/CLK
+   clk_cfg   u_ring.ring[18]$_DFFE_PP0P_/CLK       u_ring.core_staging[44]$_DFFE_PP0P_/CLK
+   ========  ====================================  ======================================
+
+``make signoff`` of the release commit ran the comparison among its own
+checks on a clean build, whose hand-off files equal the committed ones.
+It read::
+
+   mode     corner        sdc      setup ns  hold ns   setup ends  hold ends  verdict
+   func     ss_100C_1v60  handoff  0.895806  0.466784  17681       17633      same
+   func     ff_n40C_1v95  handoff  4.955723  0.141000  17681       17633      same
+   shift    ss_100C_1v60  handoff  1.383744  0.466783  17757       13469      same
+   shift    ff_n40C_1v95  handoff  6.884358  0.152506  17757       13469      same
+   capture  ss_100C_1v60  handoff  0.895806  0.466784  23918       13436      same
+   capture  ff_n40C_1v95  handoff  4.955723  0.152506  23918       13436      same
+   handoff compare: 6 of 6 mode and corner pairs agree
+   committed hand-off files are those of the build
+   handoff compare fails on the faulty copy
+
+5 Not checked
 =============
 
 * The hand-off files were read by OpenROAD alone, not by another timer.
@@ -139,8 +181,8 @@ on the sign-off's extraction.
   braces, as OpenROAD's write_sdc writes them.
 * The sign-off also times tt_025C_1v80, for which the views hold no SPEF
   and which has no hand-off file.
-* The committed files hold the release 1.1 layout. A new layout needs
-  ``make handoff_update``, and the comparison fails until then.
+* A new layout needs ``make handoff_update``, and the comparison fails
+  until then.
 * The rest of ``make views`` was not run, only its handoff_sdc part. A
   fresh checkout's dates would have it redo the GDS, the abstract and the
   timing models of the copied build.

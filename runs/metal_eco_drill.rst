@@ -20,8 +20,10 @@ flip-flop, and the new next state of sts_loop_valid needs spare gates.
 The start layout is the flow of the merge 6ef409d, which places 26
 clusters of 13 spare cells (338 cells, 8 clusters in clk_core), built from
 synthesis to the ECO stage with ``make metal_eco`` (LAYOUT_THREADS and
-ROUTE_THREADS 4) and copied to build/drill/start. The released layout of
-release 1.1 has no spares and does not contain the drill.
+ROUTE_THREADS 4) and copied to build/drill/start. Its DEF is equal byte
+for byte to build/final/tsunami_lct.def of the clean sign-off of release
+1.2 (commit 978ec6b, md5 87d6ee13), so the drill starts from the released
+layout. The released layout does not contain the drill.
 
 2 Run
 =====
