@@ -70,8 +70,10 @@ spare cells' alone.
 The 52 spare flip-flops add 88 fF of clock pin load. The worst sink pair
 with the OCV of the targets (make clock_skew_pairs on the sign-off run
 quick1 of the layout) is 0.540 ns on clk_core and 0.500 ns on clk_smp,
-against 0.541 and 0.517 ns in release 1.1. The power of the clock network
-is given by the sign-off run of release 1.2.
+against 0.541 and 0.517 ns in release 1.1. In the power check of the
+release 1.2 sign-off (runs/signoff_release_1_2.rst) the 52 spare
+flip-flops take 0.14 mW and the 312 spare gates and tie cells none, out
+of 103.7 mW.
 
 3 Structure check
 =================
