@@ -280,3 +280,124 @@ which no flow was run.
      - in test mode rst_smp_n ran to the bypass mux in the sample region and back to the ring's synchronizer in the west column, 9.08 ns of the 10 ns bound, the smallest setup margin of the design
      - a copy of the bypass mux placed beside the synchronizer drives it alone (specification, Section 11.3)
      - runs/reset_bypass.rst; slack check of the release 1.2 sign-off
+
+5 Clock gating review
+=====================
+
+The clock gating plan of the specification, Section 13.5, was reviewed
+before the RTL took it, by a reviewer who had no part in the design and
+who read only the requirements and the clocking sections of the
+specification. Table 4 lists the findings G1 to G16 with the fix and the
+test or run that covers each. C20 to C23 are the cases that led to the
+plan, from a reading of release 1.2 at commit a82bae6 (README, run
+records, integration notes' power section, clock sections and the routed
+picture), for which no flow was run.
+
+.. list-table:: Table 4. Clock gating review
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C20
+     - medium
+     - the sign-off splits power by group only, so no figure by unit or domain existed to aim the gating at
+     - make power_split sums the sign-off's power analysis by unit, domain and register group, and gives each group's load fraction from the workload's toggle counts
+     - runs/power_split.rst: its logic total within 2% of the sign-off's, and a bad input fails it
+   * - C21
+     - medium
+     - 2,031 registers that load on a strobe took the clock in every cycle, behind a multiplexer that held them
+     - 79 clock gates of 14 groups, each group's own load enable as the gate's enable and scan_en as its test enable (specification, Section 13.5)
+     - testbench, gate-level runs, OCC and scan simulations and the slack, clocks and crossings checks of the release 1.3 sign-off
+   * - C22
+     - medium
+     - the saving of the gating had no measured figure
+     - power of release 1.2 and 1.3 at the same workload and corner, by the sign-off's groups and by unit and domain
+     - runs/clock_gating.rst; power check of the release 1.3 sign-off
+   * - C23
+     - low
+     - the mutant draw, the metal-only ECO drill, the hand-off constraints and the pending skew figure all depend on the RTL and layout
+     - each renewed from the release 1.3 build
+     - runs/signoff_release_1_3.rst
+   * - G1
+     - high
+     - a gate beside a tap must match the tap's delay within 0.06 ns, the margin left on the clk_core sink-pair skew, and the plan showed no figure
+     - measured on the routed layout with the gates: the ECO's clock balance and the project's sink-pair check run as before
+     - make clock_skew_pairs and the sign-off's clocks check on the release 1.3 layout
+   * - G2
+     - high
+     - a gate whose registers lie in several tap groups has no single tap to stand beside
+     - each gate stands beside the tap whose group took its clock pin, and the builder's leaves below it reach its registers wherever they are; its delay counts in the measured skew
+     - as G1
+   * - G3
+     - medium
+     - every clock figure of the plan predates the gates
+     - the clock tables are measured again on the release 1.3 layout
+     - specification, Sections 13.2 and 13.3, from the release 1.3 sign-off
+   * - G4
+     - medium
+     - the gate's clock pin comes one tap and leaf ahead of the registers that launch its enable, so the enable's setup loses that much
+     - the specification states it, and leaves gate pins out of the sink-pair figure; the gating checks stand in the slack check
+     - slack check of every mode at ss and ff in the release 1.3 sign-off
+   * - G5
+     - medium
+     - Table 23 used 1.55 uW for the leaf share where its text gave 1.31 uW, and two rows did not follow from their gate counts
+     - every row computed again from the stated constants: 7.63 mW, 14.2%
+     - specification, Table 23
+   * - G6
+     - medium
+     - where a register's changes stand in for its load fraction, a reload of the old value hides a load, so the row's saving is overstated
+     - Table 23 marks the rows that use the change count
+     - measured saving by group in runs/clock_gating.rst
+   * - G7
+     - medium
+     - the plan named its activity as a test run rather than the sustained workload
+     - the text names the sustained workload run of the testbench, which is the sign-off's activity
+     - specification, Section 13.5
+   * - G8
+     - medium
+     - the leaf share per register is an average, and a gate splits leaves rather than removing a share of one
+     - the measured saving stands beside the derivation
+     - runs/clock_gating.rst
+   * - G9
+     - low
+     - the 15% aim is not in the requirements
+     - the plan states the aim and the figure that its derivation reaches
+     - specification, Section 13.5
+   * - G10
+     - medium
+     - the configuration copy, the status snapshot and the FIFO read register must keep a qualifier from a synchronizer
+     - cfg_load comes from the request synchronizer's last stage, sts_take from the acknowledge synchronizer and the FIFO load from the synchronized write pointer
+     - crossings check of the release 1.3 sign-off
+   * - G11
+     - low
+     - the fall of scan_en must reach every gate before the launch pulse
+     - scan_en is a static input under case analysis in capture, as for every scan flop's enable; the tester holds the clocks low around its edges (specification, Section 2.3)
+     - timed OCC simulations at ss and ff
+   * - G12
+     - low
+     - a gate's latch is unknown after reset until its enable is known
+     - every enable is a function of reset registers, and the async resets of the gated registers act without a clock
+     - four-state testbench run (make bench-four-state)
+   * - G13
+     - low
+     - only setup at ss and hold at ff were named for the gating checks
+     - the slack check times setup and hold at both corners in every mode
+     - slack check of the release 1.3 sign-off
+   * - G14
+     - low
+     - the plan did not say whether the change is a new release or an ECO
+     - a new release through the whole flow; equivalence of the gated RTL with its netlist
+     - equiv check of the release 1.3 sign-off
+   * - G15
+     - low
+     - the text named buf_16 leaves where Table 17 names buf_4 to buf_8, and called Tables 18 and 19 final
+     - the tree cells are swapped to buf cells after the build (Section 13.1); the tables are measured again
+     - specification, Section 13
+   * - G16
+     - low
+     - scan_clk across the three trees misses its skew figure
+     - unchanged by gating, stays listed
+     - signoff/pending, clock_skew_ocv

@@ -1463,59 +1463,73 @@ cfg_load, which comes from the request synchronizer, and the FIFO's read
 load, which follows the synchronized write pointer (Section 4.6), so that
 the crossings of Section 8.4 and 4.6 keep their qualifiers.
 
-The saving of a group is derived from the workload of the release 1.2
-layout (test workload, seed 1, func mode at tt) before any change. A
-register that holds costs its clock pin's internal power, 3.80 uW at
+The saving of a group is derived from the sustained workload run of the
+testbench (workload, seed 1, func mode at tt), the run that gives the
+sign-off its activity, on the layout of release 1.2 and before any change.
+A register that holds costs its clock pin's internal power, 3.80 uW at
 82 MHz for a sdfrtp_1 of u_cfg_core that never changes, and its share of
-the leaf that drives it, 26.1 uW for a buf_16 leaf over about 20 sinks, or
-1.3 uW. Both stop while the gate is closed. That gives 5.35 uW per register on clk_core and, scaled to
-61.44 MHz, 4.01 uW on clk_smp. A gate costs its own clock pin, 5.9 uW on
-clk_core and 4.4 uW on clk_smp, taken from u_canc.u_coef_gate. For a group
-of n registers that loads in a fraction f of its domain's cycles, the
-saving is
+the leaf that drives it, 26.1 uW for a leaf buffer over about 20 sinks, or
+1.31 uW. Both stop while the gate is closed, which gives 5.11 uW per
+register on clk_core and, scaled to 61.44 MHz, 3.83 uW on clk_smp. A gate
+costs its own clock pin, 5.9 uW on clk_core and 4.4 uW on clk_smp, taken
+from u_canc.u_coef_gate. For a group of n registers that loads in a
+fraction f of its domain's cycles, the saving is
 
   saving = n (1 - f) P_register - g P_gate
 
-with g gates. The load fraction is the duty of the group's enable, read
-from the toggle counts of the workload run. Where the enable is not a net
-of the release 1.2 netlist, the fraction of cycles in which the most
-active register of the group changes stands in for it, which can only
-understate f, and the saving is rounded down to two places.
+with g gates. f is the duty of the group's enable in the workload run
+where that enable is a net of the release 1.2 netlist (source "enable" in
+Table 23). Elsewhere the fraction of cycles in which the most active
+register of the group changes stands in for it (source "change"). A
+register that loads its old value does not change, so that figure can
+understate f and overstate the saving of its row. Each row is rounded
+down to two places.
 
 .. table:: Table 23. Gated register groups
 
-   ========================================  ========  =========  =====  ==============================  ========  ========
-   Group                                     Domain    Registers  Gates  Enable                          Load      Saving
-   ========================================  ========  =========  =====  ==============================  ========  ========
-   u_canc tap line                           clk_smp   240        10     second_cycle                    0.477     0.45 mW
-   u_canc residue registers                  clk_smp   74         3      second_cycle                    0.477     0.14 mW
-   u_dec decimated value, three comb stages  clk_smp   440        20     decimate, comb stage valids     0.119     1.46 mW
-   u_fifo words                              clk_smp   128        8      push to the word                0.008     0.47 mW
-   u_cfg_smp configuration, status copy      clk_smp   46         2      cfg_load, sts_take              0.026     0.17 mW
-   u_fifo read register                      clk_core  16         1      load                            0.047     0.07 mW
-   u_hist bank captures                      clk_core  256        8      read_latched                    0.201     1.04 mW
-   u_hist word lanes and complete word       clk_core  122        5      lane loads                      0.011     0.61 mW
-   u_hist words written                      clk_core  46         1      dp_clear or a word counted      0.012     0.23 mW
-   u_corr reference signs                    clk_core  256        8      reference part loads            0.000     1.32 mW
-   u_corr search origin                      clk_core  48         1      search start                    0.000     0.25 mW
-   u_est PSS result, previous, span maximum  clk_core  127        5      in_load, previous_load,         0.043     0.63 mW
+   ========================================  ========  =========  =====  ==============================  ======  ========  ========
+   Group                                     Domain    Registers  Gates  Enable                          Source  Load      Saving
+   ========================================  ========  =========  =====  ==============================  ======  ========  ========
+   u_canc tap line                           clk_smp   240        10     second_cycle                    enable  0.477     0.43 mW
+   u_canc residue registers                  clk_smp   74         3      second_cycle                    enable  0.477     0.13 mW
+   u_dec decimated value, three comb stages  clk_smp   440        20     decimate, comb stage valids     enable  0.119     1.39 mW
+   u_fifo words                              clk_smp   128        8      push to the word                enable  0.008     0.45 mW
+   u_cfg_smp configuration, status copy      clk_smp   46         2      cfg_load, sts_take              both    0.026     0.16 mW
+   u_fifo read register                      clk_core  16         1      load                            change  0.047     0.07 mW
+   u_hist bank captures                      clk_core  256        8      read_latched                    enable  0.201     0.99 mW
+   u_hist word lanes and complete word       clk_core  122        5      lane loads                      enable  0.011     0.58 mW
+   u_hist words written                      clk_core  46         1      dp_clear or a word counted      change  0.012     0.22 mW
+   u_corr reference signs                    clk_core  256        8      reference part loads            enable  0.000     1.25 mW
+   u_corr search origin                      clk_core  48         1      search start                    change  0.000     0.23 mW
+   u_est PSS result, previous, span maximum  clk_core  127        5      in_load, previous_load,         both    0.043     0.60 mW
                                                                          span_load
-   u_est origin divider                      clk_core  94         3      step_load, loading              0.001     0.48 mW
-   u_cfg_core configuration, status copy     clk_core  138        4      cfg_load, sts_take              0.020     0.71 mW
-   total                                               2,031      79                                               8.03 mW
-   ========================================  ========  =========  =====  ==============================  ========  ========
+   u_est origin divider                      clk_core  94         3      step_load, loading              enable  0.001     0.46 mW
+   u_cfg_core configuration, status copy     clk_core  138        4      cfg_load, sts_take              both    0.020     0.67 mW
+   total                                               2,031      79                                                       7.63 mW
+   ========================================  ========  =========  =====  ==============================  ======  ========  ========
 
-The derived saving is 8.03 mW, 14.9% of the 53.8 mW of logic power at the
-workload of release 1.2, against an aim of 15% (8.07 mW). The groups that
-load often enough to stay ungated cannot make up the 0.04 mW, so the
-release is judged against the derived figure, 45.8 mW. The integrators of u_dec load
-in 95% of the cycles, the multiplier and sum pipelines of u_canc and u_corr
-load in every cycle, and the TDD divider of u_est starts again at once, so
-none of them is gated. The window registers of u_est load under several
-conditions each with its own value, and stay on their enables. The
-derivation leaves out the enable multiplexers that gating takes away and
-the hold buffers that the layout adds or drops, and counts a leaf per
-register where a gate replaces part of one.
+The derived saving is 7.63 mW, 14.2% of the 53.8 mW of logic power at the
+workload of release 1.2, against an aim of 15% (8.07 mW). The groups left
+on their enables load too often or under conditions of their own, so the
+derivation reaches no further, and the release is judged against it,
+46.2 mW. The integrators of u_dec load in 95% of the cycles, the
+multiplier and sum pipelines of u_canc and u_corr load in every cycle, and
+the TDD divider of u_est starts again at once, so none of them is gated.
+The window registers of u_est load under several conditions, each with its
+own value, and stay on their enables. The derivation leaves out the enable
+multiplexers that gating takes away, the hold buffers that the layout adds
+or drops, the gates' input pins on the branch nets, and the leaves below an
+open gate, which switch as before. The measured saving therefore stands
+beside it in Section 12.2.
+
+The enable of a gate is timed at its clock pin, which the branch net
+reaches one tap and leaf ahead of the registers that launch the enable, so
+that setup at the gate loses about that much. The gate pins are left out
+of the sink-pair skew of Section 13.3, which counts register and SRAM
+clock pins, and their checks stand in the slack check of every mode, setup
+and hold at ss and ff. In capture mode scan_en is held low by case
+analysis, so its fall ahead of the launch pulse is the tester's, as for the
+scan enables of every scan flop.
 
 14 Port budgets
 ===============
