@@ -319,6 +319,36 @@ foreach {gate_name beside_name} $trunk_hung_gates {
 }
 
 set taps {}
+# ------------------------------------------------------------
+# Leaf clock gates
+# ------------------------------------------------------------
+
+# The functional clock gates other than the coefficient gate each serve one
+# register group. A sdlclkp_4 that drives 22 registers takes 0.74 ns at ss
+# where a buf_16 leaf takes 0.36 ns, so a gate cannot stand in for a leaf
+# buffer. Each gate instead stands beside the tap whose group holds its
+# registers, fed from the same branch net, and the builder gives it leaves
+# as it does the tap. The builder's cells below the gates go first, and
+# every gate takes the strongest size, which placement repair may have
+# taken down.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && ![dict exists $trunk_sources [$inst getName]]} {
+    lappend leaf_gates $inst
+  }
+}
+set gate_cells {}
+foreach gate $leaf_gates {
+  lappend gate_cells {*}[tree_cells_below [output_net $gate]]
+  if {[[$gate getMaster] getName] ne $leaf_gate_cell} {
+    replace_cell [$gate getName] $leaf_gate_cell
+  }
+}
+if {[llength $gate_cells]} {
+  remove_buffers [get_cells $gate_cells]
+}
+puts "Leaf gates: [llength $leaf_gates], [llength $gate_cells] builder cells below them taken out"
+
 set trunk_nets {}
 foreach {source_name shape} $trunk_sources {
   lassign [build_trunk $source_name {*}$shape] source_taps source_nets
@@ -326,8 +356,42 @@ foreach {source_name shape} $trunk_sources {
   lappend trunk_nets {*}$source_nets
 }
 
+# Each leaf gate moves from the output of its tap to the tap's input, and
+# stands beside the tap, so that the branch net gains a pin and no wire.
+set gate_nets {}
+foreach gate $leaf_gates {
+  set term [clock_term $gate]
+  set tap [[$term getNet] getFirstOutput]
+  if {$tap == "NULL"} {
+    error "leaf gate [$gate getName] has no driver"
+  }
+  set tap [$tap getInst]
+  $term disconnect
+  $term connect [[input_term $tap] getNet]
+  lassign [location $tap] x y
+  set width [expr {[[$tap getMaster] getWidth] / double($dbu)}]
+  $gate setLocation [expr {round(($x + $width + $trunk_gate_offset) * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend gate_nets [[output_net $gate] getName]
+}
+
+# A tap whose group held gates alone is left without loads, and goes.
+set kept {}
+foreach tap $taps {
+  set net [output_net $tap]
+  if {[llength [net_loads $net]] == 0} {
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $tap
+  }
+}
+puts "Leaf gates: [llength $gate_nets] beside their taps, [expr {[llength $taps] - [llength $kept]}] taps left empty and taken out"
+set taps $kept
+
 # Leaves
-set tap_nets [lmap tap $taps {[output_net $tap] getName}]
+set tap_nets [concat [lmap tap $taps {[output_net $tap] getName}] $gate_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
@@ -351,7 +415,7 @@ proc inner_cell {inst} {
 }
 
 set removed 0
-foreach tap $taps {
+foreach tap [concat $taps $leaf_gates] {
   while {1} {
     set inner {}
     set after 0
@@ -428,10 +492,13 @@ foreach port $swap_clock_ports {
 # The OCC muxes are sized up once the tree stands, which keeps the tree
 # that the smaller mux gave. mux2_8 passes the rising edge about 0.05 ns
 # sooner into the root buffer and the falling edge about as much later.
+# The larger mux can land on a tap cell, so it is legalized with the rest
+# and held again after.
 foreach mux $occ_muxes {
   unset_dont_touch [get_cells $mux]
   replace_cell $mux $occ_mux_cell
   set_dont_touch [get_cells $mux]
+  [$block findInst $mux] setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------
@@ -694,6 +761,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
+foreach name $clock_root_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 check_placement
 
 # ------------------------------------------------------------

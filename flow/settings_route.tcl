@@ -56,6 +56,9 @@ set trunk_sources       {u_occ_core.u_mux.u_cell   {3 160 0}
 set trunk_hung_gates    {u_canc.u_coef_gate.u_cell u_occ_smp.u_mux.u_cell}
 set trunk_gate_offset   10
 
+# Functional clock gates beside the taps, at the strongest size
+set leaf_gate_cell      sky130_fd_sc_hd__sdlclkp_4
+
 set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
 set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
