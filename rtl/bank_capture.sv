@@ -5,6 +5,7 @@
 module bank_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
   input  logic [31:0] dout,
@@ -12,8 +13,10 @@ module bank_capture (
 );
 
   logic read_latched;
+  logic data_clk;
 
-  // dout0 is undefined after a cycle without a read, so only a read loads it
+  // dout0 is undefined after a cycle without a read, so only a read clocks
+  // the data register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_latched <= 1'b0;
@@ -22,10 +25,15 @@ module bank_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_latched) begin
-      data <= dout;
-    end
+  clock_gate u_data_gate (
+    .clk  (clk),
+    .en   (read_latched),
+    .te   (scan_en),
+    .gclk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= dout;
   end
 
 endmodule

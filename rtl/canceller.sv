@@ -65,24 +65,45 @@ module canceller #(
 
     // Entry i holds c[m + 1 - i] during the cycles of sample m. The
     // multipliers read entries 0 to CANCEL_TAPS - 2 and the update reads
-    // entries 2 to CANCEL_TAPS + 1, three samples older.
+    // entries 2 to CANCEL_TAPS + 1, three samples older. Each entry has a
+    // clock gate of its own, which drives one leaf of the tree.
     logic signed [11:0] line_i [LINE];
     logic signed [11:0] line_q [LINE];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < LINE; i++) begin
-                line_i[i] <= '0;
-                line_q[i] <= '0;
-            end
-        end else if (second_cycle) begin
-            line_i[0] <= delayed_i;
-            line_q[0] <= delayed_q;
-            for (int i = 1; i < LINE; i++) begin
-                line_i[i] <= line_i[i-1];
-                line_q[i] <= line_q[i-1];
+    for (genvar entry = 0; entry < LINE; entry++) begin : g_line
+        logic               entry_clk;
+        logic signed [11:0] source_i;
+        logic signed [11:0] source_q;
+        logic signed [11:0] entry_i;
+        logic signed [11:0] entry_q;
+
+        if (entry == 0) begin : g_first
+            assign source_i = delayed_i;
+            assign source_q = delayed_q;
+        end else begin : g_next
+            assign source_i = line_i[entry-1];
+            assign source_q = line_q[entry-1];
+        end
+
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (second_cycle),
+            .te   (scan_en),
+            .gclk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_i <= '0;
+                entry_q <= '0;
+            end else begin
+                entry_i <= source_i;
+                entry_q <= source_q;
             end
         end
+
+        assign line_i[entry] = entry_i;
+        assign line_q[entry] = entry_q;
     end
 
     // -------------------------------------------------------------
@@ -282,31 +303,59 @@ module canceller #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_valid        <= 1'b0;
-            res_i            <= '0;
-            res_q            <= '0;
-            error_negative_i <= 1'b0;
-            error_negative_q <= 1'b0;
-            residue_new      <= 1'b0;
-            rot_valid        <= 1'b0;
-            rot_res_i        <= '0;
-            rot_res_q        <= '0;
-            rot_cp_i         <= '0;
-            rot_cp_q         <= '0;
+            res_valid   <= 1'b0;
+            residue_new <= 1'b0;
+            rot_valid   <= 1'b0;
         end else begin
             res_valid   <= present_hold;
             residue_new <= second_cycle;
             rot_valid   <= second_cycle;
-            if (second_cycle) begin
-                res_i            <= residue_i;
-                res_q            <= residue_q;
-                error_negative_i <= residue_i[11];
-                error_negative_q <= residue_q[11];
-                rot_res_i        <= residue_i;
-                rot_res_q        <= residue_q;
-                rot_cp_i         <= sample_cp_i;
-                rot_cp_q         <= sample_cp_q;
-            end
+        end
+    end
+
+    // residue registers, three clock gates of one leaf each
+    logic [2:0] residue_clk;
+
+    for (genvar index = 0; index < 3; index++) begin : g_residue_gate
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (second_cycle),
+            .te   (scan_en),
+            .gclk (residue_clk[index])
+        );
+    end
+
+    always_ff @(posedge residue_clk[0] or negedge rst_n) begin
+        if (!rst_n) begin
+            res_i            <= '0;
+            res_q            <= '0;
+            error_negative_i <= 1'b0;
+            error_negative_q <= 1'b0;
+        end else begin
+            res_i            <= residue_i;
+            res_q            <= residue_q;
+            error_negative_i <= residue_i[11];
+            error_negative_q <= residue_q[11];
+        end
+    end
+
+    always_ff @(posedge residue_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            rot_res_i <= '0;
+            rot_res_q <= '0;
+        end else begin
+            rot_res_i <= residue_i;
+            rot_res_q <= residue_q;
+        end
+    end
+
+    always_ff @(posedge residue_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            rot_cp_i <= '0;
+            rot_cp_q <= '0;
+        end else begin
+            rot_cp_i <= sample_cp_i;
+            rot_cp_q <= sample_cp_q;
         end
     end
 

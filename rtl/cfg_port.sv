@@ -9,6 +9,7 @@ module cfg_port #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              cfg_req,
     input  logic [WIDTH-1:0]  shadow,
     output logic              cfg_ack,
@@ -34,18 +35,47 @@ module cfg_port #(
     );
 
     // copy on the rising request only
+    logic cfg_load;
+
+    assign cfg_load = req_synced && !cfg_ack;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg         <= DEFAULTS;
             cfg_ack     <= 1'b0;
             cfg_arrived <= 1'b0;
         end else begin
-            if (req_synced && !cfg_ack) begin
-                cfg <= shadow;
-            end
             cfg_ack     <= req_synced;
-            cfg_arrived <= req_synced && !cfg_ack;
+            cfg_arrived <= cfg_load;
         end
+    end
+
+    // One clock gate for every 32 configuration bits or fewer, so that
+    // each gate drives one leaf of the tree.
+    localparam int CFG_PARTS = (WIDTH + 31) / 32;
+
+    for (genvar part = 0; part < CFG_PARTS; part++) begin : g_cfg
+        localparam int LOW  = part * WIDTH / CFG_PARTS;
+        localparam int HIGH = (part + 1) * WIDTH / CFG_PARTS;
+
+        logic                part_clk;
+        logic [HIGH-LOW-1:0] value;
+
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (cfg_load),
+            .te   (scan_en),
+            .gclk (part_clk)
+        );
+
+        always_ff @(posedge part_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= DEFAULTS[HIGH-1:LOW];
+            end else begin
+                value <= shadow[HIGH-1:LOW];
+            end
+        end
+
+        assign cfg[HIGH-1:LOW] = value;
     end
 
     // -------------------------------------------------------------
@@ -85,10 +115,17 @@ module cfg_port #(
 
     // The snapshot has no reset and is held through a reset of this
     // domain, so that it never changes while the ring may be taking it.
-    always_ff @(posedge clk) begin
-        if (sts_take) begin
-            sts_hold <= status;
-        end
+    logic sts_clk;
+
+    clock_gate u_sts_gate (
+        .clk  (clk),
+        .en   (sts_take),
+        .te   (scan_en),
+        .gclk (sts_clk)
+    );
+
+    always_ff @(posedge sts_clk) begin
+        sts_hold <= status;
     end
 
 endmodule

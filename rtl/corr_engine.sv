@@ -5,6 +5,7 @@
 module corr_engine (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         dp_clear,
   input  logic         search_en,
   input  logic [1:0]   pss_nid2,
@@ -64,7 +65,9 @@ module corr_engine (
   logic [3:0]   reference_arrivals;
   logic [3:0]   reference_arrive;
   logic [7:0]   reference_last_signs;
-  logic [255:0] reference_signs;
+  logic [31:0]  reference_signs [8];
+  logic [7:0]   reference_load;
+  logic [7:0]   reference_clk;
   logic [7:0]   lag;
   logic [15:0]  lag_sample;
   logic [15:0]  start_margin;
@@ -163,7 +166,6 @@ module corr_engine (
       search_started <= 1'b0;
       search_running <= 1'b0;
       search_start <= 1'b0;
-      search_origin <= 48'd0;
     end else if (stop) begin
       search_started <= 1'b0;
       search_running <= 1'b0;
@@ -172,11 +174,27 @@ module corr_engine (
       search_start <= ~search_started;
       if (!search_started) begin
         search_started <= 1'b1;
-        search_origin <= {start_word, 2'b00};
       end
       if (search_started & positions_ready) begin
         search_running <= 1'b1;
       end
+    end
+  end
+
+  logic origin_clk;
+
+  clock_gate u_origin_gate (
+    .clk  (clk),
+    .en   (~stop & ~search_started),
+    .te   (scan_en),
+    .gclk (origin_clk)
+  );
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_origin <= 48'd0;
+    end else begin
+      search_origin <= {start_word, 2'b00};
     end
   end
 
@@ -368,12 +386,27 @@ module corr_engine (
         reference_last_signs[2*sample] <= res_stage[96 + 8*sample + 3];
         reference_last_signs[2*sample + 1] <= res_stage[96 + 8*sample + 7];
       end
-      for (int part = 0; part < 8; part++) begin
-        if (reference_arrivals == 4'(part + 1)) begin
-          reference_signs[32*part +: 32] <= {arrival_neg_q, arrival_neg_i};
-        end
-      end
     end
+  end
+
+  // reference signs, one clock gate a part
+  for (genvar part = 0; part < 8; part++) begin : g_reference
+    assign reference_load[part] = reference_arrive[3] & (reference_arrivals == 4'(part + 1));
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (reference_load[part]),
+      .te   (scan_en),
+      .gclk (reference_clk[part])
+    );
+
+    logic [31:0] signs;
+
+    always_ff @(posedge reference_clk[part]) begin
+      signs <= {arrival_neg_q, arrival_neg_i};
+    end
+
+    assign reference_signs[part] = signs;
   end
 
   // ===========================================================
@@ -427,8 +460,8 @@ module corr_engine (
     reference_neg_q = 16'd0;
     for (int part = 0; part < 8; part++) begin
       if (segment == part[2:0]) begin
-        reference_neg_i = reference_signs[32*part +: 16];
-        reference_neg_q = reference_signs[32*part + 16 +: 16];
+        reference_neg_i = reference_signs[part][15:0];
+        reference_neg_q = reference_signs[part][31:16];
       end
     end
   end

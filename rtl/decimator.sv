@@ -5,6 +5,7 @@
 module decimator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [4:0]  quant_shift,
     input  logic        rotated_valid,
     input  logic        rotated_copy,
@@ -111,19 +112,46 @@ module decimator (
     logic        comb1_valid;
     logic        comb1_copy;
 
+    logic decimate;
+
+    assign decimate = take_residue || take_copy;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decimated_i <= '0;
-            decimated_q <= '0;
             comb1_valid <= 1'b0;
             comb1_copy  <= 1'b0;
         end else begin
-            if (take_residue || take_copy) begin
-                decimated_i <= integral3_i;
-                decimated_q <= integral3_q;
-            end
-            comb1_valid <= take_residue || take_copy;
+            comb1_valid <= decimate;
             comb1_copy  <= take_copy;
+        end
+    end
+
+    // Each register of the decimated rate has a clock gate of its own,
+    // which drives one leaf of the tree.
+    logic [1:0] decimated_clk;
+
+    for (genvar index = 0; index < 2; index++) begin : g_decimated_gate
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (decimate),
+            .te   (scan_en),
+            .gclk (decimated_clk[index])
+        );
+    end
+
+    always_ff @(posedge decimated_clk[0] or negedge rst_n) begin
+        if (!rst_n) begin
+            decimated_i <= '0;
+        end else begin
+            decimated_i <= integral3_i;
+        end
+    end
+
+    always_ff @(posedge decimated_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            decimated_q <= '0;
+        end else begin
+            decimated_q <= integral3_q;
         end
     end
 
@@ -137,21 +165,62 @@ module decimator (
     logic        comb2_valid;
     logic        comb2_copy;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [5:0] stage1_clk;
+
+    for (genvar index = 0; index < 6; index++) begin : g_stage1_gate
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (comb1_valid),
+            .te   (scan_en),
+            .gclk (stage1_clk[index])
+        );
+    end
+
+    always_ff @(posedge stage1_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             delay1_front_i <= '0;
-            delay1_back_i  <= '0;
-            delay1_front_q <= '0;
-            delay1_back_q  <= '0;
-            comb1_i        <= '0;
-            comb1_q        <= '0;
-        end else if (comb1_valid) begin
+        end else begin
             delay1_front_i <= delay1_back_i;
-            delay1_back_i  <= decimated_i;
+        end
+    end
+
+    always_ff @(posedge stage1_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay1_back_i <= '0;
+        end else begin
+            delay1_back_i <= decimated_i;
+        end
+    end
+
+    always_ff @(posedge stage1_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay1_front_q <= '0;
+        end else begin
             delay1_front_q <= delay1_back_q;
-            delay1_back_q  <= decimated_q;
-            comb1_i        <= decimated_i - delay1_front_i;
-            comb1_q        <= decimated_q - delay1_front_q;
+        end
+    end
+
+    always_ff @(posedge stage1_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay1_back_q <= '0;
+        end else begin
+            delay1_back_q <= decimated_q;
+        end
+    end
+
+    always_ff @(posedge stage1_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb1_i <= '0;
+        end else begin
+            comb1_i <= decimated_i - delay1_front_i;
+        end
+    end
+
+    always_ff @(posedge stage1_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb1_q <= '0;
+        end else begin
+            comb1_q <= decimated_q - delay1_front_q;
         end
     end
 
@@ -164,21 +233,62 @@ module decimator (
     logic        comb3_valid;
     logic        comb3_copy;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [5:0] stage2_clk;
+
+    for (genvar index = 0; index < 6; index++) begin : g_stage2_gate
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (comb2_valid),
+            .te   (scan_en),
+            .gclk (stage2_clk[index])
+        );
+    end
+
+    always_ff @(posedge stage2_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             delay2_front_i <= '0;
-            delay2_back_i  <= '0;
-            delay2_front_q <= '0;
-            delay2_back_q  <= '0;
-            comb2_i        <= '0;
-            comb2_q        <= '0;
-        end else if (comb2_valid) begin
+        end else begin
             delay2_front_i <= delay2_back_i;
-            delay2_back_i  <= comb1_i;
+        end
+    end
+
+    always_ff @(posedge stage2_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay2_back_i <= '0;
+        end else begin
+            delay2_back_i <= comb1_i;
+        end
+    end
+
+    always_ff @(posedge stage2_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay2_front_q <= '0;
+        end else begin
             delay2_front_q <= delay2_back_q;
-            delay2_back_q  <= comb1_q;
-            comb2_i        <= comb1_i - delay2_front_i;
-            comb2_q        <= comb1_q - delay2_front_q;
+        end
+    end
+
+    always_ff @(posedge stage2_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay2_back_q <= '0;
+        end else begin
+            delay2_back_q <= comb1_q;
+        end
+    end
+
+    always_ff @(posedge stage2_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb2_i <= '0;
+        end else begin
+            comb2_i <= comb1_i - delay2_front_i;
+        end
+    end
+
+    always_ff @(posedge stage2_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb2_q <= '0;
+        end else begin
+            comb2_q <= comb1_q - delay2_front_q;
         end
     end
 
@@ -189,21 +299,62 @@ module decimator (
     logic [21:0] filtered_i;
     logic [21:0] filtered_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [5:0] stage3_clk;
+
+    for (genvar index = 0; index < 6; index++) begin : g_stage3_gate
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (comb3_valid),
+            .te   (scan_en),
+            .gclk (stage3_clk[index])
+        );
+    end
+
+    always_ff @(posedge stage3_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             delay3_front_i <= '0;
-            delay3_back_i  <= '0;
-            delay3_front_q <= '0;
-            delay3_back_q  <= '0;
-            filtered_i     <= '0;
-            filtered_q     <= '0;
-        end else if (comb3_valid) begin
+        end else begin
             delay3_front_i <= delay3_back_i;
-            delay3_back_i  <= comb2_i;
+        end
+    end
+
+    always_ff @(posedge stage3_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay3_back_i <= '0;
+        end else begin
+            delay3_back_i <= comb2_i;
+        end
+    end
+
+    always_ff @(posedge stage3_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay3_front_q <= '0;
+        end else begin
             delay3_front_q <= delay3_back_q;
-            delay3_back_q  <= comb2_q;
-            filtered_i     <= comb2_i - delay3_front_i;
-            filtered_q     <= comb2_q - delay3_front_q;
+        end
+    end
+
+    always_ff @(posedge stage3_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay3_back_q <= '0;
+        end else begin
+            delay3_back_q <= comb2_q;
+        end
+    end
+
+    always_ff @(posedge stage3_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            filtered_i <= '0;
+        end else begin
+            filtered_i <= comb2_i - delay3_front_i;
+        end
+    end
+
+    always_ff @(posedge stage3_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            filtered_q <= '0;
+        end else begin
+            filtered_q <= comb2_q - delay3_front_q;
         end
     end
 

@@ -5,6 +5,7 @@
 module history (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         dp_clear,
 
   input  logic         fifo_rd_valid,
@@ -29,6 +30,15 @@ module history (
   logic [9:0]  assembly_word;
   logic [23:0] res_assembly;
   logic [23:0] cp_assembly;
+  logic [7:0]  res_lane0;
+  logic [7:0]  res_lane1;
+  logic [7:0]  res_lane2;
+  logic [7:0]  cp_lane0;
+  logic [7:0]  cp_lane1;
+  logic [7:0]  cp_lane2;
+  logic [3:0]  lane_load;
+  logic [3:0]  lane_clk;
+  logic        cp_word_clk;
   logic        word_complete;
 
   logic [31:0] res_write_data;
@@ -82,28 +92,52 @@ module history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_rd_en) begin
-      case (sample_lane)
-        2'd0: begin
-          res_assembly[7:0] <= fifo_rd_data[7:0];
-          cp_assembly[7:0] <= fifo_rd_data[15:8];
-        end
-        2'd1: begin
-          res_assembly[15:8] <= fifo_rd_data[7:0];
-          cp_assembly[15:8] <= fifo_rd_data[15:8];
-        end
-        2'd2: begin
-          res_assembly[23:16] <= fifo_rd_data[7:0];
-          cp_assembly[23:16] <= fifo_rd_data[15:8];
-        end
-        default: begin
-          res_write_data <= {fifo_rd_data[7:0], res_assembly};
-          cp_write_data <= {fifo_rd_data[15:8], cp_assembly};
-          write_word <= assembly_word;
-        end
-      endcase
-    end
+  // lane registers, one clock gate a lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_load[lane] = fifo_rd_en & (sample_lane == 2'(lane));
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (lane_load[lane]),
+      .te   (scan_en),
+      .gclk (lane_clk[lane])
+    );
+  end
+
+  // The complete word loads 74 registers, more than one gate drives, so
+  // the copy history's half has a gate of its own.
+  clock_gate u_cp_word_gate (
+    .clk  (clk),
+    .en   (word_complete),
+    .te   (scan_en),
+    .gclk (cp_word_clk)
+  );
+
+  always_ff @(posedge lane_clk[0]) begin
+    res_lane0 <= fifo_rd_data[7:0];
+    cp_lane0 <= fifo_rd_data[15:8];
+  end
+
+  always_ff @(posedge lane_clk[1]) begin
+    res_lane1 <= fifo_rd_data[7:0];
+    cp_lane1 <= fifo_rd_data[15:8];
+  end
+
+  always_ff @(posedge lane_clk[2]) begin
+    res_lane2 <= fifo_rd_data[7:0];
+    cp_lane2 <= fifo_rd_data[15:8];
+  end
+
+  assign res_assembly = {res_lane2, res_lane1, res_lane0};
+  assign cp_assembly = {cp_lane2, cp_lane1, cp_lane0};
+
+  always_ff @(posedge lane_clk[3]) begin
+    res_write_data <= {fifo_rd_data[7:0], res_assembly};
+    write_word <= assembly_word;
+  end
+
+  always_ff @(posedge cp_word_clk) begin
+    cp_write_data <= {fifo_rd_data[15:8], cp_assembly};
   end
 
   // free cycles of each history
@@ -135,18 +169,35 @@ module history (
   end
 
   // word and fill counters, a word counts once both histories hold it
+  logic word_counted;
+  logic count_clk;
+
+  assign word_counted = (res_write & ~cp_pending) | (cp_write & ~res_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_written <= 46'd0;
       fill_count <= 11'd0;
     end else if (dp_clear) begin
-      words_written <= 46'd0;
       fill_count <= 11'd0;
-    end else if ((res_write & ~cp_pending) | (cp_write & ~res_pending)) begin
+    end else if (word_counted & !fill_count[10]) begin
+      fill_count <= fill_count + 11'd1;
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk  (clk),
+    .en   (dp_clear | word_counted),
+    .te   (scan_en),
+    .gclk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_written <= 46'd0;
+    end else if (dp_clear) begin
+      words_written <= 46'd0;
+    end else begin
       words_written <= words_written + 46'd1;
-      if (!fill_count[10]) begin
-        fill_count <= fill_count + 11'd1;
-      end
     end
   end
 
@@ -200,12 +251,13 @@ module history (
   );
 
   bank_capture u_res_capture0 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (res_csb[0]),
-    .web   (res_web[0]),
-    .dout  (res_dout[0]),
-    .data  (res_bank_data[31:0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (res_csb[0]),
+    .web     (res_web[0]),
+    .dout    (res_dout[0]),
+    .data    (res_bank_data[31:0])
   );
 
   bank_request u_res_request1 (
@@ -232,12 +284,13 @@ module history (
   );
 
   bank_capture u_res_capture1 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (res_csb[1]),
-    .web   (res_web[1]),
-    .dout  (res_dout[1]),
-    .data  (res_bank_data[63:32])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (res_csb[1]),
+    .web     (res_web[1]),
+    .dout    (res_dout[1]),
+    .data    (res_bank_data[63:32])
   );
 
   bank_request u_res_request2 (
@@ -264,12 +317,13 @@ module history (
   );
 
   bank_capture u_res_capture2 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (res_csb[2]),
-    .web   (res_web[2]),
-    .dout  (res_dout[2]),
-    .data  (res_bank_data[95:64])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (res_csb[2]),
+    .web     (res_web[2]),
+    .dout    (res_dout[2]),
+    .data    (res_bank_data[95:64])
   );
 
   bank_request u_res_request3 (
@@ -296,12 +350,13 @@ module history (
   );
 
   bank_capture u_res_capture3 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (res_csb[3]),
-    .web   (res_web[3]),
-    .dout  (res_dout[3]),
-    .data  (res_bank_data[127:96])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (res_csb[3]),
+    .web     (res_web[3]),
+    .dout    (res_dout[3]),
+    .data    (res_bank_data[127:96])
   );
 
   bank_request u_cp_request0 (
@@ -328,12 +383,13 @@ module history (
   );
 
   bank_capture u_cp_capture0 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (cp_csb[0]),
-    .web   (cp_web[0]),
-    .dout  (cp_dout[0]),
-    .data  (cp_bank_data[31:0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (cp_csb[0]),
+    .web     (cp_web[0]),
+    .dout    (cp_dout[0]),
+    .data    (cp_bank_data[31:0])
   );
 
   bank_request u_cp_request1 (
@@ -360,12 +416,13 @@ module history (
   );
 
   bank_capture u_cp_capture1 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (cp_csb[1]),
-    .web   (cp_web[1]),
-    .dout  (cp_dout[1]),
-    .data  (cp_bank_data[63:32])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (cp_csb[1]),
+    .web     (cp_web[1]),
+    .dout    (cp_dout[1]),
+    .data    (cp_bank_data[63:32])
   );
 
   bank_request u_cp_request2 (
@@ -392,12 +449,13 @@ module history (
   );
 
   bank_capture u_cp_capture2 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (cp_csb[2]),
-    .web   (cp_web[2]),
-    .dout  (cp_dout[2]),
-    .data  (cp_bank_data[95:64])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (cp_csb[2]),
+    .web     (cp_web[2]),
+    .dout    (cp_dout[2]),
+    .data    (cp_bank_data[95:64])
   );
 
   bank_request u_cp_request3 (
@@ -424,12 +482,13 @@ module history (
   );
 
   bank_capture u_cp_capture3 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .csb   (cp_csb[3]),
-    .web   (cp_web[3]),
-    .dout  (cp_dout[3]),
-    .data  (cp_bank_data[127:96])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb     (cp_csb[3]),
+    .web     (cp_web[3]),
+    .dout    (cp_dout[3]),
+    .data    (cp_bank_data[127:96])
   );
 
 endmodule

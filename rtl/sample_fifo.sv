@@ -3,6 +3,7 @@
 // =============================================================
 
 module sample_fifo (
+    input  logic        scan_en,
     input  logic        wr_clk,
     input  logic        wr_rst_n,
     input  logic        wr_clear,
@@ -21,7 +22,7 @@ module sample_fifo (
     endfunction
 
     // storage, no reset
-    logic [15:0] storage [8];
+    logic [15:0] words [8];
 
     logic [3:0] wr_binary;
     logic [3:0] wr_gray;
@@ -61,10 +62,23 @@ module sample_fifo (
         end
     end
 
-    always_ff @(posedge wr_clk) begin
-        if (push) begin
-            storage[wr_binary[2:0]] <= wr_data;
+    // one clock gate a word
+    for (genvar word = 0; word < 8; word++) begin : g_word
+        logic        word_clk;
+        logic [15:0] storage;
+
+        clock_gate u_gate (
+            .clk  (wr_clk),
+            .en   (push && (wr_binary[2:0] == 3'(word))),
+            .te   (scan_en),
+            .gclk (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            storage <= wr_data;
         end
+
+        assign words[word] = storage;
     end
 
     // -------------------------------------------------------------
@@ -107,11 +121,20 @@ module sample_fifo (
         end
     end
 
-    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    logic rd_data_clk;
+
+    clock_gate u_rd_data_gate (
+        .clk  (rd_clk),
+        .en   (load),
+        .te   (scan_en),
+        .gclk (rd_data_clk)
+    );
+
+    always_ff @(posedge rd_data_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_data <= 16'd0;
-        end else if (load) begin
-            rd_data <= storage[rd_binary[2:0]];
+        end else begin
+            rd_data <= words[rd_binary[2:0]];
         end
     end
 

@@ -5,6 +5,7 @@
 module timing_est (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dp_clear,
 
   input  logic        search_en,
@@ -160,10 +161,12 @@ module timing_est (
   remainder #(
     .DIVIDEND_BITS (48),
     .DIVISOR_BITS  (20),
-    .COUNT_BITS    (6)
+    .COUNT_BITS    (6),
+    .GATE_CLOCK    (1'b1)
   ) u_origin (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .clear    (clear),
     .start    (search_start),
     .dividend (search_origin),
@@ -177,9 +180,6 @@ module timing_est (
       positions_ready <= 1'b0;
       position <= 20'd0;
       decide <= 1'b0;
-      in_magnitude <= 13'd0;
-      in_sample <= 16'd0;
-      in_position <= 20'd0;
     end else if (clear) begin
       positions_ready <= 1'b0;
       decide <= 1'b0;
@@ -191,11 +191,39 @@ module timing_est (
       end else if (pss_valid) begin
         position <= (position == period_last) ? 20'd0 : position + 20'd1;
       end
-      if (pss_valid) begin
-        in_magnitude <= pss_magnitude;
-        in_sample <= pss_sample;
-        in_position <= position;
-      end
+    end
+  end
+
+  // PSS result, two clock gates
+  logic       in_load;
+  logic [1:0] in_clk;
+
+  assign in_load = ~clear & pss_valid;
+
+  for (genvar index = 0; index < 2; index++) begin : g_in_gate
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (in_load),
+      .te   (scan_en),
+      .gclk (in_clk[index])
+    );
+  end
+
+  always_ff @(posedge in_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      in_magnitude <= 13'd0;
+      in_sample <= 16'd0;
+    end else begin
+      in_magnitude <= pss_magnitude;
+      in_sample <= pss_sample;
+    end
+  end
+
+  always_ff @(posedge in_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      in_position <= 20'd0;
+    end else begin
+      in_position <= position;
     end
   end
 
@@ -243,32 +271,21 @@ module timing_est (
       misses <= 3'd0;
       reference_position <= 20'd0;
       span_open <= 1'b0;
-      span_max <= 13'd0;
-      span_position <= 20'd0;
-      span_sample <= 16'd0;
       window_wait <= 1'b0;
       window_count <= 3'd0;
       window_max <= 13'd0;
       window_index <= 3'd0;
       window_position <= 20'd0;
       window_sample <= 16'd0;
-      previous_magnitude <= 13'd0;
-      previous_sample <= 16'd0;
     end else if (clear) begin
       state <= STATE_SEARCH;
       span_open <= 1'b0;
       window_wait <= 1'b0;
       window_count <= 3'd0;
     end else if (decide) begin
-      previous_magnitude <= in_magnitude;
-      previous_sample <= in_sample;
-
       if (state == STATE_SEARCH) begin
         if (span_open | (in_position == 20'd0)) begin
           span_open <= 1'b1;
-          span_max <= span_max_now;
-          span_position <= span_position_now;
-          span_sample <= span_sample_now;
         end
       end else if (window_open_now | window_collecting) begin
         window_wait <= 1'b0;
@@ -324,6 +341,58 @@ module timing_est (
           window_wait <= 1'b0;
         end
       end
+    end
+  end
+
+  // previous result and span maximum, loaded on decisions only
+  logic       previous_load;
+  logic       span_load;
+  logic [2:0] decision_clk;
+
+  assign previous_load = ~clear & decide;
+  assign span_load = previous_load & (state == STATE_SEARCH) & (span_open | (in_position == 20'd0));
+
+  clock_gate u_previous_gate (
+    .clk  (clk),
+    .en   (previous_load),
+    .te   (scan_en),
+    .gclk (decision_clk[0])
+  );
+
+  for (genvar index = 1; index < 3; index++) begin : g_span_gate
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (span_load),
+      .te   (scan_en),
+      .gclk (decision_clk[index])
+    );
+  end
+
+  always_ff @(posedge decision_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_magnitude <= 13'd0;
+      previous_sample <= 16'd0;
+    end else begin
+      previous_magnitude <= in_magnitude;
+      previous_sample <= in_sample;
+    end
+  end
+
+  always_ff @(posedge decision_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      span_max <= 13'd0;
+      span_sample <= 16'd0;
+    end else begin
+      span_max <= span_max_now;
+      span_sample <= span_sample_now;
+    end
+  end
+
+  always_ff @(posedge decision_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      span_position <= 20'd0;
+    end else begin
+      span_position <= span_position_now;
     end
   end
 
@@ -510,6 +579,7 @@ module timing_est (
   ) u_tdd (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .clear    (dp_clear),
     .start    (1'b1),
     .dividend (timer),

@@ -207,6 +207,7 @@ module tsunami_lct #(
     ) u_cfg_smp (
         .clk         (clk_smp_g),
         .rst_n       (rst_smp_sn),
+        .scan_en     (scan_en),
         .cfg_req     (smp_req),
         .shadow      (smp_shadow),
         .cfg_ack     (smp_ack),
@@ -323,6 +324,7 @@ module tsunami_lct #(
     decimator u_dec (
         .clk           (clk_smp_g),
         .rst_n         (rst_smp_sn),
+        .scan_en       (scan_en),
         .quant_shift   (quant_shift),
         .rotated_valid (rotated_valid),
         .rotated_copy  (rotated_copy),
@@ -341,6 +343,7 @@ module tsunami_lct #(
     logic        fifo_rd_en;
 
     sample_fifo u_fifo (
+        .scan_en  (scan_en),
         .wr_clk   (clk_smp_g),
         .wr_rst_n (rst_smp_sn),
         .wr_clear (!core_running_smp),
@@ -378,6 +381,7 @@ module tsunami_lct #(
     ) u_cfg_core (
         .clk         (clk_core_g),
         .rst_n       (rst_core_sn),
+        .scan_en     (scan_en),
         .cfg_req     (core_req),
         .shadow      (core_shadow),
         .cfg_ack     (core_ack),
@@ -414,6 +418,7 @@ module tsunami_lct #(
     history u_hist (
         .clk               (clk_core_g),
         .rst_n             (rst_core_sn),
+        .scan_en           (scan_en),
         .dp_clear          (dp_clear),
         .fifo_rd_valid     (fifo_rd_valid),
         .fifo_rd_data      (fifo_rd_data),
@@ -447,6 +452,7 @@ module tsunami_lct #(
     corr_engine u_corr (
         .clk               (clk_core_g),
         .rst_n             (rst_core_sn),
+        .scan_en           (scan_en),
         .dp_clear          (dp_clear),
         .search_en         (search_en),
         .pss_nid2          (pss_nid2),
@@ -483,6 +489,7 @@ module tsunami_lct #(
     timing_est u_est (
         .clk             (clk_core_g),
         .rst_n           (rst_core_sn),
+        .scan_en         (scan_en),
         .dp_clear        (dp_clear),
         .search_en       (search_en),
         .ssb_period      (ssb_period),

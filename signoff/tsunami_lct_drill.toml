@@ -94,7 +94,7 @@ reason = "Gray FIFO pointers, each bit through three flops of the other clock"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_fifo.storage"]
+from   = ["u_fifo.g_word*"]
 reason = "FIFO words, held until the synchronized write pointer shows them to the read side"
 
 # Configuration and status handshakes

@@ -54,7 +54,7 @@ module corr_miter (
   logic [WIDTH-1:0] mutated;
 
   corr_engine u_original (
-    .clk (clk), .rst_n (rst_core_sn), .dp_clear (dp_clear), .search_en (search_en),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .dp_clear (dp_clear), .search_en (search_en),
     .pss_nid2 (pss_nid2),
     .slot_cycle (original[3:0]), .res_read (original[4]), .res_read_word (original[14:5]),
     .cp_read (original[15]), .cp_read_word (original[25:16]),
@@ -68,7 +68,7 @@ module corr_miter (
   );
 
   corr_engine_mutant u_mutated (
-    .clk (clk), .rst_n (rst_core_sn), .dp_clear (dp_clear), .search_en (search_en),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .dp_clear (dp_clear), .search_en (search_en),
     .pss_nid2 (pss_nid2),
     .slot_cycle (mutated[3:0]), .res_read (mutated[4]), .res_read_word (mutated[14:5]),
     .cp_read (mutated[15]), .cp_read_word (mutated[25:16]),
@@ -101,13 +101,13 @@ module corr_miter (
   end
 
   remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6)) u_original_origin (
-    .clk (clk), .rst_n (rst_core_sn), .clear (clear), .start (original[26]),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (clear), .start (original[26]),
     .dividend (original[74:27]), .divisor (ssb_period),
     .loading (), .done (original_origin[0]), .result (original_origin[20:1])
   );
 
   remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6)) u_mutated_origin (
-    .clk (clk), .rst_n (rst_core_sn), .clear (clear), .start (mutated[26]),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (clear), .start (mutated[26]),
     .dividend (mutated[74:27]), .divisor (ssb_period),
     .loading (), .done (mutated_origin[0]), .result (mutated_origin[20:1])
   );

@@ -38,13 +38,13 @@ module tdd_miter (
   logic [18:0] mutated;
 
   remainder #(.DIVIDEND_BITS (17), .DIVISOR_BITS (17), .COUNT_BITS (5)) u_original (
-    .clk (clk), .rst_n (rst_core_sn), .clear (dp_clear), .start (1'b1),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (dp_clear), .start (1'b1),
     .dividend (timer), .divisor (pattern_period),
     .loading (original[0]), .done (original[1]), .result (original[18:2])
   );
 
   remainder_mutant #(.DIVIDEND_BITS (17), .DIVISOR_BITS (17), .COUNT_BITS (5)) u_mutated (
-    .clk (clk), .rst_n (rst_core_sn), .clear (dp_clear), .start (1'b1),
+    .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (dp_clear), .start (1'b1),
     .dividend (timer), .divisor (pattern_period),
     .loading (mutated[0]), .done (mutated[1]), .result (mutated[18:2])
   );
