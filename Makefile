@@ -399,7 +399,7 @@ $(BUILD)/%.chains: $(BUILD)/%.v flow/chain_map.py
 
 # The chain map must fail on copies of the netlist in which chain 3 is cut,
 # skips a flop, closes on itself or inverts.
-CHAIN_FAULTS     := cut:stops skip:forks loop:loop invert:inverts
+CHAIN_FAULTS     := cut:stops skip:forks loop:loop invert:inverts enable:inverted
 CHAIN_MUTANT_DIR := $(BUILD)/chain_mutants
 
 chains_mutant: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).chains

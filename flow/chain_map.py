@@ -17,7 +17,7 @@ LEF_FILES = [
 ]
 
 # Cells that pass a scan or clock bit unchanged from A to X
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
 
@@ -184,6 +184,26 @@ class Netlist:
                 return ("NONE", f"(no net at {name})")
         return ("CONSTANT", net)
 
+    def enable_source(self, net):
+        """Driver of NET behind buffers and inverters, with the number of
+        inverters on the way."""
+        inversions = 0
+        seen = set()
+        while net is not None and not net.startswith("constant:") and net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return (("NONE", net) if not drivers else ("MANY", net)), inversions
+            name, pin = drivers[0]
+            if name == "PORT":
+                return drivers[0], inversions
+            if INVERTER.match(self.masters[name]):
+                inversions += 1
+            elif not BUFFER.match(self.masters[name]):
+                return drivers[0], inversions
+            net = self.net(name, "A")
+        return ("CONSTANT", net), inversions
+
     def buffers_before(self, net):
         count = 0
         while len(self.drivers.get(net, [])) == 1:
@@ -338,9 +358,11 @@ def check_cells(netlist, chains, scan_enable, faults):
         domains = defaultdict(list)
         for name in chain:
             domains[clock_of(netlist, name)].append(name)
-            source = netlist.source(netlist.net(name, "SCE"), BUFFER)
+            source, inversions = netlist.enable_source(netlist.net(name, "SCE"))
             if source != enable_source:
                 faults.append(f"chain {index}: SCE of {name} does not come from {scan_enable}")
+            elif inversions % 2:
+                faults.append(f"chain {index}: SCE of {name} takes {scan_enable} inverted")
         if None in domains:
             faults.append(f"chain {index}: {domains[None][0]} has no known clock root")
         if len(domains) > 1:

@@ -54,7 +54,7 @@ def chain_flops(path, index):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutation", choices=["occ-gate-open", "occ-latch-bypass", "chain-skip", "chain-cut",
-                                             "chain-loop", "chain-invert", "map-swap"])
+                                             "chain-loop", "chain-invert", "chain-enable", "map-swap"])
     parser.add_argument("netlist", help="netlist, or the chain map for map-swap")
     parser.add_argument("output")
     parser.add_argument("--chains")
@@ -146,6 +146,20 @@ def main():
         text = text[:start] + inverter + text[start:]
         print(f"chain {args.chain} flop {middle + 1} of {len(flops)} ({flops[middle]}) takes "
               f"{scan_input} through an inverter")
+
+    # An inverter ahead of the scan enable of the middle flop, so that it
+    # captures while the others shift.
+    if args.mutation == "chain-enable":
+        middle = len(flops) // 2
+        start, end = instance_span(text, flops[middle])
+        enable = pin_net(text[start:end], "SCE").group(1)
+        text = reconnect(text, flops[middle], "SCE", "chain_enable_out")
+        start, _ = instance_span(text, flops[middle])
+        inverter = (f"wire chain_enable_out;\n sky130_fd_sc_hd__inv_1 chain_enable (.A({enable}"
+                    f"{' ' if enable.startswith(chr(92)) else ''}), .Y(chain_enable_out));\n ")
+        text = text[:start] + inverter + text[start:]
+        print(f"chain {args.chain} flop {middle + 1} of {len(flops)} ({flops[middle]}) takes "
+              f"{enable} through an inverter at SCE")
 
     with open(args.output, "w") as result:
         result.write(text)
