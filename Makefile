@@ -783,3 +783,60 @@ metal_eco_fail:
 	else \
 	    echo "metal ECO failed, but not on the missing spare kind"; exit 1; \
 	fi
+
+# -------------------------------------------------------------
+# Power split
+# -------------------------------------------------------------
+
+.PHONY: power_split power_split_bad_input
+
+# Power of a finished layout by unit, clock domain and register group, at
+# the workload activity and tt extraction of a sign-off run. It builds
+# none of its inputs and stops when one is missing.
+SIGNOFF_RUN     ?= $(SIGNOFF_DIR)/$(TOP)
+SPLIT_NETLIST   ?= $(FINAL_DIR)/$(TOP).v
+SPLIT_DEF       ?= $(FINAL_DEF)
+SPLIT_SPEF      ?= $(SIGNOFF_RUN)/parasitics/tt_025C_1v80.spef
+SPLIT_ACTIVITY  ?= $(SIGNOFF_RUN)/activity/activity.tcl
+SPLIT_REPORT    ?= $(SIGNOFF_RUN)/report.json
+POWER_SPLIT_DIR ?= $(BUILD)/power_split
+POWER_SPLIT_SOURCE ?= $(space)on $(SPLIT_DEF) and $(SIGNOFF_RUN)
+
+# $(call power_split_run,ACTIVITY,FOLDER)
+define power_split_run
+	@for input in $(SPLIT_NETLIST) $(SPLIT_DEF) $(SPLIT_SPEF) $(1) $(SPLIT_REPORT); do \
+	    test -s $$input || { echo "power split: missing input $$input"; exit 1; }; \
+	done
+	@mkdir -p $(2)/tables
+	rm -f $(2)/tables/*.tsv $(2)/*.tsv $(2)/summary.txt
+	SPLIT_DEF=$(SPLIT_DEF) SPLIT_SPEF=$(SPLIT_SPEF) SPLIT_ACTIVITY=$(1) SPLIT_OUTPUT=$(2)/tables \
+	    openroad -no_splash -exit -threads 1 flow/power_split.tcl > $(2)/power_split.log 2>&1 || \
+	    { tail -20 $(2)/power_split.log; exit 1; }
+	grep -E '^(Activity file|Pins annotated|Input ports|Activity names|Second pass)' $(2)/power_split.log
+	python3 flow/power_split.py --tables $(2)/tables --netlist $(SPLIT_NETLIST) --report $(SPLIT_REPORT) \
+	    --output $(2) --source "$(POWER_SPLIT_SOURCE)"
+endef
+
+power_split:
+	$(call power_split_run,$(SPLIT_ACTIVITY),$(POWER_SPLIT_DIR))
+
+# The split must fail its agreement with the sign-off's logic power on a
+# copy of the activity with every transition rate halved.
+SPLIT_BAD_DIR := $(POWER_SPLIT_DIR)/bad_input
+
+power_split_bad_input:
+	@rm -rf $(SPLIT_BAD_DIR)
+	@mkdir -p $(SPLIT_BAD_DIR)
+	@test -s $(SPLIT_ACTIVITY) || { echo "power split: missing input $(SPLIT_ACTIVITY)"; exit 1; }
+	awk '/^set "::so::activity/ { sub(/\{[^ ]+/, "{" substr($$3, 2) / 2) } { print }' \
+	    $(SPLIT_ACTIVITY) > $(SPLIT_BAD_DIR)/activity.tcl
+	@if $(MAKE) --no-print-directory power_split SPLIT_ACTIVITY=$(SPLIT_BAD_DIR)/activity.tcl \
+	    POWER_SPLIT_DIR=$(SPLIT_BAD_DIR) > $(SPLIT_BAD_DIR)/make.log 2>&1; then \
+	    echo "power split did not fail on halved activity"; exit 1; \
+	fi; \
+	grep '^Logic total' $(SPLIT_BAD_DIR)/make.log; \
+	if grep -q '^Logic total .*, outside 2%' $(SPLIT_BAD_DIR)/make.log; then \
+	    echo "power split fails on halved activity"; \
+	else \
+	    echo "power split failed, but not on its agreement"; exit 1; \
+	fi
