@@ -68,3 +68,7 @@ their effect on the scan check, the chain map and the clock trees.
 reset_bypass.rst moves the test-mode reset of the ring's synchronizer onto
 a copy of the bypass mux. signoff_release_1_2.rst records the clean
 sign-off and release run of release 1.2 on that layout.
+
+power_split.rst splits the release 1.2 power at the workload by unit,
+clock domain and register group (make power_split), with the agreement of
+its logic total with the sign-off's and the failure on halved activity.
