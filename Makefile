@@ -54,7 +54,9 @@ ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl ct
 VIEW_SCRIPTS  := flow/handoff_arrivals.tcl
 # The metal-only ECO runs on a finished layout, apart from the stages.
 METAL_SCRIPTS := flow/eco_metal.tcl
-PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS),$(wildcard flow/*.tcl))
+# The power split reads a finished layout, apart from the stages.
+POWER_SCRIPTS := flow/power_split.tcl
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS) $(POWER_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
 CTS_DIR     := $(BUILD)/cts
