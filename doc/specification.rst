@@ -1440,17 +1440,28 @@ group's strobe stays on the free clock. Table 23 gives the gated groups.
 u_canc.u_coef_gate (Section 4.3) is older and keeps its place at the root
 of the clk_smp tree.
 
-Each gate drives 48 registers or fewer. A sdlclkp_4 that drives a leaf of
-22 registers takes 0.74 ns at ss, where the buf_16 leaf buffer that it
-would replace takes 0.36 ns, so a gate in place of a leaf buffer would put
-its registers 0.4 ns behind the others and clk_smp over its insertion cap.
-Each gate therefore stands beside the tap of Section 13.1 whose group holds
-its registers, fed from the same branch net, and the tree builder gives it
-leaves as it gives the tap. A gate passes the clock in about the time that
-the tap does, so its registers arrive with the free ones, the insertion
-caps of Section 13.2 stay as they are, and the leaf buffers below a closed
-gate stop switching too. The spare flip-flops (Section 11.5) and the OCC
-counters stay on the free trees.
+A sdlclkp_4 that drives a leaf of 22 registers takes 0.74 ns at ss, where
+the buf_16 leaf buffer that it would replace takes 0.36 ns, so a gate in
+place of a leaf buffer would put its registers 0.4 ns behind the others
+and clk_smp over its insertion cap. Each gate therefore stands beside the
+tap of Section 13.1 whose group holds it, fed from the same branch net, and
+drives leaf buffers of its own. Its registers are cut into runs of at most
+48 registers within 300 um along x and then y, and a buf_16 at the middle
+of each run drives it. The gate passes the clock in about the time that the
+tap does, the leaf buffer below it switches only while the gate is open,
+and the insertion caps of Section 13.2 stay as they are. A gate with a
+single leaf adds one cell to the branch net and no wire. The spare
+flip-flops (Section 11.5) and the OCC counters stay on the free trees.
+
+A group that placement spreads over several taps' regions gives its gate
+long wires to two or more leaves, and its registers arrive late. On the
+first layout with gates the residue word of the history (spread over
+1.3 mm along the residue banks), the clk_smp configuration copy (over
+1.05 mm of the sample region, one field for each unit) and the error signs
+of the canceller (beside the coefficient update, 0.3 mm from the residue
+outputs) arrived up to 1.0 ns after the free registers, and the ECO's clock
+balance needed 318 delay buffers against 68. They keep their enables on
+the free clock (runs/clock_gating.rst).
 
 The test enable of every gate is scan_en. In shift mode every gate passes
 scan_clk, so that every chain shifts through gated registers as through
@@ -1491,13 +1502,13 @@ down to two places.
    Group                                     Domain    Registers  Gates  Enable                          Source  Load      Saving
    ========================================  ========  =========  =====  ==============================  ======  ========  ========
    u_canc tap line                           clk_smp   240        10     second_cycle                    enable  0.477     0.43 mW
-   u_canc residue registers                  clk_smp   74         3      second_cycle                    enable  0.477     0.13 mW
+   u_canc residue registers                  clk_smp   72         3      second_cycle                    enable  0.477     0.13 mW
    u_dec decimated value, three comb stages  clk_smp   440        20     decimate, comb stage valids     enable  0.119     1.39 mW
    u_fifo words                              clk_smp   128        8      push to the word                enable  0.008     0.45 mW
-   u_cfg_smp configuration, status copy      clk_smp   46         2      cfg_load, sts_take              both    0.026     0.16 mW
+   u_cfg_smp status copy                     clk_smp   16         1      sts_take                        enable  0.026     0.05 mW
    u_fifo read register                      clk_core  16         1      load                            change  0.047     0.07 mW
    u_hist bank captures                      clk_core  256        8      read_latched                    enable  0.201     0.99 mW
-   u_hist word lanes and complete word       clk_core  122        5      lane loads                      enable  0.011     0.58 mW
+   u_hist word lanes and copy word           clk_core  80         4      lane loads                      enable  0.011     0.38 mW
    u_hist words written                      clk_core  46         1      dp_clear or a word counted      change  0.012     0.22 mW
    u_corr reference signs                    clk_core  256        8      reference part loads            enable  0.000     1.25 mW
    u_corr search origin                      clk_core  48         1      search start                    change  0.000     0.23 mW
@@ -1505,14 +1516,16 @@ down to two places.
                                                                          span_load
    u_est origin divider                      clk_core  94         3      step_load, loading              enable  0.001     0.46 mW
    u_cfg_core configuration, status copy     clk_core  138        4      cfg_load, sts_take              both    0.020     0.67 mW
-   total                                               2,031      79                                                       7.63 mW
+   total                                               1,957      77                                                       7.32 mW
    ========================================  ========  =========  =====  ==============================  ======  ========  ========
 
-The derived saving is 7.63 mW, 14.2% of the 53.8 mW of logic power at the
+The derived saving is 7.32 mW, 13.6% of the 53.8 mW of logic power at the
 workload of release 1.2, against an aim of 15% (8.07 mW). The groups left
-on their enables load too often or under conditions of their own, so the
-derivation reaches no further, and the release is judged against it,
-46.2 mW. The integrators of u_dec load in 95% of the cycles, the
+on their enables load too often, under conditions of their own, or are
+spread as above, so the derivation reaches no further, and the release is
+judged against it, 46.5 mW. The derivation counts a leaf share per
+register, while a closed gate stops whole leaf buffers, so the measured
+saving can be larger (Section 12.2). The integrators of u_dec load in 95% of the cycles, the
 multiplier and sum pipelines of u_canc and u_corr load in every cycle, and
 the TDD divider of u_est starts again at once, so none of them is gated.
 The window registers of u_est load under several conditions, each with its
