@@ -301,15 +301,24 @@ module canceller #(
     assign residue_i = clamp_i ? {residue_wide_i[RESIDUE_W-1], {11{!residue_wide_i[RESIDUE_W-1]}}} : residue_wide_i[11:0];
     assign residue_q = clamp_q ? {residue_wide_q[RESIDUE_W-1], {11{!residue_wide_q[RESIDUE_W-1]}}} : residue_wide_q[11:0];
 
+    // The error signs feed the coefficient update in the canceller, while
+    // the residue registers stand at the north edge, so the signs keep
+    // their enable on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_valid   <= 1'b0;
-            residue_new <= 1'b0;
-            rot_valid   <= 1'b0;
+            res_valid        <= 1'b0;
+            residue_new      <= 1'b0;
+            rot_valid        <= 1'b0;
+            error_negative_i <= 1'b0;
+            error_negative_q <= 1'b0;
         end else begin
             res_valid   <= present_hold;
             residue_new <= second_cycle;
             rot_valid   <= second_cycle;
+            if (second_cycle) begin
+                error_negative_i <= residue_i[11];
+                error_negative_q <= residue_q[11];
+            end
         end
     end
 
@@ -327,15 +336,11 @@ module canceller #(
 
     always_ff @(posedge residue_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            res_i            <= '0;
-            res_q            <= '0;
-            error_negative_i <= 1'b0;
-            error_negative_q <= 1'b0;
+            res_i <= '0;
+            res_q <= '0;
         end else begin
-            res_i            <= residue_i;
-            res_q            <= residue_q;
-            error_negative_i <= residue_i[11];
-            error_negative_q <= residue_q[11];
+            res_i <= residue_i;
+            res_q <= residue_q;
         end
     end
 

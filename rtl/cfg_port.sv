@@ -5,7 +5,8 @@
 module cfg_port #(
     parameter int               WIDTH    = 30,
     parameter logic [WIDTH-1:0] DEFAULTS = '0,
-    parameter int               SWIDTH   = 16
+    parameter int               SWIDTH   = 16,
+    parameter bit               CFG_GATE = 1'b1
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -49,33 +50,44 @@ module cfg_port #(
         end
     end
 
-    // One clock gate for every 32 configuration bits or fewer, so that
-    // each gate drives one leaf of the tree.
+    // One clock gate for every 32 configuration bits or fewer. Without
+    // CFG_GATE the copy keeps its enable, for a domain whose configuration
+    // fields are used, and placed, all over it.
     localparam int CFG_PARTS = (WIDTH + 31) / 32;
 
-    for (genvar part = 0; part < CFG_PARTS; part++) begin : g_cfg
-        localparam int LOW  = part * WIDTH / CFG_PARTS;
-        localparam int HIGH = (part + 1) * WIDTH / CFG_PARTS;
+    if (CFG_GATE) begin : g_gated
+        for (genvar part = 0; part < CFG_PARTS; part++) begin : g_cfg
+            localparam int LOW  = part * WIDTH / CFG_PARTS;
+            localparam int HIGH = (part + 1) * WIDTH / CFG_PARTS;
 
-        logic                part_clk;
-        logic [HIGH-LOW-1:0] value;
+            logic                part_clk;
+            logic [HIGH-LOW-1:0] value;
 
-        clock_gate u_gate (
-            .clk  (clk),
-            .en   (cfg_load),
-            .te   (scan_en),
-            .gclk (part_clk)
-        );
+            clock_gate u_gate (
+                .clk  (clk),
+                .en   (cfg_load),
+                .te   (scan_en),
+                .gclk (part_clk)
+            );
 
-        always_ff @(posedge part_clk or negedge rst_n) begin
+            always_ff @(posedge part_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= DEFAULTS[HIGH-1:LOW];
+                end else begin
+                    value <= shadow[HIGH-1:LOW];
+                end
+            end
+
+            assign cfg[HIGH-1:LOW] = value;
+        end
+    end else begin : g_free
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                value <= DEFAULTS[HIGH-1:LOW];
-            end else begin
-                value <= shadow[HIGH-1:LOW];
+                cfg <= DEFAULTS;
+            end else if (cfg_load) begin
+                cfg <= shadow;
             end
         end
-
-        assign cfg[HIGH-1:LOW] = value;
     end
 
     // -------------------------------------------------------------

@@ -36,8 +36,8 @@ module history (
   logic [7:0]  cp_lane0;
   logic [7:0]  cp_lane1;
   logic [7:0]  cp_lane2;
-  logic [3:0]  lane_load;
-  logic [3:0]  lane_clk;
+  logic [2:0]  lane_load;
+  logic [2:0]  lane_clk;
   logic        cp_word_clk;
   logic        word_complete;
 
@@ -93,7 +93,7 @@ module history (
   end
 
   // lane registers, one clock gate a lane
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     assign lane_load[lane] = fifo_rd_en & (sample_lane == 2'(lane));
 
     clock_gate u_gate (
@@ -104,8 +104,9 @@ module history (
     );
   end
 
-  // The complete word loads 74 registers, more than one gate drives, so
-  // the copy history's half has a gate of its own.
+  // The residue word and its row feed the four residue banks along the
+  // channel and are placed across it, so they keep their enable on the
+  // free clock. The copy word lies together and has a gate.
   clock_gate u_cp_word_gate (
     .clk  (clk),
     .en   (word_complete),
@@ -131,9 +132,11 @@ module history (
   assign res_assembly = {res_lane2, res_lane1, res_lane0};
   assign cp_assembly = {cp_lane2, cp_lane1, cp_lane0};
 
-  always_ff @(posedge lane_clk[3]) begin
-    res_write_data <= {fifo_rd_data[7:0], res_assembly};
-    write_word <= assembly_word;
+  always_ff @(posedge clk) begin
+    if (word_complete) begin
+      res_write_data <= {fifo_rd_data[7:0], res_assembly};
+      write_word <= assembly_word;
+    end
   end
 
   always_ff @(posedge cp_word_clk) begin

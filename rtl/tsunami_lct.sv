@@ -203,7 +203,8 @@ module tsunami_lct #(
     cfg_port #(
         .WIDTH    (30),
         .DEFAULTS (SMP_DEFAULTS),
-        .SWIDTH   (16)
+        .SWIDTH   (16),
+        .CFG_GATE (1'b0)
     ) u_cfg_smp (
         .clk         (clk_smp_g),
         .rst_n       (rst_smp_sn),
