@@ -252,10 +252,14 @@ $(ECO_DEF): $(ECO_DIR)/inputs.sha256
 	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_func.log) > /dev/null
 	sh tools/check_log.sh layout $(ECO_DIR)/eco_func.log
 	$(call clock_balance,$(ECO_DIR)/func,clock_second)
-	ECO_CLOCK_EDITS=$(ECO_DIR)/clock_second.tcl ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/func ECO_OUTPUT=$(ECO_DIR) \
+	mkdir -p $(ECO_DIR)/shift
+	ECO_CLOCK_EDITS=$(ECO_DIR)/clock_second.tcl ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/func ECO_OUTPUT=$(ECO_DIR)/shift \
 	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_shift.log) > /dev/null
 	sh tools/check_log.sh layout $(ECO_DIR)/eco_shift.log
-	grep -h -E '^(Before|After) the|^ECO:|^Antennas' $(ECO_DIR)/eco_func.log $(ECO_DIR)/eco_shift.log
+	ECO_MODE=capture ECO_INPUT=$(ECO_DIR)/shift ECO_OUTPUT=$(ECO_DIR) \
+	    $(call route_run,flow/eco.tcl,$(ECO_DIR)/eco_capture.log) > /dev/null
+	sh tools/check_log.sh layout $(ECO_DIR)/eco_capture.log
+	grep -h -E '^(Before|After) the|^ECO:|^Antennas' $(ECO_DIR)/eco_func.log $(ECO_DIR)/eco_shift.log $(ECO_DIR)/eco_capture.log
 	test -s $@
 
 clock_check: $(CLOCK_CHECK_DEF)

@@ -162,7 +162,10 @@ proc run_load {tap_xy tap_input first last} {
 # Builds the trunk below source with the given number of branches and
 # returns its taps and its nets. Loads that are themselves trunk sources
 # stay on the source net.
-proc build_trunk {source_name branch_count tap_width tap_height} {
+proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}} {
+  if {$group_sinks == 0} {
+    set group_sinks $::tap_sinks
+  }
   set source [$::block findInst $source_name]
   set source_net [output_net $source]
   set builder_cells [tree_cells_below $source_net]
@@ -172,8 +175,8 @@ proc build_trunk {source_name branch_count tap_width tap_height} {
   set label [lindex [split $source_name .] 0]
 
   # Sinks by x, cut into strips tap_width wide. Without a tap height a
-  # strip also ends at tap_sinks and is a group. With one, each strip is
-  # cut along y into groups of at most tap_sinks within that height, which
+  # strip also ends at group_sinks and is a group. With one, each strip is
+  # cut along y into groups of at most group_sinks within that height, which
   # suits a domain as tall as the die.
   set placed {}
   foreach term [net_loads $source_net] {
@@ -184,7 +187,7 @@ proc build_trunk {source_name branch_count tap_width tap_height} {
     lappend placed [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
   }
-  set strip_sinks [expr {$tap_height > 0 ? [llength $placed] : $::tap_sinks}]
+  set strip_sinks [expr {$tap_height > 0 ? [llength $placed] : $group_sinks}]
   set strips {}
   set strip {}
   foreach sink [lsort -real -index 1 $placed] {
@@ -202,7 +205,7 @@ proc build_trunk {source_name branch_count tap_width tap_height} {
     foreach strip $strips {
       set group {}
       foreach sink [lsort -real -index 2 $strip] {
-        if {[llength $group] && ([llength $group] >= $::tap_sinks || [lindex $sink 2] - [lindex $group 0 2] > $tap_height)} {
+        if {[llength $group] && ([llength $group] >= $group_sinks || [lindex $sink 2] - [lindex $group 0 2] > $tap_height)} {
           lappend groups $group
           set group {}
         }
@@ -233,11 +236,21 @@ proc build_trunk {source_name branch_count tap_width tap_height} {
   set source_width [expr {[[$source getMaster] getWidth] / double($::dbu)}]
   set tap_inputs [lmap tap $taps {input_term $tap}]
 
-  # With no branches, a buffer beside the source drives the taps.
+  # With no branches, buffers beside the source drive the taps, each a run
+  # of at most direct_root_taps along x. One buffer for the three taps of
+  # the coefficient gate, 600 to 800 um north of it, put the coefficient
+  # registers up to 0.1 ns over the clk_smp insertion cap, and one buffer
+  # for each of five taps loaded the gate with five, 0.66 ns.
   if {$branch_count == 0} {
-    set root [add_clock_driver $::trunk_direct_root_cell $source_net $tap_inputs \
-                [expr {$source_x + $source_width}] $source_y clock_trunk_${label}_root]
-    return [list $taps [list $source_net [output_net $root] {*}[lmap tap $taps {output_net $tap}]]]
+    set sorted [lsort -real -index 1 [lmap tap $taps term $tap_inputs {list $term [lindex [location $tap] 0]}]]
+    set root_nets {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $::direct_root_taps} {
+      set run [lrange $sorted $first [expr {$first + $::direct_root_taps - 1}]]
+      set root [add_clock_driver $::trunk_direct_root_cell $source_net [lmap item $run {lindex $item 0}] \
+                  [expr {$source_x + $source_width}] $source_y clock_trunk_${label}_root_[llength $root_nets]]
+      lappend root_nets [output_net $root]
+    }
+    return [list $taps [list $source_net {*}$root_nets {*}[lmap tap $taps {output_net $tap}]]]
   }
 
   # Taps are divided among the branches in runs along x, so that the
@@ -327,13 +340,21 @@ set taps {}
 # register group. A sdlclkp_4 that drives 22 registers takes 0.74 ns at ss
 # where a buf_16 leaf takes 0.36 ns, so a gate cannot stand in for a leaf
 # buffer. Each gate instead stands beside the tap whose group holds its
-# registers, fed from the same branch net, and the builder gives it leaves
-# as it does the tap. The builder's cells below the gates go first, and
-# every gate takes the strongest size, which placement repair may have
-# taken down.
+# registers, fed from the same branch net, with leaf buffers of its own
+# (below). The builder's cells below the gates go first. Every gate, the
+# coefficient gate too, takes the strongest size, which placement repair
+# may have taken down: a sdlclkp_1 coefficient gate put its registers
+# 0.2 ns over the clk_smp insertion cap.
 set leaf_gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && ![dict exists $trunk_sources [$inst getName]]} {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $trunk_sources [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne $leaf_gate_cell} {
+      replace_cell [$inst getName] $leaf_gate_cell
+    }
+  } else {
     lappend leaf_gates $inst
   }
 }
@@ -391,7 +412,7 @@ puts "Leaf gates: [llength $gate_nets] beside their taps, [expr {[llength $taps]
 set taps $kept
 
 # Leaves
-set tap_nets [concat [lmap tap $taps {[output_net $tap] getName}] $gate_nets]
+set tap_nets [lmap tap $taps {[output_net $tap] getName}]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
@@ -415,7 +436,7 @@ proc inner_cell {inst} {
 }
 
 set removed 0
-foreach tap [concat $taps $leaf_gates] {
+foreach tap $taps {
   while {1} {
     set inner {}
     set after 0
@@ -437,6 +458,98 @@ foreach tap [concat $taps $leaf_gates] {
   }
 }
 puts "Trunk: [llength $taps] taps, $removed inner leaf levels taken out"
+
+# Gate leaves. The registers of each gate are cut into runs along x and then
+# y, each at most gate_leaf_span wide and tall and of at most
+# gate_leaf_sinks registers, and leaf buffers at the middle of each run
+# drive it. The builder gave a gate of 32 registers up to eight leaves,
+# which left the gate's output at 1.4 ns of slew, and leaves spread out
+# from the gate made it 0.2 to 0.4 ns later than a tap. A run of more than
+# gate_split_sinks registers, or wider than gate_split_span, has two leaf
+# buffers side by side at its middle, each driving the half on its side
+# along the longer axis, which holds the pins to the typical slew limit
+# and adds one pin and no wire to the gate.
+proc span_of {sinks index} {
+  set values [lmap sink $sinks {lindex $sink $index}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set gate_leaves 0
+foreach gate $leaf_gates {
+  set gate_net [output_net $gate]
+  set placed {}
+  foreach term [net_loads $gate_net] {
+    set box [$term getBBox]
+    lappend placed [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set runs {}
+  set run {}
+  foreach sink [lsort -real -index 1 $placed] {
+    if {[llength $run] && ([llength $run] >= $gate_leaf_sinks || [lindex $sink 1] - [lindex $run 0 1] > $gate_leaf_span)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+  set groups {}
+  foreach run $runs {
+    set group {}
+    foreach sink [lsort -real -index 2 $run] {
+      if {[llength $group] && [lindex $sink 2] - [lindex $group 0 2] > $gate_leaf_span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+  }
+  set leaves 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+    }
+    set wide [span_of $group 1]
+    set tall [span_of $group 2]
+    set halves [list $group]
+    if {[llength $group] > $gate_split_sinks || max($wide, $tall) > $gate_split_span} {
+      set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $group]
+      set middle [expr {[llength $sorted] / 2}]
+      set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+    }
+    set offset 0.0
+    foreach half $halves {
+      add_clock_driver $gate_leaf_cell $gate_net [lmap sink $half {lindex $sink 0}] [expr {$x + $offset}] $y \
+        clock_gate_leaf_$gate_leaves
+      set offset [expr {$offset + $gate_leaf_offset}]
+      incr leaves
+      incr gate_leaves
+    }
+  }
+  # A gate with more than two leaves serves a group spread out by
+  # placement, and a gate whose leaves lie more than gate_reach from it
+  # serves a group away from its tap. Either stands at the middle of its
+  # leaves, so that the branch net takes the long wire.
+  set x 0.0
+  set y 0.0
+  set terms [net_loads $gate_net]
+  foreach term $terms {
+    lassign [location [$term getInst]] leaf_x leaf_y
+    set x [expr {$x + $leaf_x / [llength $terms]}]
+    set y [expr {$y + $leaf_y / [llength $terms]}]
+  }
+  lassign [location $gate] gate_x gate_y
+  set reach [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$leaves > 2 || $reach > $gate_reach} {
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "Gate leaves: %s drives %d leaves %.0f um away, placed at their middle" [$gate getName] $leaves $reach]
+  }
+}
+puts "Gate leaves: $gate_leaves under [llength $leaf_gates] gates"
 
 # The trunk, branch and tap nets get double spacing at the normal width.
 # At double width the router could not keep the trunk on met3 along the

@@ -10,7 +10,9 @@ source [file join [file dirname [info script]] queries.tcl]
 
 # A pass repairs one mode: func first, from the routed design, then shift
 # from the func pass, for hold between the domains that scan_clk reaches
-# through different muxes.
+# through different muxes, then capture from the shift pass, for the fall
+# of scan_en at every scan enable and clock gate, which no other mode
+# bounds.
 set eco_mode [env_or ECO_MODE func]
 set eco_input [env_or ECO_INPUT $route_dir]
 set eco_dir [env_or ECO_OUTPUT $eco_dir]
@@ -94,6 +96,18 @@ if {$eco_mode == "func"} {
   # and its new wires can leave a slew a little over again. Shift mode also
   # bounds the reset and held inputs, whose long test-mode paths the func
   # pass never sees.
+  #
+  # The reset pins and scan_en reach thousands of registers through trees
+  # that placement buffered for slew alone. While the test modes repair,
+  # their bounds are tightened by test_port_margin, so that those trees
+  # keep a margin of that size at ss; the sign-off times the bounds of
+  # constraints/shift.sdc and capture.sdc.
+  set_max_delay [expr {$reset_bound - $test_port_margin}] -ignore_clock_latency \
+    -from [get_ports $reset_ports]
+  if {$eco_mode == "capture"} {
+    set_max_delay [expr {$scan_enable_bound - $test_port_margin}] -ignore_clock_latency \
+      -from [get_ports $scan_enable_port]
+  }
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

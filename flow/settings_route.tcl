@@ -44,12 +44,14 @@ set counter_trim_cells  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky1
 # Clock trunks, each source with its branch count and the width and height
 # of its tap groups in um. Without a height, groups are cut along x alone,
 # narrow enough for the builder to serve each with one level of leaves. A
-# source with no branches drives its taps through one buffer. Branch runs
+# fourth figure caps the registers of a group, which is tap_sinks
+# otherwise. A source with no branches drives its taps through buffers of
+# at most direct_root_taps taps each. Branch runs
 # are weighed with the clock wire capacitance of setRC.tcl (met3, pF per
 # um).
-set trunk_sources       {u_occ_core.u_mux.u_cell   {3 160 0}
+set trunk_sources       {u_occ_core.u_mux.u_cell   {4 160 0}
                          u_occ_smp.u_mux.u_cell    {3 300 300}
-                         u_canc.u_coef_gate.u_cell {0 300 300}}
+                         u_canc.u_coef_gate.u_cell {0 300 300 100}}
 
 # Clock gates hung at the root, each placed trunk_gate_offset um east of
 # the mux that then drives it
@@ -58,10 +60,18 @@ set trunk_gate_offset   10
 
 # Functional clock gates beside the taps, at the strongest size
 set leaf_gate_cell      sky130_fd_sc_hd__sdlclkp_4
+set gate_leaf_cell      sky130_fd_sc_hd__buf_16
+set gate_leaf_sinks     48
+set gate_leaf_span      300
+set gate_split_sinks    20
+set gate_split_span     120
+set gate_leaf_offset    8
+set gate_reach          200
 
 set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
 set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
+set direct_root_taps    3
 set trunk_tap_cell      sky130_fd_sc_hd__buf_16
 set trunk_wire_cap      0.000215
 set tap_sinks           150
@@ -89,6 +99,13 @@ set slew_margin         10
 
 # Repair after the tree
 set setup_margin        0.05
+
+# Test-mode bounds of the reset pins and scan_en (constraints/shift.sdc,
+# capture.sdc and crossings.sdc), and the margin the ECO keeps on them
+set reset_ports         {rst_core_n rst_smp_n rst_cfg_n}
+set reset_bound         10.0
+set scan_enable_bound   12.0
+set test_port_margin    1.6
 set hold_margin         0.10
 
 # ------------------------------------------------------------
