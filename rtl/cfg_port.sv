@@ -127,17 +127,29 @@ module cfg_port #(
 
     // The snapshot has no reset and is held through a reset of this
     // domain, so that it never changes while the ring may be taking it.
-    logic sts_clk;
+    // Its bits come from across the domain, so it takes one clock gate for
+    // every 24 bits or fewer.
+    localparam int STS_PARTS = (SWIDTH + 23) / 24;
 
-    clock_gate u_sts_gate (
-        .clk  (clk),
-        .en   (sts_take),
-        .te   (scan_en),
-        .gclk (sts_clk)
-    );
+    for (genvar part = 0; part < STS_PARTS; part++) begin : g_sts
+        localparam int LOW  = part * SWIDTH / STS_PARTS;
+        localparam int HIGH = (part + 1) * SWIDTH / STS_PARTS;
 
-    always_ff @(posedge sts_clk) begin
-        sts_hold <= status;
+        logic                part_clk;
+        logic [HIGH-LOW-1:0] hold;
+
+        clock_gate u_gate (
+            .clk  (clk),
+            .en   (sts_take),
+            .te   (scan_en),
+            .gclk (part_clk)
+        );
+
+        always_ff @(posedge part_clk) begin
+            hold <= status[HIGH-1:LOW];
+        end
+
+        assign sts_hold[HIGH-1:LOW] = hold;
     end
 
 endmodule

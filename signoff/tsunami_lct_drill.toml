@@ -115,7 +115,7 @@ reason = "configuration shadow, held while a request is open and copied on the s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_core.sts_hold", "u_cfg_smp.sts_hold"]
+from   = ["u_cfg_core.g_sts*", "u_cfg_smp.g_sts*"]
 reason = "status snapshot, held while its request is open and copied on the synchronized rising request"
 
 [[crossing]]
