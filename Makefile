@@ -54,8 +54,9 @@ ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl ct
 VIEW_SCRIPTS  := flow/handoff_arrivals.tcl
 # The metal-only ECO runs on a finished layout, apart from the stages.
 METAL_SCRIPTS := flow/eco_metal.tcl
-# The power split reads a finished layout, apart from the stages.
-POWER_SCRIPTS := flow/power_split.tcl
+# The power split and the gating report read a finished layout, apart
+# from the stages.
+POWER_SCRIPTS := flow/power_split.tcl flow/gating_checks.tcl
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS) $(POWER_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
@@ -673,6 +674,25 @@ clock_skew_pairs:
 	        SKEW_TABLE=$(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv \
 	            openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(SKEW_PAIRS_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
 	        python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
+	    done; \
+	done
+
+# Worst setup and hold at the enables of the clock gates, in each mode at
+# ss and ff, on the sign-off's database and extraction
+GATING_DIR := $(BUILD)/gating_checks
+GATING_RUN ?= $(BUILD)/signoff/tsunami_lct
+
+.PHONY: gating_checks
+gating_checks:
+	@mkdir -p $(GATING_DIR)
+	@for corner in $(SKEW_CORNERS); do \
+	    for mode in $(MODE_NAMES); do \
+	        GATING_LIBS="$(SKEW_CELL_LIB)$$corner.lib $(SKEW_SRAM_LIB)" GATING_ODB=$(GATING_RUN)/layout/final.odb \
+	        GATING_SPEF=$(GATING_RUN)/parasitics/$$corner.spef GATING_SDC=constraints/$$mode.sdc \
+	        GATING_LABEL="$$mode $${corner%%_*}" \
+	            openroad -no_splash -exit -threads 4 flow/gating_checks.tcl > $(GATING_DIR)/$$mode.$$corner.log 2>&1 || \
+	            { tail -5 $(GATING_DIR)/$$mode.$$corner.log; exit 1; }; \
+	        grep '^GATING' $(GATING_DIR)/$$mode.$$corner.log || exit 1; \
 	    done; \
 	done
 
