@@ -68,10 +68,21 @@ def leaf_needs(clock, sinks, nodes, target):
         by_leaf[sink["upper"]].append(index)
     inner = {node["upper"] for (owner, _), node in nodes.items() if owner == clock}
 
+    tree_latest = collections.defaultdict(lambda: -1e9)
+    for index, sink in enumerate(sinks):
+        root = paths[index][-1] if paths[index] else ""
+        tree_latest[root] = max(tree_latest[root], sink["late"])
     for leaf, members in sorted(by_leaf.items()):
         if leaf in inner or leaf.startswith("PORT:"):
             continue
         earliest = min(sinks[index]["early"] for index in members)
+        # A leaf that a delay buffer would make the latest of its tree, such
+        # as an SRAM on its falling edge in func mode, is held in every mode,
+        # since it would only move the worst pair onto itself.
+        root = paths[members[0]][-1] if paths[members[0]] else ""
+        if max(sinks[index]["late"] for index in members) + DELAY_LATE > tree_latest[root]:
+            yield leaf, len(members), earliest, None, ""
+            continue
         chain = paths[members[0]]
         need = -1e9
         worst_node = ""
@@ -92,16 +103,28 @@ def main():
     parser.add_argument("--target", type=float, default=0.55)
     arguments = parser.parse_args()
 
-    leaves = {}
+    found = []
+    held = set()
     for path in arguments.tables:
         sinks, nodes = read_table(path)
         for clock in sorted(sinks):
             for leaf, count, earliest, need, worst_node in leaf_needs(clock, sinks[clock], nodes, arguments.target):
-                added = DELAY_LATE * DERATE_EARLY
-                state = "" if earliest + added >= need else f", still {need - earliest - added:.3f} ns short"
-                print(f"{clock:9s} {leaf} ({count} sinks) earliest {earliest:.3f} ns, needs "
-                      f"{need:.3f} ns against the branches below {worst_node}{state}")
-                leaves[leaf.rsplit("/", 1)[0]] = True
+                if need is None:
+                    held.add(leaf)
+                else:
+                    found.append((clock, leaf, count, earliest, need, worst_node))
+
+    leaves = {}
+    for clock, leaf, count, earliest, need, worst_node in found:
+        if leaf in held:
+            print(f"{clock:9s} {leaf} ({count} sinks) earliest {earliest:.3f} ns, needs "
+                  f"{need:.3f} ns, held: a delay would make it the latest of its tree")
+            continue
+        added = DELAY_LATE * DERATE_EARLY
+        state = "" if earliest + added >= need else f", still {need - earliest - added:.3f} ns short"
+        print(f"{clock:9s} {leaf} ({count} sinks) earliest {earliest:.3f} ns, needs "
+              f"{need:.3f} ns against the branches below {worst_node}{state}")
+        leaves[leaf.rsplit("/", 1)[0]] = True
 
     with open(arguments.edits, "w") as output:
         output.write("# Clock edits of the ECO, written by flow/clock_balance.py\n")
