@@ -6,7 +6,7 @@
 # handoff_sdc) from constraints/capture.sdc, common.sdc and
 # crossings.sdc. The mode calls no helper, so the file is the same at
 # ss_100C_1v60 and ff_n40C_1v95. It was read on the layout
-# tsunami_lct.def (sha256 afec83c668899525). Regenerate it instead of
+# tsunami_lct.def (sha256 b08c2d5ddbecc98c). Regenerate it instead of
 # editing.
 
 # -------------------------------------------------------------

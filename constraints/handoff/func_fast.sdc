@@ -6,8 +6,8 @@
 # handoff_sdc) from constraints/func.sdc, common.sdc and crossings.sdc.
 # Each mean clock arrival is the sign-off helper's result at
 # ff_n40C_1v95, evaluated on the layout tsunami_lct.def (sha256
-# afec83c668899525) with tsunami_lct.fast.spef (sha256
-# 88fc1c635ce568dc). Regenerate it instead of editing.
+# b08c2d5ddbecc98c) with tsunami_lct.fast.spef (sha256
+# 9421095c3b352167). Regenerate it instead of editing.
 
 # -------------------------------------------------------------
 # Clocks
@@ -85,16 +85,16 @@ set_input_delay -clock clk_smp -min 1.0 $sample_inputs
 # -------------------------------------------------------------
 
 # clk_smp counts from the register clock pin nearest its mean arrival
-set_output_delay -clock clk_smp -reference_pin [get_pins {u_shift.copy_hold_q[5]$_DFFE_PP0P_/CLK}] -max 6.5 [get_ports res_*]
-set_output_delay -clock clk_smp -reference_pin [get_pins {u_shift.copy_hold_q[5]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports res_*]
+set_output_delay -clock clk_smp -reference_pin [get_pins {u_canc.residue_wide_q[5]$_DFF_PP0_/CLK}] -max 6.5 [get_ports res_*]
+set_output_delay -clock clk_smp -reference_pin [get_pins {u_canc.residue_wide_q[5]$_DFF_PP0_/CLK}] -min 0.0 [get_ports res_*]
 
 # -------------------------------------------------------------
 # Status to the repeater controller (clk_core)
 # -------------------------------------------------------------
 
 # clk_core counts from the register clock pin nearest its mean arrival
-set_output_delay -clock clk_core -reference_pin [get_pins {u_hist.u_res_request2.din[7]$_DFF_P_/CLK}] -max 5.5 [get_ports sts_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_hist.u_res_request2.din[7]$_DFF_P_/CLK}] -min 0.0 [get_ports sts_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_hist.u_res_request1.din[8]$_DFF_P_/CLK}] -max 5.5 [get_ports sts_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_hist.u_res_request1.din[8]$_DFF_P_/CLK}] -min 0.0 [get_ports sts_*]
 
 # -------------------------------------------------------------
 # Register ring (clk_cfg)
@@ -102,10 +102,10 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_hist.u_res_request2
 
 # clk_cfg counts from the register clock pin nearest its mean arrival
 set cfg_inputs [get_ports {cfg_sdi cfg_shift cfg_update cfg_capture}]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_shadow[25]$_DFFE_PP_/CLK}] -max 50.0 $cfg_inputs
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_shadow[25]$_DFFE_PP_/CLK}] -min 0.0  $cfg_inputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_shadow[25]$_DFFE_PP_/CLK}] -max 50.0 [get_ports cfg_sdo]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_shadow[25]$_DFFE_PP_/CLK}] -min 0.0  [get_ports cfg_sdo]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.ring[73]$_DFFE_PP0P_/CLK}] -max 50.0 $cfg_inputs
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.ring[73]$_DFFE_PP0P_/CLK}] -min 0.0  $cfg_inputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.ring[73]$_DFFE_PP0P_/CLK}] -max 50.0 [get_ports cfg_sdo]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.ring[73]$_DFFE_PP0P_/CLK}] -min 0.0  [get_ports cfg_sdo]
 
 # -------------------------------------------------------------
 # Crossings, asynchronous inputs and scan outputs
