@@ -324,13 +324,13 @@ picture), for which no flow was run.
    * - G1
      - high
      - a gate beside a tap must match the tap's delay within 0.06 ns, the margin left on the clk_core sink-pair skew, and the plan showed no figure
-     - measured on the routed layout with the gates: the ECO's clock balance and the project's sink-pair check run as before
+     - measured on each trial layout (runs/clock_gating.rst): with the builder's leaves a gate drove up to eight of them at 1.4 ns of slew; the tree stage now gives each gate its own leaf buffers, two side by side for a large run, and the ECO's clock balance and the sink-pair check run as before
      - make clock_skew_pairs and the sign-off's clocks check on the release 1.3 layout
    * - G2
      - high
      - a gate whose registers lie in several tap groups has no single tap to stand beside
-     - each gate stands beside the tap whose group took its clock pin, and the builder's leaves below it reach its registers wherever they are; its delay counts in the measured skew
-     - as G1
+     - seen on the first layout with own leaves: the residue word of the history, the clk_smp configuration copy and the canceller's error signs arrived up to 1.0 ns late; those three groups keep their enables (specification, Section 13.5)
+     - runs/clock_gating.rst, Section 2; clocks check of the release 1.3 sign-off
    * - G3
      - medium
      - every clock figure of the plan predates the gates
@@ -344,7 +344,7 @@ picture), for which no flow was run.
    * - G5
      - medium
      - Table 23 used 1.55 uW for the leaf share where its text gave 1.31 uW, and two rows did not follow from their gate counts
-     - every row computed again from the stated constants: 7.63 mW, 14.2%
+     - every row computed again from the stated constants: 7.63 mW, 14.2%, and 7.32 mW, 13.6% once the three spread groups of G2 left the plan
      - specification, Table 23
    * - G6
      - medium

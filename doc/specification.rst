@@ -1146,23 +1146,23 @@ the same tree, so that they count in its skew. Table 17 gives the trees.
      - west edge, mid-height
      - buf_16
      - u_occ_core, dlclkp_4 and mux2_8
-     - three branches along the channel, each a clkinv_16 root beside the mux and a clkinv_16 at the branch's near end
-     - 22 buf_16 taps over strips of at most 160 um, leaves of buf_4 to buf_8
-     - 2,937
+     - four branches along the channel, each a clkinv_16 root beside the mux and a clkinv_16 at the branch's near end
+     - 17 buf_16 taps over strips of at most 160 um, leaves of buf_4 to buf_16; 36 clock gates beside the taps
+     - 2,953
    * - clk_smp
      - south edge, x 3,189.20 um
      - buf_16
      - u_occ_smp, dlclkp_4 and mux2_8
-     - three branches as on clk_core over the sample region, and the coefficient gate u_canc.u_coef_gate beside the mux with a buf_16 root
-     - 24 taps over groups of 300 by 300 um, 3 taps under the coefficient gate, leaves of buf_4 to buf_8
-     - 2,777
+     - three branches as on clk_core over the sample region, and the coefficient gate u_canc.u_coef_gate beside the mux with two buf_16 roots
+     - 19 taps over groups of 300 by 300 um, 5 taps of at most 100 registers under the coefficient gate, leaves of buf_4 to buf_16; 42 clock gates beside the taps
+     - 2,811
    * - clk_cfg
      - west edge
      - clkbuf_16
      - u_cfg_clk_mux, mux2_4
      - none
      - tree builder's tree in the west column
-     - 458
+     - 460
 
 Each trunk stage drives long wires, so the trunk switches them with
 inverters, and a pair of them keeps the polarity. Each branch has a root
@@ -1170,11 +1170,16 @@ inverter of its own, because a root shared by three branches drove 2.2 mm
 of wire and left the far branch just over the 0.5 ns slew limit at ss
 (runs/route_second.rst). The trunk nets run at normal width and double
 spacing, which keeps them on met3 and met4 (runs/clock_tree_third.rst).
-The only functional clock gate, u_canc.u_coef_gate, stands beside the
-clk_smp mux and drives a trunk of its own with one stage fewer than the
-mux trunk, so that its 384 registers arrive with the others
-(runs/clock_tree_fourth.rst). The sink counts include the controllers and
-the SRAM clock pins.
+The coefficient gate u_canc.u_coef_gate stands beside the clk_smp mux and
+drives a trunk of its own with one stage fewer than the mux trunk, so that
+its 384 registers arrive with the others (runs/clock_tree_fourth.rst). Its
+taps hold at most 100 registers each, and two roots drive at most three
+taps each, because one root for three taps of 150 registers put the
+coefficient registers over the insertion cap (runs/clock_gating.rst). The
+77 other clock gates stand beside the taps (Section 13.5). The trunk
+branches carry the gates beside their taps, and clk_core takes four
+branches, because with three a branch net reached 0.538 ns of slew at ss.
+The sink counts include the controllers and the SRAM clock pins.
 
 13.2 Insertion
 --------------
@@ -1303,6 +1308,13 @@ of the gate and its root, and arrive by 2.55 ns. The clk_core budget keeps
 scan_clk have no insertion cap. The measured figures come from the layout
 of runs/route_second.rst, which the sign-off run of the release repeats.
 
+On the layout of release 1.3 the latest sinks are gated registers, whose
+gate takes the place of the tap stage. The latest clk_core sink is
+u_hist.u_res_capture3.data[0] at 2.842 ns as built, 2.985 ns derated, and
+the latest clk_smp sink is u_dec.delay2_front_q[20] at 2.789 ns, 2.928 ns
+derated, against 2.825 ns and 2.736 ns in release 1.2. The clk_smp budget
+thus keeps 0.072 ns of its cap (runs/clock_gating.rst).
+
 13.3 Skew and slew
 ------------------
 
@@ -1333,13 +1345,17 @@ routed trees before its repair. Each leaf whose earliest sink pairs above
 ss, gets a delay buffer between the leaf buffer and its sinks, a copy of
 the leaf buffer of at least drive 2, and a second round follows the func
 pass. The 0.08 ns under the budget covers the difference between the
-router's extraction and the sign-off's. On the release 1.2 layout the
-worst pair reads 0.540 ns for clk_core, 0.500 ns for clk_smp and 0.113 ns
-for clk_cfg in func at ss, and at most 0.542 ns in any domain tree in
-shift (runs/signoff_release_1_2.rst). Across the three trees scan_clk reads
-1.122 ns in shift at ss, because the trees part at the scan_clk leg ahead
-of the muxes and each branch is about 4.5 ns long. That figure misses the
-budget and stands in signoff/pending. The sign-off times the shift paths
+router's extraction and the sign-off's. A leaf that a delay buffer would
+make the latest of its tree in any mode is held: the single-pin leaves of
+the SRAM clock pins, padded for shift mode, made an SRAM the latest
+clk_core sink in func mode and the func pair 0.704 ns. On the release 1.3
+layout the worst pair reads 0.592 ns for clk_core, 0.504 ns for clk_smp
+and 0.120 ns for clk_cfg in func and capture at ss. In shift at ss it
+reads 0.767 ns within the clk_core tree, at those held SRAM leaves, and
+1.176 ns across the three trees, because the trees part at the scan_clk
+leg ahead of the muxes and each branch is about 4.5 ns long
+(runs/signoff_release_1_3.rst). Both shift figures miss the budget and
+stand in signoff/pending. The sign-off times the shift paths
 between the trees with the same derates and credit, and they meet hold.
 The derated skew column of Table 20 scales the spread by 1.05 and
 understates the pair skew.
@@ -1364,54 +1380,54 @@ wire.
    * - clk_core insertion, ss
      - 3.5 ns derated
      - 3.400 ns
-     - 2.825 ns
-     - 2.966 ns
+     - 2.842 ns
+     - 2.985 ns
    * - clk_smp insertion, ss
      - 3.0 ns derated
      - 2.817 ns
-     - 2.736 ns
-     - 2.872 ns
+     - 2.789 ns
+     - 2.928 ns
    * - clk_core skew, ss
      - 0.6 ns
      - 0.327 ns
-     - 0.439 ns
-     - 0.461 ns
+     - 0.362 ns
+     - 0.380 ns
    * - clk_smp skew, ss
      - 0.6 ns
      - 0.447 ns
-     - 0.368 ns
-     - 0.386 ns
+     - 0.427 ns
+     - 0.448 ns
    * - clk_cfg skew, ss
      - 0.6 ns
      - 0.040 ns
-     - 0.045 ns
-     - 0.047 ns
+     - 0.061 ns
+     - 0.064 ns
    * - clk_core worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.540 ns
+     - 0.592 ns
    * - clk_smp worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.500 ns
+     - 0.504 ns
    * - clk_cfg worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.113 ns
+     - 0.120 ns
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps
-     - 129 ps
+     - 125 ps
      -
 
 The first routed trees are those of runs/clock_tree_second.rst. The final
 figures come from the project's clock check, the sign-off's clocks check
-and make clock_skew_pairs on the layout of release 1.2, after the ECO's
-clock balance and with the 52 spare flip-flops on the trees
-(runs/signoff_release_1_2.rst).
+and make clock_skew_pairs on the layout of release 1.3, after the ECO's
+clock balance, with the 52 spare flip-flops and the 78 clock gates on the
+trees (runs/signoff_release_1_3.rst).
 
 13.4 scan_clk
 -------------
@@ -1421,9 +1437,9 @@ the functional trees below them. Its leg from the west edge to the clk_smp
 mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
 clk_cfg muxes bring the three domains within 0.15 ns of each other at the
 tree stage, so that the paths between domains meet hold in shift mode. The
-routed trees deliver scan_clk between 4.731 and 5.314 ns at ss as built,
-with a spread of at most 0.368 ns in a domain on the release 1.2 layout
-(runs/signoff_release_1_2.rst). The
+routed trees deliver scan_clk between 4.885 and 5.528 ns at ss as built,
+with a spread of at most 0.427 ns in a domain on the release 1.3 layout
+(runs/signoff_release_1_3.rst). The
 scan_clk leg and its delay cells are held through the tree stage, because
 setup repair once removed five of them and put scan_clk on the clk_core
 registers 2.7 ns ahead of the clk_smp ones (runs/clock_tree_third.rst).
@@ -1447,8 +1463,11 @@ and clk_smp over its insertion cap. Each gate therefore stands beside the
 tap of Section 13.1 whose group holds it, fed from the same branch net, and
 drives leaf buffers of its own. Its registers are cut into runs of at most
 48 registers within 300 um along x and then y, and a buf_16 at the middle
-of each run drives it. The gate passes the clock in about the time that the
-tap does, the leaf buffer below it switches only while the gate is open,
+of each run drives it, or two side by side, each driving half of it, for a
+run of more than 20 registers or wider than 120 um, which holds the clock
+pins to their typical slew limit. A gate with more than two leaves stands
+at their middle instead. The gate passes the clock in about the time that
+the tap does, the leaf buffer below it switches only while the gate is open,
 and the insertion caps of Section 13.2 stay as they are. A gate with a
 single leaf adds one cell to the branch net and no wire. The spare
 flip-flops (Section 11.5) and the OCC counters stay on the free trees.
@@ -1515,8 +1534,8 @@ down to two places.
    u_est PSS result, previous, span maximum  clk_core  127        5      in_load, previous_load,         both    0.043     0.60 mW
                                                                          span_load
    u_est origin divider                      clk_core  94         3      step_load, loading              enable  0.001     0.46 mW
-   u_cfg_core configuration, status copy     clk_core  138        4      cfg_load, sts_take              both    0.020     0.67 mW
-   total                                               1,957      77                                                       7.32 mW
+   u_cfg_core configuration, status copy     clk_core  138        5      cfg_load, sts_take              both    0.020     0.67 mW
+   total                                               1,957      78                                                       7.32 mW
    ========================================  ========  =========  =====  ==============================  ======  ========  ========
 
 The derived saving is 7.32 mW, 13.6% of the 53.8 mW of logic power at the
@@ -1525,15 +1544,16 @@ on their enables load too often, under conditions of their own, or are
 spread as above, so the derivation reaches no further, and the release is
 judged against it, 46.5 mW. The derivation counts a leaf share per
 register, while a closed gate stops whole leaf buffers, so the measured
-saving can be larger (Section 12.2). The integrators of u_dec load in 95% of the cycles, the
-multiplier and sum pipelines of u_canc and u_corr load in every cycle, and
-the TDD divider of u_est starts again at once, so none of them is gated.
-The window registers of u_est load under several conditions, each with its
+saving can be larger.
+
+The integrators of u_dec load in 95% of the cycles, the multiplier and
+sum pipelines of u_canc and u_corr load in every cycle, and the TDD
+divider of u_est starts again at once, so none of them is gated. The window registers of u_est load under several conditions, each with its
 own value, and stay on their enables. The derivation leaves out the enable
 multiplexers that gating takes away, the hold buffers that the layout adds
 or drops, the gates' input pins on the branch nets, and the leaves below an
-open gate, which switch as before. The measured saving therefore stands
-beside it in Section 12.2.
+open gate, which switch as before. The measured saving stands beside it
+in the integration notes, Section 7.2.
 
 The enable of a gate is timed at its clock pin, which the branch net
 reaches one tap and leaf ahead of the registers that launch the enable, so
