@@ -198,3 +198,8 @@ u_corr.reference_signs, read a load fraction of 0.000 at three decimals.
 The clock-only power is the internal power of a register with every pin
 but the clock held still. The switching power of the clock net that feeds
 the pin is in the clock tree row.
+
+The same split of the release 1.3 layout, on the record run of its clean
+build, is kept in runs/power_split_1_3_units.tsv and
+runs/power_split_1_3_groups.tsv, and runs/clock_gating.rst, Section 4,
+compares the two.
