@@ -34,6 +34,9 @@ them with the stage they reached and their figures at ss (setup) and ff
    reset_bypass         slack check  +1.081 ns    0       +0.137 ns    -         -      -
    signoff_release_1_2  sign-off     +1.081 ns    0       +0.137 ns    0         0      48.8%
    metal_eco_drill      metal ECO    +1.081 ns    0       +0.137 ns    -         0      -
+   clock_gating         slack check  +1.433 ns    0       +0.138 ns    0         0      49.2%
+   signoff_release_1_3  sign-off     +1.433 ns    0       +0.138 ns    0         0      49.2%
+   metal_eco_drill      metal ECO    +1.433 ns    0       +0.138 ns    -         0      -
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
 Two records judge the release layout of b72b0b7 and its mutants without a
@@ -72,3 +75,10 @@ sign-off and release run of release 1.2 on that layout.
 power_split.rst splits the release 1.2 power at the workload by unit,
 clock domain and register group (make power_split), with the agreement of
 its logic total with the sign-off's and the failure on halved activity.
+
+clock_gating.rst records the ten trial layouts of the clock gates of
+release 1.3, from the gates at the leaf level to the release layout, and
+the power, clock figures and gating checks of that layout against
+release 1.2, by the sign-off's groups and by unit and domain.
+signoff_release_1_3.rst records the clean sign-off and release run of
+release 1.3, and metal_eco_drill.rst its drill again on that layout.

@@ -173,7 +173,30 @@ It read::
    committed hand-off files are those of the build
    handoff compare fails on the faulty copy
 
-5 Not checked
+5 Release 1.3 layout
+====================
+
+``make handoff_update`` wrote the committed files again from the release
+1.3 layout with its clock gates, and ``make signoff`` of the release
+commit ran the comparison among its own checks on a clean build. It
+read::
+
+   mode     corner        sdc      setup ns  hold ns   setup ends  hold ends  verdict
+   func     ss_100C_1v60  handoff  1.316502  0.464405  16969       16835      same
+   func     ff_n40C_1v95  handoff  5.101104  0.142712  16969       16835      same
+   shift    ss_100C_1v60  handoff  1.559141  0.464405  17045       12764      same
+   shift    ff_n40C_1v95  handoff  6.780065  0.142712  17045       12764      same
+   capture  ss_100C_1v60  handoff  1.316502  0.464405  23285       12638      same
+   capture  ff_n40C_1v95  handoff  5.101104  0.142712  23285       12638      same
+   handoff compare: 6 of 6 mode and corner pairs agree
+   committed hand-off files are those of the build
+   handoff compare fails on the faulty copy
+
+The clk_smp reference pin of func at ss is now a register of the
+canceller's multiplier, u_canc.g_multiplier[1].product_iq[9]; the faulty
+copy puts the latest register, a gated one of the decimator, in its place.
+
+6 Not checked
 =============
 
 * The hand-off files were read by OpenROAD alone, not by another timer.

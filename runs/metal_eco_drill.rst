@@ -184,3 +184,34 @@ behaviour rests on the equivalence with its own synthesis, and no bench
 has been written for the second-result rule. The new flop is in no scan
 chain, so its state is neither loaded nor observed in test. The start
 layout itself had no whole sign-off run on this branch.
+
+7 Release 1.3
+=============
+
+The drill ran again with ``make metal_eco_drill`` on the release 1.3
+layout (trial 10 of runs/clock_gating.rst, the DEF equal to that of the
+release build) and the same patch, which applies to the release 1.3
+timing_est.sv at moved line numbers with its context unchanged, so it was
+not cut again. The stage proved its cut points and mapped the change::
+
+   cut points: 7 nets of the start layout, 6 gates of the new netlist above them, 31 proofs of which 0 refuted
+   patch: 2 a21oi, 1 dfrtp, 2 inv, 3 nor2, 1 o21ai
+   metal ECO patch: 1 registers changed, 1 added, 9 spare cells, 21 nets to route again
+
+It took nine spare cells, one more gate than on release 1.2, from the
+clusters spare_core_02 and spare_cfg_00, and routed 21 nets again. The
+sign-off's six checks passed, with setup at +1.433 ns and hold at
++0.138 ns, those of the start layout::
+
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  antenna      1 of 1 items passed, 227 s
+   PASS  slack        63 of 63 items passed, 262 s
+   PASS  frozen       5 of 5 items passed, 267 s
+   PASS  lvs          10 of 10 items passed, 2017 s
+   PASS  drc          3 of 3 items passed, 3441 s
+   SIGNOFF PARTIAL tsunami_lct_drill (not signed off): 6 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+frozen reads 0 changes of base layers, placement, pins, pin order and
+outline. The drill ran beside the release sign-off, which slowed its DRC.
+Section 6 holds for it as for release 1.2. make metal_eco_fail was not run
+again.
