@@ -475,36 +475,38 @@ counts are averaged over the whole run, power-up and that reset included,
 and cover every one of the 160,482 pins.
 
 Table 13 gives the power and the supply current from the whole sign-off of
-release 1.2 (commit fe42f12), as the record Sign-off of release 1.2,
-Section 4, lists them. The current is the power at the 1.80 V of that
-corner, and it flows in vccd1 and out of vssd1.
+release 1.3 (commit c9ff627), as the record Sign-off of release 1.3
+lists them, beside those of release 1.2 (commit fe42f12). The current is
+the power at the 1.80 V of that corner, and it flows in vccd1 and out of
+vssd1.
 
 .. table:: Table 13. Power, current and drop at the workload
 
-   ===========================  ==================  ===============
-   Figure                       Value               Current
-   ===========================  ==================  ===============
-   SRAMs, all nine              49.9 mW             27.7 mA
-   Delay RAM                    5.19 mW             2.88 mA
-   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA
-   Clock network                15.3 mW             8.5 mA
-   Registers                    21.7 mW             12.1 mA
-   Combinational logic          16.8 mW             9.3 mA
-   Block                        103.7 mW            57.6 mA
-   Static drop, vccd1           5.25 mV, 0.29%
-   Static drop, vssd1           5.28 mV, 0.29%
-   Drop limit reached at        about 10 times the
-                                workload current,
-                                scaled, not run
-   ===========================  ==================  ===============
+   ===========================  ==================  ===============  ==================
+   Figure                       Release 1.3         Current          Release 1.2
+   ===========================  ==================  ===============  ==================
+   SRAMs, all nine              49.9 mW             27.7 mA          49.9 mW
+   Delay RAM                    5.19 mW             2.88 mA          5.19 mW
+   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA  5.58 to 5.59 mW
+   Clock network                12.0 mW             6.7 mA           15.3 mW
+   Registers                    15.9 mW             8.8 mA           21.7 mW
+   Combinational logic          16.9 mW             9.4 mA           16.8 mW
+   Logic                        44.8 mW             24.9 mA          53.8 mW
+   Block                        94.7 mW             52.6 mA          103.7 mW
+   Static drop, vccd1           4.53 mV, 0.25%                       5.25 mV, 0.29%
+   Static drop, vssd1           4.41 mV, 0.24%                       5.28 mV, 0.29%
+   ===========================  ==================  ===============  ==================
 
-The clock network holds the tree buffers and inverters, the clock gates,
-and the OCC gates and muxes, and the delay buffers of the clock balance
-(122 buffers, 3.5 mW). The logic without the SRAMs takes 53.8 mW
-(29.9 mA). The 52 spare flip-flops, whose clock pins hang on the trees,
-take 0.14 mW, and the spare gates, whose inputs are tied, none. Leakage at this corner is 0.09 mW, nearly all of it in the
-SRAMs. The sign-off splits the power by these groups only, not by clock
-domain, so no domain figure is given here.
+The clock network holds the tree buffers and inverters, the 79 clock
+gates, the OCC gates and muxes, and the delay buffers of the clock balance
+(75 buffers). The 78 gates of release 1.3 cut the logic power by 9.0 mW,
+16.7% (runs/clock_gating.rst). By clock domain the logic takes 17.4 mW on
+clk_core, 27.1 mW on clk_smp and 0.3 mW on clk_cfg, the trees included,
+from the project's power split (make power_split), whose total lies
+within 0.1% of the sign-off's. The 52 spare flip-flops, whose clock pins
+hang on the free trees, take 0.14 mW, and the spare gates, whose inputs are
+tied, none. Leakage at this corner is 0.09 mW, nearly all of it in the
+SRAMs.
 
 The SRAM figure is not a measurement of the macro. The SRAM Liberty gives
 1.19 mW for the delay RAM and 1.58 to 1.59 mW for each history bank at the
@@ -529,20 +531,21 @@ feed points adds to it.
 
 The drop check of the sign-off takes every instance at its power of
 Table 13, each SRAM at its Liberty figure plus the 4.0 mW allowance, and
-the feed points as ideal sources at 1.80 V. Its drop of release 1.2
-therefore rests on the whole 103.7 mW and needs no scaling from the
-4 mW per SRAM of the plan. The worst points lie in the channel between the
-history banks, on vccd1 at a cell at x 1,177 um, y 558 um, and on vssd1
-at a clk_core tree buffer (clock_tap_u_occ_core_12) at x 1,119 um,
-y 544 um.
+the feed points as ideal sources at 1.80 V. Its drop of release 1.3
+therefore rests on the whole 94.7 mW and needs no scaling from the 4 mW
+per SRAM of the plan. The worst points lie in the channel between the
+history banks, on vccd1 at a clk_core tap (clock_tap_u_occ_core_9) at
+x 1,218 um, y 536 um, and on vssd1 at a cell beside it at x 1,217 um,
+y 533 um. The drop fell from 5.28 mV in release 1.2 with the current.
 
 The static drop of a resistive grid is linear in the load currents, and
 each load current only adds to the drop at every node. Currents at most k
 times those of the workload therefore give at most k times the drop, and
-the 3% limit would be reached at about 10 times the workload current
-(54 mV against 5.28 mV). That factor is scaled from the release 1.2 run
+the 3% limit would be reached at about 12 times the workload current
+(54 mV against 4.53 mV). That factor is scaled from the release 1.3 run
 and was not run itself. The estimate of the drop in the Tsunami-LCT block
-specification, Section 12.2, takes the same currents and gives 5.4 mV.
+specification, Section 12.2, takes the currents of release 1.2 and gives
+5.4 mV.
 
 8 Hand-off views
 ================

@@ -1102,6 +1102,8 @@ and sets the measured drop beside it.
    channel                         in all     0.30%
    routed design, release 1.2      57.6 mA    5.3 mV,     whole sign-off of release 1.2
                                    in all     0.29%
+   routed design, release 1.3      52.6 mA    4.5 mV,     whole sign-off of release 1.3
+                                   in all     0.25%
    limit                                      54 mV, 3%   the specification's limit
    ==============================  =========  ==========  =============================
 
