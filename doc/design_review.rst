@@ -308,8 +308,8 @@ picture), for which no flow was run.
      - runs/power_split.rst: its logic total within 2% of the sign-off's, and a bad input fails it
    * - C21
      - medium
-     - 2,031 registers that load on a strobe took the clock in every cycle, behind a multiplexer that held them
-     - 79 clock gates of 14 groups, each group's own load enable as the gate's enable and scan_en as its test enable (specification, Section 13.5)
+     - 1,957 registers that load on a strobe (2,031 in the plan as first reviewed) took the clock in every cycle, behind a multiplexer that held them
+     - 78 clock gates of 14 groups, each group's own load enable as the gate's enable and scan_en as its test enable (specification, Section 13.5)
      - testbench, gate-level runs, OCC and scan simulations and the slack, clocks and crossings checks of the release 1.3 sign-off
    * - C22
      - medium
