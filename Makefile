@@ -12,6 +12,28 @@ export PDK_ROOT FLOW_HOME
 # Empty keeps the RTL default of the canceller taps.
 CANCEL_TAPS ?=
 
+# clk_core's period of the grade that the layout is built to, which every
+# mode SDC reads (constraints/grade.sdc). One layout serves the 82 MHz
+# (12.195 ns) and the 100 MHz (10.0 ns) grades and is built to the faster.
+# The checks of one grade set it on their own command lines.
+CLK_CORE_PERIOD ?= 10.0
+export CLK_CORE_PERIOD
+GRADE_WORDS := clk_core_period=$(CLK_CORE_PERIOD)
+
+# The checks of one grade take GRADE and time the layout at its period,
+# against that grade's sign-off run. GRADE leaves the layout stages alone.
+GRADE ?= 100mhz
+GRADE_PERIOD_82mhz  := 12.195
+GRADE_PERIOD_100mhz := 10.0
+GRADE_SUFFIX_82mhz  :=
+GRADE_SUFFIX_100mhz := _100mhz
+GRADE_PERIOD := $(GRADE_PERIOD_$(GRADE))
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+ifeq ($(GRADE_PERIOD),)
+$(error GRADE is 82mhz or 100mhz, not '$(GRADE)')
+endif
+GRADE_NAME := $(TOP)$(GRADE_SUFFIX)
+
 # Mutants join the bench step once the testbench passes.
 BENCH_MUTANTS ?= 1
 
@@ -105,15 +127,15 @@ FORCE:
 
 $(SYNTH_DIR)/reference.v: $(SYNTH_NETLIST) ;
 
-$(eval $(call content_stamp,synth,$(RTL_INPUTS) $(SDC_INPUTS) $(SYNTH_SDC) $(SYNTH_TOOL_INPUTS),taps=$(CANCEL_TAPS) $(SYNTH_TOOL_WORDS)))
-$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk,$(LAYOUT_TOOL_WORDS)))
-$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk $(PLACED_CHECK_SCRIPT) tools/check_log.sh,$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,synth,$(RTL_INPUTS) $(SDC_INPUTS) $(SYNTH_SDC) $(SYNTH_TOOL_INPUTS),taps=$(CANCEL_TAPS) $(SYNTH_TOOL_WORDS) $(GRADE_WORDS)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk,$(LAYOUT_TOOL_WORDS) $(GRADE_WORDS)))
+$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) $(SDC_INPUTS) $(PLACE_SCRIPTS) tools/tools.mk $(PLACED_CHECK_SCRIPT) tools/check_log.sh,$(LAYOUT_TOOL_WORDS) $(GRADE_WORDS)))
 $(eval $(call content_stamp,equiv,$(EQUIV_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_TOOL_INPUTS),$(EQUIV_CLOCKS) $(EQUIV_TOOL_WORDS)))
 $(eval $(call content_stamp,early,$(EARLY_INPUT) $(SDC_INPUTS) $(wildcard signoff/*.toml),))
 $(eval $(call content_stamp,bench,$(RTL_INPUTS) $(wildcard tb/* signoff/* design.json designs/*),mutants=$(BENCH_MUTANTS)))
-$(eval $(call content_stamp,cts,$(PLACED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
-$(eval $(call content_stamp,route,$(CTS_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
-$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS)))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS) $(GRADE_WORDS)))
+$(eval $(call content_stamp,route,$(CTS_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS) $(GRADE_WORDS)))
+$(eval $(call content_stamp,eco,$(ROUTED_DEF) $(SDC_INPUTS) $(ROUTE_INPUTS),$(LAYOUT_TOOL_WORDS) $(GRADE_WORDS)))
 
 # -------------------------------------------------------------
 # Synthesis
@@ -305,7 +327,13 @@ routed_picture: $(ECO_DEF)
 
 .PHONY: chains chains_mutant model_compare model_compare_mutant
 
-views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc handoff_sdc
+views: $(FINAL_DEF) gds lef liberty netlist chains spef sdc handoff_sdc_grades
+
+# Hand-off constraints of both grades
+.PHONY: handoff_sdc_grades
+handoff_sdc_grades:
+	$(MAKE) --no-print-directory handoff_sdc GRADE=82mhz
+	$(MAKE) --no-print-directory handoff_sdc GRADE=100mhz
 
 lef: $(FINAL_DIR)/$(TOP).lef
 
@@ -446,8 +474,9 @@ $(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 # clock arrival written out. Each mode and corner is evaluated in a session
 # of its own on the final layout, and a mode whose results differ between
 # the corners gets a file per corner.
-HANDOFF_WORK    := $(BUILD)/handoff
-HANDOFF_DIR     := $(FINAL_DIR)/sdc/handoff
+HANDOFF_WORK    := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_DIR     := $(FINAL_DIR)/sdc/handoff$(GRADE_SUFFIX)
+HANDOFF_COMMITTED := constraints/handoff$(GRADE_SUFFIX)
 HANDOFF_THREADS ?= 4
 HANDOFF_TABLES  := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).tsv))
 
@@ -456,6 +485,7 @@ handoff_sdc: $(HANDOFF_DIR)/files.txt
 $(HANDOFF_WORK)/%.tsv: $(FINAL_DEF) $(SPEF_VIEWS) $(SDC_INPUTS) flow/handoff_arrivals.tcl
 	@mkdir -p $(@D)
 	rm -f $@
+	CLK_CORE_PERIOD=$(GRADE_PERIOD) \
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_TABLE=$@.new \
 	    openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_arrivals.tcl \
 	    > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
@@ -467,17 +497,17 @@ $(HANDOFF_DIR)/files.txt: $(HANDOFF_TABLES) flow/handoff_sdc.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for mode in $(MODE_NAMES); do \
-	    python3 flow/handoff_sdc.py --mode $$mode --constraints constraints --layout $(FINAL_DEF) \
+	    python3 flow/handoff_sdc.py --mode $$mode --period $(GRADE_PERIOD) --constraints constraints --layout $(FINAL_DEF) \
 	        --spef $(SPEF_VIEWS) --output $(@D) $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$${mode}_$(corner).tsv) || exit 1; \
 	done
 	cd $(@D) && ls *.sdc > files.txt
 
 # Renews the committed copies from the present build, for a new layout
 handoff_update: $(HANDOFF_DIR)/files.txt
-	rm -f constraints/handoff/*.sdc
-	mkdir -p constraints/handoff
-	cp $(HANDOFF_DIR)/*.sdc constraints/handoff/
-	ls constraints/handoff
+	rm -f $(HANDOFF_COMMITTED)/*.sdc
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_DIR)/*.sdc $(HANDOFF_COMMITTED)/
+	ls $(HANDOFF_COMMITTED)
 
 # Flat timing of the final layout in each mode and corner, once under the
 # project's SDC and once under the hand-off SDC. Every endpoint must keep
@@ -486,14 +516,14 @@ handoff_update: $(HANDOFF_DIR)/files.txt
 # at ss whose first reference pin is moved to the latest register of its
 # clock. Each session takes HANDOFF_COMPARE_THREADS threads, so
 # make -j4 HANDOFF_COMPARE_THREADS=1 runs four at a time.
-HANDOFF_COMPARE_DIR     := $(BUILD)/handoff_compare
+HANDOFF_COMPARE_DIR     := $(BUILD)/handoff_compare$(GRADE_SUFFIX)
 HANDOFF_FAULT_DIR       := $(HANDOFF_COMPARE_DIR)/fault
 HANDOFF_COMPARE_THREADS ?= 4
 HANDOFF_TIMINGS := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNERS),$(foreach set,project handoff,\
                      $(HANDOFF_COMPARE_DIR)/$(mode)_$(corner)_$(set).tsv)))
 
 # $(call handoff_timing,SDC,TABLE,LOG,CORNER,SET)
-handoff_timing = TIMING_SDC=$(1) TIMING_TABLE=$(2).new TIMING_CORNER=$(4) TIMING_SET=$(5) \
+handoff_timing = CLK_CORE_PERIOD=$(GRADE_PERIOD) TIMING_SDC=$(1) TIMING_TABLE=$(2).new TIMING_CORNER=$(4) TIMING_SET=$(5) \
     openroad -no_init -no_splash -exit -threads $(HANDOFF_COMPARE_THREADS) tests/timing/handoff_timing.tcl \
     > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
     sh tools/check_log.sh layout $(3) && mv $(2).new $(2)
@@ -520,7 +550,7 @@ handoff_compare: $(HANDOFF_TIMINGS) $(HANDOFF_FAULT_DIR)/func_slow_handoff.tsv t
 	@status=0; \
 	python3 tests/timing/handoff_compare.py compare --folder $(HANDOFF_COMPARE_DIR) --modes $(MODE_NAMES) \
 	    --corners $(CORNERS) --output $(HANDOFF_COMPARE_DIR)/compare.txt || status=1; \
-	if diff -r -q $(HANDOFF_DIR) constraints/handoff --exclude=files.txt; then \
+	if diff -r -q $(HANDOFF_DIR) $(HANDOFF_COMMITTED) --exclude=files.txt; then \
 	    echo "committed hand-off files are those of the build"; \
 	else \
 	    echo "committed hand-off files differ from the build's: make handoff_update"; status=1; \
@@ -580,11 +610,20 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 # on the final netlist. Every step runs, also after a failure.
 SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
                  occ-sim scan-sim occ-sim-mutant scan-sim-mutant chains_mutant model_compare model_compare_mutant \
-                 occ-sim-timed occ-sim-timed-mutant handoff_compare
+                 82mhz-occ-sim-timed 100mhz-occ-sim-timed occ-sim-timed-mutant \
+                 82mhz-handoff_compare 100mhz-handoff_compare
+
+# A check of one grade: make 82mhz-handoff_compare
+82mhz-%:
+	$(MAKE) --no-print-directory $* GRADE=82mhz
+
+100mhz-%:
+	$(MAKE) --no-print-directory $* GRADE=100mhz
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 signoff_full: views
 	$(call signoff_run,$(SIGNOFF_DIR)/$(TOP))
+	signoff run signoff/$(TOP)_100mhz.toml --out $(SIGNOFF_DIR)/$(TOP)_100mhz
 
 signoff: views
 	@$(call run_steps,$(SIGNOFF_STEPS),$(FINAL_SIM_VARS))
@@ -655,8 +694,8 @@ formal_proofs:
 
 # Worst sink-pair skew with the OCV derates, in each mode at ss and ff,
 # from the sign-off's database and extraction of the routed layout
-SKEW_PAIRS_DIR := $(BUILD)/skew_pairs
-SKEW_RUN       ?= $(BUILD)/signoff/tsunami_lct
+SKEW_PAIRS_DIR := $(BUILD)/skew_pairs$(GRADE_SUFFIX)
+SKEW_RUN       ?= $(SIGNOFF_DIR)/$(GRADE_NAME)
 SKEW_CORNERS   := ss_100C_1v60 ff_n40C_1v95
 SKEW_CELL_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 SKEW_SRAM_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -669,27 +708,29 @@ clock_skew_pairs:
 	@mkdir -p $(SKEW_PAIRS_DIR)
 	@for corner in $(SKEW_CORNERS); do \
 	    for mode in $(MODE_NAMES); do \
+	        CLK_CORE_PERIOD=$(GRADE_PERIOD) \
 	        SKEW_LIBS="$(SKEW_CELL_LIB)$$corner.lib $(SKEW_SRAM_LIB)" SKEW_ODB=$(SKEW_RUN)/layout/final.odb \
 	        SKEW_SPEF=$(SKEW_RUN)/parasitics/$$corner.spef SKEW_SDC=constraints/$$mode.sdc \
 	        SKEW_TABLE=$(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv \
 	            openroad -no_splash -exit -threads 4 flow/clock_skew_pairs.tcl > $(SKEW_PAIRS_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
-	        python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
+	        CLK_CORE_PERIOD=$(GRADE_PERIOD) python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
 	    done; \
 	done
 
 # Worst setup and hold at the enables of the clock gates, in each mode at
 # ss and ff, on the sign-off's database and extraction
-GATING_DIR := $(BUILD)/gating_checks
-GATING_RUN ?= $(BUILD)/signoff/tsunami_lct
+GATING_DIR := $(BUILD)/gating_checks$(GRADE_SUFFIX)
+GATING_RUN ?= $(SIGNOFF_DIR)/$(GRADE_NAME)
 
 .PHONY: gating_checks
 gating_checks:
 	@mkdir -p $(GATING_DIR)
 	@for corner in $(SKEW_CORNERS); do \
 	    for mode in $(MODE_NAMES); do \
+	        CLK_CORE_PERIOD=$(GRADE_PERIOD) \
 	        GATING_LIBS="$(SKEW_CELL_LIB)$$corner.lib $(SKEW_SRAM_LIB)" GATING_ODB=$(GATING_RUN)/layout/final.odb \
 	        GATING_SPEF=$(GATING_RUN)/parasitics/$$corner.spef GATING_SDC=constraints/$$mode.sdc \
-	        GATING_LABEL="$$mode $${corner%%_*}" \
+	        GATING_LABEL="$(GRADE) $$mode $${corner%%_*}" \
 	            openroad -no_splash -exit -threads 4 flow/gating_checks.tcl > $(GATING_DIR)/$$mode.$$corner.log 2>&1 || \
 	            { tail -5 $(GATING_DIR)/$$mode.$$corner.log; exit 1; }; \
 	        grep '^GATING' $(GATING_DIR)/$$mode.$$corner.log || exit 1; \
@@ -819,13 +860,13 @@ metal_eco_fail:
 # Power of a finished layout by unit, clock domain and register group, at
 # the workload activity and tt extraction of a sign-off run. It builds
 # none of its inputs and stops when one is missing.
-SIGNOFF_RUN     ?= $(SIGNOFF_DIR)/$(TOP)
+SIGNOFF_RUN     ?= $(SIGNOFF_DIR)/$(GRADE_NAME)
 SPLIT_NETLIST   ?= $(FINAL_DIR)/$(TOP).v
 SPLIT_DEF       ?= $(FINAL_DEF)
 SPLIT_SPEF      ?= $(SIGNOFF_RUN)/parasitics/tt_025C_1v80.spef
 SPLIT_ACTIVITY  ?= $(SIGNOFF_RUN)/activity/activity.tcl
 SPLIT_REPORT    ?= $(SIGNOFF_RUN)/report.json
-POWER_SPLIT_DIR ?= $(BUILD)/power_split
+POWER_SPLIT_DIR ?= $(BUILD)/power_split$(GRADE_SUFFIX)
 POWER_SPLIT_SOURCE ?= $(space)on $(SPLIT_DEF) and $(SIGNOFF_RUN)
 
 # $(call power_split_run,ACTIVITY,FOLDER)
@@ -835,7 +876,7 @@ define power_split_run
 	done
 	@mkdir -p $(2)/tables
 	rm -f $(2)/tables/*.tsv $(2)/*.tsv $(2)/summary.txt
-	SPLIT_DEF=$(SPLIT_DEF) SPLIT_SPEF=$(SPLIT_SPEF) SPLIT_ACTIVITY=$(1) SPLIT_OUTPUT=$(2)/tables \
+	CLK_CORE_PERIOD=$(GRADE_PERIOD) SPLIT_DEF=$(SPLIT_DEF) SPLIT_SPEF=$(SPLIT_SPEF) SPLIT_ACTIVITY=$(1) SPLIT_OUTPUT=$(2)/tables \
 	    openroad -no_splash -exit -threads 1 flow/power_split.tcl > $(2)/power_split.log 2>&1 || \
 	    { tail -20 $(2)/power_split.log; exit 1; }
 	grep -E '^(Activity file|Pins annotated|Input ports|Activity names|Second pass)' $(2)/power_split.log

@@ -3,6 +3,7 @@
 # =============================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints grade.sdc]
 
 # -------------------------------------------------------------
 # Clocks
@@ -10,12 +11,12 @@ set constraints [file dirname [info script]]
 
 # Each pattern pulses one domain at its functional period, from its OCC or
 # from the tester on clk_cfg. scan_clk is held low and is not a clock here.
-create_clock -name clk_core -period 12.195 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp  -period 16.276 [get_ports clk_smp]
 create_clock -name clk_cfg  -period 100.0  [get_ports clk_cfg]
 
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.366 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.488 [get_clocks clk_smp]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_cfg]
@@ -53,7 +54,7 @@ source [file join $constraints common.sdc]
 # the timer counts its endpoints as constrained, and the hold check is cut
 # because the gates are closed while it changes.
 set_input_delay 0.0 -clock clk_core [get_ports scan_en]
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_settle_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # -------------------------------------------------------------

@@ -15,9 +15,9 @@
 # and the downlink state into clk_smp. The bound stays below a clk_core
 # period less the skew of a domain, so that a Gray pointer changes by at
 # most one step within a capture cycle.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+set_max_delay $core_cycle_bound -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+set_max_delay $core_cycle_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # -------------------------------------------------------------
@@ -28,13 +28,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # acknowledges, the status snapshots and the domain reset states back into
 # clk_cfg. The held data settles within one clk_core period, well ahead of
 # the two synchronizer stages that its request or acknowledge takes.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_settle_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
+set_max_delay $core_settle_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_settle_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
+set_max_delay $core_settle_bound -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
 
 # -------------------------------------------------------------
@@ -51,14 +51,14 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_smp  [get_ports rst_smp_n]
 set_input_delay 0.0 -clock clk_cfg  [get_ports rst_cfg_n]
 set reset_inputs [get_ports {rst_core_n rst_smp_n rst_cfg_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_cycle_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # test_dom_sel is set before scan_en falls and held through the pattern.
 # It starts on clk_core for the same reason as the resets, is bounded, and
 # its hold check is cut.
 set_input_delay 0.0 -clock clk_core [get_ports test_dom_sel*]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_dom_sel*]
+set_max_delay $core_cycle_bound -ignore_clock_latency -from [get_ports test_dom_sel*]
 set_false_path -hold -from [get_ports test_dom_sel*]
 
 # -------------------------------------------------------------

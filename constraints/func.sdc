@@ -3,17 +3,18 @@
 # =============================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints grade.sdc]
 
 # -------------------------------------------------------------
 # Clocks
 # -------------------------------------------------------------
 
-create_clock -name clk_core -period 12.195 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp  -period 16.276 [get_ports clk_smp]
 create_clock -name clk_cfg  -period 100.0  [get_ports clk_cfg]
 
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.366 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.488 [get_clocks clk_smp]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_cfg]

@@ -3,6 +3,7 @@
 # =============================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints grade.sdc]
 
 # -------------------------------------------------------------
 # Clocks
@@ -12,13 +13,13 @@ set constraints [file dirname [info script]]
 # mux. clk_core and clk_smp still run the OCC counters and synchronizers,
 # which scan_en holds in reset.
 create_clock -name scan_clk -period 50.0   [get_ports scan_clk]
-create_clock -name clk_core -period 12.195 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp  -period 16.276 [get_ports clk_smp]
 
 set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 set_clock_uncertainty -setup 1.500 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.366 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.488 [get_clocks clk_smp]
 

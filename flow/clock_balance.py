@@ -12,8 +12,15 @@
 
 import argparse
 import collections
+import os
+import sys
+from pathlib import Path
 
-PERIODS = {"clk_core": 12.195, "clk_smp": 16.276, "clk_cfg": 100.0, "scan_clk": 50.0}
+# clk_core's period is that of the grade (constraints/grade.sdc), which
+# the flow and the checks give in CLK_CORE_PERIOD.
+if "CLK_CORE_PERIOD" not in os.environ:
+    sys.exit(f"{Path(__file__).name}: CLK_CORE_PERIOD gives no clk_core period")
+PERIODS = {"clk_core": float(os.environ["CLK_CORE_PERIOD"]), "clk_smp": 16.276, "clk_cfg": 100.0, "scan_clk": 50.0}
 TREE_ROOTS = ("u_occ_core.u_mux.u_cell/X", "u_occ_smp.u_mux.u_cell/X", "u_cfg_clk_mux.u_cell/X")
 DELAY_LATE = 0.25
 DERATE_EARLY = 0.95 / 1.05

@@ -10,9 +10,15 @@
 # falling edge, less half a period.
 
 import collections
+import os
 import sys
+from pathlib import Path
 
-PERIODS = {"clk_core": 12.195, "clk_smp": 16.276, "clk_cfg": 100.0, "scan_clk": 50.0}
+# clk_core's period is that of the grade (constraints/grade.sdc), which
+# the flow and the checks give in CLK_CORE_PERIOD.
+if "CLK_CORE_PERIOD" not in os.environ:
+    sys.exit(f"{Path(__file__).name}: CLK_CORE_PERIOD gives no clk_core period")
+PERIODS = {"clk_core": float(os.environ["CLK_CORE_PERIOD"]), "clk_smp": 16.276, "clk_cfg": 100.0, "scan_clk": 50.0}
 ROOTS = (("u_occ_core.u_mux", "core"), ("u_occ_smp.u_mux", "sample"), ("u_cfg_clk_mux", "cfg"))
 PORT_DOMAINS = {"PORT:clk_core": "core", "PORT:clk_smp": "sample", "PORT:clk_cfg": "cfg"}
 

@@ -102,6 +102,11 @@ if {$eco_mode == "func"} {
   # their bounds are tightened by test_port_margin, so that those trees
   # keep a margin of that size at ss; the sign-off times the bounds of
   # constraints/shift.sdc and capture.sdc.
+  if {$eco_mode == "capture"} {
+    set reset_bound $reset_bound_capture
+  } else {
+    set reset_bound $reset_bound_shift
+  }
   set_max_delay [expr {$reset_bound - $test_port_margin}] -ignore_clock_latency \
     -from [get_ports $reset_ports]
   if {$eco_mode == "capture"} {

@@ -100,11 +100,16 @@ set slew_margin         10
 # Repair after the tree
 set setup_margin        0.05
 
-# Test-mode bounds of the reset pins and scan_en (constraints/shift.sdc,
-# capture.sdc and crossings.sdc), and the margin the ECO keeps on them
+# Test-mode bounds of the reset pins and scan_en, and the margin the ECO
+# keeps on them. In shift mode the resets are bounded by scan_clk's held
+# inputs (constraints/shift.sdc); in capture mode by one clk_core cycle
+# and scan_en by one clk_core period less 0.2 ns (constraints/crossings.sdc
+# and capture.sdc), which constraints/grade.sdc gives for the grade built.
+source [file join $project_root constraints grade.sdc]
 set reset_ports         {rst_core_n rst_smp_n rst_cfg_n}
-set reset_bound         10.0
-set scan_enable_bound   12.0
+set reset_bound_shift   10.0
+set reset_bound_capture $core_cycle_bound
+set scan_enable_bound   $core_settle_bound
 set test_port_margin    1.6
 set hold_margin         0.10
 

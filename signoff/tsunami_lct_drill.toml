@@ -5,9 +5,10 @@
 # The drill is build/drill, the release layout with the change of
 # tests/eco/loop_valid.patch laid onto its spare cells. Its checks are
 # frozen, equiv, slack, drc, lvs and antenna. Modes, timing, crossings and
-# scan are those of signoff/tsunami_lct.toml.
-include = ["signoff/tsunami_lct.limits.toml", "signoff/tsunami_lct.power.toml"]
-design  = "design.json"
+# scan are those of signoff/tsunami_lct_100mhz.toml, the faster grade, to
+# which the layout is built.
+include = ["signoff/tsunami_lct_100mhz.limits.toml", "signoff/tsunami_lct.power.toml"]
+design  = "designs/tsunami_lct_100mhz.json"
 
 # As in the main configuration, for the equivalence proof of the full netlist
 patience = 15
@@ -33,14 +34,17 @@ reason = "a metal-only change: the drill reconnects spare cells and routes the c
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "10.0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD = "10.0" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+vars = { CLK_CORE_PERIOD = "10.0" }
 
 # -------------------------------------------------------------
 # Macros
