@@ -150,13 +150,13 @@ proc location {inst} {
 
 # Load of a branch over taps first to last, its wire taken as the half
 # perimeter of their box
-proc run_load {tap_xy tap_input first last} {
+proc run_load {tap_xy tap_loads first last} {
   set run [lrange $tap_xy $first $last]
   set xs [lmap xy $run {lindex $xy 0}]
   set ys [lmap xy $run {lindex $xy 1}]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {$span * $::trunk_wire_cap + ($last - $first + 1) * $tap_input}]
+  return [expr {$span * $::trunk_wire_cap + [::tcl::mathop::+ 0.0 {*}[lrange $tap_loads $first $last]]}]
 }
 
 # Builds the trunk below source with the given number of branches and
@@ -260,6 +260,22 @@ proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}}
   set tap_pin [[[input_term [lindex $taps 0]] getMTerm] getName]
   set tap_input [get_property [lindex [get_lib_pins */$::trunk_tap_cell/$tap_pin] 0] capacitance]
 
+  # The clock gates of a tap's group move onto the branch net beside it
+  # (below), so they count with the tap. Left out, the canceller's 31
+  # gates made one clk_smp branch of three the heaviest by far, and its
+  # registers came 0.19 ns over the insertion cap.
+  set gate_input [get_property [lindex [get_lib_pins */$::leaf_gate_cell/CLK] 0] capacitance]
+  set tap_loads {}
+  foreach tap $taps {
+    set gates 0
+    foreach term [net_loads [output_net $tap]] {
+      if {[regexp {__sdlclkp_} [[[$term getInst] getMaster] getName]]} {
+        incr gates
+      }
+    }
+    lappend tap_loads [expr {$tap_input + $gates * $gate_input}]
+  }
+
   # best(b,i) holds the lightest heaviest run and the run starts for the
   # first i taps in b runs.
   set count [llength $taps]
@@ -272,7 +288,7 @@ proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}}
           continue
         }
         lassign $best([expr {$b - 1}],$j) heaviest starts
-        set heaviest [expr {max($heaviest, [run_load $tap_xy $tap_input $j [expr {$i - 1}]])}]
+        set heaviest [expr {max($heaviest, [run_load $tap_xy $tap_loads $j [expr {$i - 1}]])}]
         if {![info exists best($b,$i)] || $heaviest < [lindex $best($b,$i) 0]} {
           set best($b,$i) [list $heaviest [concat $starts $j]]
         }
@@ -299,7 +315,7 @@ proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}}
     lappend branch_drivers [add_clock_driver $::trunk_branch_cell $source_net $inputs $nearest $y \
                               clock_trunk_${label}_branch_$k]
     puts [format "Trunk: %-26s branch %d at x %.0f um drives %d taps, %.0f fF" $source_name $k \
-            $nearest [llength $run] [expr {1000.0 * [run_load $tap_xy $tap_input $first $last]}]]
+            $nearest [llength $run] [expr {1000.0 * [run_load $tap_xy $tap_loads $first $last]}]]
   }
 
   # One root a branch. A root shared by all branches drove 2.2 mm of
