@@ -136,7 +136,7 @@ OCC_TIMED_CORNERS  := slow fast
 OCC_TIMED_THREADS  ?= 4
 OCC_TIMED_PATTERNS := 168
 
-OCC_TIMED_SIM_DIR  := $(BUILD)/occ_timed/$(notdir $(OCC_TIMED_DIR))
+OCC_TIMED_SIM_DIR  := $(BUILD)/occ_timed$(GRADE_SUFFIX)/$(notdir $(OCC_TIMED_DIR))
 OCC_TIMED_NETLIST  := $(OCC_TIMED_DIR)/$(TOP).v
 OCC_TIMED_BENCH    := tests/occ/clock_monitor.sv tests/occ/occ_timed_tb.sv
 OCC_TIMED_SDF      := $(foreach corner,$(OCC_TIMED_CORNERS),$(OCC_TIMED_SIM_DIR)/$(TOP).$(corner).sdf)
@@ -170,7 +170,7 @@ occ_timed_run = mkdir -p $(3); rm -f $(3)/run.log $(3)/checks.tsv; \
         > $(3)/probes.log 2>&1; \
     status=$$?; cat $(3)/probes.log; \
     if [ $$status -eq 0 ]; then \
-        poppy sim $(TIMED_SIM_MODELS) $(1) $(OCC_TIMED_BENCH) -I $(3) --top occ_timed_tb \
+        poppy sim $(TIMED_SIM_MODELS) $(1) $(OCC_TIMED_BENCH) -I $(3) --top occ_timed_tb -D CORE_PERIOD_NS=$(GRADE_PERIOD) \
             -sdf max:occ_timed_tb.dut=$(OCC_TIMED_SIM_DIR)/$(TOP).$(2).sdf -tchk_report $(3)/checks.tsv \
             --build-threads $(OCC_TIMED_THREADS) --threads $(OCC_TIMED_THREADS) > $(3)/run.log 2>&1; \
         status=$$?; \

@@ -21,7 +21,7 @@ SIM_THREADS  ?= 2
 # run list, as the sign-off configuration lists it
 BENCH_RUNS   := workload resets crossings ring raster tdd tdd_changes lags search swap relock saturation
 SEED         ?= 1
-PERIOD_NS    ?= 12.195
+PERIOD_NS    ?= $(GRADE_PERIOD)
 
 # Poppy runs: a short four-state run of every run's start, and one
 # from a random start state of the design
