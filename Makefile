@@ -79,7 +79,9 @@ METAL_SCRIPTS := flow/eco_metal.tcl
 # The power split and the gating report read a finished layout, apart
 # from the stages.
 POWER_SCRIPTS := flow/power_split.tcl flow/gating_checks.tcl
-PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS) $(POWER_SCRIPTS),$(wildcard flow/*.tcl))
+# The path report reads any stage, apart from the stages.
+REPORT_SCRIPTS := flow/path_report.tcl
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS) $(POWER_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
 CTS_DIR     := $(BUILD)/cts
@@ -608,7 +610,7 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 
 # The full sign-off runs on the final layout, and the project's own checks
 # on the final netlist. Every step runs, also after a failure.
-SIGNOFF_STEPS := signoff_full clock_check layout_check model bench-long bench-four-state \
+SIGNOFF_STEPS := signoff_full clock_check layout_check model 82mhz-bench-long 100mhz-bench-long bench-four-state \
                  occ-sim scan-sim occ-sim-mutant scan-sim-mutant chains_mutant model_compare model_compare_mutant \
                  82mhz-occ-sim-timed 100mhz-occ-sim-timed occ-sim-timed-mutant \
                  82mhz-handoff_compare 100mhz-handoff_compare
@@ -716,6 +718,31 @@ clock_skew_pairs:
 	        CLK_CORE_PERIOD=$(GRADE_PERIOD) python3 flow/clock_skew_pairs.py $(SKEW_PAIRS_DIR)/$$mode.$$corner.tsv "$$mode $${corner%%_*}" || exit 1; \
 	    done; \
 	done
+
+# Setup endpoints under PATHS_SLACK_MAX at ss in func and capture, by unit
+# and cause, from a stage's DEF with the placement estimate, or with a
+# sign-off extraction given as PATHS_SPEF. It builds none of its inputs.
+#   make path_report PATHS_STAGE=place GRADE=100mhz
+PATHS_STAGE     ?= place
+PATHS_DEF       ?= $(BUILD)/$(PATHS_STAGE)/$(TOP).def
+PATHS_SPEF      ?=
+PATHS_SLACK_MAX ?= 0.5
+PATHS_DIR       ?= $(BUILD)/paths$(GRADE_SUFFIX)/$(PATHS_STAGE)
+
+.PHONY: path_report
+path_report:
+	@test -s $(PATHS_DEF) || { echo "path report: missing input $(PATHS_DEF)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	@for mode in func capture; do \
+	    CLK_CORE_PERIOD=$(GRADE_PERIOD) PATHS_MODE=$$mode PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) \
+	    PATHS_SDC=constraints/$$mode.sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_TABLE=$(PATHS_DIR)/$$mode.tsv \
+	    PATHS_LIBS="$(SKEW_LIBS)" PATHS_LEFS="$(SKEW_LEFS)" PATHS_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	        openroad -no_init -no_splash -exit -threads 4 flow/path_report.tcl > $(PATHS_DIR)/$$mode.log 2>&1 || \
+	        { tail -5 $(PATHS_DIR)/$$mode.log; exit 1; }; \
+	    grep '^path_report:' $(PATHS_DIR)/$$mode.log || exit 1; \
+	done
+	python3 flow/path_report.py --label "$(GRADE) $(PATHS_STAGE)" --output $(PATHS_DIR)/summary.txt \
+	    $(PATHS_DIR)/func.tsv $(PATHS_DIR)/capture.tsv
 
 # Worst setup and hold at the enables of the clock gates, in each mode at
 # ss and ff, on the sign-off's database and extraction

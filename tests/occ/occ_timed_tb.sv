@@ -6,7 +6,9 @@
 
 module occ_timed_tb;
 
-    localparam realtime CORE_PERIOD  = 12.195;
+    // clk_core's period is that of the grade under test, given as
+    // CORE_PERIOD_NS on the simulator's command line.
+    localparam realtime CORE_PERIOD  = `CORE_PERIOD_NS;
     localparam realtime SMP_PERIOD   = 16.276;
     localparam realtime CFG_PERIOD   = 100.0;
     localparam realtime SCAN_PERIOD  = 50.0;
