@@ -491,6 +491,7 @@ proc span_of {sinks index} {
 }
 
 set gate_leaves 0
+set pulled_leaves 0
 foreach gate $leaf_gates {
   set gate_net [output_net $gate]
   set placed {}
@@ -564,8 +565,26 @@ foreach gate $leaf_gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     puts [format "Gate leaves: %s drives %d leaves %.0f um away, placed at their middle" [$gate getName] $leaves $reach]
   }
+
+  # A leaf further than gate_leaf_reach from its gate moves to that
+  # distance, towards its registers, so that the gate drives short wires
+  # and the leaf buffer the long one. The residue gate of the canceller,
+  # whose registers placement spread over 300 um, drove 98 fF through its
+  # three leaves' wires and took 0.75 ns at ss.
+  lassign [location $gate] gate_x gate_y
+  foreach term [net_loads $gate_net] {
+    set leaf [$term getInst]
+    lassign [location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$distance > $gate_leaf_reach} {
+      set share [expr {$gate_leaf_reach / $distance}]
+      $leaf setLocation [expr {round(($gate_x + ($leaf_x - $gate_x) * $share) * $dbu)}] \
+        [expr {round(($gate_y + ($leaf_y - $gate_y) * $share) * $dbu)}]
+      incr pulled_leaves
+    }
+  }
 }
-puts "Gate leaves: $gate_leaves under [llength $leaf_gates] gates"
+puts "Gate leaves: $gate_leaves under [llength $leaf_gates] gates, $pulled_leaves moved to within $gate_leaf_reach um of their gate"
 
 # The trunk, branch and tap nets get double spacing at the normal width.
 # At double width the router could not keep the trunk on met3 along the

@@ -50,7 +50,7 @@ set counter_trim_cells  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky1
 # are weighed with the clock wire capacitance of setRC.tcl (met3, pF per
 # um).
 set trunk_sources       {u_occ_core.u_mux.u_cell   {4 160 0}
-                         u_occ_smp.u_mux.u_cell    {3 300 300}
+                         u_occ_smp.u_mux.u_cell    {3 300 300 100}
                          u_canc.u_coef_gate.u_cell {0 300 300 100}}
 
 # Clock gates hung at the root, each placed trunk_gate_offset um east of
@@ -67,8 +67,12 @@ set gate_split_sinks    20
 set gate_split_span     120
 set gate_leaf_offset    8
 set gate_reach          200
+set gate_leaf_reach     60
 
-set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
+# The OCC mux drives one root a branch. Three clkinv_16 roots (38 fF each)
+# held the clk_smp mux at 0.50 ns at ss and its tree over the insertion
+# cap; clkinv_8 roots halve that load.
+set trunk_root_cell     sky130_fd_sc_hd__clkinv_8
 set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
 set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
 set direct_root_taps    3
@@ -79,10 +83,14 @@ set tap_fanout          14
 set trunk_rule          clock_trunk
 
 # scan_clk balance across the three muxes
+# clkbuf cells pass both edges alike. The delay buffers that served before
+# passed the falling edge up to 0.35 ns early against func mode, so the
+# SRAM clock pins, which take the falling edge, moved within the clk_core
+# tree between the modes and no balance could serve both.
 set scan_clock_port     scan_clk
 set scan_mux_clocks     {u_occ_smp.u_mux.u_cell clk_smp u_occ_core.u_mux.u_cell clk_core u_cfg_clk_mux.u_cell clk_cfg}
-set scan_delay_cells    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
-set scan_delay_limit    12
+set scan_delay_cells    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set scan_delay_limit    24
 set scan_balance_tolerance 0.15
 
 # Targets, per domain, SRAM clock pins and controllers included, from the

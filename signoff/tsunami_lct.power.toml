@@ -4,163 +4,162 @@
 
 [power]
 sources.vccd1 = [
-  ["met4", 112.470, 1.000],
-  ["met4", 112.470, 1073.060],
-  ["met4", 1252.350, 1.000],
-  ["met4", 1252.350, 1073.060],
-  ["met4", 1279.490, 1.000],
-  ["met4", 1279.490, 1073.060],
-  ["met4", 139.610, 1.000],
-  ["met4", 139.610, 1073.060],
-  ["met4", 166.750, 1.000],
-  ["met4", 166.750, 1073.060],
-  ["met4", 1795.150, 1.000],
-  ["met4", 1795.150, 1073.060],
-  ["met4", 1822.290, 1.000],
-  ["met4", 1822.290, 1073.060],
-  ["met4", 193.890, 1.000],
-  ["met4", 193.890, 1073.060],
-  ["met4", 2337.950, 1.000],
-  ["met4", 2337.950, 1073.060],
-  ["met4", 2365.090, 1.000],
-  ["met4", 2365.090, 1073.060],
-  ["met4", 2392.230, 1.000],
-  ["met4", 2392.230, 1073.060],
-  ["met4", 2419.370, 1.000],
-  ["met4", 2419.370, 1073.060],
-  ["met4", 2446.510, 1.000],
-  ["met4", 2446.510, 1073.060],
-  ["met4", 2473.650, 1.000],
-  ["met4", 2473.650, 1073.060],
-  ["met4", 2500.790, 1.000],
-  ["met4", 2500.790, 1073.060],
-  ["met4", 2527.930, 1.000],
-  ["met4", 2527.930, 1073.060],
-  ["met4", 2555.070, 1.000],
-  ["met4", 2555.070, 1073.060],
-  ["met4", 2582.210, 1.000],
-  ["met4", 2582.210, 1073.060],
-  ["met4", 2609.350, 1.000],
-  ["met4", 2609.350, 1073.060],
-  ["met4", 2636.490, 1.000],
-  ["met4", 2636.490, 1073.060],
-  ["met4", 2663.630, 1.000],
-  ["met4", 2663.630, 1073.060],
-  ["met4", 2690.770, 1.000],
-  ["met4", 2690.770, 1073.060],
-  ["met4", 2717.910, 1.000],
-  ["met4", 2717.910, 1073.060],
-  ["met4", 2745.050, 1.000],
-  ["met4", 2745.050, 1073.060],
-  ["met4", 2772.190, 1.000],
-  ["met4", 2772.190, 1073.060],
-  ["met4", 2799.330, 1.000],
-  ["met4", 2799.330, 1073.060],
-  ["met4", 2826.470, 1.000],
-  ["met4", 2826.470, 1073.060],
-  ["met4", 2853.610, 1.000],
-  ["met4", 2853.610, 1073.060],
-  ["met4", 2880.750, 1.000],
-  ["met4", 2880.750, 1073.060],
-  ["met4", 2907.890, 1.000],
-  ["met4", 2907.890, 1073.060],
-  ["met4", 2935.030, 1.000],
-  ["met4", 2935.030, 1073.060],
-  ["met4", 2962.170, 1.000],
-  ["met4", 2962.170, 1073.060],
-  ["met4", 2989.310, 1.000],
-  ["met4", 2989.310, 1073.060],
-  ["met4", 3016.450, 1.000],
-  ["met4", 3016.450, 1073.060],
-  ["met4", 3043.590, 1.000],
-  ["met4", 3043.590, 1073.060],
-  ["met4", 3070.730, 1.000],
-  ["met4", 3070.730, 1073.060],
-  ["met4", 3097.870, 1.000],
-  ["met4", 3097.870, 1073.060],
-  ["met4", 31.050, 1.000],
-  ["met4", 31.050, 1073.060],
-  ["met4", 3125.010, 1.000],
-  ["met4", 3125.010, 1073.060],
-  ["met4", 3152.150, 1.000],
-  ["met4", 3152.150, 1073.060],
-  ["met4", 3179.290, 1.000],
-  ["met4", 3179.290, 1073.060],
-  ["met4", 3206.430, 1.000],
-  ["met4", 3206.430, 1073.060],
-  ["met4", 3233.570, 1.000],
-  ["met4", 3233.570, 1073.060],
-  ["met4", 3260.710, 1.000],
-  ["met4", 3260.710, 1073.060],
-  ["met4", 3287.850, 1.000],
-  ["met4", 3287.850, 1073.060],
-  ["met4", 3314.990, 1.000],
-  ["met4", 3314.990, 1073.060],
-  ["met4", 3342.130, 1.000],
-  ["met4", 3342.130, 1073.060],
-  ["met4", 3369.270, 1.000],
-  ["met4", 3369.270, 1073.060],
-  ["met4", 3396.410, 1.000],
-  ["met4", 3396.410, 1073.060],
-  ["met4", 3423.550, 1.000],
-  ["met4", 3423.550, 1073.060],
-  ["met4", 3450.690, 1.000],
-  ["met4", 3450.690, 1073.060],
-  ["met4", 3477.830, 1.000],
-  ["met4", 3477.830, 1073.060],
-  ["met4", 3504.970, 1.000],
-  ["met4", 3504.970, 1073.060],
-  ["met4", 3532.110, 1.000],
-  ["met4", 3532.110, 1073.060],
-  ["met4", 3559.250, 1.000],
-  ["met4", 3559.250, 1073.060],
-  ["met4", 3586.390, 1.000],
-  ["met4", 3586.390, 1073.060],
-  ["met4", 3613.530, 1.000],
-  ["met4", 3613.530, 1073.060],
-  ["met4", 3640.670, 1.000],
-  ["met4", 3640.670, 1073.060],
-  ["met4", 3667.810, 1.000],
-  ["met4", 3667.810, 1073.060],
-  ["met4", 3694.950, 1.000],
-  ["met4", 3694.950, 1073.060],
-  ["met4", 3722.090, 1.000],
-  ["met4", 3722.090, 1073.060],
-  ["met4", 3749.230, 1.000],
-  ["met4", 3749.230, 1073.060],
-  ["met4", 3776.370, 1.000],
-  ["met4", 3776.370, 1073.060],
-  ["met4", 3803.510, 1.000],
-  ["met4", 3803.510, 1073.060],
-  ["met4", 3830.650, 1.000],
-  ["met4", 3830.650, 1073.060],
-  ["met4", 3857.790, 1.000],
-  ["met4", 3857.790, 1073.060],
-  ["met4", 3884.930, 1.000],
-  ["met4", 3912.070, 1.000],
-  ["met4", 3939.210, 1.000],
-  ["met4", 3966.350, 1.000],
-  ["met4", 3993.490, 1.000],
-  ["met4", 4020.630, 1.000],
-  ["met4", 4047.770, 1.000],
-  ["met4", 4074.910, 1.000],
-  ["met4", 4102.050, 1.000],
-  ["met4", 4129.190, 1.000],
-  ["met4", 4156.330, 1.000],
-  ["met4", 4183.470, 1.000],
-  ["met4", 4210.610, 1.000],
-  ["met4", 4237.750, 1.000],
-  ["met4", 4264.890, 1.000],
-  ["met4", 4292.030, 1.000],
-  ["met4", 4319.170, 1.000],
-  ["met4", 58.190, 1.000],
-  ["met4", 58.190, 1073.060],
-  ["met4", 709.550, 1.000],
-  ["met4", 709.550, 1073.060],
-  ["met4", 736.690, 1.000],
-  ["met4", 736.690, 1073.060],
-  ["met4", 85.330, 1.000],
-  ["met4", 85.330, 1073.060],
+  ["met4", 110.400, 1.000],
+  ["met4", 110.400, 1073.060],
+  ["met4", 1250.280, 1.000],
+  ["met4", 1250.280, 1073.060],
+  ["met4", 1277.420, 1.000],
+  ["met4", 1277.420, 1073.060],
+  ["met4", 137.540, 1.000],
+  ["met4", 137.540, 1073.060],
+  ["met4", 164.680, 1.000],
+  ["met4", 164.680, 1073.060],
+  ["met4", 1793.080, 1.000],
+  ["met4", 1793.080, 1073.060],
+  ["met4", 1820.220, 1.000],
+  ["met4", 1820.220, 1073.060],
+  ["met4", 191.820, 1.000],
+  ["met4", 191.820, 1073.060],
+  ["met4", 2335.880, 1.000],
+  ["met4", 2335.880, 1073.060],
+  ["met4", 2363.020, 1.000],
+  ["met4", 2363.020, 1073.060],
+  ["met4", 2390.160, 1.000],
+  ["met4", 2390.160, 1073.060],
+  ["met4", 2417.300, 1.000],
+  ["met4", 2417.300, 1073.060],
+  ["met4", 2444.440, 1.000],
+  ["met4", 2444.440, 1073.060],
+  ["met4", 2471.580, 1.000],
+  ["met4", 2471.580, 1073.060],
+  ["met4", 2498.720, 1.000],
+  ["met4", 2498.720, 1073.060],
+  ["met4", 2525.860, 1.000],
+  ["met4", 2525.860, 1073.060],
+  ["met4", 2553.000, 1.000],
+  ["met4", 2553.000, 1073.060],
+  ["met4", 2580.140, 1.000],
+  ["met4", 2580.140, 1073.060],
+  ["met4", 2607.280, 1.000],
+  ["met4", 2607.280, 1073.060],
+  ["met4", 2634.420, 1.000],
+  ["met4", 2634.420, 1073.060],
+  ["met4", 2661.560, 1.000],
+  ["met4", 2661.560, 1073.060],
+  ["met4", 2688.700, 1.000],
+  ["met4", 2688.700, 1073.060],
+  ["met4", 2715.840, 1.000],
+  ["met4", 2715.840, 1073.060],
+  ["met4", 2742.980, 1.000],
+  ["met4", 2742.980, 1073.060],
+  ["met4", 2770.120, 1.000],
+  ["met4", 2770.120, 1073.060],
+  ["met4", 2797.260, 1.000],
+  ["met4", 2797.260, 1073.060],
+  ["met4", 2824.400, 1.000],
+  ["met4", 2824.400, 1073.060],
+  ["met4", 2851.540, 1.000],
+  ["met4", 2851.540, 1073.060],
+  ["met4", 2878.680, 1.000],
+  ["met4", 2878.680, 1073.060],
+  ["met4", 28.980, 1.000],
+  ["met4", 28.980, 1073.060],
+  ["met4", 2905.820, 1.000],
+  ["met4", 2905.820, 1073.060],
+  ["met4", 2932.960, 1.000],
+  ["met4", 2932.960, 1073.060],
+  ["met4", 2960.100, 1.000],
+  ["met4", 2960.100, 1073.060],
+  ["met4", 2987.240, 1.000],
+  ["met4", 2987.240, 1073.060],
+  ["met4", 3014.380, 1.000],
+  ["met4", 3014.380, 1073.060],
+  ["met4", 3041.520, 1.000],
+  ["met4", 3041.520, 1073.060],
+  ["met4", 3068.660, 1.000],
+  ["met4", 3068.660, 1073.060],
+  ["met4", 3095.800, 1.000],
+  ["met4", 3095.800, 1073.060],
+  ["met4", 3122.940, 1.000],
+  ["met4", 3122.940, 1073.060],
+  ["met4", 3150.080, 1.000],
+  ["met4", 3150.080, 1073.060],
+  ["met4", 3177.220, 1.000],
+  ["met4", 3177.220, 1073.060],
+  ["met4", 3204.360, 1.000],
+  ["met4", 3204.360, 1073.060],
+  ["met4", 3231.500, 1.000],
+  ["met4", 3231.500, 1073.060],
+  ["met4", 3258.640, 1.000],
+  ["met4", 3258.640, 1073.060],
+  ["met4", 3285.780, 1.000],
+  ["met4", 3285.780, 1073.060],
+  ["met4", 3312.920, 1.000],
+  ["met4", 3312.920, 1073.060],
+  ["met4", 3340.060, 1.000],
+  ["met4", 3340.060, 1073.060],
+  ["met4", 3367.200, 1.000],
+  ["met4", 3367.200, 1073.060],
+  ["met4", 3394.340, 1.000],
+  ["met4", 3394.340, 1073.060],
+  ["met4", 3421.480, 1.000],
+  ["met4", 3421.480, 1073.060],
+  ["met4", 3448.620, 1.000],
+  ["met4", 3448.620, 1073.060],
+  ["met4", 3475.760, 1.000],
+  ["met4", 3475.760, 1073.060],
+  ["met4", 3502.900, 1.000],
+  ["met4", 3502.900, 1073.060],
+  ["met4", 3530.040, 1.000],
+  ["met4", 3530.040, 1073.060],
+  ["met4", 3557.180, 1.000],
+  ["met4", 3557.180, 1073.060],
+  ["met4", 3584.320, 1.000],
+  ["met4", 3584.320, 1073.060],
+  ["met4", 3611.460, 1.000],
+  ["met4", 3611.460, 1073.060],
+  ["met4", 3638.600, 1.000],
+  ["met4", 3638.600, 1073.060],
+  ["met4", 3665.740, 1.000],
+  ["met4", 3665.740, 1073.060],
+  ["met4", 3692.880, 1.000],
+  ["met4", 3692.880, 1073.060],
+  ["met4", 3720.020, 1.000],
+  ["met4", 3720.020, 1073.060],
+  ["met4", 3747.160, 1.000],
+  ["met4", 3747.160, 1073.060],
+  ["met4", 3774.300, 1.000],
+  ["met4", 3774.300, 1073.060],
+  ["met4", 3801.440, 1.000],
+  ["met4", 3801.440, 1073.060],
+  ["met4", 3828.580, 1.000],
+  ["met4", 3828.580, 1073.060],
+  ["met4", 3855.720, 1.000],
+  ["met4", 3882.860, 1.000],
+  ["met4", 3910.000, 1.000],
+  ["met4", 3937.140, 1.000],
+  ["met4", 3964.280, 1.000],
+  ["met4", 3991.420, 1.000],
+  ["met4", 4018.560, 1.000],
+  ["met4", 4045.700, 1.000],
+  ["met4", 4072.840, 1.000],
+  ["met4", 4099.980, 1.000],
+  ["met4", 4127.120, 1.000],
+  ["met4", 4154.260, 1.000],
+  ["met4", 4181.400, 1.000],
+  ["met4", 4208.540, 1.000],
+  ["met4", 4235.680, 1.000],
+  ["met4", 4262.820, 1.000],
+  ["met4", 4289.960, 1.000],
+  ["met4", 4317.100, 1.000],
+  ["met4", 56.120, 1.000],
+  ["met4", 56.120, 1073.060],
+  ["met4", 707.480, 1.000],
+  ["met4", 707.480, 1073.060],
+  ["met4", 734.620, 1.000],
+  ["met4", 734.620, 1073.060],
+  ["met4", 83.260, 1.000],
+  ["met4", 83.260, 1073.060],
   ["met5", 1.000, 1014.560],
   ["met5", 1.000, 1041.760],
   ["met5", 1.000, 116.960],
@@ -199,206 +198,207 @@ sources.vccd1 = [
   ["met5", 1.000, 932.960],
   ["met5", 1.000, 960.160],
   ["met5", 1.000, 987.360],
-  ["met5", 4349.220, 1014.560],
-  ["met5", 4349.220, 1041.760],
-  ["met5", 4349.220, 116.960],
-  ["met5", 4349.220, 144.160],
-  ["met5", 4349.220, 171.360],
-  ["met5", 4349.220, 198.560],
-  ["met5", 4349.220, 225.760],
-  ["met5", 4349.220, 252.960],
-  ["met5", 4349.220, 280.160],
-  ["met5", 4349.220, 307.360],
-  ["met5", 4349.220, 334.560],
-  ["met5", 4349.220, 35.360],
-  ["met5", 4349.220, 361.760],
-  ["met5", 4349.220, 388.960],
-  ["met5", 4349.220, 416.160],
-  ["met5", 4349.220, 443.360],
-  ["met5", 4349.220, 470.560],
-  ["met5", 4349.220, 497.760],
-  ["met5", 4349.220, 524.960],
-  ["met5", 4349.220, 552.160],
-  ["met5", 4349.220, 579.360],
-  ["met5", 4349.220, 606.560],
-  ["met5", 4349.220, 62.560],
-  ["met5", 4349.220, 633.760],
-  ["met5", 4349.220, 660.960],
-  ["met5", 4349.220, 688.160],
-  ["met5", 4349.220, 715.360],
-  ["met5", 4349.220, 742.560],
-  ["met5", 4349.220, 769.760],
-  ["met5", 4349.220, 796.960],
-  ["met5", 4349.220, 824.160],
-  ["met5", 4349.220, 851.360],
-  ["met5", 4349.220, 878.560],
-  ["met5", 4349.220, 89.760],
-  ["met5", 4349.220, 905.760],
-  ["met5", 4349.220, 932.960],
-  ["met5", 4349.220, 960.160],
-  ["met5", 4349.220, 987.360]
+  ["met5", 4345.080, 1014.560],
+  ["met5", 4345.080, 1041.760],
+  ["met5", 4345.080, 116.960],
+  ["met5", 4345.080, 144.160],
+  ["met5", 4345.080, 171.360],
+  ["met5", 4345.080, 198.560],
+  ["met5", 4345.080, 225.760],
+  ["met5", 4345.080, 252.960],
+  ["met5", 4345.080, 280.160],
+  ["met5", 4345.080, 307.360],
+  ["met5", 4345.080, 334.560],
+  ["met5", 4345.080, 35.360],
+  ["met5", 4345.080, 361.760],
+  ["met5", 4345.080, 388.960],
+  ["met5", 4345.080, 416.160],
+  ["met5", 4345.080, 443.360],
+  ["met5", 4345.080, 470.560],
+  ["met5", 4345.080, 497.760],
+  ["met5", 4345.080, 524.960],
+  ["met5", 4345.080, 552.160],
+  ["met5", 4345.080, 579.360],
+  ["met5", 4345.080, 606.560],
+  ["met5", 4345.080, 62.560],
+  ["met5", 4345.080, 633.760],
+  ["met5", 4345.080, 660.960],
+  ["met5", 4345.080, 688.160],
+  ["met5", 4345.080, 715.360],
+  ["met5", 4345.080, 742.560],
+  ["met5", 4345.080, 769.760],
+  ["met5", 4345.080, 796.960],
+  ["met5", 4345.080, 824.160],
+  ["met5", 4345.080, 851.360],
+  ["met5", 4345.080, 878.560],
+  ["met5", 4345.080, 89.760],
+  ["met5", 4345.080, 905.760],
+  ["met5", 4345.080, 932.960],
+  ["met5", 4345.080, 960.160],
+  ["met5", 4345.080, 987.360]
 ]
 sources.vssd1 = [
-  ["met4", 1238.780, 1.000],
-  ["met4", 1238.780, 1073.060],
-  ["met4", 126.040, 1.000],
-  ["met4", 126.040, 1073.060],
-  ["met4", 1265.920, 1.000],
-  ["met4", 1265.920, 1073.060],
-  ["met4", 153.180, 1.000],
-  ["met4", 153.180, 1073.060],
-  ["met4", 17.480, 1.000],
-  ["met4", 17.480, 1073.060],
-  ["met4", 1781.580, 1.000],
-  ["met4", 1781.580, 1073.060],
-  ["met4", 180.320, 1.000],
-  ["met4", 180.320, 1073.060],
-  ["met4", 1808.720, 1.000],
-  ["met4", 1808.720, 1073.060],
-  ["met4", 207.460, 1.000],
-  ["met4", 207.460, 1073.060],
-  ["met4", 2324.380, 1.000],
-  ["met4", 2324.380, 1073.060],
-  ["met4", 2351.520, 1.000],
-  ["met4", 2351.520, 1073.060],
-  ["met4", 2378.660, 1.000],
-  ["met4", 2378.660, 1073.060],
-  ["met4", 2405.800, 1.000],
-  ["met4", 2405.800, 1073.060],
-  ["met4", 2432.940, 1.000],
-  ["met4", 2432.940, 1073.060],
-  ["met4", 2460.080, 1.000],
-  ["met4", 2460.080, 1073.060],
-  ["met4", 2487.220, 1.000],
-  ["met4", 2487.220, 1073.060],
-  ["met4", 2514.360, 1.000],
-  ["met4", 2514.360, 1073.060],
-  ["met4", 2541.500, 1.000],
-  ["met4", 2541.500, 1073.060],
-  ["met4", 2568.640, 1.000],
-  ["met4", 2568.640, 1073.060],
-  ["met4", 2595.780, 1.000],
-  ["met4", 2595.780, 1073.060],
-  ["met4", 2622.920, 1.000],
-  ["met4", 2622.920, 1073.060],
-  ["met4", 2650.060, 1.000],
-  ["met4", 2650.060, 1073.060],
-  ["met4", 2677.200, 1.000],
-  ["met4", 2677.200, 1073.060],
-  ["met4", 2704.340, 1.000],
-  ["met4", 2704.340, 1073.060],
-  ["met4", 2731.480, 1.000],
-  ["met4", 2731.480, 1073.060],
-  ["met4", 2758.620, 1.000],
-  ["met4", 2758.620, 1073.060],
-  ["met4", 2785.760, 1.000],
-  ["met4", 2785.760, 1073.060],
-  ["met4", 2812.900, 1.000],
-  ["met4", 2812.900, 1073.060],
-  ["met4", 2840.040, 1.000],
-  ["met4", 2840.040, 1073.060],
-  ["met4", 2867.180, 1.000],
-  ["met4", 2867.180, 1073.060],
-  ["met4", 2894.320, 1.000],
-  ["met4", 2894.320, 1073.060],
-  ["met4", 2921.460, 1.000],
-  ["met4", 2921.460, 1073.060],
-  ["met4", 2948.600, 1.000],
-  ["met4", 2948.600, 1073.060],
-  ["met4", 2975.740, 1.000],
-  ["met4", 2975.740, 1073.060],
-  ["met4", 3002.880, 1.000],
-  ["met4", 3002.880, 1073.060],
-  ["met4", 3030.020, 1.000],
-  ["met4", 3030.020, 1073.060],
-  ["met4", 3057.160, 1.000],
-  ["met4", 3057.160, 1073.060],
-  ["met4", 3084.300, 1.000],
-  ["met4", 3084.300, 1073.060],
-  ["met4", 3111.440, 1.000],
-  ["met4", 3111.440, 1073.060],
-  ["met4", 3138.580, 1.000],
-  ["met4", 3138.580, 1073.060],
-  ["met4", 3165.720, 1.000],
-  ["met4", 3165.720, 1073.060],
-  ["met4", 3192.860, 1.000],
-  ["met4", 3192.860, 1073.060],
-  ["met4", 3220.000, 1.000],
-  ["met4", 3220.000, 1073.060],
-  ["met4", 3247.140, 1.000],
-  ["met4", 3247.140, 1073.060],
-  ["met4", 3274.280, 1.000],
-  ["met4", 3274.280, 1073.060],
-  ["met4", 3301.420, 1.000],
-  ["met4", 3301.420, 1073.060],
-  ["met4", 3328.560, 1.000],
-  ["met4", 3328.560, 1073.060],
-  ["met4", 3355.700, 1.000],
-  ["met4", 3355.700, 1073.060],
-  ["met4", 3382.840, 1.000],
-  ["met4", 3382.840, 1073.060],
-  ["met4", 3409.980, 1.000],
-  ["met4", 3409.980, 1073.060],
-  ["met4", 3437.120, 1.000],
-  ["met4", 3437.120, 1073.060],
-  ["met4", 3464.260, 1.000],
-  ["met4", 3464.260, 1073.060],
-  ["met4", 3491.400, 1.000],
-  ["met4", 3491.400, 1073.060],
-  ["met4", 3518.540, 1.000],
-  ["met4", 3518.540, 1073.060],
-  ["met4", 3545.680, 1.000],
-  ["met4", 3545.680, 1073.060],
-  ["met4", 3572.820, 1.000],
-  ["met4", 3572.820, 1073.060],
-  ["met4", 3599.960, 1.000],
-  ["met4", 3599.960, 1073.060],
-  ["met4", 3627.100, 1.000],
-  ["met4", 3627.100, 1073.060],
-  ["met4", 3654.240, 1.000],
-  ["met4", 3654.240, 1073.060],
-  ["met4", 3681.380, 1.000],
-  ["met4", 3681.380, 1073.060],
-  ["met4", 3708.520, 1.000],
-  ["met4", 3708.520, 1073.060],
-  ["met4", 3735.660, 1.000],
-  ["met4", 3735.660, 1073.060],
-  ["met4", 3762.800, 1.000],
-  ["met4", 3762.800, 1073.060],
-  ["met4", 3789.940, 1.000],
-  ["met4", 3789.940, 1073.060],
-  ["met4", 3817.080, 1.000],
-  ["met4", 3817.080, 1073.060],
-  ["met4", 3844.220, 1.000],
-  ["met4", 3844.220, 1073.060],
-  ["met4", 3871.360, 1.000],
-  ["met4", 3898.500, 1.000],
-  ["met4", 3925.640, 1.000],
-  ["met4", 3952.780, 1.000],
-  ["met4", 3979.920, 1.000],
-  ["met4", 4007.060, 1.000],
-  ["met4", 4034.200, 1.000],
-  ["met4", 4061.340, 1.000],
-  ["met4", 4088.480, 1.000],
-  ["met4", 4115.620, 1.000],
-  ["met4", 4142.760, 1.000],
-  ["met4", 4169.900, 1.000],
-  ["met4", 4197.040, 1.000],
-  ["met4", 4224.180, 1.000],
-  ["met4", 4251.320, 1.000],
-  ["met4", 4278.460, 1.000],
-  ["met4", 4305.600, 1.000],
-  ["met4", 4332.740, 1.000],
-  ["met4", 44.620, 1.000],
-  ["met4", 44.620, 1073.060],
-  ["met4", 695.980, 1.000],
-  ["met4", 695.980, 1073.060],
-  ["met4", 71.760, 1.000],
-  ["met4", 71.760, 1073.060],
-  ["met4", 723.120, 1.000],
-  ["met4", 723.120, 1073.060],
-  ["met4", 98.900, 1.000],
-  ["met4", 98.900, 1073.060],
+  ["met4", 1236.710, 1.000],
+  ["met4", 1236.710, 1073.060],
+  ["met4", 123.970, 1.000],
+  ["met4", 123.970, 1073.060],
+  ["met4", 1263.850, 1.000],
+  ["met4", 1263.850, 1073.060],
+  ["met4", 151.110, 1.000],
+  ["met4", 151.110, 1073.060],
+  ["met4", 15.410, 1.000],
+  ["met4", 15.410, 1073.060],
+  ["met4", 1779.510, 1.000],
+  ["met4", 1779.510, 1073.060],
+  ["met4", 178.250, 1.000],
+  ["met4", 178.250, 1073.060],
+  ["met4", 1806.650, 1.000],
+  ["met4", 1806.650, 1073.060],
+  ["met4", 205.390, 1.000],
+  ["met4", 205.390, 1073.060],
+  ["met4", 2322.310, 1.000],
+  ["met4", 2322.310, 1073.060],
+  ["met4", 2349.450, 1.000],
+  ["met4", 2349.450, 1073.060],
+  ["met4", 2376.590, 1.000],
+  ["met4", 2376.590, 1073.060],
+  ["met4", 2403.730, 1.000],
+  ["met4", 2403.730, 1073.060],
+  ["met4", 2430.870, 1.000],
+  ["met4", 2430.870, 1073.060],
+  ["met4", 2458.010, 1.000],
+  ["met4", 2458.010, 1073.060],
+  ["met4", 2485.150, 1.000],
+  ["met4", 2485.150, 1073.060],
+  ["met4", 2512.290, 1.000],
+  ["met4", 2512.290, 1073.060],
+  ["met4", 2539.430, 1.000],
+  ["met4", 2539.430, 1073.060],
+  ["met4", 2566.570, 1.000],
+  ["met4", 2566.570, 1073.060],
+  ["met4", 2593.710, 1.000],
+  ["met4", 2593.710, 1073.060],
+  ["met4", 2620.850, 1.000],
+  ["met4", 2620.850, 1073.060],
+  ["met4", 2647.990, 1.000],
+  ["met4", 2647.990, 1073.060],
+  ["met4", 2675.130, 1.000],
+  ["met4", 2675.130, 1073.060],
+  ["met4", 2702.270, 1.000],
+  ["met4", 2702.270, 1073.060],
+  ["met4", 2729.410, 1.000],
+  ["met4", 2729.410, 1073.060],
+  ["met4", 2756.550, 1.000],
+  ["met4", 2756.550, 1073.060],
+  ["met4", 2783.690, 1.000],
+  ["met4", 2783.690, 1073.060],
+  ["met4", 2810.830, 1.000],
+  ["met4", 2810.830, 1073.060],
+  ["met4", 2837.970, 1.000],
+  ["met4", 2837.970, 1073.060],
+  ["met4", 2865.110, 1.000],
+  ["met4", 2865.110, 1073.060],
+  ["met4", 2892.250, 1.000],
+  ["met4", 2892.250, 1073.060],
+  ["met4", 2919.390, 1.000],
+  ["met4", 2919.390, 1073.060],
+  ["met4", 2946.530, 1.000],
+  ["met4", 2946.530, 1073.060],
+  ["met4", 2973.670, 1.000],
+  ["met4", 2973.670, 1073.060],
+  ["met4", 3000.810, 1.000],
+  ["met4", 3000.810, 1073.060],
+  ["met4", 3027.950, 1.000],
+  ["met4", 3027.950, 1073.060],
+  ["met4", 3055.090, 1.000],
+  ["met4", 3055.090, 1073.060],
+  ["met4", 3082.230, 1.000],
+  ["met4", 3082.230, 1073.060],
+  ["met4", 3109.370, 1.000],
+  ["met4", 3109.370, 1073.060],
+  ["met4", 3136.510, 1.000],
+  ["met4", 3136.510, 1073.060],
+  ["met4", 3163.650, 1.000],
+  ["met4", 3163.650, 1073.060],
+  ["met4", 3190.790, 1.000],
+  ["met4", 3190.790, 1073.060],
+  ["met4", 3217.930, 1.000],
+  ["met4", 3217.930, 1073.060],
+  ["met4", 3245.070, 1.000],
+  ["met4", 3245.070, 1073.060],
+  ["met4", 3272.210, 1.000],
+  ["met4", 3272.210, 1073.060],
+  ["met4", 3299.350, 1.000],
+  ["met4", 3299.350, 1073.060],
+  ["met4", 3326.490, 1.000],
+  ["met4", 3326.490, 1073.060],
+  ["met4", 3353.630, 1.000],
+  ["met4", 3353.630, 1073.060],
+  ["met4", 3380.770, 1.000],
+  ["met4", 3380.770, 1073.060],
+  ["met4", 3407.910, 1.000],
+  ["met4", 3407.910, 1073.060],
+  ["met4", 3435.050, 1.000],
+  ["met4", 3435.050, 1073.060],
+  ["met4", 3462.190, 1.000],
+  ["met4", 3462.190, 1073.060],
+  ["met4", 3489.330, 1.000],
+  ["met4", 3489.330, 1073.060],
+  ["met4", 3516.470, 1.000],
+  ["met4", 3516.470, 1073.060],
+  ["met4", 3543.610, 1.000],
+  ["met4", 3543.610, 1073.060],
+  ["met4", 3570.750, 1.000],
+  ["met4", 3570.750, 1073.060],
+  ["met4", 3597.890, 1.000],
+  ["met4", 3597.890, 1073.060],
+  ["met4", 3625.030, 1.000],
+  ["met4", 3625.030, 1073.060],
+  ["met4", 3652.170, 1.000],
+  ["met4", 3652.170, 1073.060],
+  ["met4", 3679.310, 1.000],
+  ["met4", 3679.310, 1073.060],
+  ["met4", 3706.450, 1.000],
+  ["met4", 3706.450, 1073.060],
+  ["met4", 3733.590, 1.000],
+  ["met4", 3733.590, 1073.060],
+  ["met4", 3760.730, 1.000],
+  ["met4", 3760.730, 1073.060],
+  ["met4", 3787.870, 1.000],
+  ["met4", 3787.870, 1073.060],
+  ["met4", 3815.010, 1.000],
+  ["met4", 3815.010, 1073.060],
+  ["met4", 3842.150, 1.000],
+  ["met4", 3842.150, 1073.060],
+  ["met4", 3869.290, 1.000],
+  ["met4", 3896.430, 1.000],
+  ["met4", 3923.570, 1.000],
+  ["met4", 3950.710, 1.000],
+  ["met4", 3977.850, 1.000],
+  ["met4", 4004.990, 1.000],
+  ["met4", 4032.130, 1.000],
+  ["met4", 4059.270, 1.000],
+  ["met4", 4086.410, 1.000],
+  ["met4", 4113.550, 1.000],
+  ["met4", 4140.690, 1.000],
+  ["met4", 4167.830, 1.000],
+  ["met4", 4194.970, 1.000],
+  ["met4", 4222.110, 1.000],
+  ["met4", 4249.250, 1.000],
+  ["met4", 42.550, 1.000],
+  ["met4", 42.550, 1073.060],
+  ["met4", 4276.390, 1.000],
+  ["met4", 4303.530, 1.000],
+  ["met4", 4330.670, 1.000],
+  ["met4", 693.910, 1.000],
+  ["met4", 693.910, 1073.060],
+  ["met4", 69.690, 1.000],
+  ["met4", 69.690, 1073.060],
+  ["met4", 721.050, 1.000],
+  ["met4", 721.050, 1073.060],
+  ["met4", 748.190, 1073.060],
+  ["met4", 96.830, 1.000],
+  ["met4", 96.830, 1073.060],
   ["met5", 1.000, 1000.960],
   ["met5", 1.000, 1028.160],
   ["met5", 1.000, 103.360],
@@ -438,43 +438,43 @@ sources.vssd1 = [
   ["met5", 1.000, 919.360],
   ["met5", 1.000, 946.560],
   ["met5", 1.000, 973.760],
-  ["met5", 4349.220, 1000.960],
-  ["met5", 4349.220, 1028.160],
-  ["met5", 4349.220, 103.360],
-  ["met5", 4349.220, 1055.360],
-  ["met5", 4349.220, 130.560],
-  ["met5", 4349.220, 157.760],
-  ["met5", 4349.220, 184.960],
-  ["met5", 4349.220, 212.160],
-  ["met5", 4349.220, 21.760],
-  ["met5", 4349.220, 239.360],
-  ["met5", 4349.220, 266.560],
-  ["met5", 4349.220, 293.760],
-  ["met5", 4349.220, 320.960],
-  ["met5", 4349.220, 348.160],
-  ["met5", 4349.220, 375.360],
-  ["met5", 4349.220, 402.560],
-  ["met5", 4349.220, 429.760],
-  ["met5", 4349.220, 456.960],
-  ["met5", 4349.220, 484.160],
-  ["met5", 4349.220, 48.960],
-  ["met5", 4349.220, 511.360],
-  ["met5", 4349.220, 538.560],
-  ["met5", 4349.220, 565.760],
-  ["met5", 4349.220, 592.960],
-  ["met5", 4349.220, 620.160],
-  ["met5", 4349.220, 647.360],
-  ["met5", 4349.220, 674.560],
-  ["met5", 4349.220, 701.760],
-  ["met5", 4349.220, 728.960],
-  ["met5", 4349.220, 756.160],
-  ["met5", 4349.220, 76.160],
-  ["met5", 4349.220, 783.360],
-  ["met5", 4349.220, 810.560],
-  ["met5", 4349.220, 837.760],
-  ["met5", 4349.220, 864.960],
-  ["met5", 4349.220, 892.160],
-  ["met5", 4349.220, 919.360],
-  ["met5", 4349.220, 946.560],
-  ["met5", 4349.220, 973.760]
+  ["met5", 4345.080, 1000.960],
+  ["met5", 4345.080, 1028.160],
+  ["met5", 4345.080, 103.360],
+  ["met5", 4345.080, 1055.360],
+  ["met5", 4345.080, 130.560],
+  ["met5", 4345.080, 157.760],
+  ["met5", 4345.080, 184.960],
+  ["met5", 4345.080, 212.160],
+  ["met5", 4345.080, 21.760],
+  ["met5", 4345.080, 239.360],
+  ["met5", 4345.080, 266.560],
+  ["met5", 4345.080, 293.760],
+  ["met5", 4345.080, 320.960],
+  ["met5", 4345.080, 348.160],
+  ["met5", 4345.080, 375.360],
+  ["met5", 4345.080, 402.560],
+  ["met5", 4345.080, 429.760],
+  ["met5", 4345.080, 456.960],
+  ["met5", 4345.080, 484.160],
+  ["met5", 4345.080, 48.960],
+  ["met5", 4345.080, 511.360],
+  ["met5", 4345.080, 538.560],
+  ["met5", 4345.080, 565.760],
+  ["met5", 4345.080, 592.960],
+  ["met5", 4345.080, 620.160],
+  ["met5", 4345.080, 647.360],
+  ["met5", 4345.080, 674.560],
+  ["met5", 4345.080, 701.760],
+  ["met5", 4345.080, 728.960],
+  ["met5", 4345.080, 756.160],
+  ["met5", 4345.080, 76.160],
+  ["met5", 4345.080, 783.360],
+  ["met5", 4345.080, 810.560],
+  ["met5", 4345.080, 837.760],
+  ["met5", 4345.080, 864.960],
+  ["met5", 4345.080, 892.160],
+  ["met5", 4345.080, 919.360],
+  ["met5", 4345.080, 946.560],
+  ["met5", 4345.080, 973.760]
 ]
