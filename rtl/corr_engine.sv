@@ -240,7 +240,9 @@ module corr_engine (
                         & (slot_cycle >= 4'd8) & (slot_cycle <= 4'd14) & ~res_write_pending;
 
   assign lag_sample = sweep_origin + {8'd0, lag};
-  assign start_margin = {words_low, 2'b00} - sweep_origin - 16'd166;
+  // The sweep waits for h + 184 written samples, so that at 100 MHz, where
+  // the writer adds 0.61 samples a slot, no lag waits for its window.
+  assign start_margin = {words_low, 2'b00} - sweep_origin - 16'd184;
   assign xcorr_margin = words_low - lag_sample[15:2] - 14'd33;
 
   always_ff @(posedge clk or negedge rst_n) begin
