@@ -646,12 +646,15 @@ clean:
 # It runs outside make signoff, for about an hour.
 .PHONY: formal_mutants formal_proofs clock_skew_pairs
 
-formal_mutants:
-	python3 tests/formal/mutant_proofs.py --out $(BUILD)/formal
+# Options of the script, such as time-outs, go in FORMAL_OPTIONS.
+FORMAL_OPTIONS ?=
 
-# k-induction of the paired miters, two solver processes at a time
+formal_mutants:
+	python3 tests/formal/mutant_proofs.py --out $(BUILD)/formal $(FORMAL_OPTIONS)
+
+# k-induction of the paired miters, two solver processes a run
 formal_proofs:
-	python3 tests/formal/mutant_proofs.py --paired --out $(BUILD)/formal
+	python3 tests/formal/mutant_proofs.py --paired --out $(BUILD)/formal $(FORMAL_OPTIONS)
 
 # Worst sink-pair skew with the OCV derates, in each mode at ss and ff,
 # from the sign-off's database and extraction of the routed layout

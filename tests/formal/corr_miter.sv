@@ -100,13 +100,13 @@ module corr_miter (
     end
   end
 
-  remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6)) u_original_origin (
+  remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6), .GATE_CLOCK (1'b1)) u_original_origin (
     .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (clear), .start (original[26]),
     .dividend (original[74:27]), .divisor (ssb_period),
     .loading (), .done (original_origin[0]), .result (original_origin[20:1])
   );
 
-  remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6)) u_mutated_origin (
+  remainder #(.DIVIDEND_BITS (48), .DIVISOR_BITS (20), .COUNT_BITS (6), .GATE_CLOCK (1'b1)) u_mutated_origin (
     .clk (clk), .rst_n (rst_core_sn), .scan_en (1'b0), .clear (clear), .start (mutated[26]),
     .dividend (mutated[74:27]), .divisor (ssb_period),
     .loading (), .done (mutated_origin[0]), .result (mutated_origin[20:1])
