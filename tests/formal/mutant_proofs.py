@@ -75,6 +75,31 @@ REMAINDER_BUSY_UNRESET = """  always_ff @(posedge clk or negedge rst_n) begin
   end
 """
 
+REMAINDER_BUSY_UNCLEARED = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else if (clear) begin
+      done <= 1'b0;
+    end else if (busy) begin
+      if (count == 1) begin
+        done <= 1'b1;
+      end
+    end else begin
+      done <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      if (count == 1) begin
+        busy <= 1'b0;
+      end
+    end else if (start) begin
+      busy <= 1'b1;
+    end
+  end
+"""
+
 # corr_engine.sv, search_start taken out of the reset, and also out of the
 # stop for 32s
 SEARCH_STATE = """    if (!rst_n) begin
@@ -152,10 +177,15 @@ MUTANTS = [
                     "reference_read_word <= (reference_read_word + 10'd4) ^ 10'd4;")],
          paired=dict(induction=28), expect={"stepped": "differs"}),
 
-    # Variants outside the draw that check the paired proof itself. 23b sticks
+    # Variants outside the draw that check the harness itself. 23b sticks
     # bit 1, which the parity lemmas do not cover, 23n takes the one's
     # complement for absolute_q, which breaks the parity, 23u is mutant 23
     # without its lemmas, and 32s also keeps search_start out of the clear.
+    # 5s keeps busy out of the clear as well and must differ in the search,
+    # which has no control of its own on the TDD miter.
+    dict(number="5s", unit="remainder", file="rtl/remainder.sv", miter="tdd_miter", control=True,
+         change="busy neither reset nor cleared",
+         rewrites=[(REMAINDER_STATE, REMAINDER_BUSY_UNCLEARED)]),
     dict(number="23b", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter",
          change="best_magnitude[1] stuck at 1 in the compare of best_take",
          rewrites=[("(magnitude > best_magnitude)",
