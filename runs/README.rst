@@ -82,3 +82,7 @@ the power, clock figures and gating checks of that layout against
 release 1.2, by the sign-off's groups and by unit and domain.
 signoff_release_1_3.rst records the clean sign-off and release run of
 release 1.3, and metal_eco_drill.rst its drill again on that layout.
+
+mutants_fourth.rst runs the project's mutant proofs again on the gated RTL
+of release 1.3 and the renumbered survivors of its draw, with a model of
+the gate cell and a clock that falls between edges.
