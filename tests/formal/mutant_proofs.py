@@ -572,12 +572,11 @@ def main():
                 runs.append((paired_run, (mutant, harness, args)))
 
     # Runs go side by side in threads, each with its own sby processes.
-    rows = []
     faults = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run, *run_args) for run, run_args in runs]
         for future in concurrent.futures.as_completed(futures):
-            row, fault, lines = future.result()
+            _, fault, lines = future.result()
             print("\n".join(lines), flush=True)
             faults += fault
     rows = [future.result()[0] for future in futures]
