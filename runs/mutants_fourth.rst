@@ -198,7 +198,8 @@ lemmas are those of its Sections 3 and 4, unchanged.
    ======  ===============  ======  ============  ==================================  ======  =====
 
 CPU is the process time that the formal tools report for the run, summed
-over the base case and the induction step. The whole target took 50
+over the base case and the induction step, on a machine shared with other
+jobs. The whole target took 50
 minutes of wall time, beside the 44 minutes of the search, and ended
 with::
 
@@ -220,7 +221,13 @@ turn it into a fault of the target.
 ======================
 
 scan_en is held low in every harness, so the gates are never forced open.
-The proof of 23 was not run with a free clock. The test-mode trace of 32
+Mutant 23 stays unproved with a free clock. A run in the free_clock_func
+harness, with the parity lemmas and with lemmas on both synchronizers at
+the first three edges, was undecided at length 4. Its induction step
+fails on the window order of the tags. No edge falls in the steps where
+stop is high, so form_valid is never cleared, and the first edge after
+stop falls forms a valid segment in the middle of a window. These lemmas
+were not kept. The test-mode trace of 32
 and the read-port traces of 27 and 31 stop at the engine and the
 estimator's period register, and none was followed to a port of the chip.
 No bounded check of the whole design was run, and no testbench case came
