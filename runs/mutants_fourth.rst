@@ -169,8 +169,11 @@ made.
 The paired proof of 31 with an edge every other step stays undecided at
 length 6 (Table 4). Its base case reaches step 5 only, before any
 reference read can be made, and its induction step fails at the miter's
-outputs. A base case long enough to reach the difference of Table 3 was
-not run, since the control's base case of 23 steps already took 36 min.
+outputs. A run alone at length 32 (``--paired --only 31 --induction 32
+--paired-seconds 3900``) reached step 29 of its base case without a
+difference and stopped at its 3,900 s time-out. Its induction step failed
+at the miter's outputs again. The difference needs step 31 or later in
+this harness, since rst_core_n is held low through the first edge.
 
 6 Paired proofs
 ===============
