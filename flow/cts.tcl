@@ -15,8 +15,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 
 # Trunk polarity
-if {[regexp {inv} $trunk_root_cell] != [regexp {inv} $trunk_branch_cell]} {
-  error "trunk root $trunk_root_cell and branch $trunk_branch_cell must both invert or both buffer"
+foreach root_cell [concat $trunk_root_cell [dict values $trunk_root_cells]] {
+  if {[regexp {inv} $root_cell] != [regexp {inv} $trunk_branch_cell]} {
+    error "trunk root $root_cell and branch $trunk_branch_cell must both invert or both buffer"
+  }
 }
 if {[regexp {inv} $trunk_direct_root_cell]} {
   error "trunk root $trunk_direct_root_cell drives the taps alone and must not invert"
@@ -322,7 +324,11 @@ proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}}
   # trunk, and the far branch saw a slew just over 0.5 ns at ss.
   set root_nets {}
   foreach branch $branch_drivers {
-    set root [add_clock_driver $::trunk_root_cell $source_net [list [input_term $branch]] \
+    set root_cell $::trunk_root_cell
+    if {[dict exists $::trunk_root_cells $source_name]} {
+      set root_cell [dict get $::trunk_root_cells $source_name]
+    }
+    set root [add_clock_driver $root_cell $source_net [list [input_term $branch]] \
                 [expr {$source_x + $source_width}] $source_y [$branch getName]_root]
     lappend root_nets [output_net $root]
   }

@@ -71,8 +71,11 @@ set gate_leaf_reach     60
 
 # The OCC mux drives one root a branch. Three clkinv_16 roots (38 fF each)
 # held the clk_smp mux at 0.50 ns at ss and its tree over the insertion
-# cap; clkinv_8 roots halve that load.
-set trunk_root_cell     sky130_fd_sc_hd__clkinv_8
+# cap, and clkinv_8 roots halve that load. clk_core's roots drive up to
+# 2 mm of trunk, where a clkinv_8 left 0.77 ns of slew, so they stay
+# clkinv_16.
+set trunk_root_cell     sky130_fd_sc_hd__clkinv_16
+set trunk_root_cells    {u_occ_smp.u_mux.u_cell sky130_fd_sc_hd__clkinv_8}
 set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
 set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
 set direct_root_taps    3
