@@ -623,9 +623,19 @@ SIGNOFF_STEPS := signoff_full clock_check layout_check model 82mhz-bench-long 10
 	$(MAKE) --no-print-directory $* GRADE=100mhz
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
+# Both grades run side by side, each into its own folder, and the step
+# fails unless both end in PASS or OPEN.
 signoff_full: views
-	$(call signoff_run,$(SIGNOFF_DIR)/$(TOP))
-	signoff run signoff/$(TOP)_100mhz.toml --out $(SIGNOFF_DIR)/$(TOP)_100mhz
+	@mkdir -p $(SIGNOFF_DIR)/logs
+	@$(call signoff_run,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/logs/$(TOP).log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_100mhz.toml --out $(SIGNOFF_DIR)/$(TOP)_100mhz \
+	    > $(SIGNOFF_DIR)/logs/$(TOP)_100mhz.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	for grade in $(TOP) $(TOP)_100mhz; do \
+	    grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(SIGNOFF_DIR)/logs/$$grade.log | grep -v '^PASS' | cut -c1-240; \
+	    tail -1 $(SIGNOFF_DIR)/logs/$$grade.log; \
+	done; \
+	exit $$status
 
 signoff: views
 	@$(call run_steps,$(SIGNOFF_STEPS),$(FINAL_SIM_VARS))

@@ -69,7 +69,7 @@ def drop_comment_above(out):
         out.pop()
 
 
-GRADE_CHOICE = re.compile(r"^if \{!\[info exists CLK_CORE_PERIOD\]\} \{\n.*?^\}\n", re.M | re.S)
+GRADE_CHOICE = re.compile(r"(?:^#[^\n]*\n)*^if \{!\[info exists CLK_CORE_PERIOD\]\} \{\n.*?^\}\n", re.M | re.S)
 
 
 def grade_text(path, period):
@@ -78,7 +78,7 @@ def grade_text(path, period):
     text = path.read_text()
     if path.name != "grade.sdc":
         return text
-    text, count = GRADE_CHOICE.subn(f"set CLK_CORE_PERIOD {period}\n", text)
+    text, count = GRADE_CHOICE.subn(f"# clk_core grade of this file\nset CLK_CORE_PERIOD {period}\n", text)
     if count != 1:
         raise HandoffError(f"{path.name}: no choice of CLK_CORE_PERIOD to write out")
     return text
