@@ -624,11 +624,15 @@ SIGNOFF_STEPS := signoff_full clock_check layout_check model 82mhz-bench-long 10
 FINAL_SIM_VARS := OCC_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 # Both grades run side by side, each into its own folder, and the step
-# fails unless both end in PASS or OPEN.
+# fails unless both end in PASS or OPEN. Each run times its nine mode and
+# corner sessions at once unless SIGNOFF_JOBS bounds its cores; four runs
+# at full width on this 47 GB machine ran out of memory.
+SIGNOFF_JOBS ?=
 signoff_full: views
 	@mkdir -p $(SIGNOFF_DIR)/logs
-	@$(call signoff_run,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/logs/$(TOP).log 2>&1 & first=$$!; \
-	signoff run signoff/$(TOP)_100mhz.toml --out $(SIGNOFF_DIR)/$(TOP)_100mhz \
+	@$(call signoff_run,$(SIGNOFF_DIR)/$(TOP),$(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))) \
+	    > $(SIGNOFF_DIR)/logs/$(TOP).log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_100mhz.toml --out $(SIGNOFF_DIR)/$(TOP)_100mhz $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	    > $(SIGNOFF_DIR)/logs/$(TOP)_100mhz.log 2>&1 & second=$$!; \
 	status=0; wait $$first || status=1; wait $$second || status=1; \
 	for grade in $(TOP) $(TOP)_100mhz; do \
