@@ -873,6 +873,7 @@ METAL_DRILL_DIR := $(BUILD)/drill
 metal_eco_drill:
 	$(MAKE) --no-print-directory metal_eco METAL_ECO_PATCH=tests/eco/loop_valid.patch METAL_ECO_DIR=$(METAL_DRILL_DIR)
 	signoff run signoff/$(TOP)_drill.toml --only $(METAL_ECO_CHECKS) --out $(METAL_DRILL_DIR)/signoff \
+	    $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	    > $(METAL_DRILL_DIR)/signoff.log 2>&1 || { tail -40 $(METAL_DRILL_DIR)/signoff.log; exit 1; }
 	tail -1 $(METAL_DRILL_DIR)/signoff.log
 
