@@ -323,13 +323,45 @@ proc build_trunk {source_name branch_count tap_width tap_height {group_sinks 0}}
   # One root a branch. A root shared by all branches drove 2.2 mm of
   # trunk, and the far branch saw a slew just over 0.5 ns at ss.
   set root_nets {}
+  set reaches {}
   foreach branch $branch_drivers {
+    lassign [location $branch] branch_x branch_y
+    lappend reaches [expr {abs($branch_x - $source_x) + abs($branch_y - $source_y)}]
+  }
+
+  # A root beside the mux still left 0.519 ns at ss on the clk_core branch
+  # 1.93 mm away. Where a branch lies beyond repeat_length, its root moves
+  # to the middle of its trunk, fed by a buffer beside the mux, and a like
+  # buffer there feeds the other roots, so that every branch takes one
+  # stage more and the skew stays. One feed for all the roots drove 0.34 pF
+  # and left 0.52 ns again.
+  set near_input $source_net
+  set far_input $source_net
+  if {[tcl::mathfunc::max {*}$reaches] > $::trunk_repeat_length} {
+    set feed_x [expr {$source_x + $source_width}]
+    set near_feed [add_clock_driver $::trunk_feed_cell $source_net {} $feed_x $source_y clock_trunk_${label}_feed_near]
+    set far_feed [add_clock_driver $::trunk_feed_cell $source_net {} $feed_x $source_y clock_trunk_${label}_feed_far]
+    set near_input [output_net $near_feed]
+    set far_input [output_net $far_feed]
+    lappend root_nets $near_input $far_input
+  }
+  foreach branch $branch_drivers reach $reaches {
     set root_cell $::trunk_root_cell
     if {[dict exists $::trunk_root_cells $source_name]} {
       set root_cell [dict get $::trunk_root_cells $source_name]
     }
-    set root [add_clock_driver $root_cell $source_net [list [input_term $branch]] \
-                [expr {$source_x + $source_width}] $source_y [$branch getName]_root]
+    set root_input $near_input
+    set root_x [expr {$source_x + $source_width}]
+    set root_y $source_y
+    if {$reach > $::trunk_repeat_length} {
+      lassign [location $branch] branch_x branch_y
+      set root_input $far_input
+      set root_x [expr {($source_x + $branch_x) / 2.0}]
+      set root_y [expr {($source_y + $branch_y) / 2.0}]
+      puts [format "Trunk: %-26s %s %.0f um from the mux, root at the middle" $source_name [$branch getName] $reach]
+    }
+    set root [add_clock_driver $root_cell $root_input [list [input_term $branch]] $root_x $root_y \
+                [$branch getName]_root]
     lappend root_nets [output_net $root]
   }
   return [list $taps [list $source_net {*}$root_nets {*}[lmap branch $branch_drivers {output_net $branch}] \

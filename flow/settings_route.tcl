@@ -48,9 +48,11 @@ set counter_trim_cells  {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky1
 # otherwise. A source with no branches drives its taps through buffers of
 # at most direct_root_taps taps each. Branch runs
 # are weighed with the clock wire capacitance of setRC.tcl (met3, pF per
-# um).
+# um). With three clk_smp branches the heaviest (13 taps and the gates of
+# the decimator and canceller residue, 424 fF) left 0.500 ns at its taps
+# at ss, so clk_smp has four.
 set trunk_sources       {u_occ_core.u_mux.u_cell   {4 160 0}
-                         u_occ_smp.u_mux.u_cell    {3 300 300 100}
+                         u_occ_smp.u_mux.u_cell    {4 300 300 100}
                          u_canc.u_coef_gate.u_cell {0 300 300 100}}
 
 # Clock gates hung at the root, each placed trunk_gate_offset um east of
@@ -80,6 +82,12 @@ set trunk_branch_cell   sky130_fd_sc_hd__clkinv_16
 set trunk_direct_root_cell sky130_fd_sc_hd__buf_16
 set direct_root_taps    3
 set trunk_tap_cell      sky130_fd_sc_hd__buf_16
+
+# A branch farther than this from its mux, in um of x and y, has its root
+# at the middle of its trunk, and two feed buffers beside the mux drive
+# the far and the near roots
+set trunk_repeat_length 1500
+set trunk_feed_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_wire_cap      0.000215
 set tap_sinks           150
 set tap_fanout          14
