@@ -6,7 +6,7 @@
 # handoff_sdc) from constraints/capture.sdc, grade.sdc, common.sdc and
 # crossings.sdc, for the grade of clk_core at 12.195 ns. The mode calls
 # no helper, so the file is the same at ss_100C_1v60 and ff_n40C_1v95.
-# It was read on the layout tsunami_lct.def (sha256 91753034d21025fd).
+# It was read on the layout tsunami_lct.def (sha256 b97867b856271690).
 # Regenerate it instead of editing.
 
 # -------------------------------------------------------------

@@ -6,8 +6,8 @@
 # handoff_sdc) from constraints/func.sdc, grade.sdc, common.sdc and
 # crossings.sdc, for the grade of clk_core at 12.195 ns. Each mean clock
 # arrival is the sign-off helper's result at ff_n40C_1v95, evaluated on
-# the layout tsunami_lct.def (sha256 91753034d21025fd) with
-# tsunami_lct.fast.spef (sha256 1dbe06c33f2c78d6). Regenerate it instead
+# the layout tsunami_lct.def (sha256 b97867b856271690) with
+# tsunami_lct.fast.spef (sha256 580d2881dcbccc9f). Regenerate it instead
 # of editing.
 
 # -------------------------------------------------------------
@@ -111,16 +111,16 @@ set_input_delay -clock clk_smp -min 1.0 $sample_inputs
 # -------------------------------------------------------------
 
 # clk_smp counts from the register clock pin nearest its mean arrival
-set_output_delay -clock clk_smp -reference_pin [get_pins {u_dec.back3_i[15]$_DFFE_PP0P_/CLK}] -max 6.5 [get_ports res_*]
-set_output_delay -clock clk_smp -reference_pin [get_pins {u_dec.back3_i[15]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports res_*]
+set_output_delay -clock clk_smp -reference_pin [get_pins {u_dec.front3_i[2]$_DFFE_PP0P_/CLK}] -max 6.5 [get_ports res_*]
+set_output_delay -clock clk_smp -reference_pin [get_pins {u_dec.front3_i[2]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports res_*]
 
 # -------------------------------------------------------------
 # Status to the repeater controller (clk_core)
 # -------------------------------------------------------------
 
 # clk_core counts from the register clock pin nearest its mean arrival
-set_output_delay -clock clk_core -reference_pin [get_pins {u_est.u_origin.shifter[31]$_DFF_PP0_/CLK}] -max 5.5 [get_ports sts_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_est.u_origin.shifter[31]$_DFF_PP0_/CLK}] -min 0.0 [get_ports sts_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_corr.g_reference[1].signs[18]$_DFF_P_/CLK}] -max 5.5 [get_ports sts_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_corr.g_reference[1].signs[18]$_DFF_P_/CLK}] -min 0.0 [get_ports sts_*]
 
 # -------------------------------------------------------------
 # Register ring (clk_cfg)
@@ -128,10 +128,10 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_est.u_origin.shifte
 
 # clk_cfg counts from the register clock pin nearest its mean arrival
 set cfg_inputs [get_ports {cfg_sdi cfg_shift cfg_update cfg_capture}]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[53]$_DFFE_PP0P_/CLK}] -max 50.0 $cfg_inputs
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[53]$_DFFE_PP0P_/CLK}] -min 0.0  $cfg_inputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[53]$_DFFE_PP0P_/CLK}] -max 50.0 [get_ports cfg_sdo]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[53]$_DFFE_PP0P_/CLK}] -min 0.0  [get_ports cfg_sdo]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[43]$_DFFE_PP0P_/CLK}] -max 50.0 $cfg_inputs
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[43]$_DFFE_PP0P_/CLK}] -min 0.0  $cfg_inputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[43]$_DFFE_PP0P_/CLK}] -max 50.0 [get_ports cfg_sdo]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_ring.core_staging[43]$_DFFE_PP0P_/CLK}] -min 0.0  [get_ports cfg_sdo]
 
 # -------------------------------------------------------------
 # Crossings, asynchronous inputs and scan outputs
