@@ -910,6 +910,9 @@ SPLIT_DEF       ?= $(FINAL_DEF)
 SPLIT_SPEF      ?= $(SIGNOFF_RUN)/parasitics/tt_025C_1v80.spef
 SPLIT_ACTIVITY  ?= $(SIGNOFF_RUN)/activity/activity.tcl
 SPLIT_REPORT    ?= $(SIGNOFF_RUN)/report.json
+# A split of the same layout at another grade, whose agreement with its
+# sign-off stands in where the report holds no power
+SPLIT_CALIBRATION ?=
 POWER_SPLIT_DIR ?= $(BUILD)/power_split$(GRADE_SUFFIX)
 POWER_SPLIT_SOURCE ?= $(space)on $(SPLIT_DEF) and $(SIGNOFF_RUN)
 
@@ -925,7 +928,7 @@ define power_split_run
 	    { tail -20 $(2)/power_split.log; exit 1; }
 	grep -E '^(Activity file|Pins annotated|Input ports|Activity names|Second pass)' $(2)/power_split.log
 	python3 flow/power_split.py --tables $(2)/tables --netlist $(SPLIT_NETLIST) --report $(SPLIT_REPORT) \
-	    --output $(2) --source "$(POWER_SPLIT_SOURCE)"
+	    --output $(2) --source "$(POWER_SPLIT_SOURCE)" $(if $(SPLIT_CALIBRATION),--calibration $(SPLIT_CALIBRATION))
 endef
 
 power_split:
@@ -951,3 +954,81 @@ power_split_bad_input:
 	else \
 	    echo "power split failed, but not on its agreement"; exit 1; \
 	fi
+
+# -------------------------------------------------------------
+# Power at the project's own workload activity
+# -------------------------------------------------------------
+
+.PHONY: workload_power workload_power_check workload_power_bad_input
+
+# make workload_activity writes the activity of the workload run on the
+# final netlist at the grade's period. workload_power splits the power at
+# that activity as power_split does, into a folder of its own, and adds
+# the SRAM allowance of the grade's limits and the supply current.
+WORKLOAD_SPLIT_DIR ?= $(BUILD)/power_split_workload$(GRADE_SUFFIX)
+WORKLOAD_CHECKED   ?= $(WORKLOAD_ACTIVITY)
+WORKLOAD_SOURCE     = $(space)on $(SPLIT_DEF), $(SPLIT_SPEF) and $(WORKLOAD_CHECKED)
+
+# At 100 MHz the sign-off writes no power, and the split takes the
+# agreement of the 82 MHz calibration of the same activity flow.
+WORKLOAD_CALIBRATION ?= $(BUILD)/power_split_workload
+
+workload_power:
+	@test -s $(WORKLOAD_RECORD) || { echo "workload power: missing record $(WORKLOAD_RECORD)"; exit 1; }
+	@grep -E '^(end line|activity):' $(WORKLOAD_RECORD)
+	@$(MAKE) --no-print-directory power_split SPLIT_ACTIVITY=$(WORKLOAD_CHECKED) POWER_SPLIT_DIR=$(WORKLOAD_SPLIT_DIR) \
+	    POWER_SPLIT_SOURCE="$(WORKLOAD_SOURCE)" SPLIT_CALIBRATION=$(WORKLOAD_CALIBRATION)
+	python3 flow/workload_power.py --split $(WORKLOAD_SPLIT_DIR) --limits signoff/$(GRADE_NAME).limits.toml \
+	    --report $(SPLIT_REPORT) --record $(WORKLOAD_RECORD) --output $(WORKLOAD_SPLIT_DIR)/figures.txt
+
+# The calibration at 82 MHz: a passing run, every pin of the layout
+# annotated, and the logic power within 2% of the sign-off's.
+workload_power_check:
+	@grep -qx 'end line: BENCH PASS' $(WORKLOAD_RECORD) 2>/dev/null || \
+	    { echo "workload power: $(WORKLOAD_RECORD) holds no passing run"; exit 1; }
+	@rm -f $(WORKLOAD_SPLIT_DIR)/power_split.log
+	@$(MAKE) --no-print-directory power_split SPLIT_ACTIVITY=$(WORKLOAD_CHECKED) POWER_SPLIT_DIR=$(WORKLOAD_SPLIT_DIR) \
+	    POWER_SPLIT_SOURCE="$(WORKLOAD_SOURCE)"; \
+	status=$$?; \
+	annotated=$$(sed -n 's/^Pins annotated: \([0-9]*\) of \([0-9]*\) .*/\1 \2/p' $(WORKLOAD_SPLIT_DIR)/power_split.log 2>/dev/null); \
+	set -- $$annotated; \
+	if [ $$# -ne 2 ]; then \
+	    echo "workload power: no count of annotated pins in $(WORKLOAD_SPLIT_DIR)/power_split.log"; exit 1; \
+	elif [ "$$1" != "$$2" ]; then \
+	    echo "workload power: pins annotated $$1 of $$2, not every pin"; exit 1; \
+	fi; \
+	[ $$status -eq 0 ] || exit $$status; \
+	echo "workload power agrees with the sign-off's, with every one of $$2 pins annotated"
+
+# The calibration must fail on two bad copies of the activity: one with
+# every transition rate halved, and one without the pins of the router's
+# slew buffers, whose activity the timer then propagates through them, so
+# that the count of annotated pins alone shows the loss.
+WORKLOAD_BAD_DIR := $(WORKLOAD_SPLIT_DIR)/bad_input
+
+workload_power_bad_input:
+	@test -s $(WORKLOAD_ACTIVITY) || { echo "workload power: missing input $(WORKLOAD_ACTIVITY)"; exit 1; }
+	@rm -rf $(WORKLOAD_BAD_DIR)
+	@mkdir -p $(WORKLOAD_BAD_DIR)/halved $(WORKLOAD_BAD_DIR)/no_buffers
+	awk '/^set "::so::activity/ { sub(/\{[^ ]+/, "{" substr($$3, 2) / 2) } { print }' \
+	    $(WORKLOAD_ACTIVITY) > $(WORKLOAD_BAD_DIR)/halved/activity.tcl
+	grep -v '^set "::so::activity(load_slew[0-9]*\.' $(WORKLOAD_ACTIVITY) > $(WORKLOAD_BAD_DIR)/no_buffers/activity.tcl
+	@failed=0; \
+	for case in halved no_buffers; do \
+	    folder=$(WORKLOAD_BAD_DIR)/$$case; \
+	    if $(MAKE) --no-print-directory workload_power_check WORKLOAD_CHECKED=$$folder/activity.tcl \
+	        WORKLOAD_SPLIT_DIR=$$folder > $$folder/make.log 2>&1; then \
+	        echo "workload power check did not fail on the $$case activity"; failed=1; continue; \
+	    fi; \
+	    grep -E '^(Pins annotated|Logic total)' $$folder/make.log; \
+	    case $$case in \
+	        halved) pattern='^Logic total .*, outside 2%' ;; \
+	        no_buffers) pattern='^workload power: pins annotated [0-9]* of' ;; \
+	    esac; \
+	    if grep -q "$$pattern" $$folder/make.log; then \
+	        echo "workload power check fails on the $$case activity"; \
+	    else \
+	        echo "workload power check failed on the $$case activity, but not on its own test"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed

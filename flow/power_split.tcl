@@ -198,7 +198,7 @@ proc write_instances {path insts registers macro_cell} {
 }
 
 write_instances [file join $output_dir instances.tsv] $leaf_cells $registers $sram_master
-report_power
+report_power -digits 5
 
 # -------------------------------------------------------------
 # Connectivity and register pins
