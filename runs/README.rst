@@ -86,3 +86,8 @@ release 1.3, and metal_eco_drill.rst its drill again on that layout.
 mutants_fourth.rst runs the project's mutant proofs again on the gated RTL
 of release 1.3 and the renumbered survivors of its draw, with a model of
 the gate cell and a clock that falls between edges.
+
+power_100mhz.rst estimates the power and supply current of the 100 MHz
+grade of release 1.4 from the project's own simulation of the workload
+run, which fails at 10.0 ns, with the calibration of that activity
+against the sign-off's power at 82 MHz and its failure on bad copies.
