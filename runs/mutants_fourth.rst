@@ -242,25 +242,78 @@ PDK's model without being read from it. The sign-off's mutant
 check was not rerun. Its mutant list and proof logs of the release 1.3
 run were read as they stand.
 
-8 Proposed reason for the pending row
-=====================================
+8 Release 1.4 RTL
+=================
 
-The mutants row of signoff/pending is left as it stands. The reason below
-is proposed for it.
+The release 1.4 RTL changes corr_engine.sv once after these runs: the
+sweep starts once h + 184 history samples are written, not 166, and two
+comment lines come before that assignment. Every rewrite of Table 1 still
+matches the RTL once. Both targets were run on the release 1.4 RTL
+(commit 6f2ffc3, whose RTL the release keeps) from a clean checkout,
+side by side, beside a layout build and two sign-off runs, with a load of
+7 to 15 on 15 cores::
+
+   make formal_mutants FORMAL_OPTIONS="--prove-seconds 300 --bmc-seconds 600 --depth 40 --jobs 3"
+   make formal_proofs FORMAL_OPTIONS="--jobs 2 --paired-seconds 3600 --out build/formal_paired"
+
+The search took 18 minutes and the paired proofs 29. Table 7 gives the
+results, which are those of Tables 2 and 4 on the release 1.3 RTL.
+
+.. table:: Table 7. Both targets on the release 1.4 RTL
+
+   ======  ===============  ============================================================  ======
+   Mutant  Harness          Result                                                        Wall s
+   ======  ===============  ============================================================  ======
+   5       plain            proved equal, unbounded proof                                     18
+   23      plain            undecided, no difference through step 33 at the time-out         903
+   27      plain            differs at step 23, res_read                                     266
+   31      plain            differs at step 29, res_read                                     399
+   32      plain            undecided, no difference through step 34 at the time-out         904
+   33      plain            differs at step 21 (control)                                      56
+   5s      plain            differs (TDD check)                                                1
+   23      stepped          proved equal, induction length 6                                  68
+   31      stepped          undecided, induction fails at the miter outputs                  102
+   32      stepped          proved equal, induction length 6                                  72
+   32      free_clock       differs at step 9, period register, test mode                    279
+   32      free_clock_func  proved equal, induction length 4                                  61
+   33      stepped          differs at step 23, reference_read_word (control)               1586
+   23b     stepped          undecided, induction fails                                        78
+   23n     stepped          differs at step 1                                                  3
+   23u     stepped          undecided, induction fails                                        57
+   32s     stepped          differs at step 2                                                  8
+   ======  ===============  ============================================================  ======
+
+The targets ended with::
+
+   formal mutant search: 7 mutants, 0 faults
+   paired proofs: 10 runs, 0 faults
+
+The later sweep start does not reach the steps of these harnesses: the
+controls differ at the same steps as on release 1.3, and the difference of
+33 in the paired harness came with 2,000 s of its 3,600 s time-out left.
+The unbounded proofs of 27 and 33 stopped with an error of the trace
+converter after finding their counterexamples, and the bounded checks
+gave the traces, as the script requires.
+
+9 Reason for the pending row
+============================
+
+The mutants row of signoff/pending takes this reason.
 
    The sign-off's mutant proofs stop at their 20 s CPU limit, which
-   patience = 15 does not raise, and the five survivors of the release 1.3
-   draw end there undecided: 25 of 30 caught (83%, bar 85%). The project's
-   formal proofs (tests/formal, record "Mutant proofs on the gated RTL of
-   release 1.3", Sections 4 to 6) were run again on the gated RTL with a
-   model of the gate cell and a clock that falls between edges, and the
-   control 33 differs in them. 5 is proved equal at the outputs of the TDD
-   remainder in the plain search. 23 is proved equal in the stepped paired
-   harness with its parity lemmas. 32 is proved equal in the stepped
-   paired harness and in the free-clock harness in functional mode, and
-   differs in the free-clock harness in test mode at the estimator's
-   period register. 27 and 31 differ at the engine's reference read
-   request to the history in the plain search with the stepped clock,
-   also with res_write_pending held low, and were not followed to a port
-   of the chip. The paired proof of 31 is undecided at length 6. The
+   patience = 15 does not raise, and the five survivors of the draw end
+   there undecided: 25 of 30 caught (83%, bar 85%). The project's formal
+   proofs (tests/formal, record "Mutant proofs on the gated RTL of
+   release 1.3") were run on the gated RTL of release 1.3 with a model of
+   the gate cell and a clock that falls between edges, and the control 33
+   differs in them. 5 is proved equal at the outputs of the TDD remainder
+   in the plain search. 23 is proved equal in the stepped paired harness
+   with its parity lemmas. 32 is proved equal in the stepped paired
+   harness and in the free-clock harness in functional mode, and differs
+   in the free-clock harness in test mode at the estimator's period
+   register. 27 and 31 differ at the engine's reference read request to
+   the history in the plain search with the stepped clock, also with
+   res_write_pending held low, and were not followed to a port of the
+   chip. The paired proof of 31 is undecided at length 6. Both targets
+   give the same results on the release 1.4 RTL (Section 8). The
    testbench is held as released in 1.2.
