@@ -215,3 +215,38 @@ frozen reads 0 changes of base layers, placement, pins, pin order and
 outline. The drill ran beside the release sign-off, which slowed its DRC.
 Section 6 holds for it as for release 1.2. make metal_eco_fail was not run
 again.
+
+8 Release 1.4
+=============
+
+The drill ran again with ``make metal_eco_drill SIGNOFF_JOBS=2`` on the
+release 1.4 layout, whose DEF the stage copied from the clean release
+build (md5 2a74458e). Release 1.4 changes no RTL around the patch, only
+the correlation engine, so the patch was applied as it stands and not cut
+again. The layout is built at 10.0 ns, and the drill's configuration
+judges it with the 100 MHz grade's limits. The stage proved its cut
+points and mapped the change::
+
+   cut points: 6 nets of the start layout, 8 gates of the new netlist above them, 21 proofs of which 0 refuted
+   patch: 1 a21oi, 1 dfrtp, 1 inv, 2 nand2, 4 nor2
+   metal ECO patch: 1 registers changed, 1 added, 9 spare cells, 20 nets to route again
+
+It took nine spare cells from the clusters spare_core_00 and
+spare_core_01 and routed 20 nets again. The router's own check read no
+violation and no antenna, and its slack after the change, +0.471 ns on
+clk_core and +0.352 ns on clk_smp at 10.0 ns with the router's
+extraction, lies within 2 ps of the start layout's. The sign-off's six checks gave::
+
+   PASS  antenna      1 of 1 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 129 s
+   PASS  frozen       5 of 5 items passed, 176 s
+   PASS  drc          3 of 3 items passed, 1803 s
+   PASS  slack        63 of 63 items passed, 1872 s
+   PASS  lvs          10 of 10 items passed, 2348 s
+   SIGNOFF PARTIAL tsunami_lct_drill (not signed off): 6 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Setup reads +0.642 ns and hold +0.142 ns at 10.0 ns, those of the start
+layout, and frozen reads 0 changes of base layers, placement, pins, pin
+order and outline. The whole target took 39 minutes, most of it in the
+sign-off's DRC and LVS beside the two grades' sign-off runs. Section 6
+holds for it as for release 1.2. make metal_eco_fail was not run again.
