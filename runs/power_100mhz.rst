@@ -55,9 +55,8 @@ the split there takes the agreement of the 82 MHz calibration of Section 3
 (``SPLIT_CALIBRATION``), after checking that the calibration split the
 same instances and cells.
 
-The release layout was rebuilt while this work ran, and the whole
-sign-off runs of the first build were stopped before they wrote their
-reports. The figures below come from the next build, whose final DEF has
+The figures below come from the release layout (runs/grade_100mhz.rst,
+Section 6, trial 20), whose final DEF has
 the sha256 b97867b856271690bf3db80cf73d78ce2a7abfbc2deba993550c5654c55e512a,
 and from the two sign-off runs made on it with ``--only``, power at 82 MHz and electrical, clocks and slack at
 100 MHz. The report.json of each names that DEF among its inputs. The
@@ -146,8 +145,8 @@ and the count of annotated pins alone rejects it.
 4 Power at 100 MHz
 ==================
 
-The 100 MHz workload run ended as the sign-off's did, at the same time
-and with the same error::
+The 100 MHz workload run ended as the sign-off's did on the first build
+of the layout, at the same time and with the same error::
 
    ERROR 3020992.230 ns: no lock within 2000 us [rst_smp_n while locked]
    NOTE  3063010.157 ns: 90494 residues, 11028 PSS and 128 cross-correlation outputs checked, 1 locks, 1 confirmed SSBs
