@@ -4,6 +4,7 @@
 # =============================================================
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -47,17 +48,29 @@ def strip_comments(text):
     return "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
 
 
-# The timer keeps times in single precision, about 1e-6 ns at 14 ns, and the
-# order in which the two files set their constraints can move a slack by a
-# few of those steps.
+# The timer keeps times in seconds in single precision, a step of about
+# 1e-6 ns at 14 ns and 4e-6 ns at 44 ns, and the order in which the two
+# files set their constraints can move a slack by a few of those steps. A
+# fixed 1e-5 ns was three steps at the 44 ns slacks of shift mode, where
+# one endpoint moved by nine, so the tolerance counts steps.
 TOLERANCE_NS = 1e-5
+TOLERANCE_STEPS = 16
+
+
+def single_step_ns(value_ns):
+    seconds = abs(value_ns) * 1e-9
+    if seconds == 0.0:
+        return 0.0
+    return math.ldexp(1.0, math.frexp(seconds)[1] - 24) * 1e9
 
 
 def same_slack(mine, other):
     try:
-        return abs(float(mine) - float(other)) <= TOLERANCE_NS
+        mine_ns, other_ns = float(mine), float(other)
     except ValueError:
         return mine == other
+    step = single_step_ns(max(abs(mine_ns), abs(other_ns)))
+    return abs(mine_ns - other_ns) <= max(TOLERANCE_NS, TOLERANCE_STEPS * step)
 
 
 def differences(project, handoff):
