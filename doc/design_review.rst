@@ -401,3 +401,84 @@ picture), for which no flow was run.
      - scan_clk across the three trees misses its skew figure
      - unchanged by gating, stays listed
      - signoff/pending, clock_skew_ocv
+
+6 Faster grade review
+=====================
+
+C24 to C28 are the cases of a reading of release 1.3 at commit 49b36c8
+(README, run records, pending list, sign-off configuration, the RTL
+changes since release 1.2 and the routed picture), for which no flow was
+run, with a 100 MHz clk_core grade of the same layout as their subject.
+R1 to R7 are the findings of a reviewer who had no part in the design and
+who read only the requirements and the plan of the sweep start change
+(specification, Section 6.4), before that change was taken. Table 5 lists
+them with the fix and the test or run that covers each.
+
+.. list-table:: Table 5. Faster grade review
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C24
+     - medium
+     - the constraints held clk_core's period and the bounds that follow from it as fixed numbers, so a second grade needed a second copy
+     - constraints/grade.sdc takes the period from CLK_CORE_PERIOD and derives the uncertainty and the bounds (specification, Table 1a); a hand-off set for each grade
+     - sdc, exceptions and constrained checks of both grades; make handoff_compare at both grades
+   * - C25
+     - high
+     - at 10.0 ns the placed design missed setup by 1.378 ns on the frame timer and 2.493 ns on scan_en in capture
+     - the flow's repair and ECO at the grade's period; clock tree changes for the insertion cap; after the first whole sign-off read 0.519 ns of clock slew on the far clk_core branch, feed buffers beside the mux with that branch's root at the middle of its trunk, and four clk_smp branches (runs/grade_100mhz.rst, Sections 3 and 6)
+     - slack, clocks and electrical checks of both grades
+   * - C26
+     - medium
+     - the scan_clk pair within clk_core in shift read 0.767 ns at the SRAM clock pins
+     - clkbuf cells in the scan_clk leg, so the SRAM pins, which take the falling edge, keep their place in the tree in both modes
+     - make clock_skew_pairs at both grades
+   * - C27
+     - medium
+     - the project's proofs of the surviving mutants were made on the release 1.2 RTL
+     - the proofs brought to the gated RTL and the present draw, with a model of the gate cell and a clock that falls between edges; 5, 23 and 32 proved equal, 27 and 31 differ at the read request to the history
+     - make formal_mutants and make formal_proofs on the release 1.3 and 1.4 RTL, with the same results (runs/mutants_fourth.rst)
+   * - C28
+     - low
+     - the bench time, the metal-only ECO drill, the views and the pending skew figures follow the layout and the grade
+     - each renewed from the release 1.4 build
+     - runs/signoff_release_1_4.rst
+   * - R1
+     - blocking
+     - the requirements name 82 MHz only, so a 100 MHz grade seemed to slow the 82 MHz grade for nothing
+     - the grade is given by its own locked limits (the 100 MHz limits file) and is closed in every mode at ss and ff; the plan now cites them
+     - sign-off of the 100 MHz grade
+   * - R2
+     - medium
+     - the later sts_loop_valid changes a port's timing while the testbench, which is held, passes unchanged
+     - specification Section 6.4 and the interface description give the new start; a check of the latency from a confirmed SSB to sts_loop_valid is left to a later testbench release
+     - not covered: the testbench is held in this release
+   * - R3
+     - medium
+     - the throughput figure runs from the first to the 128th output, so a start that is far too late would still pass
+     - the specification bounds the time from the confirmed SSB to the end of the sweep (Section 6.4)
+     - not covered by a test
+   * - R4
+     - medium
+     - the plan said the oldest word is 1,024 words behind the newest, which is the newest word's own address
+     - 1,023 words, with the longest confirmation delay that keeps the sweep's words (about 3,700 samples)
+     - specification, Section 6.4; no assertion
+   * - R5
+     - low
+     - the plan mixed two window rules (p + 131 and p + 134) and gave the latency change at one grade only
+     - one rule, 4(p >> 2) + 131, and the end of the sweep at both grades
+     - specification, Section 6.4
+   * - R6
+     - low
+     - the state of a sweep that waits for its start was not defined
+     - it counts as running: a confirmed SSB starts no new sweep and a lost lock stops it, as the RTL does (sweep_state is SWEEP_LAGS)
+     - specification, Section 6.4; no dedicated test
+   * - R7
+     - low
+     - the thresholds were derived from mean rates without the start phase
+     - both derived with a start up to one slot late: h + 278 at 82 MHz and h + 261 at 100 MHz against h + 258
+     - specification, Section 6.4

@@ -39,7 +39,8 @@ and mux.
    ========  =========  ===============================  ===========================  =============  =========
    Clock     Frequency  Source                           Pin                          Root           Insertion
    ========  =========  ===============================  ===========================  =============  =========
-   clk_core  82 MHz     chip clock generator             west edge, mid-height        u_occ_core     3.5 ns
+   clk_core  82 or      chip clock generator             west edge, mid-height        u_occ_core     3.5 ns
+             100 MHz
    clk_smp   61.44 MHz  transceiver interface, with the  south edge, in the sample    u_occ_smp      3.0 ns
                         samples                          domain
    clk_cfg   10 MHz     master of the register ring      west edge                    u_cfg_clk_mux
@@ -47,14 +48,39 @@ and mux.
                                                                                       u_cfg_clk_mux
    ========  =========  ===============================  ===========================  =============  =========
 
+One layout serves two grades of clk_core, 82 MHz and 100 MHz, and it is
+signed off at each. A chip team selects a grade by the clock that its
+generator gives clk_core and takes the constraints of that grade, as
+Table 1b gives. The netlist, DEF, GDS, LEF and timing models are the same
+for both. The project's SDCs select the grade by CLK_CORE_PERIOD (12.195
+or 10.0), which must be set in the Tcl session or the environment before
+they are read, and they stop without it. The hand-off constraints have
+the period written out, one folder for each grade. clk_smp, clk_cfg and
+scan_clk, the test protocol, the resets and the port budgets are the same
+at both grades. The correlation engine and the estimator take the same
+number of clk_core cycles at either grade, so at 100 MHz their results
+come in 82% of the time, while the sample rate and the histories stay as
+they are.
+
+.. table:: Table 1b. Grades
+
+   =======  ==========  ============  ===============================  ===========================
+   Grade    clk_core    Setup         Sign-off configuration           Hand-off constraints
+                        uncertainty
+   =======  ==========  ============  ===============================  ===========================
+   82 MHz   12.195 ns   0.366 ns      signoff/tsunami_lct.toml         constraints/handoff/
+   100 MHz  10.0 ns     0.300 ns      signoff/tsunami_lct_100mhz.toml  constraints/handoff_100mhz/
+   =======  ==========  ============  ===============================  ===========================
+
 The skew within each domain, SRAM clock pins included, is at most 0.6 ns,
 and the insertion caps hold at ss with a 5% late derate on every cell and
-wire. Table 2 gives the clock arrival at the sinks of the release 1.2
+wire. Table 2 gives the clock arrival at the sinks of the release 1.4
 routed design in func mode, from the pin to the earliest and the latest
-sink, as built and with the derate (runs/signoff_release_1_2.rst). With
-the 5% OCV and the common-path credit, the worst pair of sinks reads
-0.540 ns on clk_core, 0.500 ns on clk_smp and 0.113 ns on clk_cfg at ss
-(runs/signoff_release_1_2.rst).
+sink, as built and with the derate (runs/signoff_release_1_4.rst). The
+trees are the same at both grades. With the 5% OCV and the common-path
+credit, the worst pair of sinks reads 0.552 ns on clk_core, 0.521 ns on
+clk_smp and 0.152 ns on clk_cfg at ss, and 0.499 ns within clk_core in shift
+(runs/signoff_release_1_4.rst).
 
 .. table:: Table 2. Clock arrival in the routed design
 
@@ -62,15 +88,15 @@ the 5% OCV and the common-path credit, the worst pair of sinks reads
    Clock     ss, as built        ss latest,        ff, 1.95 V, -40 C   Skew at ss, as
                                  derated                               built and derated
    ========  ==================  ================  ==================  ===================
-   clk_core  2.40 to 2.83 ns     2.97 ns           0.89 to 1.03 ns     0.44 and 0.46 ns
-   clk_smp   2.39 to 2.74 ns     2.87 ns           0.88 to 0.98 ns     0.37 and 0.39 ns
-   clk_cfg   1.89 to 1.93 ns     2.03 ns           0.70 to 0.71 ns     0.05 and 0.05 ns
+   clk_core  2.36 to 2.75 ns     2.88 ns           0.86 to 1.00 ns     0.42 and 0.44 ns
+   clk_smp   2.32 to 2.69 ns     2.82 ns           0.85 to 0.96 ns     0.37 and 0.39 ns
+   clk_cfg   2.01 to 2.10 ns     2.20 ns           0.73 to 0.77 ns     0.08 and 0.09 ns
    ========  ==================  ================  ==================  ===================
 
 The latest arrival at ss lies within the insertion caps of Table 1, and
 the mean arrival that the chip must match for the output budgets of
-Section 5 lies within these ranges (clk_core 2.52 ns, clk_smp 2.54 ns and
-clk_cfg 1.90 ns at ss, as the sign-off's clocks check reads them).
+Section 5 lies within these ranges. The hand-off constraints name the
+register whose clock pin stands for it at each corner.
 
 Setup checks carry an uncertainty of 3% of the period and hold checks
 50 ps. The SRAM output follows the falling clock edge and is captured at
@@ -475,38 +501,46 @@ counts are averaged over the whole run, power-up and that reset included,
 and cover every one of the 160,482 pins.
 
 Table 13 gives the power and the supply current from the whole sign-off of
-release 1.3 (commit c9ff627), as the record Sign-off of release 1.3
-lists them, beside those of release 1.2 (commit fe42f12). The current is
-the power at the 1.80 V of that corner, and it flows in vccd1 and out of
-vssd1.
+release 1.4 at 82 MHz (runs/signoff_release_1_4.rst), beside those of
+release 1.3 (commit c9ff627) and the project's own estimate at 100 MHz
+(runs/power_100mhz.rst). The current is the power at the 1.80 V of that
+corner, and it flows in vccd1 and out of vssd1.
 
 .. table:: Table 13. Power, current and drop at the workload
 
-   ===========================  ==================  ===============  ==================
-   Figure                       Release 1.3         Current          Release 1.2
-   ===========================  ==================  ===============  ==================
-   SRAMs, all nine              49.9 mW             27.7 mA          49.9 mW
-   Delay RAM                    5.19 mW             2.88 mA          5.19 mW
-   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA  5.58 to 5.59 mW
-   Clock network                12.0 mW             6.7 mA           15.3 mW
-   Registers                    15.9 mW             8.8 mA           21.7 mW
-   Combinational logic          16.9 mW             9.4 mA           16.8 mW
-   Logic                        44.8 mW             24.9 mA          53.8 mW
-   Block                        94.7 mW             52.6 mA          103.7 mW
-   Static drop, vccd1           4.53 mV, 0.25%                       5.25 mV, 0.29%
-   Static drop, vssd1           4.41 mV, 0.24%                       5.28 mV, 0.29%
-   ===========================  ==================  ===============  ==================
+   ===========================  ==================  ===============  ==================  ===============
+   Figure                       Release 1.4,        Current          Release 1.3,        100 MHz, own
+                                82 MHz                               82 MHz              estimate
+   ===========================  ==================  ===============  ==================  ===============
+   SRAMs, all nine              49.9 mW             27.7 mA          49.9 mW             52.6 mW
+   Delay RAM                    5.19 mW             2.88 mA          5.19 mW             -
+   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA  5.58 to 5.59 mW     -
+   Clock network                11.3 mW             6.3 mA           12.0 mW             12.5 mW
+   Registers                    15.9 mW             8.8 mA           15.9 mW             17.4 mW
+   Combinational logic          16.7 mW             9.3 mA           16.9 mW             17.0 mW
+   Logic                        43.8 mW             24.4 mA          44.8 mW             46.9 mW
+   Block                        93.7 mW             52.1 mA          94.7 mW             99.5 mW
+   Static drop, vccd1           4.38 mV, 0.24%                       4.53 mV, 0.25%      not measured
+   Static drop, vssd1           4.33 mV, 0.24%                       4.41 mV, 0.24%      not measured
+   ===========================  ==================  ===============  ==================  ===============
 
 The clock network holds the tree buffers and inverters, the 79 clock
 gates, the OCC gates and muxes, and the delay buffers of the clock balance
-(75 buffers). The 78 gates of release 1.3 cut the logic power by 9.0 mW,
-16.7% (runs/clock_gating.rst). By clock domain the logic takes 17.4 mW on
-clk_core, 27.1 mW on clk_smp and 0.3 mW on clk_cfg, the trees included,
+(32 buffers). By clock domain the logic takes 16.4 mW on clk_core,
+27.1 mW on clk_smp and 0.3 mW on clk_cfg at 82 MHz, the trees included,
 from the project's power split (make power_split), whose total lies
 within 0.1% of the sign-off's. The 52 spare flip-flops, whose clock pins
-hang on the free trees, take 0.14 mW, and the spare gates, whose inputs are
+hang on the free trees, take 0.13 mW, and the spare gates, whose inputs are
 tied, none. Leakage at this corner is 0.09 mW, nearly all of it in the
 SRAMs.
+
+The 100 MHz column is not a sign-off figure. The sign-off writes no
+activity at 100 MHz, because the held testbench's workload run fails there
+at its end. The project's simulation of that same failing run gives the
+activity, and the same steps at 82 MHz come within 0.7% of the sign-off's
+logic power. A chip team that takes the 100 MHz grade should budget the
+block at about 100 mW and 56 mA at tt until a passing workload run at
+10.0 ns gives a sign-off figure.
 
 The SRAM figure is not a measurement of the macro. The SRAM Liberty gives
 1.19 mW for the delay RAM and 1.58 to 1.59 mW for each history bank at the
@@ -531,19 +565,22 @@ feed points adds to it.
 
 The drop check of the sign-off takes every instance at its power of
 Table 13, each SRAM at its Liberty figure plus the 4.0 mW allowance, and
-the feed points as ideal sources at 1.80 V. Its drop of release 1.3
-therefore rests on the whole 94.7 mW and needs no scaling from the 4 mW
-per SRAM of the plan. The worst points lie in the channel between the
-history banks, on vccd1 at a clk_core tap (clock_tap_u_occ_core_9) at
-x 1,218 um, y 536 um, and on vssd1 at a cell beside it at x 1,217 um,
-y 533 um. The drop fell from 5.28 mV in release 1.2 with the current.
+the feed points as ideal sources at 1.80 V. Its drop of release 1.4 at
+82 MHz therefore rests on the whole 93.7 mW and needs no scaling from the
+4 mW per SRAM of the plan. The worst points lie in the channel between
+the history banks, at a clk_core tap (clock_tap_u_occ_core_10) at
+x 1,299 um, y 547 um on vccd1 and y 544 um on vssd1. The drop fell from
+5.28 mV in release 1.2 and 4.53 mV in release 1.3 with the current. At
+100 MHz the sign-off measures no drop (Section 7.2), and the own estimate
+of 99.5 mW, 6% above the 82 MHz block, would give about 4.7 mV by the
+scaling below, which was not run.
 
 The static drop of a resistive grid is linear in the load currents, and
 each load current only adds to the drop at every node. Currents at most k
 times those of the workload therefore give at most k times the drop, and
 the 3% limit would be reached at about 12 times the workload current
-(54 mV against 4.53 mV). That factor is scaled from the release 1.3 run
-and was not run itself. The estimate of the drop in the Tsunami-LCT block
+(54 mV against 4.38 mV). That factor is scaled from the release 1.4 run
+at 82 MHz and was not run itself. The estimate of the drop in the Tsunami-LCT block
 specification, Section 12.2, takes the currents of release 1.2 and gives
 5.4 mV.
 
@@ -619,8 +656,10 @@ at ff, 1.95 V, -40 C with minimum RC.
 ---------------
 
 func.sdc, shift.sdc and capture.sdc give the three modes. All three source
-common.sdc of the same folder, and func.sdc and capture.sdc also
-crossings.sdc, so the five files travel together. Each path exception
+grade.sdc and common.sdc of the same folder, and func.sdc and capture.sdc
+also crossings.sdc, so the six files travel together. grade.sdc takes
+clk_core's period from CLK_CORE_PERIOD, which the chip flow must set to
+12.195 or 10.0 before it reads a mode, and it stops without it. Each path exception
 stands in a paragraph whose comment gives its reason, 32 in the five
 files at this revision. The sign-off's exceptions check judges that every
 exception has its reason and matches real paths.
@@ -628,7 +667,9 @@ exception has its reason and matches real paths.
 func.sdc takes the mean clock arrival of clk_smp, clk_core and clk_cfg
 from a helper of the sign-off installation, which returns the clock pin of
 the register nearest the mean as a reference pin. The chip flow reads the
-hand-off constraints of Table 15 instead, which need no other file. Each
+hand-off constraints of Table 15 instead, which need no other file and
+have the grade's period written out: constraints/handoff/ for 82 MHz and
+constraints/handoff_100mhz/ for 100 MHz. Each
 holds its mode with common.sdc and crossings.sdc inlined and every helper
 call replaced by its result, and each names the layout and parasitics
 that it was evaluated on. The helper picks other registers at ss and ff,

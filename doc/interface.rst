@@ -208,7 +208,7 @@ cycles.
                                                window that reaches miss_limit, together with the
                                                fall of sts_loop_valid and the TDD outputs
    sts_loop_valid, sts_loop_delay              1 cycle after the sts_corr_valid of lag 127
-   first lag of a sweep                        once h + 166 history samples are written, where h
+   first lag of a sweep                        once h + 184 history samples are written, where h
                                                is the confirmed SSB that started the sweep
    start of a TDD round                        every 18 cycles, at the edges X + 18k after
                                                the restart of the core datapath, where the

@@ -18,9 +18,10 @@ SSB timing, the repeater's loop delay and the TDD switch points for the
 repeater controller.
 
 The block is one hardened level, ``tsunami_lct``, laid out flat in
-sky130_fd_sc_hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros. It is
-signed off at 82 MHz at ss, 1.60 V, 100 C with 5% OCV, and for hold also at
-ff, in the func, shift and capture modes.
+sky130_fd_sc_hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros. One
+layout is sold in two grades of clk_core, 82 MHz and 100 MHz (Section 2.5).
+Each grade is signed off at ss, 1.60 V, 100 C with 5% OCV, and for hold
+also at ff, in the func, shift and capture modes.
 
 Sample rates are written as follows throughout: an *input sample* is one
 30.72 Msps sample at the pins, a *history sample* is one 3.84 Msps sample
@@ -41,7 +42,8 @@ the block.
    ========  =====  =========  =========  =============  ==========================================
    Clock     Pin    Frequency  Period     Root           Registers
    ========  =====  =========  =========  =============  ==========================================
-   clk_core  west   82 MHz     12.195 ns  u_occ_core     history, engine, estimator, FIFO read side
+   clk_core  west   82 MHz or  12.195 ns  u_occ_core     history, engine, estimator, FIFO read side
+                    100 MHz    or 10.0 ns
    clk_smp   south  61.44 MHz  16.276 ns  u_occ_smp      front end, canceller, rotator, decimator,
                                                          FIFO write side
    clk_cfg   west   10 MHz     100 ns     u_cfg_clk_mux  register ring
@@ -156,6 +158,56 @@ is ignored.
 
 A domain runs on its default configuration for at most 1.2 us after its
 reset is released, provided clk_cfg runs and rst_cfg_n is high.
+
+2.5 Grades
+----------
+
+The layout is built to the 100 MHz grade and signed off at both. The
+82 MHz grade keeps every target of the earlier releases, and the 100 MHz
+grade has the same outline, cells, ports, other clocks, throughput goals,
+IR drop and routing layers, with clk_core at 10.0 ns and a setup
+uncertainty of 0.30 ns. The cycle counts of Sections 4 to 7 are the same
+at both, so a rate or a latency in time scales with the period.
+
+Each mode's constraints read clk_core's period from CLK_CORE_PERIOD
+(constraints/grade.sdc), a variable of each mode in the grade's sign-off
+configuration (signoff/tsunami_lct.toml for 82 MHz,
+signoff/tsunami_lct_100mhz.toml for 100 MHz) and an environment variable
+of the flow and of the project's checks. The constraints stop without it.
+Table 1a lists every figure of the constraints that follows from the
+period, with how it is formed and why it still holds at 10.0 ns. Each
+other exception bounds a held input, an idle output or scan_clk's ports,
+whose timing does not depend on clk_core.
+
+.. table:: Table 1a. Figures that follow from clk_core's period
+
+   ===========================  ==========  =========  ========  =====================================================
+   Figure                       Formed as   82 MHz     100 MHz   Why it holds
+   ===========================  ==========  =========  ========  =====================================================
+   clk_core period, every mode  P           12.195 ns  10.0 ns   the grade, also for the capture pulses of the OCC
+   setup uncertainty            3% of P     0.366 ns   0.300 ns  the limits of each grade
+   FIFO Gray pointers and       0.82 P      10.0 ns    8.2 ns    each pointer bit moves once a clk_core cycle at most,
+   words, clk_smp and clk_core                                   so the bound stays under P less the skew of both
+   both ways                                                     trees (0.6 ns) and the capture setup (0.5 ns)
+   reset pins, func and                                          a release must reach every register within one
+   capture, test_dom_sel                                         clk_core cycle, less the same skew and setup
+   configuration and status     P - 0.2 ns  12.0 ns    9.8 ns    the held word settles within one clk_core period,
+   words, clk_cfg and the                                        ahead of the two synchronizer stages (two periods of
+   fast domains                                                  the receiving clock) that its request or acknowledge
+                                                                 takes
+   scan_en in capture           P - 0.2 ns  12.0 ns    9.8 ns    the OCC opens its gate two synchronizer stages after
+                                                                 scan_en falls, so the enables settle ahead of the
+                                                                 launch pulse
+   status outputs sts_*         P - 5.5 ns  6.329 ns   4.200 ns  the external delay of 5.5 ns stays; the block's part
+                                less the               for the   shrinks with the period (Section 14.4)
+                                uncertainty            block
+   ===========================  ==========  =========  ========  =====================================================
+
+No multicycle path is set, and no false path lies inside clk_core but the
+hold checks of the bounded reset and test_dom_sel inputs, whose setup
+bound above is timed in every mode. The flow's ECO tightens the reset
+and scan_en bounds of the test modes by 1.6 ns while it repairs, taking
+the bound of the grade it builds.
 
 3 Ports
 =======
@@ -506,7 +558,7 @@ residue samples h to h + 127 are read in the free cycles into a 256-bit
 reference register, a_k = sgn(x_i[h+k]) and b_k = sgn(x_q[h+k]) with
 sgn(x) = +1 for x >= 0. The sweep then correlates the copy history at
 p = h + L against that reference for the lags L = 0 to 127, one lag a
-slot, from the first slot at which at least h + 166 samples have been
+slot, from the first slot at which at least h + 184 samples have been
 written, each lag also waiting until its window is ready. Each lag gives
 sts_corr_valid with sts_corr_xcorr = 1. A confirmed SSB that arrives while
 a sweep runs starts no new sweep. A sweep stops at once when the lock is
@@ -514,6 +566,23 @@ lost, and then gives no loop delay.
 
 At the end of a sweep the lag with the largest magnitude, the first on a
 tie, goes to sts_loop_delay, and sts_loop_valid rises.
+
+Lag L needs the samples up to 4((h + L) >> 2) + 131, at most h + L + 131,
+and the writer adds r = 16 T / 260.4 ns samples a slot at a clk_core period
+of T (0.749 at 82 MHz, 0.614 at 100 MHz). The sweep may start up to one
+slot after sample h + 183 arrives, so at lag 127 at least
+184 + floor(127 r) - 1 samples are written: h + 278 at 82 MHz and h + 261 at
+100 MHz, against the h + 258 that lag 127 needs. No lag therefore waits at
+either grade, and a sweep of 128 lags takes 128 slots. The start of 166
+that served release 1.3 left 3 samples at 82 MHz by the same count, and at
+100 MHz the sweep reached the writer near lag 83 and waited, 18.9 core
+cycles an output. From the confirmed SSB the sweep ends within 184 sample
+periods and 128 slots, 47.9 us + 25.0 us at 82 MHz and 47.9 us + 20.5 us at
+100 MHz. The reference and the windows up to h + 258 stay in the history,
+whose oldest readable word is 1,023 words behind the newest, as long as
+the confirmation comes within about 3,700 samples of h. No test checks
+that bound. While the sweep waits for its start it counts as
+running, so a confirmed SSB starts no new sweep and a lost lock stops it.
 
 7 Timing estimator
 ==================
@@ -1317,6 +1386,26 @@ the latest clk_smp sink is u_dec.delay2_front_q[20] at 2.789 ns, 2.928 ns
 derated, against 2.825 ns and 2.736 ns in release 1.2. The clk_smp budget
 thus keeps 0.072 ns of its cap (runs/clock_gating.rst).
 
+Release 1.4 builds the layout at 10.0 ns, where repair sizes more cells on
+clk_core's paths and the clk_smp tree first came out 3.194 ns derated.
+Four changes brought it back (runs/grade_100mhz.rst, Section 3). The
+trunk counts the clock gates of each tap's group in its branch load. A
+gate leaf further than 60 um from its gate moves to 60 um, so the gate,
+whose drive is that of a 4x cell, drives short wires and the buf_16 leaf
+the long one. A clk_smp tap holds at most 100 registers, so the tree
+builder gives it one level of leaves. The clk_smp branch roots are
+clkinv_8, whose 20 fF inputs load the controller mux half as much as
+clkinv_16; clk_core's roots stay clkinv_16 for their 2 mm of trunk. The
+first sign-off of that layout read 0.519 ns of slew at ss on the clk_core
+branch 1.93 mm from its mux, against the 0.5 ns limit of every pin. Two
+clkbuf_16 feeds beside the clk_core mux now drive the near roots and the
+far root, which stands at the middle of its trunk, so every clk_core
+branch takes the same extra stage, and clk_smp has four branches, whose
+heaviest holds 352 fF (runs/grade_100mhz.rst, Section 6). The latest
+clk_core sink arrives at 2.747 ns as built, 2.884 ns derated, and the
+latest clk_smp sink at 2.687 ns, 2.822 ns derated, so the clk_smp budget
+keeps 0.178 ns of its cap. The trees are the same at both grades.
+
 13.3 Skew and slew
 ------------------
 
@@ -1350,14 +1439,19 @@ pass. The 0.08 ns under the budget covers the difference between the
 router's extraction and the sign-off's. A leaf that a delay buffer would
 make the latest of its tree in any mode is held: the single-pin leaves of
 the SRAM clock pins, padded for shift mode, made an SRAM the latest
-clk_core sink in func mode and the func pair 0.704 ns. On the release 1.3
-layout the worst pair reads 0.592 ns for clk_core, 0.504 ns for clk_smp
-and 0.120 ns for clk_cfg in func and capture at ss. In shift at ss it
-reads 0.767 ns within the clk_core tree, at those held SRAM leaves, and
-1.176 ns across the three trees, because the trees part at the scan_clk
-leg ahead of the muxes and each branch is about 4.5 ns long
-(runs/signoff_release_1_3.rst). Both shift figures miss the budget and
-stand in signoff/pending. The sign-off times the shift paths
+clk_core sink in func mode and the func pair 0.704 ns. The SRAM pins
+count at their falling edge, so the tree above the mux must pass both
+edges alike in every mode. The scan_clk leg of release 1.3, built of
+clkdlybuf4s cells, passed the falling edge 0.35 ns earlier against func
+mode, and the pair within clk_core in shift read 0.767 ns at the held SRAM
+leaves. The leg now takes clkbuf_2 and clkbuf_1 cells (Section 13.4). On
+the release 1.4 layout the worst pair reads 0.552 ns for clk_core,
+0.521 ns for clk_smp and 0.152 ns for clk_cfg in func and capture at ss,
+and in shift 0.499 ns within clk_core, the same at both grades. Across the
+three trees in shift it reads 0.958 ns, because the trees part at the
+scan_clk leg ahead of the muxes and each branch is about 5 ns long
+(runs/signoff_release_1_4.rst). That figure misses the budget and stands
+in signoff/pending. The sign-off times the shift paths
 between the trees with the same derates and credit, and they meet hold.
 The derated skew column of Table 20 scales the spread by 1.05 and
 understates the pair skew.
@@ -1365,7 +1459,9 @@ understates the pair skew.
 The clock slew at the clock pins of the registers and SRAMs is at most
 150 ps at the typical corner, which corresponds to about 0.24 ns at ss.
 Inside the trunks the inverters may see up to 0.5 ns at ss, the limit of
-every pin.
+every pin, and a trunk wire longer than 1.5 mm from its mux gets its root
+at the middle to keep under it. The worst clock pin of the release 1.4
+layout reads 0.374 ns at ss.
 
 Table 20 sets the budgets against the first routed trees and the final
 trees. The derated figures carry the 5% late derate on every cell and
@@ -1382,66 +1478,70 @@ wire.
    * - clk_core insertion, ss
      - 3.5 ns derated
      - 3.400 ns
-     - 2.842 ns
-     - 2.985 ns
+     - 2.747 ns
+     - 2.884 ns
    * - clk_smp insertion, ss
      - 3.0 ns derated
      - 2.817 ns
-     - 2.789 ns
-     - 2.928 ns
+     - 2.687 ns
+     - 2.822 ns
    * - clk_core skew, ss
      - 0.6 ns
      - 0.327 ns
-     - 0.362 ns
-     - 0.380 ns
+     - 0.417 ns
+     - 0.438 ns
    * - clk_smp skew, ss
      - 0.6 ns
      - 0.447 ns
-     - 0.427 ns
-     - 0.448 ns
+     - 0.368 ns
+     - 0.386 ns
    * - clk_cfg skew, ss
      - 0.6 ns
      - 0.040 ns
-     - 0.061 ns
-     - 0.064 ns
+     - 0.081 ns
+     - 0.085 ns
    * - clk_core worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.592 ns
+     - 0.552 ns
    * - clk_smp worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.504 ns
+     - 0.521 ns
    * - clk_cfg worst pair with OCV, ss
      - 0.6 ns
      -
      -
-     - 0.120 ns
+     - 0.152 ns
    * - clock pin slew, typical corner
      - 150 ps
      - 145 ps
-     - 125 ps
+     - 134 ps
      -
 
 The first routed trees are those of runs/clock_tree_second.rst. The final
 figures come from the project's clock check, the sign-off's clocks check
-and make clock_skew_pairs on the layout of release 1.3, after the ECO's
-clock balance, with the 52 spare flip-flops and the 78 clock gates on the
-trees (runs/signoff_release_1_3.rst).
+and make clock_skew_pairs on the layout of release 1.4, after the ECO's
+clock balance (32 delay buffers), with the 52 spare flip-flops and the 78
+clock gates on the trees (runs/signoff_release_1_4.rst).
 
 13.4 scan_clk
 -------------
 
 In shift mode scan_clk reaches the scan flops through the three muxes and
 the functional trees below them. Its leg from the west edge to the clk_smp
-mux runs on clkbuf_16 cells, and delay cells ahead of the clk_core and
-clk_cfg muxes bring the three domains within 0.15 ns of each other at the
-tree stage, so that the paths between domains meet hold in shift mode. The
-routed trees deliver scan_clk between 4.885 and 5.528 ns at ss as built,
-with a spread of at most 0.427 ns in a domain on the release 1.3 layout
-(runs/signoff_release_1_3.rst). The
+mux runs on clkbuf_16 cells, and up to 24 clkbuf_2 and clkbuf_1 cells
+ahead of the clk_core and clk_cfg muxes bring the three domains within
+0.15 ns of each other at the tree stage, so that the paths between
+domains meet hold in shift mode. The clkbuf cells pass both edges alike,
+so the falling edge, which the SRAM clock pins take, reaches the clk_core
+mux 0.16 ns after half a period in shift and 0.22 ns after it in func,
+where the delay buffers of release 1.3 gave 0.13 ns before it in shift.
+The routed trees deliver scan_clk between 4.77 and 5.23 ns at ss as
+built, with a spread of at most 0.417 ns in a domain on the release 1.4
+layout (runs/signoff_release_1_4.rst). The
 scan_clk leg and its delay cells are held through the tree stage, because
 setup repair once removed five of them and put scan_clk on the clk_core
 registers 2.7 ns ahead of the clk_smp ones (runs/clock_tree_third.rst).
@@ -1618,21 +1718,22 @@ taken for each buffer stage of Tables 18 and 19. Table 21 adds up the read.
 
 .. table:: Table 21. SRAM read margin at ss
 
-   ==================================  ==========  ==========
-   Item                                clk_core    clk_smp
-   ==================================  ==========  ==========
-   low phase                           6.098 ns    8.138 ns
-   setup uncertainty                   0.366 ns    0.488 ns
-   dout0 after the falling edge        0.532 ns    0.532 ns
-   setup of the capture register       0.500 ns    0.500 ns
-   derate and skew on the tree         0.903 ns    0.856 ns
-   later falling edge, 6 and 5 stages  0.300 ns    0.250 ns
-   margin                              3.497 ns    5.512 ns
-   ==================================  ==========  ==========
+   ==================================  ==========  ==========  ==========
+   Item                                clk_core,   clk_core,   clk_smp
+                                       82 MHz      100 MHz
+   ==================================  ==========  ==========  ==========
+   low phase                           6.098 ns    5.000 ns    8.138 ns
+   setup uncertainty                   0.366 ns    0.300 ns    0.488 ns
+   dout0 after the falling edge        0.532 ns    0.532 ns    0.532 ns
+   setup of the capture register       0.500 ns    0.500 ns    0.500 ns
+   derate and skew on the tree         0.903 ns    0.903 ns    0.856 ns
+   later falling edge, 6 and 5 stages  0.300 ns    0.300 ns    0.250 ns
+   margin                              3.497 ns    2.465 ns    5.512 ns
+   ==================================  ==========  ==========  ==========
 
 The margin is also how far the low phase may shrink before a read fails.
 clk_core must therefore arrive with a high phase of at most 78% of its
-period and clk_smp with at most 83%. Address, data and enables are
+period at 82 MHz and 74% at 100 MHz, and clk_smp with at most 83%. Address, data and enables are
 registered beside each bank on the rising edge, which the SRAM also takes,
 so those paths have a full period against a setup of 0.113 ns with the
 derate.
@@ -1658,7 +1759,8 @@ delay.
                                                  delay                  block      the route
    ========================  ========  ========  ========  ===========  =========  ==========
    res_*                     clk_smp   16.276    6.5       0.488        9.288      8.06
-   sts_*                     clk_core  12.195    5.5       0.366        6.329      5.10
+   sts_*, 82 MHz             clk_core  12.195    5.5       0.366        6.329      5.10
+   sts_*, 100 MHz            clk_core  10.0      5.5       0.300        4.200      2.97
    cfg_sdo                   clk_cfg   100.0     50.0      3.0          47.0       45.77
    cfg_sdi, cfg_shift,       clk_cfg   100.0     50.0      3.0          47.0       45.9
    cfg_update, cfg_capture
@@ -1682,15 +1784,15 @@ present spreads at ff of 0.218 ns on clk_smp, 0.149 ns on clk_core and
 
 With the rising edges of scan_clk at 0 and 50 ns, scan_in is stable at the
 pin from 35 to 85 ns. The first flop of a chain samples it at 50 ns plus
-the scan_clk insertion, 4.949 to 5.438 ns at ss (Section 13.4), or 4.70 to
-5.71 ns with the derate. This leaves
+the scan_clk insertion, 4.773 to 5.232 ns at ss (Section 13.4), or 4.53 to
+5.49 ns with the derate. This leaves
 
-  setup:  54.70 - 35 - 1.5 - 0.5 = 17.70 ns
-  hold:   85 - 55.71 - 0.05 = 29.24 ns
+  setup:  54.53 - 35 - 1.5 - 0.5 = 17.53 ns
+  hold:   85 - 55.49 - 0.05 = 29.46 ns
 
 from which the route from scan_in to the flop takes its delay for setup and
-adds it for hold. The last flop of a chain launches scan_out by 5.71 ns and
-its output leaves 0.63 ns later, so 45 - 1.5 - 5.71 - 0.63 = 37.16 ns
+adds it for hold. The last flop of a chain launches scan_out by 5.49 ns and
+its output leaves 0.63 ns later, so 45 - 1.5 - 5.49 - 0.63 = 37.38 ns
 remain for the route before the tester strobes at 45 ns. The tester strobes
-the previous bit at -5 ns, and the earliest change at 4.70 ns comes 9.70 ns
-later, which leaves 9.65 ns of hold margin.
+the previous bit at -5 ns, and the earliest change at 4.53 ns comes 9.53 ns
+later, which leaves 9.48 ns of hold margin.
