@@ -196,7 +196,42 @@ The clk_smp reference pin of func at ss is now a register of the
 canceller's multiplier, u_canc.g_multiplier[1].product_iq[9]; the faulty
 copy puts the latest register, a gated one of the decimator, in its place.
 
-6 Not checked
+6 Release 1.4, two grades
+========================
+
+From release 1.4 each grade has its hand-off set, written with its
+clk_core period in place of grade.sdc's choice from the environment:
+constraints/handoff/ for 82 MHz and constraints/handoff_100mhz/ for
+100 MHz (``make handoff_update GRADE=82mhz`` and ``GRADE=100mhz``).
+The own checks of ``make signoff`` on the clean release build ran the
+comparison at each grade (82mhz-handoff_compare and
+100mhz-handoff_compare). Both found the committed files those of the
+build and the faulty copy failing, and both failed one pair, shift at
+ss, on one endpoint::
+
+   FAULT shift ss_100C_1v60: 1 differences, first u_est.span_position[10]$_DFF_PP0_/D setup 43.845098 against 43.845130 (shift.sdc)
+
+The two slacks differ by 32 fs. The timer keeps times in seconds in
+single precision, whose step at 44 ns is 3.6 fs, and the fixed tolerance
+of 1e-5 ns had been set from the step at 14 ns. The tolerance now counts
+16 steps of the larger slack, and 1e-5 ns at least (commit 4edf37b), and
+both comparisons were run again on the same timing tables. Both read 6 of
+6 pairs agreeing, and the faulty copy still failed on its 50 differences
+of func at ss. The hand-off side at 100 MHz read::
+
+   mode     corner        sdc      setup ns  hold ns   setup ends  hold ends  verdict
+   func     ss_100C_1v60  handoff  0.353298  0.453229  16972       16835      same
+   func     ff_n40C_1v95  handoff  3.586299  0.145889  16972       16835      same
+   shift    ss_100C_1v60  handoff  3.454624  0.453229  17035       12764      same
+   shift    ff_n40C_1v95  handoff  7.595834  0.145889  17035       12764      same
+   capture  ss_100C_1v60  handoff  0.353298  0.453229  23276       12638      same
+   capture  ff_n40C_1v95  handoff  4.104814  0.145889  23276       12638      same
+   handoff compare: 6 of 6 mode and corner pairs agree
+
+These slacks come from the views' SPEF, the router's extraction, and are
+not the sign-off's figures.
+
+7 Not checked
 =============
 
 * The hand-off files were read by OpenROAD alone, not by another timer.
