@@ -21,6 +21,7 @@ tsunami_lct,wire_length_um,2.14339e+06
 tsunami_lct_100mhz,cell_area_um2,477556
 tsunami_lct_100mhz,core_area_um2,4.56095e+06
 tsunami_lct_100mhz,die_area_um2,4.6635e+06
+tsunami_lct_100mhz,die_aspect_ratio,4.04255
 tsunami_lct_100mhz,excepted_endpoints,38138
 tsunami_lct_100mhz,exceptions,45
 tsunami_lct_100mhz,hold_slack_ns,0.142379
