@@ -37,7 +37,20 @@ them with the stage they reached and their figures at ss (setup) and ff
    clock_gating         slack check  +1.433 ns    0       +0.138 ns    0         0      49.2%
    signoff_release_1_3  sign-off     +1.433 ns    0       +0.138 ns    0         0      49.2%
    metal_eco_drill      metal ECO    +1.433 ns    0       +0.138 ns    -         0      -
+   grade_100mhz         placement    -1.378 ns    -2.350  -            -         -      -
+   grade_100mhz         routed, ECO  +0.518 ns    0       +0.146 ns    0         0      -
+   grade_100mhz         routed, ECO  +0.352 ns    0       +0.146 ns    0         0      49%, 2.25 mm2
+   signoff_release_1_4  sign-off     +0.752 ns    0       +0.142 ns    0         0      49%, 2.25 mm2
+   metal_eco_drill      metal ECO    +0.642 ns    0       +0.142 ns    -         0      -
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
+
+From release 1.4 the layout is built at clk_core's 10.0 ns. The rows of
+grade_100mhz give the placed measurement of the release 1.3 RTL at
+10.0 ns, the final ECO of the first build, whose sign-off failed the clock
+slew limit, and that of the release layout, each with the router's
+extraction at 10.0 ns. The sign-off row gives the 82 MHz grade; the
+100 MHz grade reads +0.642 ns of setup slack on the same layout. The
+drill row gives the drill's sign-off slack at 10.0 ns.
 
 Two records judge the release layout of b72b0b7 and its mutants without a
 new layout. mutants_second.rst covers the sign-off's mutant proofs with a
@@ -85,7 +98,15 @@ release 1.3, and metal_eco_drill.rst its drill again on that layout.
 
 mutants_fourth.rst runs the project's mutant proofs again on the gated RTL
 of release 1.3 and the renumbered survivors of its draw, with a model of
-the gate cell and a clock that falls between edges.
+the gate cell and a clock that falls between edges, and again on the
+release 1.4 RTL.
+
+grade_100mhz.rst measures the release 1.3 RTL placed at 10.0 ns, plans
+and fixes the path groups, and records the clock tree trials, the
+scan_clk leg, the later sweep start and the trunks that the first
+sign-off's slew failure asked for. signoff_release_1_4.rst records the
+clean sign-off of both grades and the release run of each, and
+metal_eco_drill.rst the drill on that layout.
 
 power_100mhz.rst estimates the power and supply current of the 100 MHz
 grade of release 1.4 from the project's own simulation of the workload
