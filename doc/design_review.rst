@@ -445,7 +445,7 @@ them with the fix and the test or run that covers each.
    * - C28
      - low
      - the bench time, the metal-only ECO drill, the views and the pending skew figures follow the layout and the grade
-     - each renewed from the release 1.4 build
+     - each renewed from the release 1.4 build; the bench time measured alone on the clean build of 0f2a6dc, 31.1 s of CPU at 12.195 ns and 85.8 s at 10.0 ns, whose excess over 40 s stays listed
      - runs/signoff_release_1_4.rst
    * - R1
      - blocking

@@ -10,7 +10,7 @@ Tsunami-LCT 1.4 release note
 ===========
 
 Release 1.4 delivers the tsunami_lct block at CANCEL_TAPS = 8 from commit
-d16cf1a in two grades of clk_core, 82 MHz and 100 MHz, from one layout
+0f2a6dc in two grades of clk_core, 82 MHz and 100 MHz, from one layout
 built to 100 MHz. It contains the RTL, the routed layout with its spare
 cells and hand-off views, the constraints of the three modes with a
 stand-alone hand-off copy for each grade (constraints/handoff/ for 82 MHz,
@@ -69,8 +69,13 @@ Table 1 gives the figures that changed at the 82 MHz grade.
 
 The worst path of the 82 MHz grade is a canceller product on clk_smp,
 whose period the grade does not change. It read +1.063 ns on the first
-build of the layout and +0.752 ns once clk_smp had four branches; how the
-new branches split the launch and capture of that path was not traced.
+build of the layout and +0.752 ns once clk_smp had four branches. On the
+release build its launch and capture registers hang on two taps below the
+same branch root, and after the common-path credit their clock arrivals
+differ by 0.072 ns; the data takes 14.309 ns from the launch clock pin,
+with 0.656 ns of setup and 0.488 ns of uncertainty at the capture. The
+first build was not kept, so the 0.311 ns between the two builds was
+not split between clock and data.
 
 3 Supporting runs
 =================
@@ -92,7 +97,22 @@ Table 2 gives the runs behind the release. Each has its record in runs/.
    metal_eco_drill.rst          the metal-only ECO drill on the release 1.4 layout
    ===========================  ================================================================
 
-4 Open items
+4 Verdicts
+==========
+
+On a clean build of 0f2a6dc, ``make signoff`` and the release run of each
+grade ended (runs/signoff_release_1_4.rst)::
+
+   SIGNOFF OPEN tsunami_lct (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN tsunami_lct_100mhz (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL tsunami_lct (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL tsunami_lct_100mhz (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+The own checks of ``make signoff`` ended 17 passed and 2 failed, the
+timing model comparison and its bad-copy check. Neither grade is signed
+off.
+
+5 Open items
 ============
 
 At 82 MHz the mutation bar stays open, 25 of 30 mutants caught against 26.
@@ -102,11 +122,8 @@ them stay open with them: the bench, the netlist runs, coverage, mutants,
 power and drop at the workload, and the bench goals. The sign-off
 measures no power at 100 MHz; the project's own estimate from the failing
 workload run is 46.9 mW of logic and 99.5 mW for the block
-(runs/power_100mhz.rst). The whole sign-off of the 100 MHz grade also
-failed its record check, for one figure that runs/signoff.csv lacked; the
-figure is now recorded, but that sign-off was not run again, and the
-100 MHz release run did not finish (runs/signoff_release_1_4.rst). The
-timing model comparison misses its tolerance by 1 ps on one shift arc,
-and the held testbench takes 116 s of CPU at 10.0 ns. scan_clk across the
-three trees in shift misses the sink-pair figure. Every item stands in
-signoff/pending.
+(runs/power_100mhz.rst). The timing model comparison misses its
+tolerance by 1 ps on one shift arc, at the sample domain's OCC clock
+gate, and the held testbench takes 85.8 s of CPU at 10.0 ns alone
+against 40 s. scan_clk across the three trees in shift misses the
+sink-pair figure. Every item stands in signoff/pending.

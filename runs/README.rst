@@ -105,8 +105,9 @@ grade_100mhz.rst measures the release 1.3 RTL placed at 10.0 ns, plans
 and fixes the path groups, and records the clock tree trials, the
 scan_clk leg, the later sweep start and the trunks that the first
 sign-off's slew failure asked for. signoff_release_1_4.rst records the
-clean sign-off of both grades and the release run of each, and
-metal_eco_drill.rst the drill on that layout.
+clean sign-off of both grades and the release run of each, on the clean
+build of 0f2a6dc, whose figures equal those of the earlier build of
+346017e in its row, and metal_eco_drill.rst the drill on that layout.
 
 power_100mhz.rst estimates the power and supply current of the 100 MHz
 grade of release 1.4 from the project's own simulation of the workload

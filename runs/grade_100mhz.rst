@@ -248,7 +248,8 @@ grade on the sign-off's database and extraction.
    Figure                                      82 MHz            100 MHz
    ==========================================  ================  ================
    Setup slack, func and capture, ss           +0.752 ns         +0.642 ns
-   Setup slack, shift, ss                      +5.756 ns         +5.386 ns
+   Setup slack, shift, ss                      +3.513 ns         +3.513 ns
+   Setup slack, shift, ss, registers           +7.515 ns         +5.386 ns
    Hold slack, every mode, ff                  +0.142 ns         +0.142 ns
    clk_core insertion, ss, derated             2.884 ns          2.884 ns
    clk_smp insertion, ss, derated              2.822 ns          2.822 ns
@@ -263,7 +264,10 @@ grade on the sign-off's database and extraction.
                                                                  estimate
    ==========================================  ================  ================
 
-Every one of the 79 gate enables is timed in every mode at ss and ff at
+The shift rows are the sign-off's worst shift path, the 10 ns release
+bound of rst_smp_n with its recovery time, and the worst path between
+registers in shift, on clk_core (sign-off setup reports of the clean
+build of 0f2a6dc). Every one of the 79 gate enables is timed in every mode at ss and ff at
 both grades. The tighter slack of the 100 MHz grade is in clk_core: the
 worst func path at 10.0 ns runs from u_corr.part_q[0][1] to
 u_corr.accumulator_q[12] (+0.642 ns), the engine's accumulator. At 82 MHz
