@@ -70,10 +70,12 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 
 # Scripts of the stages after placement, which the earlier stages never read
 ROUTE_SCRIPTS := $(addprefix flow/,settings_route.tcl corners.tcl reports.tcl cts.tcl clock_report.tcl \
-                   route.tcl eco.tcl timing_model.tcl abstract.tcl picture_routed.tcl stream_gds.py \
+                   route.tcl eco.tcl abstract.tcl picture_routed.tcl stream_gds.py \
                    write_sdf.tcl clock_skew_pairs.tcl clock_balance.py)
-# Scripts of the hand-off views alone, which no stage reads
-VIEW_SCRIPTS  := flow/handoff_arrivals.tcl
+# Scripts of the hand-off views alone, which no stage reads. The model
+# script stays out of the stage stamps, so that a change to it redoes the
+# models and not the layout.
+VIEW_SCRIPTS  := flow/handoff_arrivals.tcl flow/timing_model.tcl
 # The metal-only ECO runs on a finished layout, apart from the stages.
 METAL_SCRIPTS := flow/eco_metal.tcl
 # The power split and the gating report read a finished layout, apart
