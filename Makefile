@@ -399,7 +399,9 @@ $(MODEL_COMPARE_DIR)/compare.txt: $(MODELS) $(FINAL_DIR)/$(TOP).v $(SPEF_VIEWS) 
 	mv $@.new $@
 
 # The comparison must fail on a copy of its arcs in which the func model at
-# ss is 0.1 ns optimistic at one input and lacks a hold arc at another.
+# ss is made 0.1 ns more optimistic at one input and lacks a hold arc at
+# another. The shifted arc keeps the difference it had within the
+# tolerance, so its fault reads 0.090 to 0.110 ns.
 MODEL_MUTANT_DIR := $(MODEL_COMPARE_DIR)/mutant
 
 model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
@@ -415,7 +417,7 @@ model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
 	    echo "model compare did not fail on the faulty arcs"; exit 1; \
 	fi; \
 	grep -E '^FAULT|^model compare' $(MODEL_MUTANT_DIR)/compare.txt; \
-	if grep -q '^FAULT .*optimistic by 0.1.* rx_i\[0\]' $(MODEL_MUTANT_DIR)/compare.txt && \
+	if grep -Eq '^FAULT .*optimistic by 0\.(09[0-9]|10[0-9]|110) ns on the setup arc of rx_i\[0\]' $(MODEL_MUTANT_DIR)/compare.txt && \
 	    grep -q '^FAULT .*no hold arc of cfg_sdi' $(MODEL_MUTANT_DIR)/compare.txt; then \
 	    echo "model compare fails on the faulty arcs"; \
 	else \
