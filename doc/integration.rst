@@ -746,6 +746,17 @@ derate the block's cell delays by 5% both ways, as it does its own cells.
 Read without that derate, the clock to output arcs were optimistic by up
 to 0.51 ns in shift at ss and 0.39 ns in func at ss.
 
+The router gives no slew to a net that case analysis holds, and leaves
+the arc of a held input out of the slew at the cell's output. OpenSTA
+counts both. The model script therefore gives each output behind a held
+input the slew that the router finds with the mode's case analysis
+lifted, where that slew is the worse one, so that the models agree with
+OpenSTA at the chip. Without it the shift model at ss was 11 ps
+optimistic on the setup of test_dom_sel[0] to clk_smp (3.507 ns against
+3.518 ns flat), at the enable of the sample OCC gate. Such a slew is
+fixed, but every table that it moved shifted by the same amount at all of
+its points.
+
 8.4 Model comparison
 --------------------
 
