@@ -82,7 +82,7 @@ METAL_SCRIPTS := flow/eco_metal.tcl
 # from the stages.
 POWER_SCRIPTS := flow/power_split.tcl flow/gating_checks.tcl
 # The path report reads any stage, apart from the stages.
-REPORT_SCRIPTS := flow/path_report.tcl
+REPORT_SCRIPTS := flow/path_report.tcl flow/path_stages.tcl
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) $(VIEW_SCRIPTS) $(METAL_SCRIPTS) $(POWER_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl))
 ROUTE_INPUTS   = $(ROUTE_SCRIPTS) flow/settings.tcl flow/queries.tcl $(ROUTE_TOOL_INPUTS)
 
@@ -764,6 +764,34 @@ path_report:
 	done
 	python3 flow/path_report.py --label "$(GRADE) $(PATHS_STAGE)" --output $(PATHS_DIR)/summary.txt \
 	    $(PATHS_DIR)/func.tsv $(PATHS_DIR)/capture.tsv
+
+# One setup path traced through a stage at one corner and mode, with the
+# worst path of each group and the spread of the canceller's registers.
+# A stage after the tree takes STAGE_PROPAGATED=1, and an extraction
+# STAGE_SPEF. STAGE_DEF may name a layout of another build.
+#   make path_stages STAGE=cts STAGE_PROPAGATED=1 GRADE=82mhz
+STAGE            ?= place
+STAGE_DEF        ?= $(BUILD)/$(STAGE)/$(TOP).def
+STAGE_SPEF       ?=
+STAGE_PROPAGATED ?= 0
+STAGE_MODE       ?= func
+STAGE_CORNER     ?= ss_100C_1v60
+STAGE_FROM       ?= u_canc.tap_product_i\[3\]\[3\]$$_DFF_PP0_/CLK
+STAGE_TO         ?= u_canc.residue_wide_i\[18\]$$_DFF_PP0_/D
+STAGE_DIR        ?= $(BUILD)/path_stages$(GRADE_SUFFIX)/$(STAGE)
+
+.PHONY: path_stages
+path_stages:
+	@test -s $(STAGE_DEF) || { echo "path stages: missing input $(STAGE_DEF)"; exit 1; }
+	@mkdir -p $(STAGE_DIR)
+	@CLK_CORE_PERIOD=$(GRADE_PERIOD) STAGE_DEF=$(STAGE_DEF) STAGE_SPEF=$(STAGE_SPEF) \
+	    STAGE_PROPAGATED=$(STAGE_PROPAGATED) STAGE_SDC=constraints/$(STAGE_MODE).sdc \
+	    STAGE_FROM='$(STAGE_FROM)' STAGE_TO='$(STAGE_TO)' STAGE_OUT=$(STAGE_DIR) \
+	    STAGE_LIBS="$(SKEW_CELL_LIB)$(STAGE_CORNER).lib $(SKEW_SRAM_LIB)" STAGE_LEFS="$(SKEW_LEFS)" \
+	    STAGE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    openroad -no_init -no_splash -exit -threads 4 flow/path_stages.tcl > $(STAGE_DIR)/path_stages.log 2>&1 || \
+	    { tail -5 $(STAGE_DIR)/path_stages.log; exit 1; }
+	@grep '^path_stages:' $(STAGE_DIR)/path_stages.log
 
 # Worst setup and hold at the enables of the clock gates, in each mode at
 # ss and ff, on the sign-off's database and extraction
