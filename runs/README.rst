@@ -42,6 +42,7 @@ them with the stage they reached and their figures at ss (setup) and ff
    grade_100mhz         routed, ECO  +0.352 ns    0       +0.146 ns    0         0      49%, 2.25 mm2
    signoff_release_1_4  sign-off     +0.752 ns    0       +0.142 ns    0         0      49%, 2.25 mm2
    metal_eco_drill      metal ECO    +0.642 ns    0       +0.142 ns    -         0      -
+   canceller_margin     clock tree   +0.960 ns    0       +0.111 ns    -         -      49%
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
 From release 1.4 the layout is built at clk_core's 10.0 ns. The rows of
@@ -113,3 +114,10 @@ power_100mhz.rst estimates the power and supply current of the 100 MHz
 grade of release 1.4 from the project's own simulation of the workload
 run, which fails at 10.0 ns, with the calibration of that activity
 against the sign-off's power at 82 MHz and its failure on bad copies.
+
+canceller_margin.rst traces the canceller's worst clk_smp path through
+every stage of a rebuilt release 1.3 and of release 1.4, finds its loss
+in the router's setup repair rather than in placement or the clock trees,
+and records a tree repair that counts clk_smp. Its row is that trial's
+tree at 10.0 ns from the flow's own report, where the release tree reads
++0.820 ns.
