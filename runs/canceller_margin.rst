@@ -227,6 +227,13 @@ recover the rest, and the ECO's func pass repairs in the same way. Both
 need a routed build and the sign-off of both grades, which this run did
 not do.
 
+The trial is not part of the flow of release 1.5, whose layout stays that
+of release 1.4. The loss lies in the repair and not in placement or the
+clock tree, and taking the trial would release a new layout whose route
+and ECO repairs have not been measured at either grade. The canceller
+path keeps its +0.752 ns at 82 MHz, and a route-stage repair that counts
+clk_smp is left to a later layout release.
+
 6 Commands
 ==========
 
