@@ -151,8 +151,6 @@ module tsunami_lct_tb;
   realtime core_high;
   realtime core_low;
   realtime core_phase;
-  realtime smp_high;
-  realtime smp_low;
   realtime smp_phase;
   realtime cfg_phase;
   realtime scan_phase;
@@ -185,37 +183,59 @@ module tsunami_lct_tb;
   int      smp_reset_edges = 0;
   realtime edge_time[256];
 
+  // clk_smp and clk_cfg are asynchronous to clk_core. Their periods
+  // alternate between two values a little above and below the stated one,
+  // in blocks of cycles, so that their phase against clk_core keeps moving
+  // at any clk_core period, also one that divides the stated period.
+  localparam real SMP_WANDER_NS     = 0.004;
+  localparam int  SMP_WANDER_CYCLES = 2048;
+  localparam real CFG_WANDER_NS     = 0.25;
+  localparam int  CFG_WANDER_CYCLES = 128;
+
+  function automatic real wander(int cycle, int block, real step);
+    return ((cycle / block) % 2 == 0) ? step : -step;
+  endfunction
+
   // The sample pins change 1.0 ns after each rising edge, inside
   // their hold and setup budget, from this same process.
   initial begin : smp_clock
+    realtime high;
+    realtime low;
     while (!clocks_ready)
       @(bench_wake);
     #(smp_phase);
     forever begin
+      split_period(PERIOD_SMP_NS + wander(smp_edge, SMP_WANDER_CYCLES, SMP_WANDER_NS), high, low);
       clk_smp = 1'b1;
       smp_edge = smp_edge + 1;
       edge_time[smp_edge & 255] = $realtime;
       smp_reset_edges = rst_smp_n ? smp_reset_edges + 1 : 0;
       #(1.0);
       drive_sample();
-      #(smp_high - 1.0);
+      #(high - 1.0);
       clk_smp = 1'b0;
-      #(smp_low);
+      #(low);
     end
   end
 
   // the tester gives clk_cfg no pulse in shift and capture
   bit cfg_clock_held = 1'b0;
 
+  int cfg_edge = 0;
+
   initial begin : cfg_clock
+    realtime high;
+    realtime low;
     while (!clocks_ready)
       @(bench_wake);
     #(cfg_phase);
     forever begin
+      split_period(PERIOD_CFG_NS + wander(cfg_edge, CFG_WANDER_CYCLES, CFG_WANDER_NS), high, low);
+      cfg_edge++;
       clk_cfg = !cfg_clock_held;
-      #(PERIOD_CFG_NS / 2.0);
+      #(high);
       clk_cfg = 1'b0;
-      #(PERIOD_CFG_NS / 2.0);
+      #(low);
     end
   end
 
@@ -3652,7 +3672,6 @@ module tsunami_lct_tb;
     quiet_scene();
 
     split_period(period_core_ns, core_high, core_low);
-    split_period(PERIOD_SMP_NS, smp_high, smp_low);
     core_phase = real'(rng.range(0, 12000)) / 1000.0;
     smp_phase = real'(rng.range(0, 16000)) / 1000.0;
     cfg_phase = real'(rng.range(0, 99000)) / 1000.0;
