@@ -1205,6 +1205,7 @@ module tsunami_lct_tb;
   bit      last_switch = 1'b0;
   bit      last_slot = 1'b0;
   realtime last_pss_time = -1.0e9;
+  int      last_pss_rise = -1;
   realtime last_xcorr_time = -1.0e9;
 
   always @(posedge clk_core) begin
@@ -1287,6 +1288,7 @@ module tsunami_lct_tb;
             if ($realtime - last_pss_time < 16.0 * period_core_ns - 1.0)
               fail("two PSS outputs less than one slot apart");
             last_pss_time = $realtime;
+            last_pss_rise = core_rise;
             // PSS outputs rise at the edges X + 16m + 1, and X lies within
             // a few edges of the restart
             if (round_origin < 0 && restart_rise >= 0)
@@ -3020,27 +3022,55 @@ module tsunami_lct_tb;
     ring_update();
   endtask
 
-  // PSS outputs rise at the edges X + 16m + 1. The update is aimed so
-  // that its request edge, 2 clk_cfg cycles after cfg_update, lies 2.5
-  // cycles before the edge of the chosen slot cycle, which puts the edge
-  // that takes it near that cycle.
+  // PSS outputs rise at the edges X + 16m + 1, and the edge that copies an
+  // update is the 3rd clk_core edge after its request, which rises two
+  // clk_cfg cycles after cfg_update. The update is aimed at the chosen slot
+  // cycle from the clock periods, and the slot cycle that the copy really
+  // took is then found from the edge times and counted.
+  bit [15:0] slot_phases_met = '0;
+  int        slot_phase_updates = 0;
+
+  // slot cycle of the 3rd clk_core edge after a request, -1 when an edge
+  // coincides with the request
+  function automatic int copy_slot_phase(realtime request, realtime last_rise, int rise);
+    real edges;
+    int  after;
+    edges = (request - last_rise) / period_core_ns;
+    if (edges - $floor(edges) < 0.01 || edges - $floor(edges) > 0.99)
+      return -1;
+    after = rise + int'($floor(edges)) + 1;
+    return ((after + 2 - (last_pss_rise - 1)) % 16 + 16) % 16;
+  endfunction
+
   task automatic update_at_slot_phase(input ring_config value, input int slot_phase);
     bit [127:0] previous;
-    realtime slot_zero;
-    real cycles;
+    realtime request;
+    int found;
+    int tries;
     staged = value.copy();
     ring_exchange(value.pack(), previous);
-    if (last_pss_time < 0.0)
+    if (last_pss_rise < 0)
       fail("no PSS output to align a pss_nid2 update to");
-    slot_zero = last_pss_time - core_high - period_core_ns;
+    tries = 0;
     forever begin
       @(negedge clk_cfg);
-      cycles = ($realtime + 1.5 * PERIOD_CFG_NS + 2.0 * PERIOD_CFG_NS + 2.5 * period_core_ns - slot_zero) /
-               period_core_ns;
-      if (int'($floor(cycles)) % 16 == slot_phase)
+      tries++;
+      if (copy_slot_phase($realtime + 3.5 * PERIOD_CFG_NS, core_rise_time[core_rise % RISES_KEPT],
+                          core_rise) == slot_phase || tries > 4000)
         break;
     end
     ring_update();
+    repeat (2)
+      @(posedge clk_cfg);
+    request = $realtime;
+    wait_core_cycles(4);
+    found = -1;
+    for (int e = core_rise; e > core_rise - 8; e--)
+      if (core_rise_time[e % RISES_KEPT] < request && found < 0)
+        found = copy_slot_phase(request, core_rise_time[e % RISES_KEPT], e);
+    slot_phase_updates++;
+    if (found >= 0)
+      slot_phases_met[found] = 1'b1;
   endtask
 
   // moved between two bursts, away from any window
@@ -3270,10 +3300,15 @@ module tsunami_lct_tb;
 
     // pss_nid2 reaching clk_core in each cycle of the slot
     phase("pss_nid2 at each slot phase");
-    for (int slot_phase = 0; slot_phase < 16; slot_phase++) begin
-      value.pss_nid2 = (value.pss_nid2 + 1) % 3;
-      update_at_slot_phase(value, slot_phase);
-    end
+    for (int slot_phase = 0; slot_phase < 16; slot_phase++)
+      for (int attempt = 0; attempt < 3 && !slot_phases_met[slot_phase]; attempt++) begin
+        value.pss_nid2 = (value.pss_nid2 + 1) % 3;
+        update_at_slot_phase(value, slot_phase);
+      end
+    if (slot_phases_met != 16'hffff)
+      fail($sformatf("pss_nid2 updates reached clk_core in slot cycles %b, not in all 16", slot_phases_met));
+    note($sformatf("pss_nid2 updates reached clk_core in %0d of 16 slot cycles, in %0d updates",
+                   $countones(slot_phases_met), slot_phase_updates));
     check_status();
 
     // shift and update in one cycle: the update takes the ring before the shift
