@@ -453,6 +453,7 @@ module tsunami_lct_tb;
   int      drive_rx_q[256];
   int      drive_cp_i[256];
   int      drive_cp_q[256];
+  longint  drive_index[256];
   longint  driven_samples = 0;
   longint  stream_cycles = 0;
 
@@ -489,6 +490,7 @@ module tsunami_lct_tb;
         take = 1'b1;
       end
     end
+    drive_index[slot] = (take && !case_playing) ? source_index - 1 : -1;
     if (take) begin
       drive_valid[slot] = 1'b1;
       smp_valid = 1'b1;
@@ -537,6 +539,7 @@ module tsunami_lct_tb;
   int      first_sample_edge = 0;
   int      smp_release_edge = 0;
   realtime first_residue_time = 0.0;
+  longint  restart_source = -1;
   realtime last_residue_time = 0.0;
   int      lag_figure = -1;
   int      expected_first_edge = 0;
@@ -643,6 +646,7 @@ module tsunami_lct_tb;
     smp_started = 1'b1;
     first_residue_edge = e_edge;
     first_sample_edge = e_edge - found;
+    restart_source = drive_index[(e_edge - found) & 255];
     first_residue_time = $realtime;
     last_residue_time = $realtime;
     residues_seen++;
@@ -1667,6 +1671,8 @@ module tsunami_lct_tb;
       if (at < history_time[core_offset + 4 * (search_next >> 2) + 131])
         fail($sformatf("PSS output at p %0d before its window was written", search_next));
       pss_checked++;
+      if (search_next < 4096)
+        restart_mag[search_next] = mag;
       pss_output_time.push_back(at);
       pss_output_backlog.push_back(history_count > m + 4 * (search_next >> 2) - search_next + 200 &&
                                    history_time[m + 4 * (search_next >> 2) - search_next + 140] < at - 400.0);
@@ -1676,6 +1682,9 @@ module tsunami_lct_tb;
     end
     return 1;
   endfunction
+
+  // PSS magnitudes by p since the last restart, for the decimation phases
+  int restart_mag[4096];
 
   // After a clk_core pause the FIFO delivers its words in a burst,
   // faster than the history writes them, so windows with samples from
@@ -2977,10 +2986,15 @@ module tsunami_lct_tb;
 
     // rst_smp_n alone while locked, then a new lock. A stronger SSB in
     // the first span only makes a candidate that two misses drop, and
-    // a periodic copy makes the sweep's largest magnitudes tie.
+    // a periodic copy makes the sweep's largest magnitudes tie. The pulse
+    // and the SSB are placed by the sample count, so that the sample
+    // domain restarts at the same decimation phase at any clk_core period.
     phase("rst_smp_n while locked");
     source_copy_period = 37;
-    pulse_smp_reset(100000.0);
+    pulse_smp_reset_at(next_source_index(1024, RELOCK_INDEX), 6144);
+    while (!smp_started)
+      @(posedge clk_smp);
+    note($sformatf("sample domain restarted at decimation phase %0d", restart_source % 8));
     begin
       longint start;
       longint main_position;
@@ -2994,6 +3008,122 @@ module tsunami_lct_tb;
     check_status();
     wait_lock(2000000.0);
     wait_ns(40000.0);
+
+    decimation_phases();
+  endtask
+
+  // first source sample to come whose index has the given remainder
+  function automatic longint next_source_index(int modulus, int index);
+    return source_index + 8 + (((index - source_index - 8) % modulus) + modulus) % modulus;
+  endfunction
+
+  // rst_smp_n asserted once the source sample 'index' is on the pins, and
+  // released 'cycles' clk_smp cycles later
+  task automatic pulse_smp_reset_at(input longint index, input int cycles);
+    do begin
+      @(posedge clk_smp);
+      #(2.0);
+    end while (drive_index[(smp_edge + 1) & 255] < index);
+    assert_smp_reset();
+    repeat (cycles)
+      @(posedge clk_smp);
+    #(2.0);
+    release_smp_reset();
+  endtask
+
+  // The sample domain restarts at each of the 8 input samples of a history
+  // sample under the same SSB, which lies 12 history samples after the
+  // restart. Restarts follow each other by a fixed count of source samples,
+  // one more than a whole count of history samples. Every PSS output is checked against the model as always, and
+  // the lock that the first span and the window after it give, or its
+  // absence, must follow the model at pss_threshold.
+  localparam int RELOCK_INDEX      = 0;
+  localparam int DECIMATION_INDEX  = 0;
+  localparam int DECIMATION_SSB    = 12;
+  localparam int DECIMATION_STEP   = 8 * 2256 + 1;
+
+  int decimation_peak[8];
+  int decimation_peak_p[8];
+  int decimation_burst[8][3];
+  bit decimation_lock[8];
+  bit [7:0] decimation_phases_met = '0;
+
+  task automatic decimation_phases();
+    ring_config value;
+    longint next;
+    phase("decimation phases");
+    value = base_config();
+    next = next_source_index(1024, DECIMATION_INDEX);
+    for (int step = 0; step < 8; step++) begin
+      int locks_before;
+      int decimation;
+      int decide_p;
+      int peak;
+      int peak_p;
+      realtime limit;
+      locks_before = locks_seen;
+      pulse_smp_reset_at(next, 40);
+      next += DECIMATION_STEP;
+      foreach (restart_mag[j])
+        restart_mag[j] = -1;
+      while (!smp_started)
+        @(posedge clk_smp);
+      decimation = int'(restart_source % 8);
+      decimation_phases_met[decimation] = 1'b1;
+      source_ssb_offset[0] = int'((restart_source / 8 + DECIMATION_SSB) % source_period);
+
+      // wait for the window one period after the first span
+      decide_p = 2 * source_period + DECIMATION_SSB + 4;
+      limit = $realtime + real'(decide_p + 300) * WORD_NS;
+      while ((!search_aligned || search_next <= decide_p) && $realtime < limit)
+        wait_ns(1000.0);
+      wait_ns(200.0 * period_core_ns);
+
+      peak = -1;
+      peak_p = 0;
+      for (int burst = 0; burst < 3; burst++) begin
+        decimation_burst[decimation][burst] = -1;
+        for (int k = -8; k < 16; k++) begin
+          int at;
+          at = burst * source_period + DECIMATION_SSB + k;
+          if (at >= 0 && restart_mag[at] > decimation_burst[decimation][burst])
+            decimation_burst[decimation][burst] = restart_mag[at];
+          if (at >= 0 && restart_mag[at] > peak) begin
+            peak = restart_mag[at];
+            peak_p = at;
+          end
+        end
+      end
+      decimation_peak[decimation] = peak;
+      decimation_peak_p[decimation] = peak_p;
+      decimation_lock[decimation] = (locks_seen > locks_before);
+      if (decimation_burst[decimation][1] < 0 || decimation_burst[decimation][2] < 0)
+        fail($sformatf("decimation phase %0d: the SSB's PSS outputs were not all checked", decimation));
+      if ((sts_ssb_lock === 1'b1) != decimation_lock[decimation])
+        fail($sformatf("decimation phase %0d: sts_ssb_lock %0b, the model gives %0b (peaks %0d and %0d against pss_threshold %0d)",
+                       decimation, sts_ssb_lock, decimation_lock[decimation], decimation_burst[decimation][1],
+                       decimation_burst[decimation][2], value.pss_threshold));
+      note($sformatf("decimation phase %0d: PSS peak %0d at p %0d (neighbours %0d and %0d), bursts %0d %0d %0d, lock %0b",
+                     decimation, peak, peak_p, restart_mag[peak_p - 1], restart_mag[peak_p + 1],
+                     decimation_burst[decimation][0], decimation_burst[decimation][1],
+                     decimation_burst[decimation][2], decimation_lock[decimation]));
+    end
+    if (decimation_phases_met != 8'hff)
+      fail($sformatf("the sample domain restarted at decimation phases %b, not at all 8", decimation_phases_met));
+    begin
+      int best;
+      int worst;
+      best = 0;
+      worst = 1 << 30;
+      foreach (decimation_peak[j]) begin
+        if (decimation_peak[j] > best)
+          best = decimation_peak[j];
+        if (decimation_peak[j] < worst)
+          worst = decimation_peak[j];
+      end
+      note($sformatf("decimation phases: PSS peak %0d to %0d, worst-phase loss %0.1f%%", worst, best,
+                     100.0 * real'(best - worst) / real'(best)));
+    end
   endtask
 
   // T that the bench model gives history sample m
