@@ -893,6 +893,18 @@ module tsunami_lct_tb;
   int      last_loop_delay = 0;
   int      last_loop_mag = 0;
 
+  // A sweep ends within 184 sample periods and 128 slots of the
+  // sts_ssb_event that starts it, and sts_loop_valid follows its last lag.
+  realtime sweep_event_time = 0.0;
+  realtime sweep_end_worst = 0.0;
+  realtime loop_valid_worst = 0.0;
+  int      sweep_ends_timed = 0;
+  int      loop_valid_timed = 0;
+
+  function automatic realtime sweep_bound();
+    return 184.0 * WORD_NS + 128.0 * 16.0 * period_core_ns;
+  endfunction
+
   // ===========================================================
   // Estimator model
   // ===========================================================
@@ -1184,6 +1196,7 @@ module tsunami_lct_tb;
     ssb_events.predict(at, position_of(h));
     if (!sweep_on) begin
       sweep_on = 1'b1;
+      sweep_event_time = at + 2.0 * period_core_ns;
       sweep_abandon = 1'b0;
       sweep_h = h;
       sweep_lag = 0;
@@ -1273,6 +1286,14 @@ module tsunami_lct_tb;
         end
         if (sts_loop_valid !== last_loop_valid || (sts_loop_valid && sts_loop_delay != last_loop_delay_seen))
           loop_events.observe($realtime, sts_loop_valid ? longint'(sts_loop_delay) : -1);
+        if (sts_loop_valid === 1'b1 && !last_loop_valid) begin
+          loop_valid_timed++;
+          if ($realtime - sweep_event_time > loop_valid_worst)
+            loop_valid_worst = $realtime - sweep_event_time;
+          if ($realtime - sweep_event_time > sweep_bound())
+            fail($sformatf("sts_loop_valid %0.1f ns after the sts_ssb_event that started its sweep, over the %0.1f ns of 184 sample periods and 128 slots",
+                           $realtime - sweep_event_time, sweep_bound()));
+        end
         if (!core_held && (sts_ssb_lock === 1'b1 || sts_tdd_dl === 1'b1 || last_lock)) begin
           tdd_seen_time.push_back($realtime);
           tdd_seen_rise.push_back(core_rise);
@@ -1808,8 +1829,16 @@ module tsunami_lct_tb;
     if (expected != mag)
       fail($sformatf("cross-correlation at h %0d lag %0d: magnitude %0d, expected %0d", sweep_h,
                      sweep_lag, mag, expected));
-    if (sweep_lag == 0 && at < history_time[m_ref + 165])
-      fail($sformatf("sweep of h %0d started before h + 166 samples were written", sweep_h));
+    if (sweep_lag == 0 && at < history_time[m_ref + 183])
+      fail($sformatf("sweep of h %0d started before h + 184 samples were written", sweep_h));
+    if (sweep_lag == 127) begin
+      sweep_ends_timed++;
+      if (at - sweep_event_time > sweep_end_worst)
+        sweep_end_worst = at - sweep_event_time;
+      if (at - sweep_event_time > sweep_bound())
+        fail($sformatf("sweep of h %0d ended %0.1f ns after its sts_ssb_event, over the %0.1f ns of 184 sample periods and 128 slots",
+                       sweep_h, at - sweep_event_time, sweep_bound()));
+    end
     if (sweeps_done == 0)
       xcorr_first_sweep_time.push_back(at);
     xcorr_checked++;
@@ -2833,6 +2862,9 @@ module tsunami_lct_tb;
     end
     note($sformatf("TDD outputs judged in %0d clk_core cycles, %0d activations and %0d settings taken over",
                    tdd_cycles_judged, tdd_activations_seen, tdd_settings_seen));
+    if (sweep_ends_timed > 0)
+      note($sformatf("sweeps end at most %0.1f ns and sts_loop_valid rises at most %0.1f ns after their sts_ssb_event (%0d and %0d timed, bound %0.1f ns)",
+                     sweep_end_worst, loop_valid_worst, sweep_ends_timed, loop_valid_timed, sweep_bound()));
     note($sformatf("%0d residues, %0d PSS and %0d cross-correlation outputs checked, %0d locks, %0d confirmed SSBs",
                    canceller.checked, pss_checked, xcorr_checked, locks_seen, confirmed_seen));
     if (error_count == 0)
