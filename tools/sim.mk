@@ -80,6 +80,17 @@ bench-long: $(VERILATOR_BIN)
 bench-run-%: $(VERILATOR_BIN)
 	$(VERILATOR_BIN) +test=$* +seed=$(SEED) +period_ns=$(PERIOD_NS)
 
+# $(call bench_copy_build,FOLDER) builds the bench in FOLDER/obj on the RTL
+# copy that FOLDER/rtl/files.f lists, for the bench's own fault checks, and
+# $(call bench_copy_run,FOLDER,TEST,PERIOD,LOG) runs one test of it.
+bench_copy_build = mkdir -p $(1)/obj && \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      $(CELL_DEFINES) --top-module $(BENCH_TOP) -Mdir $(1)/obj -j $(SIM_THREADS) \
+      $(CELL_MODELS) $(SRAM_MODEL) $$(cat $(1)/rtl/files.f) $(BENCH_FILES) > $(1)/obj/build.log 2>&1 \
+      || { tail -30 $(1)/obj/build.log; exit 1; }
+
+bench_copy_run = $(1)/obj/V$(BENCH_TOP) +test=$(2) +seed=$(SEED) +period_ns=$(3) > $(4) 2>&1
+
 $(OCC_BIN): $(OCC_FILES) $(SRAM_MODEL) $(RTL_FILES) rtl/files.f
 	@mkdir -p $(SIM_BUILD)/occ
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
