@@ -424,6 +424,43 @@ model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
 	    echo "model compare failed, but not on both faulty arcs"; exit 1; \
 	fi
 
+# The bench's sweep time checks must fail on a copy of the RTL whose sweep
+# starts at h + 440 instead of h + 184, and its decimation phase check on a
+# copy whose span and window hits come 16 under pss_threshold, where the
+# SSB of decimation phase 2 peaks at 432.
+.PHONY: bench-late-sweep bench-low-threshold
+
+BENCH_FAULT_DIR := $(BUILD)/bench_faults
+
+bench-late-sweep: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
+	@rm -rf $(BENCH_FAULT_DIR)/late_sweep
+	@python3 tests/bench_mutant.py late-sweep --rtl $(RTL_LIST) --output $(BENCH_FAULT_DIR)/late_sweep/rtl
+	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/late_sweep)
+	@log=$(BENCH_FAULT_DIR)/late_sweep/raster.log; \
+	$(call bench_copy_run,$(BENCH_FAULT_DIR)/late_sweep,raster,$(GRADE_PERIOD),$$log); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep '^ERROR' $$log | head -4; echo "$$last"; \
+	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* ended .* ns after its sts_ssb_event, over the' && \
+	    grep -q '^ERROR .*: sts_loop_valid .* ns after the sts_ssb_event that started its sweep, over the' $$log; then \
+	    echo "bench fails its sweep time checks with the sweep start at h + 440, log $$log"; \
+	else \
+	    echo "bench did not fail its sweep time checks with the sweep start at h + 440, log $$log"; exit 1; \
+	fi
+
+bench-low-threshold: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
+	@rm -rf $(BENCH_FAULT_DIR)/low_threshold
+	@python3 tests/bench_mutant.py low-threshold --rtl $(RTL_LIST) --output $(BENCH_FAULT_DIR)/low_threshold/rtl
+	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/low_threshold)
+	@log=$(BENCH_FAULT_DIR)/low_threshold/workload.log; \
+	$(call bench_copy_run,$(BENCH_FAULT_DIR)/low_threshold,workload,$(GRADE_PERIOD),$$log); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep '^ERROR' $$log | head -4; echo "$$last"; \
+	if echo "$$last" | grep -q '^BENCH FAIL decimation phase 2: sts_ssb_lock 1, the model gives 0'; then \
+	    echo "bench fails its decimation phase check with hits under pss_threshold, log $$log"; \
+	else \
+	    echo "bench did not fail its decimation phase check with hits under pss_threshold, log $$log"; exit 1; \
+	fi
+
 netlist: $(FINAL_DIR)/$(TOP).v
 
 $(FINAL_DIR)/$(TOP).v: $(ECO_DEF)

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+# =============================================================
+# bench_mutant.py  Faulty RTL copies for the testbench's own checks
+# =============================================================
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+# kind: (file, text, replacement, count)
+FAULTS = {
+    # the sweep waits for h + 440 written samples instead of h + 184
+    "late-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd440;", 1),
+    # span and window hits 16 below pss_threshold
+    "low-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold - 13'd16);", 2),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a faulty copy of the RTL")
+    parser.add_argument("kind", choices=sorted(FAULTS))
+    parser.add_argument("--rtl", default="rtl/files.f", help="file list of the RTL")
+    parser.add_argument("--output", required=True, help="folder of the copy")
+    args = parser.parse_args()
+
+    name, text, replacement, count = FAULTS[args.kind]
+    listing = pathlib.Path(args.rtl)
+    sources = [line.split("//")[0].strip() for line in listing.read_text().splitlines()]
+    sources = [source for source in sources if source]
+    output = pathlib.Path(args.output)
+    output.mkdir(parents=True, exist_ok=True)
+    for source in sources:
+        shutil.copy(source, output / pathlib.Path(source).name)
+
+    target = output / name
+    body = target.read_text()
+    found = body.count(text)
+    if found != count:
+        sys.exit(f"bench mutant {args.kind}: '{text}' found {found} times in {name}, expected {count}")
+    target.write_text(body.replace(text, replacement))
+    (output / "files.f").write_text("".join(f"{output / pathlib.Path(s).name}\n" for s in sources))
+    print(f"bench mutant {args.kind}: {name} with '{replacement}' in {output}")
+
+
+if __name__ == "__main__":
+    main()
