@@ -427,7 +427,7 @@ model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
 # The bench's sweep time checks must fail on a copy of the RTL whose sweep
 # starts at h + 440 instead of h + 184, and its decimation phase check on a
 # copy whose span and window hits come 16 under pss_threshold, where the
-# SSB of decimation phase 2 peaks at 432.
+# SSB peaks between 424 and 440 at some decimation phases.
 .PHONY: bench-late-sweep bench-low-threshold
 
 BENCH_FAULT_DIR := $(BUILD)/bench_faults
@@ -451,11 +451,11 @@ bench-low-threshold: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
 	@rm -rf $(BENCH_FAULT_DIR)/low_threshold
 	@python3 tests/bench_mutant.py low-threshold --rtl $(RTL_LIST) --output $(BENCH_FAULT_DIR)/low_threshold/rtl
 	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/low_threshold)
-	@log=$(BENCH_FAULT_DIR)/low_threshold/workload.log; \
-	$(call bench_copy_run,$(BENCH_FAULT_DIR)/low_threshold,workload,$(GRADE_PERIOD),$$log); \
+	@log=$(BENCH_FAULT_DIR)/low_threshold/crossings.log; \
+	$(call bench_copy_run,$(BENCH_FAULT_DIR)/low_threshold,crossings,$(GRADE_PERIOD),$$log); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	grep '^ERROR' $$log | head -4; echo "$$last"; \
-	if echo "$$last" | grep -q '^BENCH FAIL decimation phase 2: sts_ssb_lock 1, the model gives 0'; then \
+	if echo "$$last" | grep -q '^BENCH FAIL decimation phase [0-7]: sts_ssb_lock 1, the model gives 0'; then \
 	    echo "bench fails its decimation phase check with hits under pss_threshold, log $$log"; \
 	else \
 	    echo "bench did not fail its decimation phase check with hits under pss_threshold, log $$log"; exit 1; \

@@ -331,8 +331,9 @@ module tsunami_lct_tb;
     for (int j = 0; j < source_ssb_count; j++) begin
       longint offset;
       real amplitude;
-      offset = position - source_ssb_offset[j];
-      if (offset >= 0 && offset < 128) begin
+      // an SSB moved near the end of the period wraps into the next one
+      offset = ((position - source_ssb_offset[j]) % source_period + source_period) % source_period;
+      if (offset < 128) begin
         amplitude = (burst % 2 == 1) ? source_ssb_alternate[j] : source_ssb_amplitude[j];
         a_i += amplitude * pss.wave_i[source_ssb_nid2[j]][offset];
         a_q += amplitude * pss.wave_q[source_ssb_nid2[j]][offset];
@@ -3040,8 +3041,6 @@ module tsunami_lct_tb;
     check_status();
     wait_lock(2000000.0);
     wait_ns(40000.0);
-
-    decimation_phases();
   endtask
 
   // first source sample to come whose index has the given remainder
@@ -3064,11 +3063,12 @@ module tsunami_lct_tb;
   endtask
 
   // The sample domain restarts at each of the 8 input samples of a history
-  // sample under the same SSB, which lies 12 history samples after the
+  // sample under the same SSB, moved to 12 history samples after each
   // restart. Restarts follow each other by a fixed count of source samples,
-  // one more than a whole count of history samples. Every PSS output is checked against the model as always, and
-  // the lock that the first span and the window after it give, or its
-  // absence, must follow the model at pss_threshold.
+  // one more than a whole count of history samples. Every PSS output is
+  // checked against the model as always, and the lock that the first span
+  // and the window after it give, or its absence, must follow the model at
+  // pss_threshold.
   localparam int RELOCK_INDEX      = 0;
   localparam int DECIMATION_INDEX  = 0;
   localparam int DECIMATION_SSB    = 12;
@@ -3432,6 +3432,18 @@ module tsunami_lct_tb;
       pulse_core_reset(400.0);
       wait_ns(40000.0);
     end
+
+    // Outside the workload, whose activity gives the power figure. The
+    // canceller is held and the leakage taken away, so that the residue is
+    // the received signal and only the decimation phase moves the peak.
+    // scan_clk is held low, as in the runs without resets.
+    other = value.copy();
+    other.adapt_en = 0;
+    write_config(other);
+    set_leakage(15, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0);
+    wait_ns(SETTLE_NS);
+    scan_clock_free = 1'b0;
+    decimation_phases();
   endtask
 
   task automatic run_ring();
