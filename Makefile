@@ -425,7 +425,9 @@ model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
 	fi
 
 # The bench's sweep time checks must fail on a copy of the RTL whose sweep
-# starts at h + 440 instead of h + 184, and its decimation phase check on a
+# starts at h + 440 instead of h + 184, its sweep start check on one that
+# starts at h + 192, its sweep span check on one that starts at h + 166,
+# whose lags wait for the writer at 10.0 ns, and its decimation phase check on a
 # copy whose span and window hits come 16 under pss_threshold, where the
 # SSB peaks between 424 and 440 at some decimation phases.
 .PHONY: bench-late-sweep bench-low-threshold
@@ -440,11 +442,35 @@ bench-late-sweep: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
 	$(call bench_copy_run,$(BENCH_FAULT_DIR)/late_sweep,raster,$(GRADE_PERIOD),$$log); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	grep '^ERROR' $$log | head -4; echo "$$last"; \
-	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* ended .* ns after its sts_ssb_event, over the' && \
+	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* started .* ns after h + 184 samples and its sts_ssb_event, over the' && \
+	    grep -q '^ERROR .*: sweep of h [0-9]* ended .* ns after its sts_ssb_event, over the' $$log && \
 	    grep -q '^ERROR .*: sts_loop_valid .* ns after the sts_ssb_event that started its sweep, over the' $$log; then \
 	    echo "bench fails its sweep time checks with the sweep start at h + 440, log $$log"; \
 	else \
 	    echo "bench did not fail its sweep time checks with the sweep start at h + 440, log $$log"; exit 1; \
+	fi
+	@rm -rf $(BENCH_FAULT_DIR)/slow_sweep
+	@python3 tests/bench_mutant.py slow-sweep --rtl $(RTL_LIST) --output $(BENCH_FAULT_DIR)/slow_sweep/rtl
+	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/slow_sweep)
+	@log=$(BENCH_FAULT_DIR)/slow_sweep/raster.log; \
+	$(call bench_copy_run,$(BENCH_FAULT_DIR)/slow_sweep,raster,$(GRADE_PERIOD),$$log); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	grep '^ERROR' $$log | head -2; echo "$$last"; \
+	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* started .* ns after h + 184 samples and its sts_ssb_event, over the'; then \
+	    echo "bench fails its sweep start check with the sweep start at h + 192, log $$log"; \
+	else \
+	    echo "bench did not fail its sweep start check with the sweep start at h + 192, log $$log"; exit 1; \
+	fi
+	@rm -rf $(BENCH_FAULT_DIR)/early_sweep
+	@python3 tests/bench_mutant.py early-sweep --rtl $(RTL_LIST) --output $(BENCH_FAULT_DIR)/early_sweep/rtl
+	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/early_sweep)
+	@log=$(BENCH_FAULT_DIR)/early_sweep/raster.log; \
+	$(call bench_copy_run,$(BENCH_FAULT_DIR)/early_sweep,raster,10.0,$$log); \
+	grep '^ERROR .*: sweep of h [0-9]* took' $$log | head -2; \
+	if grep -q '^ERROR .*: sweep of h [0-9]* took .* ns from lag 0 to lag 127, over the' $$log; then \
+	    echo "bench fails its sweep span check with the sweep start at h + 166 at 10.0 ns, log $$log"; \
+	else \
+	    echo "bench did not fail its sweep span check with the sweep start at h + 166 at 10.0 ns, log $$log"; exit 1; \
 	fi
 
 bench-low-threshold: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
@@ -654,7 +680,8 @@ $(BUILD)/bench/pass: $(BUILD)/bench/inputs.sha256
 SIGNOFF_STEPS := signoff_full clock_check layout_check model 82mhz-bench-long 100mhz-bench-long bench-four-state \
                  occ-sim scan-sim occ-sim-mutant scan-sim-mutant chains_mutant model_compare model_compare_mutant \
                  82mhz-occ-sim-timed 100mhz-occ-sim-timed occ-sim-timed-mutant \
-                 82mhz-handoff_compare 100mhz-handoff_compare
+                 82mhz-handoff_compare 100mhz-handoff_compare 82mhz-bench-late-sweep 100mhz-bench-late-sweep \
+                 bench-low-threshold
 
 # A check of one grade: make 82mhz-handoff_compare
 82mhz-%:
@@ -706,7 +733,7 @@ checks: model layout_check occ-sim scan-sim
 
 # Every step runs, also after a failure, and each failure fails the run.
 CI_STEPS := signoff_bench synth floorplan place equiv early model layout_check \
-            bench-long bench-four-state occ-sim scan-sim
+            bench-long bench-four-state occ-sim scan-sim bench-late-sweep bench-low-threshold
 
 # $(call run_steps,STEPS,MAKE_VARIABLES) runs each step, counts the steps
 # that pass and fail, and fails when any step fails.

@@ -906,6 +906,22 @@ module tsunami_lct_tb;
     return 184.0 * WORD_NS + 128.0 * 16.0 * period_core_ns;
   endfunction
 
+  // Lag 0 comes out within 4 history sample periods and 2 slots of the
+  // later of its sts_ssb_event and the input of the sample that completes
+  // the word of h + 183. The sample periods cover the decimator and the
+  // write path, and the slots the wait for a slot start and lag 0 itself.
+  realtime sweep_first_lag_time = 0.0;
+  realtime sweep_start_worst = 0.0;
+  realtime sweep_span_worst = 0.0;
+
+  function automatic realtime sweep_start_bound();
+    return 4.0 * WORD_NS + 2.0 * 16.0 * period_core_ns;
+  endfunction
+
+  function automatic realtime sweep_span_bound();
+    return 128.0 * 16.0 * period_core_ns;
+  endfunction
+
   // ===========================================================
   // Estimator model
   // ===========================================================
@@ -1826,12 +1842,33 @@ module tsunami_lct_tb;
     m_ref = core_offset + sweep_h;
     if (!history_ready(m_ref + sweep_lag + 131))
       return 0;
+    if (sweep_lag == 0 && !history_ready(4 * ((m_ref + 183) >> 2) + 3))
+      return 0;
     expected = xcorr_magnitude(m_ref, sweep_lag);
     if (expected != mag)
       fail($sformatf("cross-correlation at h %0d lag %0d: magnitude %0d, expected %0d", sweep_h,
                      sweep_lag, mag, expected));
     if (sweep_lag == 0 && at < history_time[m_ref + 183])
       fail($sformatf("sweep of h %0d started before h + 184 samples were written", sweep_h));
+    if (sweep_lag == 0) begin
+      realtime ready_at;
+      ready_at = history_time[4 * ((m_ref + 183) >> 2) + 3];
+      if (sweep_event_time > ready_at)
+        ready_at = sweep_event_time;
+      sweep_first_lag_time = at;
+      if (at - ready_at > sweep_start_worst)
+        sweep_start_worst = at - ready_at;
+      if (at - ready_at > sweep_start_bound())
+        fail($sformatf("sweep of h %0d started %0.1f ns after h + 184 samples and its sts_ssb_event, over the %0.1f ns of 4 sample periods and 2 slots",
+                       sweep_h, at - ready_at, sweep_start_bound()));
+    end
+    if (sweep_lag == 127) begin
+      if (at - sweep_first_lag_time > sweep_span_worst)
+        sweep_span_worst = at - sweep_first_lag_time;
+      if (at - sweep_first_lag_time > sweep_span_bound())
+        fail($sformatf("sweep of h %0d took %0.1f ns from lag 0 to lag 127, over the %0.1f ns of 128 slots",
+                       sweep_h, at - sweep_first_lag_time, sweep_span_bound()));
+    end
     if (sweep_lag == 127) begin
       sweep_ends_timed++;
       if (at - sweep_event_time > sweep_end_worst)
@@ -2863,9 +2900,12 @@ module tsunami_lct_tb;
     end
     note($sformatf("TDD outputs judged in %0d clk_core cycles, %0d activations and %0d settings taken over",
                    tdd_cycles_judged, tdd_activations_seen, tdd_settings_seen));
-    if (sweep_ends_timed > 0)
+    if (sweep_ends_timed > 0) begin
       note($sformatf("sweeps end at most %0.1f ns and sts_loop_valid rises at most %0.1f ns after their sts_ssb_event (%0d and %0d timed, bound %0.1f ns)",
                      sweep_end_worst, loop_valid_worst, sweep_ends_timed, loop_valid_timed, sweep_bound()));
+      note($sformatf("sweeps start at most %0.1f ns after h + 184 samples and their sts_ssb_event (bound %0.1f ns), and take at most %0.1f ns from lag 0 to lag 127 (bound %0.1f ns)",
+                     sweep_start_worst, sweep_start_bound(), sweep_span_worst, sweep_span_bound()));
+    end
     note($sformatf("%0d residues, %0d PSS and %0d cross-correlation outputs checked, %0d locks, %0d confirmed SSBs",
                    canceller.checked, pss_checked, xcorr_checked, locks_seen, confirmed_seen));
     if (error_count == 0)

@@ -12,6 +12,10 @@ import sys
 FAULTS = {
     # the sweep waits for h + 440 written samples instead of h + 184
     "late-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd440;", 1),
+    # the sweep waits for h + 192, 8 samples late
+    "slow-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd192;", 1),
+    # the sweep start of release 1.3, whose lags wait for the writer at 100 MHz
+    "early-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd166;", 1),
     # span and window hits 16 below pss_threshold
     "low-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold - 13'd16);", 2),
 }
