@@ -18,6 +18,11 @@ tsunami_lct,setup_slack_ns,0.75182
 tsunami_lct,synth_cells,32131
 tsunami_lct,timed_endpoints,57283
 tsunami_lct,wire_length_um,2.14339e+06
+tsunami_lct_100mhz,bench_pss_cycles_per_output,16
+tsunami_lct_100mhz,bench_rx_to_residue_cycles,2
+tsunami_lct_100mhz,bench_smp_cycles_per_residue,2
+tsunami_lct_100mhz,bench_update_to_residue_cycles,6
+tsunami_lct_100mhz,bench_xcorr_cycles_per_output,16
 tsunami_lct_100mhz,cell_area_um2,477556
 tsunami_lct_100mhz,core_area_um2,4.56095e+06
 tsunami_lct_100mhz,die_area_um2,4.6635e+06
@@ -27,6 +32,7 @@ tsunami_lct_100mhz,exceptions,45
 tsunami_lct_100mhz,hold_slack_ns,0.142379
 tsunami_lct_100mhz,max_delays_ns,28
 tsunami_lct_100mhz,period_ns,10
+tsunami_lct_100mhz,power_mw,99.5895
 tsunami_lct_100mhz,setup_slack_ns,0.641637
 tsunami_lct_100mhz,synth_cells,32131
 tsunami_lct_100mhz,timed_endpoints,57283
