@@ -6,8 +6,13 @@
 // datapath clear are the top's own cells, so that reset and clear keep the
 // order they have in the design. search_start is judged through the
 // timing estimator's two loads of it, the period register and the origin
-// remainder, as the top has them. Every other input is free.
-module corr_miter (
+// remainder, as the top has them. Every other input is free. With
+// PERIOD_ON_USE the period registers are compared only once the original's
+// origin is known, since the estimator reads its period register only
+// after positions_ready.
+module corr_miter #(
+  parameter bit PERIOD_ON_USE = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_core_n,
   input  logic         rst_smp_n,
@@ -112,8 +117,22 @@ module corr_miter (
     .loading (), .done (mutated_origin[0]), .result (mutated_origin[20:1])
   );
 
+  // positions_ready of the estimator
+  logic origin_known;
+
+  always_ff @(posedge clk or negedge rst_core_sn) begin
+    if (!rst_core_sn) begin
+      origin_known <= 1'b0;
+    end else if (clear) begin
+      origin_known <= 1'b0;
+    end else if (original_origin[0]) begin
+      origin_known <= 1'b1;
+    end
+  end
+
   assign differ = ({original[141:27], original[25:0]} != {mutated[141:27], mutated[25:0]})
-                | (original_period != mutated_period) | (original_origin != mutated_origin);
+                | ((origin_known | ~PERIOD_ON_USE) & (original_period != mutated_period))
+                | (original_origin != mutated_origin);
 
   always_comb assert (!differ);
 

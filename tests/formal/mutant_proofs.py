@@ -169,8 +169,9 @@ MUTANTS = [
          rewrites=[(SEARCH_STATE, SEARCH_STATE_WITHOUT_START),
                    ("\n  logic origin_clk;\n", SEARCH_START_UNRESET)],
          paired=dict(free_start=["search_start"], held_in_reset=["search_start"],
-                     harnesses=["stepped", "free_clock", "free_clock_func"],
-                     harness_lemmas={"free_clock_func": ["corr_release.sv"]})),
+                     harnesses=["stepped", "free_clock", "free_clock_func", "free_clock_use"],
+                     harness_lemmas={"free_clock_func": ["corr_release.sv"],
+                                     "free_clock_use": ["corr_use.sv"]})),
     dict(number=33, unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter", control=True,
          change="bit 2 of 'reference_read_word + 10'd4' inverted",
          rewrites=[("reference_read_word <= reference_read_word + 10'd4;",
@@ -181,6 +182,8 @@ MUTANTS = [
     # bit 1, which the parity lemmas do not cover, 23n takes the one's
     # complement for absolute_q, which breaks the parity, 23u is mutant 23
     # without its lemmas, and 32s also keeps search_start out of the clear.
+# 32c holds search_start high while the search runs, so its period register
+# reloads in every cycle and has to differ where it is read.
     # 5s keeps busy out of the clear as well and must differ in the search,
     # which has no control of its own on the TDD miter.
     dict(number="5s", unit="remainder", file="rtl/remainder.sv", miter="tdd_miter", control=True,
@@ -206,6 +209,12 @@ MUTANTS = [
                    ("\n  logic origin_clk;\n", SEARCH_START_UNCLEARED)],
          paired=dict(free_start=["search_start"], held_in_reset=["search_start"]),
          paired_only=True, expect={"stepped": "differs"}),
+    dict(number="32c", unit="corr_engine", file="rtl/corr_engine.sv", miter="corr_miter", control=True,
+         change="search_start held high while the search runs",
+         rewrites=[("      search_start <= ~search_started;", "      search_start <= 1'b1;")],
+         paired=dict(free_start=["search_start"], held_in_reset=["search_start"],
+                     harnesses=["free_clock_use"], harness_lemmas={"free_clock_use": ["corr_use.sv"]}),
+         paired_only=True, expect={"free_clock_use": "differs"}),
 ]
 
 # instance pairs of each miter whose registers a paired proof holds equal
@@ -270,11 +279,12 @@ def steps_bind(mutant, folder):
     return write_once(folder / "clock_steps_bind.sv", f"bind {mutant['miter']} clock_steps u_steps (.*);\n")
 
 
-def read_lines(files, top, stepped):
+def read_lines(files, top, stepped, parameters=None):
     lines = []
     if stepped:
         lines.append(f"read_verilog -formal -sv {ROOT / 'tests/formal/clock_steps.v'}")
-    lines += [f"read_slang {' '.join(files)} --top {top}", f"prep -top {top}"]
+    settings = "".join(f" -G {name}={value}" for name, value in (parameters or {}).items())
+    lines += [f"read_slang {' '.join(files)} --top {top}{settings}", f"prep -top {top}"]
     return lines
 
 
@@ -358,6 +368,8 @@ HARNESSES = {
     "stepped":          dict(stepped=True,  functional=False, loads_only=False, length=6),
     "free_clock":       dict(stepped=False, functional=False, loads_only=True,  length=16),
     "free_clock_func":  dict(stepped=False, functional=True,  loads_only=False, length=4),
+    "free_clock_use":   dict(stepped=False, functional=False, loads_only=True,  length=16,
+                             parameters={"PERIOD_ON_USE": 1}),
 }
 
 
@@ -423,7 +435,7 @@ def paired_job_text(mutant, harness, copy, pairs, depth, seconds, folder):
     # because the induction step takes a memory's contents as free state.
     lines = ["[options]", "mode prove", f"depth {depth}", f"timeout {seconds}", "multiclock on",
              "", "[engines]", "smtbmc yices", "", "[script]"]
-    lines += read_lines(files, mutant["miter"], stepped)
+    lines += read_lines(files, mutant["miter"], stepped, HARNESSES[harness].get("parameters"))
     lines += ["memory_map", "opt_clean", ""]
     return "\n".join(lines)
 
