@@ -248,6 +248,34 @@ The search ended with ``formal mutant search: 2 mutants, 0 faults`` and
 the paired proofs with ``paired proofs: 2 runs, 0 faults``. The wall time
 of 32 in functional mode is the process time of its job.
 
+A paired harness of its own, free_clock_use, takes the point of use into
+the proof. It is the free-clock harness in test mode, with the miter's
+parameter PERIOD_ON_USE set, so the period registers are compared once the
+original's origin remainder has finished, as positions_ready does in the
+estimator. Two lemmas (tests/formal/corr_use.sv) state what the reset
+leaves behind: search_start differs only while dp_clear is high and the
+origin is unknown, and the period registers differ only while the origin
+remainder is idle and the origin unknown. The control 32c holds
+search_start high while the search runs. Both were run with::
+
+   python3 tests/formal/mutant_proofs.py --paired --only 32 32c --harness free_clock_use \
+       --jobs 2 --paired-seconds 1500 --out build/formal_c31
+
+Table 8 gives the results. The job of 32 took 962 s of CPU. With the
+parameter at its default the harnesses free_clock (differs at step 9) and
+free_clock_func (proved equal) gave their results of Table 7 again, run
+as above with ``--harness free_clock`` and ``--harness free_clock_func``
+into build/formal_c31b.
+
+.. table:: Table 8. Period register at its point of use
+
+   ======  ===============  ===================================================  ======
+   Mutant  Harness          Result                                               Wall s
+   ======  ===============  ===================================================  ======
+   32      free_clock_use   proved equal, induction length 16                      903
+   32c     free_clock_use   differs at step 9, basecase, first lemma                254
+   ======  ===============  ===================================================  ======
+
 5 The sign-off's bench
 ======================
 
@@ -256,10 +284,10 @@ build/mutants, and bench0 was rebuilt from this tree with the command
 lines of bench0/build.log.cmd and compile.log.cmd, the paths moved to the
 work tree. Every run was started as the sign-off starts it, with
 +verilator+seed+1 and +period_ns last (build/mutants/run12.sh, two runs
-at a time). Table 8 gives the survivors on the runs lags and resets, with
+at a time). Table 9 gives the survivors on the runs lags and resets, with
 the period in ns.
 
-.. table:: Table 8. Survivors on the sign-off's bench
+.. table:: Table 9. Survivors on the sign-off's bench
 
    ======  ============  =============  ============  ============
    Mutant  lags 12.195   resets 12.195  lags 10.0     resets 10.0
@@ -269,11 +297,11 @@ the period in ns.
    32      BENCH PASS    BENCH PASS     BENCH PASS    BENCH PASS
    ======  ============  =============  ============  ============
 
-The twelve runs without a mutant gave the results of Table 9. CPU is the
+The twelve runs without a mutant gave the results of Table 10. CPU is the
 sum of the simulator's own figure over the twelve runs, two at a time on a
 machine shared with other jobs.
 
-.. table:: Table 9. Twelve runs without a mutant
+.. table:: Table 10. Twelve runs without a mutant
 
    =========  ===========================================  ======
    Period ns  Result                                       CPU s
@@ -305,10 +333,13 @@ proof covers the path from the read requests through the history to the
 ports. Such a proof needs both histories in the miter, or a model of them
 that gives the two designs the same word for the same address. The bound
 of three writes in two slots comes from the FIFO's depth and the sample
-rate and was not proved either. For 32, that period_last is read only
-on PSS outputs was found by reading the RTL and is not proved. The phase
-proof holds scan_en low. With scan_en high the clock gates load every
-cycle, which the sign-off sets aside.
+rate and was not proved either. For 32, the proof of Table 8 compares
+the period registers where positions_ready would be high. That the
+estimator reads period_last only there was found by reading the RTL and
+is not proved. The control 32c fails on the first lemma, not on the
+period registers. The phase proof and the miter hold scan_en low. With
+scan_en high the clock gates load every cycle, which the sign-off sets
+aside.
 
 The control with the sweep start expected in slot cycle 5 needs a lock
 in its trace and had no answer at its 900 s limit, so the proof does not
@@ -339,7 +370,8 @@ The mutants row of signoff/pending takes this reason.
    hashes of the twelve runs on the sign-off's mutated design are
    unchanged. The path from the reads to the ports is argued from the
    RTL and not proved. 32 differs only in test mode, at the estimator's
-   period register after a reset pulse between two edges, and the next
-   search start reloads that register in both designs before any use. A
-   directed test-mode sequence shows it differing for 141 ns with no
-   port changing (record "Survivors 27, 31 and 32 at the chip's ports").
+   period register after a reset pulse between two edges, and the paired
+   proof in the free-clock harness free_clock_use proves the period
+   registers equal wherever positions_ready is high, which the estimator
+   needs before it reads the register (make formal_proofs, record
+   "Survivors 27, 31 and 32 at the chip's ports").
