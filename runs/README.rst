@@ -121,3 +121,8 @@ in the router's setup repair rather than in placement or the clock trees,
 and records a tree repair that counts clk_smp. Its row is that trial's
 tree at 10.0 ns from the flow's own report, where the release tree reads
 +0.820 ns.
+
+mutants_fifth.rst follows survivors 27, 31 and 32 of the release 1.4 draw
+to the chip's ports, with a proof that every sweep starts in slot cycle 4,
+port hashes of the twelve runs on the sign-off's mutated design, and a
+paired proof of 32 where the estimator reads its period register.
