@@ -393,6 +393,18 @@ rst_cfg_n alone is low, both domains keep their configuration. After its
 release they receive the defaults, which set search_en and adapt_en to 0,
 so the controller must program the ring again after each rst_cfg_n.
 
+Each release of rst_smp_n sets a new decimation phase, and the PSS peak
+of an SSB depends on that phase. In the testbench's measurement one SSB
+peaked between 388 and 526 over the 8 phases, a loss of up to 26% (up to
+28% at other points of the stimulus), and burst to burst the peak moves
+by up to 5% more (Tsunami-LCT block specification, Section 4.5). A
+controller that must lock again after any restart of the sample domain
+sets pss_threshold at no more than 0.70 times the peak that the weakest
+SSB to be found gives at its best phase, and above the largest peak of
+noise and of other carriers. For the SSB of that measurement this is 368
+or less. The testbench's threshold of 440 misses that SSB at phases 2, 3
+and 4, and its decimation phase check expects exactly that.
+
 5 Port budgets
 ==============
 

@@ -426,6 +426,42 @@ integrators are pipelined and deliver a3[8m+7] with sample 8m+9, so the word
 of history sample m enters the FIFO 13 clk_smp cycles after the canceller's
 strobe of input sample 8m+7.
 
+The decimation phase is the position of the first input sample after a
+release of rst_smp_n within the 8 input samples of one history sample of
+the transmitter's 3.84 Msps grid. It is set by each release of rst_smp_n
+and kept until the next one. The PSS magnitude of an SSB depends on it,
+because each phase groups the SSB's samples into history samples
+differently. Table 7a gives the peak of one SSB (amplitude 14 on noise of
+30, N_ID(2) 1, quant_shift 14, canceller held) after a restart at each
+phase, with the magnitudes at the two neighbouring history samples and the
+peaks of the three bursts that follow each restart. Phase 0 is a restart
+whose first input sample opens a history sample of the grid. The worst
+phase (3) gives 388 against 526 at the best, a loss of 26% of the peak or
+2.6 dB in amplitude. At phases 2 to 4 the SSB's energy is shared between
+two neighbouring history samples (310 and 436 at phase 2). From burst to
+burst the peak moves by up to 5% with the noise.
+
+.. table:: Table 7a. PSS peak by decimation phase
+
+   =====  ====  ==============  ==================  =====================
+   Phase  Peak  Neighbours      Peaks of 3 bursts   Lock at 440
+   =====  ====  ==============  ==================  =====================
+   0      526   192, 74         502, 526, 512       yes
+   1      478   246, 50         478, 478, 464       yes
+   2      436   310, 28         430, 436, 426       no
+   3      388   16, 378         380, 376, 388       no
+   4      444   28, 306         420, 444, 436       no
+   5      488   42, 246         474, 486, 488       yes
+   6      516   82, 188         516, 510, 506       yes
+   7      522   136, 134        520, 510, 522       yes
+   =====  ====  ==============  ==================  =====================
+
+The figures come from the testbench's crossings run (Section 15.1) and
+are the same at every clk_core period that was run, 9.9 to 12.195 ns.
+Restarts at four other points of the stimulus gave a worst-phase loss of
+24% to 28%, always at phase 3, with 370 as the lowest burst. A controller
+sets pss_threshold for this loss (Tsunami-LCT integration notes, Section 4).
+
 4.6 Sample FIFO
 ---------------
 
@@ -578,7 +614,14 @@ that served release 1.3 left 3 samples at 82 MHz by the same count, and at
 100 MHz the sweep reached the writer near lag 83 and waited, 18.9 core
 cycles an output. From the confirmed SSB the sweep ends within 184 sample
 periods and 128 slots, 47.9 us + 25.0 us at 82 MHz and 47.9 us + 20.5 us at
-100 MHz. The reference and the windows up to h + 258 stay in the history,
+100 MHz, and sts_loop_valid rises within the same bound. In practice the
+window that confirms the SSB has already read about h + 130 samples, so
+the sweep ends about 39 us after sts_ssb_event at 82 MHz and 35 us at
+100 MHz. Lag 0 comes out within 4 sample periods and 2 slots of the later
+of sts_ssb_event and the input of the sample that completes the word of
+h + 183. The sample periods cover the decimator and the write path, and
+the slots the wait for a slot start and lag 0 itself. Lag 127 comes out
+within 128 slots of lag 0. The reference and the windows up to h + 258 stay in the history,
 whose oldest readable word is 1,023 words behind the newest, as long as
 the confirmation comes within about 3,700 samples of h. No test checks
 that bound. While the sweep waits for its start it counts as
@@ -1796,3 +1839,129 @@ its output leaves 0.63 ns later, so 45 - 1.5 - 5.49 - 0.63 = 37.38 ns
 remain for the route before the tester strobes at 45 ns. The tester strobes
 the previous bit at -5 ns, and the earliest change at 4.53 ns comes 9.53 ns
 later, which leaves 9.48 ns of hold margin.
+
+15 Testbench
+============
+
+15.1 Runs
+---------
+
+The self-checking testbench (tb/tsunami_lct_tb.sv) drives the block's
+pins from the cases of tests/cases/ and from scenes of its own, and checks
+every residue, PSS output, cross-correlation output and status change
+against its model of this specification. A run passes when its last line
+is BENCH PASS. Table 24 lists the twelve runs that the sign-off runs, each
+with seed 1 and with clk_core at the grade's period.
+
+.. table:: Table 24. Testbench runs
+
+   ===========  ================================================================
+   Run          Scenario
+   ===========  ================================================================
+   workload     sustained traffic with search, lock and sweeps on a full
+                history, rst_smp_n while locked and the relock; its activity
+                gives the power figure and it prints the throughput figures
+   resets       each reset alone, in traffic and at its minimum length, all
+                three together from a random start, clk_core pauses, test mode
+   crossings    ring updates in every cycle of each handshake, each reset in
+                each cycle of a transfer, and the decimation phases (Table 7a)
+   ring         ring updates during traffic, pss_nid2 at each of the 16 slot
+                cycles, ring commands in one cycle, updates under rst_core_n and
+                rst_cfg_n after an update
+   raster       SSB off the carrier centre, lock at position 300, loop delay 37
+   tdd          2 ms and 2.5 ms TDD patterns on a short SSB period
+   tdd_changes  TDD field changes at each phase of the TDD round
+   lags         loop delays 127 and 0, and a candidate dropped at miss_limit 1
+   search       search from reset, on a full history and a second lock
+   swap         two SSBs whose strengths swap, and a candidate at a span wrap
+   relock       lock, loss, relock on another SSB and a new frame offset
+   saturation   residue saturation, sample gaps, adaptation without force
+   ===========  ================================================================
+
+The cases, their lengths and their configurations are given in
+Testbench cases, Section 1. The testbench also has a longer TDD run
+(tdd_full) and a test-mode testbench for the clock controllers, which
+``make`` runs outside the sign-off.
+
+15.2 Clocks
+-----------
+
+clk_core runs at the period given by +period_ns, so one testbench serves
+both grades and any period between. clk_smp and clk_cfg are asynchronous
+to clk_core, and their phase against it must move in every run as it does
+on a board. The testbench therefore alternates clk_smp between 16.280 and
+16.272 ns in blocks of 2,048 cycles and clk_cfg between 100.25 and
+99.75 ns in blocks of 128 cycles. Both keep their stated mean period, and
+every period lies within 0.25% of it. Scenes that must meet a phase of
+clk_core, such as the pss_nid2 update at each slot cycle, aim at it from
+the clock periods and count the phase that each attempt really met from
+the edge times, and the run fails unless every phase was met.
+
+15.3 Sweep timing and decimation phases
+---------------------------------------
+
+Every run checks the sweep timing of Section 6.4 at each sweep: lag 0
+within 4 sample periods and 2 slots of the later of sts_ssb_event and the
+word of h + 183, lag 127 within 128 slots of lag 0, and the last lag and
+the rise of sts_loop_valid within 184 sample periods and 128 slots of the
+sts_ssb_event that started the sweep. The crossings run restarts the
+sample domain at each of the 8 decimation phases under one SSB. It checks
+every PSS output against the model and, at pss_threshold 440, the lock or
+its absence that the model gives at each phase.
+
+Faulty copies of the RTL, written into build/ by tests/bench_mutant.py,
+show that these checks can fail. ``make bench-late-sweep`` moves the
+sweep start to h + 440, where the start, end and sts_loop_valid checks
+fail, to h + 192, where the start check fails, and back to the h + 166 of
+release 1.3, whose lags wait for the writer at 10.0 ns, where the span
+check fails. ``make bench-low-threshold`` lowers the span and window
+thresholds by 16, and the decimation phase check fails at phase 2.
+
+15.4 Changes in release 1.5
+---------------------------
+
+Release 1.5 changes the testbench of release 1.2, which was held through
+release 1.4, so that it runs at any clk_core period. Only
+tb/tsunami_lct_tb.sv changed. The cases and their generator are unchanged,
+because no case's stimulus changed. No run and no check was removed, and
+no bound was widened. Table 25 lists the changes.
+
+.. table:: Table 25. Testbench changes in release 1.5
+
+   ===========  ==========================================  ==========================================
+   Run          Change                                      Reason
+   ===========  ==========================================  ==========================================
+   all          clk_smp and clk_cfg wander around their     at 10.0 ns the 100 ns of clk_cfg was
+                stated periods (Section 15.2)               exactly 10 clk_core cycles, so their
+                                                            phase never moved
+   ring         each pss_nid2 update is aimed at its slot   the release 1.2 wait met only even slot
+                cycle, the slot cycle that its copy met     cycles at 10.0 ns and never ended (34 ms,
+                is taken from the edge times, and the run   bench history full, about 55 s of CPU)
+                fails unless all 16 were met
+   workload     in 'rst_smp_n while locked' the pulse is    timed by clk_core events, the pulse
+                placed by the source sample count on        restarted the sample domain at another
+                clk_smp (asserted at a sample index that    decimation phase at 10.0 ns, where the
+                is a multiple of 1,024, held 6,144 clk_smp  one SSB that followed peaked at 436
+                cycles, 100 us), so that both grades        against pss_threshold 440. The relock
+                restart at decimation phase 1               check stays
+   crossings    new phase 'decimation phases' at the end:   the PSS peak of one SSB depends on the
+                eight restarts of the sample domain,        decimation phase of the restart
+                18,049 source samples apart, one at each    (Section 4.5). The phase stands outside
+                phase, under the same SSB, with adapt_en    the workload run, whose activity gives
+                0, no leakage and scan_clk held low         the power figure
+   all          an SSB moved near the end of its period     needed by the decimation phases. No
+                wraps into the next period                  earlier scene moves an SSB that far
+   all          the sweep's last lag and the rise of        Section 6.4 bounds the time from the
+                sts_loop_valid must come within 184 sample  confirmed SSB to the end of the sweep
+                periods and 128 slots of the                and to sts_loop_valid, and no check held
+                sts_ssb_event that started the sweep        it before
+   all          lag 0 must come within 4 sample periods     the end bound alone let a sweep start
+                and 2 slots of the later of sts_ssb_event   about 130 samples late, and lags that
+                and the word of h + 183, and lag 127        wait for the writer went unseen
+                within 128 slots of lag 0
+   all          the first lag may not come before h + 184   the sweep start of release 1.4 is h + 184,
+                samples are written                         where h + 166 held before
+   ===========  ==========================================  ==========================================
+
+The review of these changes and its findings are given in the Tsunami-LCT
+design review, Section 7.
