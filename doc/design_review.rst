@@ -455,13 +455,13 @@ them with the fix and the test or run that covers each.
    * - R2
      - medium
      - the later sts_loop_valid changes a port's timing while the testbench, which is held, passes unchanged
-     - specification Section 6.4 and the interface description give the new start; a check of the latency from a confirmed SSB to sts_loop_valid is left to a later testbench release
-     - not covered: the testbench is held in this release
+     - specification Section 6.4 and the interface description give the new start; the testbench of release 1.5 checks the latency from a confirmed SSB to sts_loop_valid (C30)
+     - every run with a sweep; make bench-late-sweep
    * - R3
      - medium
      - the throughput figure runs from the first to the 128th output, so a start that is far too late would still pass
-     - the specification bounds the time from the confirmed SSB to the end of the sweep (Section 6.4)
-     - not covered by a test
+     - the specification bounds the time from the confirmed SSB to the end of the sweep and the start of lag 0 (Section 6.4), and the testbench of release 1.5 checks both (C30)
+     - every run with a sweep; make bench-late-sweep
    * - R4
      - medium
      - the plan said the oldest word is 1,024 words behind the newest, which is the newest word's own address
@@ -482,3 +482,46 @@ them with the fix and the test or run that covers each.
      - the thresholds were derived from mean rates without the start phase
      - both derived with a start up to one slot late: h + 278 at 82 MHz and h + 261 at 100 MHz against h + 258
      - specification, Section 6.4
+
+7 Testbench release review
+==========================
+
+C29 to C33 are the cases of a reading of release 1.4 at commit 03868d8
+(README, run records, pending list, constraints/grade.sdc, design review
+Section 6, the two failing phases of the testbench and the routed
+picture), for which no flow was run. Table 6 lists them with the fix and
+the test or run that covers each.
+
+.. list-table:: Table 6. Testbench release review
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C29
+     - high
+     - the testbench, written and held at one clk_core period, failed its ring run at 10.0 ns (clk_cfg exactly ten clk_core cycles, so the wait for an odd slot cycle never ended) and its workload run (the rst_smp_n pulse, timed by clk_core, restarted the sample domain at a decimation phase where the one SSB peaked at 436 against 440)
+     - clk_smp and clk_cfg wander around their stated periods; the ring run aims each pss_nid2 update at a slot cycle and counts the cycle that its copy met; the workload pulse is placed by the sample count on clk_smp; a decimation phase check in the crossings run; the worst-phase loss in the specification (Section 4.5, 26%) and the threshold for it in the integration notes (Section 4)
+     - all twelve runs at 9.9, 10.0, 10.01, 11.0 and 12.195 ns (runs/bench_periods.rst); make bench-low-threshold; bench, gatesim, coverage, mutants and power of both grades' sign-off
+   * - C30
+     - medium
+     - no check held the latency from a confirmed SSB to sts_loop_valid (R2 of Section 6) or the time to the end of the sweep (R3), so a sweep that started far too late passed
+     - every sweep is timed from its sts_ssb_event: lag 0 within 4 sample periods and 2 slots of the word of h + 183, lag 127 within 128 slots of lag 0, the last lag and sts_loop_valid within 184 sample periods and 128 slots (specification, Section 6.4)
+     - every run with a sweep; make bench-late-sweep with sweep starts at h + 440, h + 192 and h + 166
+   * - C31
+     - medium
+     - survivors 27, 31 and 32 differed inside the block in the project's proofs, and none was followed to a port
+     - followed: every sweep starts in slot cycle 4 (proof of the engine with the estimator), where 27 and 31 make their ninth reference read in the original's slot, and the twelve runs on the sign-off's mutated design leave every port unchanged; 32 is proved equal where the estimator reads its period register; no testbench case can reach them, so the mutation bar stays at 25 of 30
+     - make formal_proofs, tests/formal/sweep_phase.sby (runs/mutants_fifth.rst); pending row of the mutants check
+   * - C32
+     - low
+     - the shift model at ss was 0.011 ns optimistic on test_dom_sel[0] to clk_smp, against 0.010 ns
+     - the router gives no slew to an input that case analysis holds, where OpenSTA lets it set the output slew; the model script assigns those outputs the slew found with the case analysis lifted
+     - make model_compare and model_compare_mutant (runs/model_compare.rst)
+   * - C33
+     - medium
+     - the canceller loop on clk_smp lost 1.93 ns from release 1.3 to 1.4, and its cause was only partly traced
+     - traced stage by stage on a rebuilt release 1.3: placement and the clock tree match or improve, and the loss lies in the router's setup repair, led at 10.0 ns by clk_core; a tree repair that counts clk_smp gained 0.32 ns at the tree but is not taken, since its route and ECO stages are unmeasured
+     - make path_stages (runs/canceller_margin.rst); slack checks of both grades
