@@ -221,7 +221,8 @@ module tsunami_lct_tb;
   // the tester gives clk_cfg no pulse in shift and capture
   bit cfg_clock_held = 1'b0;
 
-  int cfg_edge = 0;
+  int      cfg_edge = 0;
+  realtime cfg_rise_time = 0.0;
 
   initial begin : cfg_clock
     realtime high;
@@ -232,6 +233,7 @@ module tsunami_lct_tb;
     forever begin
       split_period(PERIOD_CFG_NS + wander(cfg_edge, CFG_WANDER_CYCLES, CFG_WANDER_NS), high, low);
       cfg_edge++;
+      cfg_rise_time = $realtime;
       clk_cfg = !cfg_clock_held;
       #(high);
       clk_cfg = 1'b0;
@@ -3338,6 +3340,8 @@ module tsunami_lct_tb;
   task automatic run_resets();
     ring_config value;
     ring_config other;
+    int         cfg_pulse_edge;
+    realtime    cfg_pulse_offset;
     base_scene();
 
     // random start
@@ -3391,10 +3395,22 @@ module tsunami_lct_tb;
     assert_smp_reset();
     assert_core_reset();
     assert_cfg_reset();
+    cfg_pulse_edge = cfg_edge;
+    cfg_pulse_offset = $realtime - cfg_rise_time;
+    // an assertion on a clk_cfg edge counts from the next edge
+    if (cfg_pulse_offset > PERIOD_CFG_NS - 1.0) begin
+      cfg_pulse_edge++;
+      cfg_pulse_offset = 0.5;
+    end
     wait_ns(400.0);
     release_smp_reset();
     release_core_reset();
-    wait_ns(200.0);
+    // rst_cfg_n spans six clk_cfg rising edges and is released at the
+    // same offset after the sixth as it was asserted, because a fixed
+    // 600 ns can hold only five edges while clk_cfg runs slow
+    while (cfg_edge < cfg_pulse_edge + 6)
+      @(posedge clk_cfg);
+    #(cfg_pulse_offset);
     release_cfg_reset();
     wait_ns(10000.0);
     source_random = 1'b0;
