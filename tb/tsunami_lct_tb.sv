@@ -924,6 +924,13 @@ module tsunami_lct_tb;
     return 128.0 * 16.0 * period_core_ns;
   endfunction
 
+  // A sweep open past that bound fails in the status monitor, unless a
+  // lost lock, a reset or the end of the run cut it.
+  bit      sweep_overdue_failed = 1'b0;
+  bit      loop_rise_wanted = 1'b0;
+  realtime loop_wanted_since = 0.0;
+  realtime loop_rise_time = -1.0e9;
+
   // ===========================================================
   // Estimator model
   // ===========================================================
@@ -1068,6 +1075,7 @@ module tsunami_lct_tb;
     miss_count = 0;
     window_best = -1;
     sweep_on = 1'b0;
+    loop_rise_wanted = 1'b0;
     tdd_stop($realtime, 1'b1);
   endfunction
 
@@ -1178,6 +1186,7 @@ module tsunami_lct_tb;
           tdd_stop(at, 1'b0);
           if (sweep_on)
             sweep_abandon = 1'b1;
+          loop_rise_wanted = 1'b0;
         end
         estimator_state = 0;
         span_open = 1'b0;
@@ -1217,6 +1226,7 @@ module tsunami_lct_tb;
       sweep_on = 1'b1;
       sweep_event_time = at + 2.0 * period_core_ns;
       sweep_abandon = 1'b0;
+      sweep_overdue_failed = 1'b0;
       sweep_h = h;
       sweep_lag = 0;
       sweep_best = -1;
@@ -1305,7 +1315,21 @@ module tsunami_lct_tb;
         end
         if (sts_loop_valid !== last_loop_valid || (sts_loop_valid && sts_loop_delay != last_loop_delay_seen))
           loop_events.observe($realtime, sts_loop_valid ? longint'(sts_loop_delay) : -1);
+        if (sweep_on && !sweep_abandon && !sweep_overdue_failed &&
+            $realtime - sweep_event_time > sweep_bound() &&
+            (corr_time.size() == 0 || corr_time[0] - sweep_event_time > sweep_bound())) begin
+          sweep_overdue_failed = 1'b1;
+          fail($sformatf("sweep of h %0d gave no lag 127 within the %0.1f ns of 184 sample periods and 128 slots after its sts_ssb_event",
+                         sweep_h, sweep_bound()));
+        end
+        if (loop_rise_wanted && $realtime - loop_wanted_since > sweep_bound()) begin
+          loop_rise_wanted = 1'b0;
+          fail($sformatf("sts_loop_valid did not rise within the %0.1f ns of 184 sample periods and 128 slots after the sts_ssb_event of its sweep",
+                         sweep_bound()));
+        end
         if (sts_loop_valid === 1'b1 && !last_loop_valid) begin
+          loop_rise_wanted = 1'b0;
+          loop_rise_time = $realtime;
           loop_valid_timed++;
           if ($realtime - sweep_event_time > loop_valid_worst)
             loop_valid_worst = $realtime - sweep_event_time;
@@ -1894,6 +1918,10 @@ module tsunami_lct_tb;
       sweep_on = 1'b0;
       sweeps_done++;
       if (estimator_state == 2) begin
+        if (!last_loop_valid_predicted && loop_rise_time < at) begin
+          loop_rise_wanted = 1'b1;
+          loop_wanted_since = sweep_event_time;
+        end
         if (!last_loop_valid_predicted || last_loop_delay != sweep_best_lag)
           loop_events.predict(at, sweep_best_lag);
         last_loop_valid_predicted = 1'b1;
@@ -2902,6 +2930,12 @@ module tsunami_lct_tb;
     end
     note($sformatf("TDD outputs judged in %0d clk_core cycles, %0d activations and %0d settings taken over",
                    tdd_cycles_judged, tdd_activations_seen, tdd_settings_seen));
+    if (!stopped_early && confirmed_seen > 0) begin
+      if (sweep_ends_timed == 0 && sweep_on && !sweep_abandon && $realtime - sweep_event_time > sweep_bound())
+        fail($sformatf("%0d confirmed SSBs and no sweep end timed", confirmed_seen));
+      if (sweeps_done > 0 && loop_valid_timed == 0)
+        fail($sformatf("%0d sweeps ended and no rise of sts_loop_valid timed", sweeps_done));
+    end
     if (sweep_ends_timed > 0) begin
       note($sformatf("sweeps end at most %0.1f ns and sts_loop_valid rises at most %0.1f ns after their sts_ssb_event (%0d and %0d timed, bound %0.1f ns)",
                      sweep_end_worst, loop_valid_worst, sweep_ends_timed, loop_valid_timed, sweep_bound()));

@@ -16,6 +16,10 @@ FAULTS = {
     "slow-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd192;", 1),
     # the sweep start of release 1.3, whose lags wait for the writer at 100 MHz
     "early-sweep": ("corr_engine.sv", "- sweep_origin - 16'd184;", "- sweep_origin - 16'd166;", 1),
+    # the sweep never gives lag 127 and stays open
+    "stuck-sweep": ("corr_engine.sv", "& ~lag[7] & start_reached", "& (lag < 8'd127) & start_reached", 1),
+    # sts_loop_valid never rises
+    "no-loop-valid": ("timing_est.sv", "sts_loop_valid <= 1'b1;", "sts_loop_valid <= 1'b0;", 1),
     # span and window hits 16 below pss_threshold
     "low-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold - 13'd16);", 2),
 }
