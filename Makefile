@@ -424,10 +424,10 @@ model_compare_mutant: $(MODEL_COMPARE_DIR)/compare.txt
 	    echo "model compare failed, but not on both faulty arcs"; exit 1; \
 	fi
 
-# The bench's sweep time checks must fail on a copy of the RTL whose sweep
-# starts at h + 440 instead of h + 184, its sweep start check on one that
-# starts at h + 192, its sweep span check on one that starts at h + 166,
-# whose lags wait for the writer at 10.0 ns, and its decimation phase check on a
+# The bench's sweep time checks, the open sweep check among them, must fail
+# on a copy of the RTL whose sweep starts at h + 440 instead of h + 184, its sweep start check on one that
+# starts at h + 192, its sweep span and lag step checks on one that starts
+# at h + 166, whose lags wait for the writer at 10.0 ns, and its decimation phase check on a
 # copy whose span and window hits come 16 under pss_threshold, where the
 # SSB peaks between 424 and 440 at some decimation phases.
 .PHONY: bench-late-sweep bench-low-threshold
@@ -442,7 +442,8 @@ bench-late-sweep: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
 	$(call bench_copy_run,$(BENCH_FAULT_DIR)/late_sweep,raster,$(GRADE_PERIOD),$$log); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	grep '^ERROR' $$log | head -4; echo "$$last"; \
-	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* started .* ns after h + 184 samples and its sts_ssb_event, over the' && \
+	if echo "$$last" | grep -q '^BENCH FAIL sweep of h [0-9]* gave no lag 127 within the .* ns of 184 sample periods and 128 slots after its sts_ssb_event' && \
+	    grep -q '^ERROR .*: sweep of h [0-9]* started .* ns after h + 184 samples and its sts_ssb_event, over the' $$log && \
 	    grep -q '^ERROR .*: sweep of h [0-9]* ended .* ns after its sts_ssb_event, over the' $$log && \
 	    grep -q '^ERROR .*: sts_loop_valid .* ns after the sts_ssb_event that started its sweep, over the' $$log; then \
 	    echo "bench fails its sweep time checks with the sweep start at h + 440, log $$log"; \
@@ -466,11 +467,12 @@ bench-late-sweep: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py
 	@$(call bench_copy_build,$(BENCH_FAULT_DIR)/early_sweep)
 	@log=$(BENCH_FAULT_DIR)/early_sweep/raster.log; \
 	$(call bench_copy_run,$(BENCH_FAULT_DIR)/early_sweep,raster,10.0,$$log); \
-	grep '^ERROR .*: sweep of h [0-9]* took' $$log | head -2; \
-	if grep -q '^ERROR .*: sweep of h [0-9]* took .* ns from lag 0 to lag 127, over the' $$log; then \
-	    echo "bench fails its sweep span check with the sweep start at h + 166 at 10.0 ns, log $$log"; \
+	grep '^ERROR .*: sweep of h [0-9]* \(took\|gave lag\)' $$log | head -3; \
+	if grep -q '^ERROR .*: sweep of h [0-9]* took .* ns from lag 0 to lag 127, over the' $$log && \
+	    grep -q '^ERROR .*: sweep of h [0-9]* gave lag [0-9]* .* cycles after lag [0-9]*, not one slot' $$log; then \
+	    echo "bench fails its sweep span and lag step checks with the sweep start at h + 166 at 10.0 ns, log $$log"; \
 	else \
-	    echo "bench did not fail its sweep span check with the sweep start at h + 166 at 10.0 ns, log $$log"; exit 1; \
+	    echo "bench did not fail its sweep span and lag step checks with the sweep start at h + 166 at 10.0 ns, log $$log"; exit 1; \
 	fi
 
 bench-low-threshold: $(RTL_INPUTS) $(BENCH_FILES) tests/bench_mutant.py

@@ -927,6 +927,8 @@ module tsunami_lct_tb;
   // A sweep open past that bound fails in the status monitor, unless a
   // lost lock, a reset or the end of the run cut it.
   bit      sweep_overdue_failed = 1'b0;
+  realtime sweep_previous_lag_time = 0.0;
+  bit      sweep_step_failed = 1'b0;
   bit      loop_rise_wanted = 1'b0;
   realtime loop_wanted_since = 0.0;
   realtime loop_rise_time = -1.0e9;
@@ -1322,11 +1324,10 @@ module tsunami_lct_tb;
           fail($sformatf("sweep of h %0d gave no lag 127 within the %0.1f ns of 184 sample periods and 128 slots after its sts_ssb_event",
                          sweep_h, sweep_bound()));
         end
-        if (loop_rise_wanted && $realtime - loop_wanted_since > sweep_bound()) begin
-          loop_rise_wanted = 1'b0;
-          fail($sformatf("sts_loop_valid did not rise within the %0.1f ns of 184 sample periods and 128 slots after the sts_ssb_event of its sweep",
-                         sweep_bound()));
-        end
+        if (sts_loop_valid === 1'b1 && (!last_loop_valid || sts_loop_delay != last_loop_delay_seen) &&
+            ($realtime - last_xcorr_time < 0.5 * period_core_ns || $realtime - last_xcorr_time > 1.5 * period_core_ns))
+          fail($sformatf("sts_loop_valid or sts_loop_delay changes %0.1f cycles after the last cross-correlation output, not 1",
+                         ($realtime - last_xcorr_time) / period_core_ns));
         if (sts_loop_valid === 1'b1 && !last_loop_valid) begin
           loop_rise_wanted = 1'b0;
           loop_rise_time = $realtime;
@@ -1336,6 +1337,11 @@ module tsunami_lct_tb;
           if ($realtime - sweep_event_time > sweep_bound())
             fail($sformatf("sts_loop_valid %0.1f ns after the sts_ssb_event that started its sweep, over the %0.1f ns of 184 sample periods and 128 slots",
                            $realtime - sweep_event_time, sweep_bound()));
+        end
+        if (loop_rise_wanted && $realtime - loop_wanted_since > sweep_bound()) begin
+          loop_rise_wanted = 1'b0;
+          fail($sformatf("sts_loop_valid did not rise within the %0.1f ns of 184 sample periods and 128 slots after the sts_ssb_event of its sweep",
+                         sweep_bound()));
         end
         if (!core_held && (sts_ssb_lock === 1'b1 || sts_tdd_dl === 1'b1 || last_lock)) begin
           tdd_seen_time.push_back($realtime);
@@ -1757,6 +1763,13 @@ module tsunami_lct_tb;
   realtime core_pause_end[$];
   int      pause_windows = 0;
 
+  function automatic bit core_pause_between(realtime first, realtime last);
+    foreach (core_pause_start[j])
+      if (core_pause_start[j] <= last && (j >= core_pause_end.size() || core_pause_end[j] >= first))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit after_core_pause();
     return core_pause_start.size() > 0 && $realtime >= core_pause_start[0] &&
            $realtime <= core_pause_end[$] + 45000.0;
@@ -1876,6 +1889,17 @@ module tsunami_lct_tb;
                      sweep_lag, mag, expected));
     if (sweep_lag == 0 && at < history_time[m_ref + 183])
       fail($sformatf("sweep of h %0d started before h + 184 samples were written", sweep_h));
+    // No lag waits for its window at any clk_core period, so every lag
+    // follows the previous one by exactly one slot.
+    if (sweep_lag == 0)
+      sweep_step_failed = 1'b0;
+    if (sweep_lag > 0 && !sweep_step_failed && !core_pause_between(sweep_previous_lag_time, at) &&
+        (at - sweep_previous_lag_time < 15.5 * period_core_ns || at - sweep_previous_lag_time > 16.5 * period_core_ns)) begin
+      sweep_step_failed = 1'b1;
+      fail($sformatf("sweep of h %0d gave lag %0d %0.1f cycles after lag %0d, not one slot",
+                     sweep_h, sweep_lag, (at - sweep_previous_lag_time) / period_core_ns, sweep_lag - 1));
+    end
+    sweep_previous_lag_time = at;
     if (sweep_lag == 0) begin
       realtime ready_at;
       ready_at = history_time[4 * ((m_ref + 183) >> 2) + 3];
