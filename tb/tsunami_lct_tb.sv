@@ -3288,7 +3288,9 @@ module tsunami_lct_tb;
   // update is the 3rd clk_core edge after its request, which rises two
   // clk_cfg cycles after cfg_update. The update is aimed at the chosen slot
   // cycle from the clock periods, and the slot cycle that the copy really
-  // took is then found from the edge times and counted.
+  // took is then found from the edge times. It counts only when the slot
+  // that holds the copy edge gives a PSS output, because a slot without a
+  // ready window would show no fault in the edge that takes pss_nid2.
   bit [15:0] slot_phases_met = '0;
   int        slot_phase_updates = 0;
 
@@ -3308,6 +3310,8 @@ module tsunami_lct_tb;
     bit [127:0] previous;
     realtime request;
     int found;
+    int copy_rise;
+    int output_rise;
     int tries;
     staged = value.copy();
     ring_exchange(value.pack(), previous);
@@ -3327,11 +3331,22 @@ module tsunami_lct_tb;
     request = $realtime;
     wait_core_cycles(4);
     found = -1;
+    copy_rise = 0;
     for (int e = core_rise; e > core_rise - 8; e--)
-      if (core_rise_time[e % RISES_KEPT] < request && found < 0)
+      if (core_rise_time[e % RISES_KEPT] < request && found < 0) begin
         found = copy_slot_phase(request, core_rise_time[e % RISES_KEPT], e);
+        copy_rise = e + 3;
+      end
     slot_phase_updates++;
-    if (found >= 0)
+    if (found < 0)
+      return;
+
+    // the PSS output of the slot that holds the copy edge
+    output_rise = copy_rise - found + 17;
+    while (core_rise <= output_rise)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    if (last_pss_rise == output_rise)
       slot_phases_met[found] = 1'b1;
   endtask
 
@@ -3589,7 +3604,7 @@ module tsunami_lct_tb;
     // pss_nid2 reaching clk_core in each cycle of the slot
     phase("pss_nid2 at each slot phase");
     for (int slot_phase = 0; slot_phase < 16; slot_phase++)
-      for (int attempt = 0; attempt < 3 && !slot_phases_met[slot_phase]; attempt++) begin
+      for (int attempt = 0; attempt < 12 && !slot_phases_met[slot_phase]; attempt++) begin
         value.pss_nid2 = (value.pss_nid2 + 1) % 3;
         update_at_slot_phase(value, slot_phase);
       end
