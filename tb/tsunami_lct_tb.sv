@@ -3341,6 +3341,12 @@ module tsunami_lct_tb;
     if (found < 0)
       return;
 
+    // Outputs that rise before edge E + 15 take the old reference and the
+    // rest the new one. The monitor sees an output half a cycle after its
+    // edge, so the limit lies between the two.
+    nid2_old_until = core_rise_time[copy_rise % RISES_KEPT] + 15.0 * period_core_ns;
+    nid2_new_from = nid2_old_until;
+
     // the PSS output of the slot that holds the copy edge
     output_rise = copy_rise - found + 17;
     while (core_rise <= output_rise)
