@@ -3178,6 +3178,7 @@ module tsunami_lct_tb;
   int decimation_peak_p[8];
   int decimation_burst[8][3];
   bit decimation_lock[8];
+  bit decimation_design_lock[8];
   bit [7:0] decimation_phases_met = '0;
 
   task automatic decimation_phases();
@@ -3231,6 +3232,7 @@ module tsunami_lct_tb;
       decimation_lock[decimation] = (locks_seen > locks_before);
       if (decimation_burst[decimation][1] < 0 || decimation_burst[decimation][2] < 0)
         fail($sformatf("decimation phase %0d: the SSB's PSS outputs were not all checked", decimation));
+      decimation_design_lock[decimation] = (sts_ssb_lock === 1'b1);
       if ((sts_ssb_lock === 1'b1) != decimation_lock[decimation])
         fail($sformatf("decimation phase %0d: sts_ssb_lock %0b, the model gives %0b (peaks %0d and %0d against pss_threshold %0d)",
                        decimation, sts_ssb_lock, decimation_lock[decimation], decimation_burst[decimation][1],
@@ -3242,6 +3244,21 @@ module tsunami_lct_tb;
     end
     if (decimation_phases_met != 8'hff)
       fail($sformatf("the sample domain restarted at decimation phases %b, not at all 8", decimation_phases_met));
+
+    // both outcomes at pss_threshold
+    begin
+      int model_locks;
+      int design_locks;
+      model_locks = 0;
+      design_locks = 0;
+      foreach (decimation_lock[j]) begin
+        model_locks += decimation_lock[j];
+        design_locks += decimation_design_lock[j];
+      end
+      if (model_locks == 0 || model_locks == 8 || design_locks == 0 || design_locks == 8)
+        fail($sformatf("decimation phases: the model locks at %0d and sts_ssb_lock rises at %0d of 8 phases, so the lock check never sees both outcomes",
+                       model_locks, design_locks));
+    end
     begin
       int best;
       int worst;

@@ -35,8 +35,8 @@ FAULTS = {
         ("corr_engine.sv", "        window_nid2 <= pss_nid2;\n      end\n",
          "      end\n      if (slot_cycle == 4'd2)\n        window_nid2 <= pss_nid2;\n", 1),
     ],
-    # span and window hits 64 below pss_threshold, under every decimation phase's peak
-    "lower-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold - 13'd64);", 2),
+    # span and window hits 96 above pss_threshold, over every decimation phase's peak
+    "high-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold + 13'd96);", 2),
     # span and window hits 16 below pss_threshold
     "low-threshold": ("timing_est.sv", ">= pss_threshold);", ">= pss_threshold - 13'd16);", 2),
 }
