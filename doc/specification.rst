@@ -620,8 +620,9 @@ the sweep ends about 39 us after sts_ssb_event at 82 MHz and 35 us at
 100 MHz. Lag 0 comes out within 4 sample periods and 2 slots of the later
 of sts_ssb_event and the input of the sample that completes the word of
 h + 183. The sample periods cover the decimator and the write path, and
-the slots the wait for a slot start and lag 0 itself. Lag 127 comes out
-within 128 slots of lag 0. The reference and the windows up to h + 258 stay in the history,
+the slots the wait for a slot start and lag 0 itself. Each later lag
+comes out exactly one slot after the previous one, and sts_loop_valid
+(or a new sts_loop_delay) follows lag 127 by one clk_core cycle. The reference and the windows up to h + 258 stay in the history,
 whose oldest readable word is 1,023 words behind the newest, as long as
 the confirmation comes within about 3,700 samples of h. No test checks
 that bound. While the sweep waits for its start it counts as
@@ -1900,22 +1901,33 @@ the edge times, and the run fails unless every phase was met.
 15.3 Sweep timing and decimation phases
 ---------------------------------------
 
-Every run checks the sweep timing of Section 6.4 at each sweep: lag 0
-within 4 sample periods and 2 slots of the later of sts_ssb_event and the
-word of h + 183, lag 127 within 128 slots of lag 0, and the last lag and
-the rise of sts_loop_valid within 184 sample periods and 128 slots of the
-sts_ssb_event that started the sweep. The crossings run restarts the
-sample domain at each of the 8 decimation phases under one SSB. It checks
-every PSS output against the model and, at pss_threshold 440, the lock or
-its absence that the model gives at each phase.
+Every run checks the sweep timing of Section 6.4 at each sweep. Lag 0
+must come within 4 sample periods and 2 slots of the later of
+sts_ssb_event and the word of h + 183, each later lag exactly one slot
+after the previous one and lag 127 within 128 slots of lag 0. The loop
+outputs must change one cycle after lag 127, and the last lag and the
+rise of sts_loop_valid must come within 184 sample periods and 128 slots
+of the sts_ssb_event that started the sweep. A sweep that is still open
+at that bound fails, unless a lost lock or a reset has stopped it, and a
+run that owes a sweep end or a rise of sts_loop_valid and timed none
+fails. The crossings run restarts the sample domain at each of the 8
+decimation phases under one SSB. It checks every PSS output against the
+model and, at pss_threshold 440, the lock or its absence that the model
+gives at each phase, and it fails unless both the model and sts_ssb_lock
+lock at some but not all of the phases.
 
 Faulty copies of the RTL, written into build/ by tests/bench_mutant.py,
 show that these checks can fail. ``make bench-late-sweep`` moves the
-sweep start to h + 440, where the start, end and sts_loop_valid checks
-fail, to h + 192, where the start check fails, and back to the h + 166 of
-release 1.3, whose lags wait for the writer at 10.0 ns, where the span
-check fails. ``make bench-low-threshold`` lowers the span and window
-thresholds by 16, and the decimation phase check fails at phase 2.
+sweep start to h + 440, where the open sweep, start, end and
+sts_loop_valid checks fail, to h + 192, where the start check fails, and
+back to the h + 166 of release 1.3, whose lags wait for the writer at
+10.0 ns, where the span and lag step checks fail. ``make
+bench-low-threshold`` lowers the span and window thresholds by 16, and the
+decimation phase check fails at phase 2. Both targets run in ``make
+signoff`` and in CI. Six more faulty copies were run by hand
+(runs/bench_periods.rst, Section 3). The count of the slot cycles met in
+the ring run was not seen to fail on a faulty copy, and it stays listed
+as a miss.
 
 15.4 Changes in release 1.5
 ---------------------------
@@ -1961,6 +1973,31 @@ no bound was widened. Table 25 lists the changes.
                 within 128 slots of lag 0
    all          the first lag may not come before h + 184   the sweep start of release 1.4 is h + 184,
                 samples are written                         where h + 166 held before
+   resets       the rst_cfg_n pulse of 'all three at their  a fixed 600 ns spanned only five rising
+                minimum lengths' spans six clk_cfg rising   edges in the slow blocks of the clk_cfg
+                edges and rises at the offset after the     wander (100.25 ns), below the minimum
+                sixth at which it fell
+   all          a sweep still open at 184 sample periods    the bounds were tested only when lag 127
+                and 128 slots after its sts_ssb_event       or the rise came, so a sweep that stopped
+                fails, unless a lost lock or a reset        short of lag 127 passed
+                stopped it, and so does a sweep end whose
+                sts_loop_valid has not risen by then; a
+                run that owes a sweep end or a rise and
+                timed none fails
+   all          each lag must come exactly one slot after   no lag waits at either grade, and the end
+                the previous one, and the loop outputs      bound alone let a lag every second slot
+                must change one cycle after lag 127         pass
+   ring         an update counts for the slot cycle of its  a quarter to two fifths of the slots
+                copy edge only when that slot gives a PSS   carry no PSS window, so the update could
+                output, and a slot cycle takes up to 12     not show a fault there, yet counted
+                updates
+   ring         the old reference is accepted for PSS       the request window of 15.5 to 19.5 cycles
+                outputs that rise before E + 15 and the     let a design that takes pss_nid2 one
+                new one from E + 15 on, where E is the      cycle early or late pass
+                measured copy edge
+   crossings    the decimation phases fail unless the       the lock check at pss_threshold means
+                model and sts_ssb_lock each lock at some    something only where both outcomes occur
+                but not all of the 8 phases                 (5 of 8 phases lock at every period)
    ===========  ==========================================  ==========================================
 
 The review of these changes and its findings are given in the Tsunami-LCT
