@@ -525,3 +525,60 @@ the test or run that covers each.
      - the canceller loop on clk_smp lost 1.93 ns from release 1.3 to 1.4, and its cause was only partly traced
      - traced stage by stage on a rebuilt release 1.3: placement and the clock tree match or improve, and the loss lies in the router's setup repair, led at 10.0 ns by clk_core; a tree repair that counts clk_smp gained 0.32 ns at the tree but is not taken, since its route and ECO stages are unmeasured
      - make path_stages (runs/canceller_margin.rst); slack checks of both grades
+
+B1 to B8 are the findings of a reviewer who had no other part in the
+release and who read only the specification, the interface description
+and the change of tb/ and tests/cases/ from release 1.4 (commit 0f2a6dc)
+to the release candidate of commit b0c0bb7. The reviewer found no check
+dropped and no bound made looser among the 92 failing sites of release
+1.4, and no new check that holds at one clk_core period only. Table 7
+lists the findings with the fix and the test or run that covers each.
+
+.. list-table:: Table 7. Testbench change review
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - ring run: a slot cycle counted as met from the edge times even where its slot carries no PSS window (25% of slots at 12.195 ns, 39% at 10.0 ns), so a fault seen only in that cycle could pass with 16 of 16 reported
+     - an update counts only when the slot holding its copy edge gives a PSS output, and a slot cycle takes up to 12 updates (all 16 met in 20 to 30)
+     - ring run at five periods; not seen to fail on a faulty copy, so listed as a miss (runs/bench_periods.rst, Section 4)
+   * - B2
+     - high
+     - the sweep bounds were tested only when lag 127 or the rise of sts_loop_valid came, so a sweep that stalled or stopped at lag 126 passed
+     - an open sweep fails at its bound unless a lost lock or a reset stopped it, as does a missing rise; a run that owes a sweep end or a rise and timed none fails
+     - faulty copies stuck-sweep and no-loop-valid; make bench-late-sweep (h + 440 fails first on its open sweep)
+   * - B3
+     - medium
+     - the end bound left about 35 us of slack, so a sweep at half rate passed at both grades
+     - each lag exactly one slot after the previous one, the loop outputs one cycle after lag 127, lag 0 within 4 sample periods and 2 slots of the word of h + 183
+     - make bench-late-sweep (h + 192 and h + 166 copies); faulty copy late-loop-valid
+   * - B4
+     - medium
+     - the decimation phase check passed if no phase locked, and never tried the threshold at its boundary
+     - the check fails unless the model and sts_ssb_lock lock at some but not all phases; a sweep of the threshold at each phase was not added, to hold the testbench time
+     - make bench-low-threshold; faulty copy high-threshold; the model half of the new condition was not seen to fail
+   * - B5
+     - low
+     - the sweep start check was one-sided and compared with the pin time of sample h + 183
+     - the upper bound of B3 takes the word that holds h + 183; the lower bound stays as it was
+     - make bench-late-sweep
+   * - B6
+     - low
+     - either pss_nid2 reference was accepted for outputs 15.5 to 19.5 cycles after the request, so a copy one cycle early or late passed
+     - the old reference is accepted before E + 15 and the new one from E + 15, where E is the measured copy edge
+     - faulty copy early-nid2 fails the ring run; the late case was not run
+   * - B7
+     - low
+     - the workload's rst_smp_n pulse is placed by a multiple of 1,024 source samples, not of the 8,192-sample SSB period, so the two grades share the decimation phase but not the SSB's place or the lock time
+     - not changed, because the workload run's activity gives the recorded power figure of both grades; the relock check passes at every period run, and the decimation phases check the restart at every phase
+     - open, low
+   * - B8
+     - low
+     - the 600 ns rst_cfg_n pulse of 'all three at their minimum lengths' could span only five clk_cfg edges in the slow blocks of the wander
+     - the pulse spans six clk_cfg rising edges
+     - resets run at five periods
