@@ -126,3 +126,12 @@ mutants_fifth.rst follows survivors 27, 31 and 32 of the release 1.4 draw
 to the chip's ports, with a proof that every sweep starts in slot cycle 4,
 port hashes of the twelve runs on the sign-off's mutated design, and a
 paired proof of 32 where the estimator reads its period register.
+
+bench_periods.rst runs the testbench of release 1.5 at five clk_core
+periods from 9.9 to 12.195 ns, measures its time at both grades alone and
+lists the faulty RTL copies on which its new checks fail.
+
+model_compare.rst finds why the shift model at ss was 11 ps optimistic at
+the sample domain's OCC gate, an input held by case analysis whose slew
+the router and OpenSTA treat differently, and gives the arcs before and
+after the fix of the model script.
