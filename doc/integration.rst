@@ -513,28 +513,28 @@ counts are averaged over the whole run, power-up and that reset included,
 and cover every one of the 160,482 pins.
 
 Table 13 gives the power and the supply current from the whole sign-off of
-release 1.4 at 82 MHz (runs/signoff_release_1_4.rst), beside those of
-release 1.3 (commit c9ff627) and the project's own estimate at 100 MHz
-(runs/power_100mhz.rst). The current is the power at the 1.80 V of that
-corner, and it flows in vccd1 and out of vssd1.
+release 1.5 at both grades (runs/signoff_release_1_5.rst), beside those of
+release 1.3 (commit c9ff627). The current is the power at the 1.80 V of
+that corner, and it flows in vccd1 and out of vssd1. The 82 MHz figures
+equal those of release 1.4 within 0.01 mW.
 
 .. table:: Table 13. Power, current and drop at the workload
 
-   ===========================  ==================  ===============  ==================  ===============
-   Figure                       Release 1.4,        Current          Release 1.3,        100 MHz, own
-                                82 MHz                               82 MHz              estimate
-   ===========================  ==================  ===============  ==================  ===============
-   SRAMs, all nine              49.9 mW             27.7 mA          49.9 mW             52.6 mW
-   Delay RAM                    5.19 mW             2.88 mA          5.19 mW             -
-   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA  5.58 to 5.59 mW     -
-   Clock network                11.3 mW             6.3 mA           12.0 mW             12.5 mW
-   Registers                    15.9 mW             8.8 mA           15.9 mW             17.4 mW
-   Combinational logic          16.7 mW             9.3 mA           16.9 mW             17.0 mW
-   Logic                        43.8 mW             24.4 mA          44.8 mW             46.9 mW
-   Block                        93.7 mW             52.1 mA          94.7 mW             99.5 mW
-   Static drop, vccd1           4.38 mV, 0.24%                       4.53 mV, 0.25%      not measured
-   Static drop, vssd1           4.33 mV, 0.24%                       4.41 mV, 0.24%      not measured
-   ===========================  ==================  ===============  ==================  ===============
+   ===========================  ==================  ===============  ==================  ==================
+   Figure                       Release 1.5,        Current          Release 1.5,        Release 1.3,
+                                82 MHz                               100 MHz             82 MHz
+   ===========================  ==================  ===============  ==================  ==================
+   SRAMs, all nine              49.9 mW             27.7 mA          52.6 mW             49.9 mW
+   Delay RAM                    5.19 mW             2.88 mA          -                   5.19 mW
+   History bank, each of eight  5.58 to 5.59 mW     3.10 to 3.11 mA  -                   5.58 to 5.59 mW
+   Clock network                11.3 mW             6.3 mA           12.5 mW             12.0 mW
+   Registers                    15.9 mW             8.8 mA           17.5 mW             15.9 mW
+   Combinational logic          16.7 mW             9.3 mA           17.0 mW             16.9 mW
+   Logic                        43.8 mW             24.4 mA          47.0 mW             44.8 mW
+   Block                        93.7 mW             52.1 mA          99.6 mW, 55.3 mA    94.7 mW
+   Static drop, vccd1           4.38 mV, 0.24%                       4.93 mV, 0.27%      4.53 mV, 0.25%
+   Static drop, vssd1           4.33 mV, 0.24%                       4.88 mV, 0.27%      4.41 mV, 0.24%
+   ===========================  ==================  ===============  ==================  ==================
 
 The clock network holds the tree buffers and inverters, the 79 clock
 gates, the OCC gates and muxes, and the delay buffers of the clock balance
@@ -546,13 +546,11 @@ hang on the free trees, take 0.13 mW, and the spare gates, whose inputs are
 tied, none. Leakage at this corner is 0.09 mW, nearly all of it in the
 SRAMs.
 
-The 100 MHz column is not a sign-off figure. The sign-off writes no
-activity at 100 MHz, because the held testbench's workload run fails there
-at its end. The project's simulation of that same failing run gives the
-activity, and the same steps at 82 MHz come within 0.7% of the sign-off's
-logic power. A chip team that takes the 100 MHz grade should budget the
-block at about 100 mW and 56 mA at tt until a passing workload run at
-10.0 ns gives a sign-off figure.
+At 100 MHz the workload run is the same scenario as at 82 MHz, with
+clk_core at 10.0 ns. The sign-off's figure of 99.6 mW lies 0.1 mW above
+the project's own estimate of release 1.4 (runs/power_100mhz.rst). A
+chip team that takes the 100 MHz grade should budget the block at about
+100 mW and 56 mA at tt.
 
 The SRAM figure is not a measurement of the macro. The SRAM Liberty gives
 1.19 mW for the delay RAM and 1.58 to 1.59 mW for each history bank at the
@@ -583,9 +581,9 @@ the feed points as ideal sources at 1.80 V. Its drop of release 1.4 at
 the history banks, at a clk_core tap (clock_tap_u_occ_core_10) at
 x 1,299 um, y 547 um on vccd1 and y 544 um on vssd1. The drop fell from
 5.28 mV in release 1.2 and 4.53 mV in release 1.3 with the current. At
-100 MHz the sign-off measures no drop (Section 7.2), and the own estimate
-of 99.5 mW, 6% above the 82 MHz block, would give about 4.7 mV by the
-scaling below, which was not run.
+100 MHz the sign-off reads 4.93 mV at the same point, 13% above 82 MHz,
+where the block draws 6% and its logic 7% more current. Why the drop at
+that point grows faster than the current was not examined.
 
 The static drop of a resistive grid is linear in the load currents, and
 each load current only adds to the drop at every node. Currents at most k

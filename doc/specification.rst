@@ -1217,6 +1217,10 @@ and sets the measured drop beside it.
                                    in all     0.29%
    routed design, release 1.3      52.6 mA    4.5 mV,     whole sign-off of release 1.3
                                    in all     0.25%
+   routed design, release 1.5,     52.1 mA    4.4 mV,     whole sign-off of release 1.5
+   82 MHz                          in all     0.24%
+   routed design, release 1.5,     55.3 mA    4.9 mV,     whole sign-off of release 1.5
+   100 MHz                         in all     0.27%
    limit                                      54 mV, 3%   the specification's limit
    ==============================  =========  ==========  =============================
 
