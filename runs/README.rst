@@ -43,6 +43,7 @@ them with the stage they reached and their figures at ss (setup) and ff
    signoff_release_1_4  sign-off     +0.752 ns    0       +0.142 ns    0         0      49%, 2.25 mm2
    metal_eco_drill      metal ECO    +0.642 ns    0       +0.142 ns    -         0      -
    canceller_margin     clock tree   +0.960 ns    0       +0.111 ns    -         -      49%
+   signoff_release_1_5  sign-off     +0.752 ns    0       +0.142 ns    0         0      49%, 2.25 mm2
    ===================  ===========  ===========  ======  ===========  ========  =====  ===========
 
 From release 1.4 the layout is built at clk_core's 10.0 ns. The rows of
@@ -135,3 +136,8 @@ model_compare.rst finds why the shift model at ss was 11 ps optimistic at
 the sample domain's OCC gate, an input held by case analysis whose slew
 the router and OpenSTA treat differently, and gives the arcs before and
 after the fix of the model script.
+
+signoff_release_1_5.rst judges the release 1.4 layout, unchanged, with
+the testbench of release 1.5. Its row gives the 82 MHz grade; the
+100 MHz grade reads +0.642 ns on the same layout, and both grades end
+the whole sign-off with the mutants row alone open.
