@@ -29,7 +29,13 @@ figures and the block power at the workload, which the sign-off had never
 measured at 10.0 ns (``signoff run signoff/tsunami_lct_100mhz.toml
 --record --only bench,power,ir,goals`` on the release 1.4 build with the
 testbench of b0c0bb7, commit 7fd701b), and the pending rows that rested
-on the failing testbench runs were removed.
+on the failing testbench runs were removed. On the same build and the
+testbench of cbc829c, ``signoff run signoff/tsunami_lct_100mhz.toml
+--only gatesim,coverage`` passed both checks (24 of 24 netlist runs,
+99.2% of lines and 98.3% of branches), and ``signoff run
+signoff/tsunami_lct.toml --only bench,power,ir,goals`` read 93.716 mW at
+82 MHz, within 0.01% of the record, with the goals failing only on the
+layout figures that such a partial run does not measure.
 
 2 Verdicts
 ==========
