@@ -110,10 +110,12 @@ histories can write them, so that some history words are lost and the
 correlations over them are wrong. The chip must therefore not gate
 clk_core while the sample domain runs.
 
-clk_cfg must run whenever a domain reset is asserted or released, because
-the ring sees the domain resets through synchronizers on clk_cfg and answers
-each release with a reload. The fast clocks must run during their
-resets, whose minimum lengths count their cycles.
+clk_cfg may stop between ring commands. It must still run whenever a
+domain reset is asserted or released, because the ring sees the domain
+resets through synchronizers on clk_cfg and answers each release with a
+reload. The age of the status that a capture returns after a stop is
+given in the Tsunami-LCT interface, Section 5.3. The fast clocks must run
+during their resets, whose minimum lengths count their cycles.
 
 3 Test
 ======

@@ -229,18 +229,20 @@ slot.
 4.3 TDD activation
 ------------------
 
-After each new lock the TDD outputs stay at 0 until a configuration
-update is counted. The first update that reaches clk_core at least one
-edge after the edge at which sts_ssb_lock rises counts, even one that
-changes no field. Its tdd_period and tdd_dl_len come into use at edge
-A = E + 3, where E is the edge at which it reaches clk_core, together with
-the move of T by its frame_offset. When the update changes the frame offset
-and sts_ssb_event rises at edge E + 2 while sts_ssb_lock is already high,
-A is E + 4. The outputs become active at the end of the first TDD round
-that starts at edge A + 1 or later, 22 to 40 cycles after edge E, and the
-first sts_tdd_dl value gives a switch pulse if it is 1. The rounds and the
-pattern in use are those of the Tsunami-LCT block specification,
-Section 7.5.
+After each new lock the TDD outputs stay at 0 until a configuration update
+is counted. E is the edge at which an update reaches clk_core. The first
+update that reaches clk_core at least one edge after the edge at which
+sts_ssb_lock rises counts, even one that changes no field. An update that
+reaches clk_core at the edge at which sts_ssb_lock rises is not counted,
+and its frame_offset moves T at E + 3. The tdd_period and tdd_dl_len of the
+counted update come into use at edge A = E + 3, together with the move of T
+by its frame_offset. When the update changes the frame offset and
+sts_ssb_event rises at edge E + 2 while sts_ssb_lock is already high, A is
+E + 4. The outputs become active at the end of the first TDD round that
+starts at edge A + 1 or later, 22 to 40 cycles after edge E, and the first
+sts_tdd_dl value gives a switch pulse if it is 1. The rounds and the
+pattern in use are those of the Tsunami-LCT block specification, Section
+7.5.
 
 5 Register ring
 ===============
@@ -333,7 +335,8 @@ Bits 29:0 belong to clk_smp and bits 124:32 to clk_core. A threshold above
 All fields of one domain change in the same clock cycle of that domain.
 The two domains take an update through separate handshakes, so the order
 in which the clk_smp and clk_core fields of one update take effect is
-free. Table 7 gives the step at which each field is read.
+free. Table 7 gives the step at which each field is read. A field read at
+an edge takes the value in use in the cycle before that edge.
 
 .. table:: Table 7. When a field takes effect
 
@@ -384,7 +387,8 @@ cfg_capture loads the status snapshot of Table 8 into the ring. Bits
    ssb_pos        20:1   20     core     as sts_ssb_pos
    loop_valid     21     1      core     as sts_loop_valid
    loop_delay     28:22  7      core     as sts_loop_delay
-   loop_mag       41:29  13     core     magnitude at the loop delay, updated with loop_delay
+   loop_mag       41:29  13     core     magnitude at the loop delay, updated and cleared
+                                         with loop_delay
    est_state      43:42  2      core     0 search, 1 candidate, 2 locked, 3 does not occur
    hist_full      44     1      core     1 once 4,096 history samples are written since the
                                          restart of the core datapath
@@ -394,7 +398,9 @@ cfg_capture loads the status snapshot of Table 8 into the ring. Bits
 
 The core fields of one snapshot come from one clk_core cycle, and
 res_sat_count from one clk_smp cycle. The two parts are taken
-independently. A snapshot is at most 5 us old when it is captured.
+independently. A snapshot is at most 5 us old when it is captured once
+clk_cfg has run for 10 cycles. A capture within 10 clk_cfg cycles of a
+restart after a stop can return the status from before the stop.
 
 5.4 Update and reload latencies
 -------------------------------

@@ -137,10 +137,10 @@ Table 4 gives the effect and the minimum length of each reset.
                             reset values, and the downlink state seen by the canceller
                             is 0. Clears the FIFO. The clk_core configuration runs on
                             its defaults until the reload completes.
-   rst_cfg_n   600 ns       Clears the ring, the staging register and the status copy.
-                            clk_core and clk_smp keep their configuration while it is
-                            low. After it rises the ring sends its default
-                            configuration to both domains.
+   rst_cfg_n   600 ns       Clears the ring and the status copy to 0 and the staging
+                            register to the defaults. clk_core and clk_smp keep their
+                            configuration while it is low. After it rises the ring
+                            sends its default configuration to both domains.
    ==========  ===========  ===========================================================
 
 The minimum lengths cover the slowest synchronizer that each reset must
@@ -156,7 +156,7 @@ The ring takes its first cfg_shift, cfg_update or cfg_capture on the 3rd
 rising clk_cfg edge after rst_cfg_n rises. A command at the 1st or 2nd edge
 is ignored.
 
-A domain runs on its default configuration for at most 1.2 us after its
+A domain runs on its default configuration for at most 0.5 us after its
 reset is released, provided clk_cfg runs and rst_cfg_n is high.
 
 2.5 Grades
@@ -343,8 +343,9 @@ fixed, and no register may be added to the loop. The update from e[n] is
 
 where mu is the ring field lms_mu (0 to 15) and sat24 clamps to the 24-bit
 range. The update from e[n] takes place only when adapt_en is 1 and either
-adapt_force is 1 or the downlink state from clk_core is 1 in the first
-cycle in which e[n] is on res_i and res_q. Otherwise w is unchanged by it.
+adapt_force is 1 or sts_tdd_dl, seen through a two-flop synchronizer, is 1
+in the first cycle in which e[n] is on res_i and res_q. Otherwise w is
+unchanged by it.
 
 Table 7 gives the loop schedule. Each row names what is registered at a
 clk_smp edge, counted from the edge t that registers e[n].
@@ -481,7 +482,10 @@ is full is dropped, which cannot happen in operation.
 Each side takes the other side's reset pin through a two-flop synchronizer
 of both edges, and clears its pointers synchronously while that reset is
 asserted. A reset of either domain thus empties the FIFO, and no word is
-written until both sides are out of reset.
+written until both sides are out of reset. After rst_core_n, the first
+word written is the first to enter the FIFO at or after the 3rd clk_smp
+edge after rst_core_n rises, or the 4th when the synchronizer resolves
+late.
 
 5 Histories
 ===========
@@ -647,9 +651,10 @@ In the search state the estimator takes the largest magnitude of the
 outputs in each span of positions from 0 to P - 1. At the end of a span, if
 that magnitude is at least pss_threshold, its position (the first on a tie)
 becomes the candidate, and the estimator enters the candidate state with
-one hit and no miss. The first span after the search starts, and after
-each return to the search state, begins at the first position 0 that the
-search reaches.
+one hit and no miss. The first span after the search starts begins at
+the first position 0 that the search reaches. After each return to the
+search state the first span begins at the next position 0 after the
+return, so the output at position 0 that decides a window opens no span.
 
 7.3 Candidate and locked states
 -------------------------------
@@ -696,26 +701,30 @@ search state.
 
 Slot and TDD timing run on a frame timer T modulo 76,800 history samples
 (20 ms), which advances by one with each history sample that the FIFO
-delivers. At lock on h, when S samples have been delivered, T is loaded with
-(frame_offset + S - h) mod 76,800, so that the SSB lies at frame time
-frame_offset. At each later confirmed SSB whose position differs from the
-reference by delta (-2 to 2), T is moved by -delta. While locked, a new
-value of frame_offset moves T by the difference of new and old value,
-modulo 76,800. For an update that reaches clk_core at edge E, which is the
-clk_core edge that copies it from the shadow (Section 8.4), T moves at edge
-E + 3. When sts_ssb_event rises at edge E + 2 while sts_ssb_lock is already
-high, the correction of that SSB takes edge E + 3 and the offset move
-follows at edge E + 4.
+delivers. T advances at the clk_core edge after the word is on the FIFO
+read port, the 5th clk_core edge after the clk_smp edge that wrote it, or
+the 6th when the synchronizer resolves late. At lock on h, when S samples
+have been delivered, T is loaded with (frame_offset + S - h) mod 76,800, so
+that the SSB lies at frame time frame_offset. At each later confirmed SSB
+whose position differs from the reference by delta (-2 to 2), T is moved by
+-delta. While locked, a new value of frame_offset moves T by the difference
+of new and old value, modulo 76,800. For an update that reaches clk_core at
+edge E, which is the clk_core edge that copies it from the shadow (Section
+8.4), T moves at edge E + 3. When sts_ssb_event rises at edge E + 2 while
+sts_ssb_lock is already high, the correction of that SSB takes edge E + 3
+and the offset move follows at edge E + 4.
 
 7.5 TDD outputs
 ---------------
 
-The downlink state is computed in rounds of 18 clk_core cycles by a
-sequential remainder, which runs from the restart of the core datapath
-whatever the lock and the configuration. Rounds start at the edges
-X + 18k, where X is the first clk_core edge after the restart at which the
-slot counter advances. PSS outputs raise sts_corr_valid only at the edges
-X + 16m + 1, so X modulo 16 follows from any PSS output.
+The value dl is computed in rounds of 18 clk_core cycles by a sequential
+remainder, which runs from the restart of the core datapath whatever the
+lock and the configuration. Rounds start at the edges X + 18k, where X is
+the first clk_core edge after the restart at which the slot counter
+advances. X is the 3rd clk_core edge after rst_smp_n rises and the 5th
+after rst_core_n rises, whichever is later, or one edge later when a
+synchronizer resolves late. PSS outputs raise sts_corr_valid only at the
+edges X + 16m + 1, so X modulo 16 follows from any PSS output.
 
 A round that starts at edge S takes T and the TDD pattern in use
 (tdd_period and tdd_dl_len) together, as they stand in the cycle before
@@ -760,7 +769,7 @@ clk_core, or 23 to 40 cycles when a confirmed SSB delays it.
 
 When the lock is lost, sts_tdd_dl falls at the edge at which sts_ssb_lock
 falls, with a switch pulse if it was 1, and the outputs wait for the next
-lock and update. The downlink state passes to clk_smp through a two-flop
+lock and update. sts_tdd_dl passes to clk_smp through a two-flop
 synchronizer.
 
 7.6 Status and reset values
@@ -836,13 +845,15 @@ cfg_capture loads the latest status snapshot of Table 9 into the ring.
    ssb_pos         20:1      core     as sts_ssb_pos
    loop_valid      21        core     as sts_loop_valid
    loop_delay      28:22     core     as sts_loop_delay
-   loop_mag        41:29     core     magnitude at the loop delay
+   loop_mag        41:29     core     magnitude at the loop delay, updated and cleared
+                                      with loop_delay
    est_state       43:42     core     0 search, 1 candidate, 2 locked
    hist_full       44        core     fill counter saturated
    res_sat_count   60:45     smp      residues with a clamped component, saturating
    ==============  ========  =======  =================================================
 
-Bits 127:61 read as 0. A snapshot is at most 5 us old when it is captured.
+Bits 127:61 read as 0. The age of a snapshot when it is captured is given
+in the Tsunami-LCT interface, Section 5.3.
 
 8.4 Handshakes
 --------------
@@ -866,9 +877,9 @@ with the same handshake and the current shadow, within 0.5 us of the
 release. After any single reset every domain thus again holds the ring's
 current configuration.
 
-When rst_cfg_n is asserted, the requests fall at once, and the staging
-register is cleared to the defaults with the ring. The shadow is cleared to
-the defaults only after the ring has seen the reset through a two-flop
+When rst_cfg_n is asserted, the requests fall at once, the ring is cleared
+to 0 and the staging register to the defaults. The shadow is cleared to the
+defaults only after the ring has seen the reset through a two-flop
 synchronizer of its own, two clk_cfg cycles later, so that no domain copies
 a shadow that is changing. After rst_cfg_n rises, the shadow, which then
 holds the defaults, is sent to both domains as a reload, within 0.6 us of
@@ -1931,7 +1942,9 @@ decimation phase check fails at phase 2. Both targets run in ``make
 signoff`` and in CI. Six more faulty copies were run by hand
 (runs/bench_periods.rst, Section 3). The count of the slot cycles met in
 the ring run was not seen to fail on a faulty copy, and it stays listed
-as a miss.
+as a miss. The testbench accepts the reload after a domain reset anywhere
+within 1.2 us of the release, so a reload slower than the 0.5 us of
+Section 2.4 would pass it; this is listed as a weakness.
 
 15.4 Changes in release 1.5
 ---------------------------
